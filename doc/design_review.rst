@@ -1,0 +1,69 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone.
+Each finding below was shown with a failing case, and the plan was fixed
+before the RTL was written. A later review of the plan added the cases
+S1 to S4. The last column names the bench run (``+test=NAME`` in
+``tb/README.rst``) or the flow run in ``runs/`` that covers each one.
+
+=== ========================================== ======== ================================================ ==========================
+id  failing case                               severity fix                                              covered by
+=== ========================================== ======== ================================================ ==========================
+R1  Every input registered: the egress         serious  ``m_axis_tready`` drives the load enables of the  bench ``backpressure``;
+    register can't tell whether the previous            output register and skid entry in its own        tready path in the placed
+    beat moved, so it duplicates, loses or              cycle (about 540 ps at SS after the input         timing report
+    halves the rate                                     delay), the one exception to the port rule
+R2  Left-justified 12-bit limits: a complete   serious  13-bit limits (816 table flops a lane)           bench ``codes``
+    code's last limit of 4096 reads as 0, so                                                              (complete_codes case)
+    every longest code decodes as an error
+R3  A bubble of k cycles at each segment end   serious  descriptor and next segment's first two words    bench ``workload``
+    caps literal decode at 8 x 256/(256+k)              read ahead, register-driven window switch         (FIGURE symbols_per_cycle)
+R4  A prefetch rule that asks for a word       serious  the segment's remaining word count waives the    bench ``basic`` and
+    beyond the segment waits for the next               refill once its last word is in the window        ``back_to_back``
+    tensor and hangs at every tensor end
+R5  At a half flip, in-flight pairs use the    serious  a half bit travels with each pair through every  bench ``back_to_back``
+    new half's flops, and the freed half can            stage; a half is freed only when no valid stage
+    be overwritten under them                           carries it
+R6  A truncated tensor leaves lanes waiting    serious  on an early tlast the ingress completes open      bench ``errors_stream``
+    for words behind the next header                    segments with padding and writes abort
+                                                        descriptors; every lane zero-fills
+R7  Token and byte counts that disagree shift  serious  byte count at the segment end and a token past   bench ``errors_chunk``
+    a lane silently; an empty segment leaves            the chunk end are lane errors with zero fill
+    a lane short and the merge borrows
+R8  A bad table in one lane, dropping the      serious  only a bad header beat drops a tensor; a bad     bench ``errors_table``
+    tensor, strands the other lanes                     table is that lane's error
+R9  Synchronous reset behind ports and closed  serious  reset ORed into every gate enable; handshake     bench ``reset_core``,
+    clock gates: a beat is taken in reset and           outputs ANDed with the synchronizer output;      ``reset_apb``, ``reset_both``
+    a gated lane never resets                           minimum reset length specified
+R10 Output buffers stacked four high overflow  serious  two rows of four in the east arm; symbol-table   first placement, ``runs/``
+    the arm, and the fit rests on a 2% band             column needs S of 170 um
+R11 Decode channel at 81% to 93% density       serious  column widths from a density budget, APB block   first placement density
+    while the east arm sits at 32%                      moved to the east arm                            by region, ``runs/``
+R12 The decode loop with its fanout stages     serious  refill decided from the pointer register,        placed timing at SS,
+    is past its budget                                  duplicated pointer and length registers,         ``runs/``
+                                                        parallel pointer candidates
+R13 An INT8 tail still buffered when a BF16    minor    every output-buffer fill is tagged with its      bench ``back_to_back``
+    header arrives is regrouped as BF16                 format, count and tensor-last flag
+R14 The loader's write bus and ST1's enable    minor    counted in the plan; ECO room kept at both       ECO run (not yet built)
+    logic also cross the table columns                  symbol tables' pins
+R15 At three lanes a tensor can end with the   minor    the turn restarts at lane 0 for each tensor      not run: LANES = 3 is not
+    merge's turn at lane 2                                                                               the built value
+R16 A core reset alone cuts an egress packet   minor    the specification requires the neighbours'       bench ``reset_core``
+    without tlast                                       stream ports to be reset with the core
+R17 Egress register latency against the 625 ps minor    not taken: port budgets count from the mean      sign-off ``clocks`` check
+    output delay, from an ideal clock                   arrival, and port registers stay on the
+                                                        balanced tree
+S1  tlast inside the tensor header: lanes      serious  every lane zero-fills its whole share; the       bench ``errors_stream``
+    that never got a table hang the ECO                 loader marks the current and later lanes'        (early tlast in lane 0's
+    revision, or get out of step in the base            halves loaded and bad and flips them as after    symbol list)
+                                                        a normal load
+S2  A flipped granule count in one chunk       serious  the ingress derives each chunk's granule count   bench ``errors_chunk``
+    header shifts a lane against the others             from the tensor length; a different field is a    (granule counts 63, 65)
+                                                        lane error
+S3  A count above 320 loses the position of    serious  each lane's symbol count is in the checked        bench ``errors_table``
+    the next lane's table                               header beat, and the loader steps by it           (count 400 in lane 0)
+S4  Zero words that complete a truncated       serious  the ingress reports where padding starts; a      bench ``errors_stream``
+    segment decode as the all-zero code's               code that reaches a padding word is a WORDS      (early_tlast_zero_code)
+    symbol                                              fault
+=== ========================================== ======== ================================================ ==========================

@@ -1,0 +1,350 @@
+dcmp interface specification
+============================
+
+dcmp expands compressed tensors. It takes a 256-bit AXI4-Stream of
+compressed data, decodes canonical Huffman codes in ``LANES`` parallel
+lanes (4 in this build, 3 is also supported), expands zero runs, regroups
+BF16 and FP8 blocks and sends the decompressed tensor on a 256-bit
+AXI4-Stream. A 32-bit APB port on its own clock gives status, error bits
+and counters. This document says what is seen at the ports and registers,
+and is the reference for the model in ``model/`` and for the testbench.
+
+Bit and byte order is little-endian throughout. Bit 0 of a bus is its
+least significant bit. Field ``i`` of a beat seen as 16-bit fields is
+bits ``16i+15`` to ``16i``, word ``j`` of a beat seen as 64-bit words is
+bits ``64j+63`` to ``64j``, and byte ``k`` is bits ``8k+7`` to ``8k``.
+
+Ports
+-----
+
+============== ===== ===== ========== ==================================================
+port           dir   width clock      use
+============== ===== ===== ========== ==================================================
+clk            in    1                core clock, 800 MHz
+rst_n          in    1     async      core reset, active low
+s_axis_tdata   in    256   clk        compressed stream
+s_axis_tvalid  in    1     clk
+s_axis_tready  out   1     clk
+s_axis_tlast   in    1     clk        last beat of a compressed tensor
+m_axis_tdata   out   256   clk        decompressed stream
+m_axis_tvalid  out   1     clk
+m_axis_tready  in    1     clk
+m_axis_tlast   out   1     clk        last beat of a decompressed tensor
+apb_pclk       in    1                APB clock, 100 MHz, asynchronous to clk
+apb_presetn    in    1     async      APB reset, active low
+apb_psel       in    1     apb_pclk
+apb_penable    in    1     apb_pclk
+apb_pwrite     in    1     apb_pclk
+apb_paddr      in    12    apb_pclk   byte address, bits 1 and 0 ignored
+apb_pwdata     in    32    apb_pclk
+apb_prdata     out   32    apb_pclk
+apb_pready     out   1     apb_pclk
+apb_pslverr    out   1     apb_pclk
+irq            out   1     apb_pclk   interrupt, active high, level
+test_mode      in    1     static     0 in functional mode
+scan_en        in    1     static     0 in functional mode
+scan_in        in    16    clk        scan chain inputs (chain 15 on apb_pclk)
+scan_out       out   16    clk        scan chain outputs (chain 15 on apb_pclk)
+============== ===== ===== ========== ==================================================
+
+Both streams follow AXI4-Stream. A beat moves in a cycle where ``tvalid``
+and ``tready`` are both high. Once dcmp raises ``m_axis_tvalid`` it keeps
+it high, with ``m_axis_tdata`` and ``m_axis_tlast`` unchanged, until the
+beat moves. ``s_axis_tready`` can fall at any time, and ``m_axis_tready``
+can follow any pattern. There is no ``tkeep``, ``tstrb`` or ``tid``.
+
+In functional mode ``test_mode`` and ``scan_en`` are held at 0. Scan
+shift uses ``test_mode`` = 1 and ``scan_en`` = 1 with both clocks at
+100 MHz. Chains 0 to 14 shift on ``clk`` and chain 15 on ``apb_pclk``.
+
+Compressed tensor
+-----------------
+
+A compressed tensor is a tensor header, followed by one or more chunks.
+``s_axis_tlast`` marks its last beat, and the next beat starts the next
+tensor. There is no gap or alignment between tensors.
+
+Tensor header
+~~~~~~~~~~~~~
+
+The first beat of a tensor is its header beat.
+
+========== ============================================================
+bits       field
+========== ============================================================
+15:0       magic, ``0xDC5A``
+23:16      format: 0 INT8, 1 BF16, 2 FP8 E4M3
+31:24      lane count, equal to ``LANES``
+63:32      length ``N`` of the decompressed tensor in 8-byte granules
+64+16l+15  symbol count ``n[l]`` of lane ``l`` (field ``4+l``, 16 bits),
+:64+16l    for each ``l`` below ``LANES``
+others     ignored
+========== ============================================================
+
+The header beat is valid when every one of these holds. Otherwise the
+tensor is dropped (see Errors).
+
+* The magic and the lane count match, and the format is 0, 1 or 2.
+* ``N`` lies between 1 and 2\ :sup:`24` and is a multiple of the unit
+  ``U``, the least common multiple of 4 and ``LANES x G``, where ``G`` is 1
+  for INT8, 16 for BF16 and 8 for FP8. At four lanes ``U`` is 4, 64 and 32.
+  At three lanes it is 12, 48 and 24.
+* Every ``n[l]`` lies between 1 and 320.
+
+The header beat is followed, for each lane in order, by the lane's table.
+A table is one counts beat and then ``ceil(n[l] / 16)`` symbol-list beats.
+
+The counts beat holds in field ``i`` (``i`` from 0 to 11) the number of
+codes of length ``i + 1`` bits. Fields 12 to 15 are ignored. The list
+beats hold the lane's symbols in canonical order, sixteen 16-bit entries
+a beat, entry ``j`` in field ``j mod 16`` of list beat ``j / 16``. Entries
+past ``n[l]`` in the last list beat are ignored.
+
+A lane's table is good when every count is at most 320, the counts add up
+to ``n[l]``, the code is not over-subscribed (the sum over lengths of
+``count[len] x 2^(12-len)`` is at most 4096) and every entry is at most
+319. An incomplete code is allowed. A bad table is a lane error of that
+lane (see Errors).
+
+Symbols and codes
+~~~~~~~~~~~~~~~~~
+
+A symbol is 9 bits. Values 0 to 255 are literal bytes. Values 256 to 319
+are runs of zero bytes, value ``v`` standing for ``v - 255`` zeros (1 to
+64). A decoded symbol is also called a token.
+
+Codes are canonical and at most 12 bits long. The first code of length 1
+is 0. The first code of length ``len + 1`` is ``(first[len] +
+count[len]) << 1``. Within a length, codes are given in list order, so
+list entry ``i`` gets the code ``first[len] + (i - base[len])``, where
+``base[len]`` is the number of entries with a shorter code.
+
+A lane's compressed bits are read most significant bit first. Word 0 of a
+segment gives the first 64 bits, starting with its bit 63, then word 1,
+and so on. Codes follow each other with no gap.
+
+Chunks
+~~~~~~
+
+Each lane's share of the tensor is coded in chunks of at most 64 granules.
+A lane holds ``N / LANES`` granules, so a tensor has ``C = ceil(N / (64 x
+LANES))`` chunks and chunk ``c`` carries ``g[c] = min(64, N / LANES - 64c)``
+granules for every lane.
+
+A chunk starts with a chunk header beat. Word ``l`` of it, for each lane
+below ``LANES``, describes the lane's segment.
+
+===== =====================================================
+bits  field of word ``l``
+===== =====================================================
+15:0  segment length ``W[l]`` in 64-bit words
+31:16 token count ``T[l]``
+47:32 granule count, which must equal ``g[c]``
+63:48 ignored
+===== =====================================================
+
+The data beats follow. The words of all segments are dealt to the lanes
+in turn: lane 0, 1, ... ``LANES - 1``, then lane 0 again, skipping every
+lane whose ``W[l]`` words have all been dealt, until none is left. Words
+fill a beat from word 0 to word 3, so a chunk has ``ceil(sum W[l] / 4)``
+data beats, and the unused words of its last data beat are padding, which
+is ignored. A chunk whose segments are all empty has no data beat.
+
+A lane's segment is good when ``1 <= W <= 96``, ``1 <= T <= 512`` and the
+granule count equals ``g[c]``. Otherwise the words of that segment are
+still dealt as ``W`` states, but the lane discards them, and the lane has
+a lane error.
+
+A segment decodes to exactly ``T`` tokens, which must produce exactly
+``8 x g[c]`` bytes. Bits left in the segment after the last token are
+ignored. With 12-bit codes a good chunk never needs more than 96 words.
+
+Tensor end
+~~~~~~~~~~
+
+The expected last beat is the last data beat of the last chunk, or the
+last chunk's header beat when that chunk has no data beat.
+
+Decompressed tensor
+-------------------
+
+The decompressed tensor has ``N`` granules. Granule ``k`` is produced by
+lane ``k mod LANES``, and each lane produces its granules in order. The
+egress beat ``b`` of a tensor carries granules ``4b`` to ``4b + 3`` in
+words 0 to 3, so a tensor is ``N / 4`` beats and ``m_axis_tlast`` is high
+on the last one. Byte ``k`` of a granule is bits ``8k+7`` to ``8k`` of
+its word.
+
+For INT8 a lane's granules are its decoded bytes in order, byte ``8i + k``
+of the lane's stream going to byte ``k`` of the lane's granule ``i``.
+
+For BF16 and FP8 the lane's decoded bytes are in stored order, and each
+block of 64 elements is regrouped before it leaves. A block is ``2h``
+granules of the lane's decoded stream, ``h`` = 8 for BF16 and 4 for FP8.
+Its first ``h`` granules hold the exponents of elements 0 to 63 and the
+next ``h`` hold the sign and mantissa fields. The block gives ``2h``
+output granules, in which output granules ``2p`` and ``2p + 1`` are made
+from stored granules ``p`` and ``h + p``.
+
+============== =============================== =========================================
+format         stored exponent of element e    stored sign and mantissa of element e
+============== =============================== =========================================
+BF16           byte ``e`` of the exponent part  byte ``e`` of the second part: bit 7 sign,
+               (8 bits)                         bits 6:0 mantissa
+FP8 E4M3       nibble ``e`` of the exponent     nibble ``e`` of the second part: bit 3 sign,
+               part (bits ``4e+3`` to ``4e``    bits 2:0 mantissa
+               of the part seen as one number)
+============== =============================== =========================================
+
+Output element ``e`` of a block is ``{sign, exponent, mantissa}``: 16 bits
+for BF16, written as bytes ``2e`` (low) and ``2e + 1`` (high) of the
+block's output, and 8 bits for FP8, written as byte ``e``. For example,
+BF16 element 0 with exponent byte ``0x7F`` and sign-mantissa byte ``0x80``
+is ``0xBF80`` (-1.0), and leaves as bytes ``0x80``, ``0xBF``.
+
+Errors
+------
+
+Errors keep the egress framing. Except for a rejected header beat, every
+compressed tensor gives exactly ``N`` granules and one ``tlast``.
+
+A lane error affects one lane. The lane keeps the bytes of all tokens it
+decoded before the fault, and fills the rest of its share of the tensor
+(``8 x N / LANES`` bytes in all) with zero bytes. It then discards its
+remaining input of the tensor. Other lanes are not affected. The next
+tensor starts clean, with no trace of the error beyond the status bits.
+
+==================================== ============================================ =========
+fault                                effect                                        status
+==================================== ============================================ =========
+header beat not valid                tensor dropped up to and including its        HEADER
+                                     tlast beat, no output
+bad table of lane ``l``              lane error, the lane keeps no byte            TABLE
+segment length, token count or       lane error at the start of the chunk          CHUNK
+granule count not good
+12-bit window at or above the last   lane error at that token                      CODE
+limit (no code matches)
+token would pass ``8 x g[c]`` bytes  lane error at that token                      OVERRUN
+last token leaves fewer than         lane error at the end of the segment          SHORT
+``8 x g[c]`` bytes
+code reaches past the segment's      lane error at that token                      WORDS
+last word, or into a padding word
+after an early tlast
+tlast before the expected last beat  early tlast handling, below                   EARLY
+no tlast on the expected last beat   later beats dropped up to and including the   LATE
+                                     tlast beat
+==================================== ============================================ =========
+
+While a code is matched, bits past the end of a segment and padding words
+read as zeros, so a decode always gives a defined length. The token is a
+fault when its code needs any such bit.
+
+Early tlast
+~~~~~~~~~~~
+
+A tlast before the expected last beat ends the compressed tensor there.
+Every lane still gives its ``N / LANES`` granules.
+
+* When the tlast comes in the tensor header, every lane fills its whole
+  share with zeros, whether or not its table was complete.
+* In a chunk, each lane decodes the words of its segment that arrived. A
+  token whose code needs a word that did not arrive is a WORDS fault. A
+  lane whose segment is complete, or whose tokens all lie in the words
+  that arrived, carries on normally.
+* Every lane's share past the end of the truncated chunk is zeros.
+
+The EARLY bit is set, and a lane that faults also sets its own bits. After
+an early tlast, ``s_axis_tready`` stays low until every lane has finished
+the tensor's input.
+
+Register map
+------------
+
+Registers are 32 bits wide, at word addresses. Bits not listed read as
+zero and ignore writes. Some registers live in the APB clock domain and
+answer at once. The others live in the core domain, and an access to them
+is passed across the clocks and takes a few cycles of each clock (at most
+12 ``apb_pclk`` cycles at the nominal clocks).
+
+======= ================ ====== ====== ===============================================
+address name             domain access use
+======= ================ ====== ====== ===============================================
+0x000   ID               APB    RO     ``0xDC0D01`` in bits 31:8, ``LANES`` in 7:0
+0x004   IRQ_ENABLE       APB    RW     interrupt enable, one bit for each status bit
+0x008   IRQ_STATUS       APB    RO     ERROR_STATUS, as seen in the APB domain, ANDed
+                                       with IRQ_ENABLE
+0x010   ERROR_STATUS     core   W1C    sticky error bits, below
+0x014   STATUS           core   RO     bit 0 busy, bits ``4+l`` lane ``l`` busy
+0x018   TENSORS          core   RO     tensors sent, counted at their tlast beat
+0x01C   DROPPED          core   RO     tensors dropped for a bad header beat
+0x020   PERF_SYMBOLS     core   RO     tokens decoded and kept by all lanes
+0x024   PERF_CYCLES      core   RO     cycles in which any lane is decoding
+0x028   PERF_LOAD        core   RO     cycles in which the table loader is busy
+0x02C   PERF_CLEAR       core   WO     writing 1 to bit 0 clears the three counters
+0x030   SCRATCH          core   RW     no function, resets to 0
+======= ================ ====== ====== ===============================================
+
+ERROR_STATUS bits: 0 HEADER, 1 TABLE, 2 CHUNK, 3 CODE, 4 OVERRUN, 5 SHORT,
+6 WORDS, 7 EARLY, 8 LATE, and ``16+l`` lane ``l`` had a lane error. A bit
+is set by the event and cleared by writing 1 to it. When an event and the
+clearing write meet in one cycle, the bit stays set.
+
+``irq`` is high while IRQ_STATUS is not zero. IRQ_STATUS follows
+ERROR_STATUS a few ``apb_pclk`` cycles late.
+
+STATUS busy is high from the tensor's first beat until its last egress
+beat has moved, and a lane is busy while it holds any of a tensor's work.
+The counters count at the core clock and wrap at 2\ :sup:`32`. A token
+that faults, and every token after it in the lane's tensor, is not
+counted in PERF_SYMBOLS. A lane is
+decoding from the cycle it takes a segment until its last token, stalls
+included. When a clear and an increment meet in one cycle, the counter
+reads 0. The throughput figures of the workload run are ``PERF_SYMBOLS /
+PERF_CYCLES`` over a literal tensor and the egress bytes per cycle from a
+tensor's first beat to its last over a zero-run tensor.
+
+An address that is not listed completes with ``apb_pslverr`` high, reads
+0, and changes nothing. A write to a read-only register is ignored with no
+error. A core-domain access while the core is in reset completes with
+``apb_pslverr`` high, reads 0 and changes nothing.
+
+APB transfers follow APB3. ``apb_pready`` is low in wait states, and
+``apb_prdata`` and ``apb_pslverr`` are valid in the cycle where
+``apb_pready`` is high.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously to its
+own clock, two cycles after the pin rises. Each must be held low for at
+least 8 cycles of ``clk`` and 8 cycles of ``apb_pclk`` (80 ns at the
+nominal clocks), with both clocks running. The two can be applied alone
+or together, in any order.
+
+While ``rst_n`` is low and for two ``clk`` cycles after it rises,
+``s_axis_tready`` and ``m_axis_tvalid`` are low, and fall as soon as
+``rst_n`` falls. A core reset clears every tensor in flight, the error
+bits, the counters and SCRATCH, and an egress tensor is cut off without
+``tlast``. The neighbours' stream ports must therefore be reset together
+with dcmp's core. A beat offered in the first cycle after the reset ends
+is taken once ``s_axis_tready`` rises, and starts a new tensor. APB
+accesses to the APB-domain registers go on during a core reset, and
+accesses to core registers fail as above.
+
+While ``apb_presetn`` is low and for two ``apb_pclk`` cycles after it
+rises, ``apb_pready`` is low. An APB reset clears IRQ_ENABLE, drops
+``irq`` and abandons an access in progress. A core-domain write that was
+in progress may or may not take effect. The streams are not affected. An
+access that starts in the first cycle after the reset ends waits until
+the APB logic leaves reset and then completes normally.
+
+Throughput
+----------
+
+Each lane retires up to two tokens a cycle, and expands up to 8 bytes a
+cycle into granules. Egress moves one beat a cycle. At four lanes a
+literal tensor decodes at eight symbols a cycle, and a tensor of long zero
+runs leaves at 32 bytes a cycle, both measured within the tensor. A new
+tensor's tables are loaded between tensors: the loader takes one counts
+beat and one symbol-list beat every four cycles, and writes a lane's table
+only once that lane has finished the previous tensor.

@@ -1,0 +1,255 @@
+dcmp implementation plan
+========================
+
+dcmp is the lossless tensor decompressor that sits in the read path of
+each DMA engine of the inference accelerator, sixteen copies to a chip. It
+takes compressed tensors on a 256-bit AXI4-Stream, decodes canonical
+Huffman codes in four lanes, expands zero runs, regroups BF16 and FP8
+blocks and sends the tensor on a 256-bit AXI4-Stream. It is one flat
+partition in ASAP7, closed at 800 MHz at the slow corner (SS, 0.63 V,
+100 C) on an L-shaped outline, with twenty SRAM macros. What is seen at
+the ports and registers is specified in :doc:`interface`, and the review
+of this plan is in :doc:`design_review`.
+
+Units and pipeline
+------------------
+
+================== ================== ====== =====================================================
+unit               module             copies what it does
+================== ================== ====== =====================================================
+ingress            dcmp_ingress       1      skid-registers the stream, checks the header beat,
+                                             frames the tensor, sends table beats to the loader,
+                                             writes descriptors and segment words into the lanes'
+                                             input buffers
+table loader       dcmp_loader        1      computes first code, base index and 13-bit limit per
+                                             length, checks each table, writes the lane's table
+                                             flops and both symbol-table macros
+decode lane        dcmp_decode_lane   LANES  input-buffer read, window, decode loop, index stage,
+                                             symbol lookup, checks, token link
+table port         dcmp_table_port    LANES  shares the symbol-table macros between loader and
+                                             lane, holds the active half, makes the table stall
+expander           dcmp_expander      LANES  token FIFO, zero-run expansion, byte packer,
+                                             ping-pong output buffers
+regrouper          dcmp_regroup       LANES  reads a full output buffer, re-interleaves BF16 and
+                                             FP8 blocks
+egress merge       dcmp_egress        1      one granule a lane into each 256-bit beat, tlast,
+                                             output skid
+APB block          dcmp_apb           1      registers, status, counters, interrupt, the only
+                                             crossing between the clocks
+================== ================== ====== =====================================================
+
+The lane pipeline runs as follows. The lane reads its input buffer ahead
+of the decoder, holding the next descriptor and the next two words, and
+feeds a 128-bit window. The decode loop takes the window at the bit
+pointer, finds the first code's length with one canonical decoder and the
+second code's length with twelve speculative decoders at offsets 1 to 12,
+and advances the pointer by the sum, all in one cycle. The index stage
+adds the base index to the code's offset from the first code of its
+length. Each symbol table has an address register at its pins, and the
+read word goes through an entry select into the token pair register. The
+pair crosses to the expander over a link with credit return. The expander
+expands runs at up to 8 bytes a cycle and packs granules into one of two
+output buffers, while the regrouper reads the other one. The egress merge
+takes one granule from each lane in turn.
+
+The decode loop
+~~~~~~~~~~~~~~~
+
+The bit-pointer advance is the one path that can't be pipelined, because
+the second code's position depends on the first code's length. From the
+pointer register it runs through the shifter, the thirteen decoders, the
+select of the second length by the first, and the pointer sum, back into
+the window and pointer registers. We keep it inside the period with four
+rules.
+
+* The window refill is decided from the pointer register at the start of
+  the cycle. When the pointer is 64 or more the window moves by one word
+  and 64 is taken off, so the refill select is not in the loop, and the
+  shifter covers 88 positions (a pointer of up to 87 plus 24 bits).
+* The pointer and the first-length registers are duplicated by load group,
+  so that no single register drives the whole shifter.
+* The pointer candidates (pointer plus every possible first length, and
+  plus every possible pair) are added in parallel with the decoders, and
+  the lengths only select among them.
+* The advance enable comes only from registers: prefetch level, token
+  credits, remaining tokens, remaining words and the table stall term.
+
+The remaining token count decides whether one or two tokens retire in the
+last cycle of a segment. The remaining word count waives the refill once
+the segment's last word is in the window, so a lane never waits for a word
+beyond its segment. The descriptor and the next segment's first two words
+are read ahead while the current segment decodes, and the window switches
+to them at the segment's last pair with no bubble.
+
+Table halves
+~~~~~~~~~~~~
+
+Each lane holds two tables, and each table half has its own flops (12
+lengths, each a 12-bit first code, a 9-bit base index and a 13-bit limit,
+34 bits) and its own half of each symbol-table macro (words 0 to 127 and
+128 to 255). The limit needs 13 bits because a complete code's last limit
+is 4096. A half bit travels with each token pair through the index stage
+and both address registers, and each stage reads its flops and macro half
+by its own bit. A half is handed back to the loader only when no valid
+stage carries it. In the base revision the loader writes a lane's idle
+half only while the lane is idle.
+
+Errors
+~~~~~~
+
+Only a bad header beat drops a tensor. It is checked before anything is
+written. Every other fault is a lane error, and the lane fills the rest of
+its share of the tensor with zeros, so the egress framing always holds.
+The ingress derives each chunk's granule count from the tensor length, so
+a bad granule field in a chunk header can't shift a lane against the
+others. The header beat carries each lane's symbol count, so a corrupt
+count in a lane's table can't lose the position of the next lane's table.
+After an early tlast the ingress pads open segments with zero words and
+tells each lane where the padding starts, so that padding never decodes as
+data.
+
+Memories
+--------
+
+=============== ================== ================ ======== ===== ========================
+group           macro              size (um)        per lane total wrapper
+=============== ================== ================ ======== ===== ========================
+input buffer    fakeregfile_128x64 8.36 x 33.6      1        4     dcmp_sram_1r1w_128x64
+symbol table    fakeram_256x64     16.72 x 42.0     2        8     dcmp_sram_1rw_256x64
+output buffer   fakeram7_128x64    16.72 x 21.6     2        8     dcmp_sram_1rw_128x64
+=============== ================== ================ ======== ===== ========================
+
+The macros take 9,631 um2. Their pins sit on one vertical edge on M4 (west
+in R0). Only R0 and MY are used. The platform ships typical-only Liberty
+for them and models that don't match every pin, so the project has its
+own models in ``sim/macros``, and their timing carries a 10% derate.
+Figures that rest on these views are estimates.
+
+An input buffer holds 128 words. A segment is at most 96 words plus its
+descriptor, and every lane holds its whole segment of chunk ``n`` before
+any word of chunk ``n + 1`` arrives, so the egress merge can always drain
+chunk ``n`` and the lanes can't deadlock.
+
+Clocks, resets and modes
+------------------------
+
+========= =========== ======= ======= ============================================
+clock     port        func    shift   domain
+========= =========== ======= ======= ============================================
+clk       clk         1.25 ns 10 ns   everything but the APB slave
+apb_pclk  apb_pclk    10 ns   10 ns   APB slave, APB-domain registers, irq
+========= =========== ======= ======= ============================================
+
+The two clocks are asynchronous. Uncertainty is 30 ps for setup and 8 ps
+for hold in both modes, with 5% OCV derates on cells and nets. The only
+crossing is inside ``dcmp_apb``. Core-domain registers are reached by a
+four-phase request and acknowledge handshake through two-flop
+synchronizers, with address and data held steady while the request is
+high (the scheme of *Verification of a Floating-Point Coprocessor and Its
+Composition with a Central Processing Unit*, section 3.2). The error bits
+are sticky levels and each is synchronized alone into the APB domain for
+the interrupt. Each crossing has a ``set_max_delay -ignore_clock_latency``
+bound of one core period and no hold check.
+
+Each reset is synchronized in its own domain by ``dcmp_reset_sync``, the
+only registers with an asynchronous clear, because ASAP7's scan flops have
+none. In test mode the synchronizer is bypassed. The synchronized reset is
+ORed into every hand-placed clock-gate enable, and ``s_axis_tready``,
+``m_axis_tvalid`` and ``apb_pready`` are ANDed with the synchronizer
+output so that they fall as soon as a reset is asserted. Each reset must
+be held for 8 cycles of both clocks (80 ns). That covers the two
+synchronizer stages, the handshake's request and acknowledge synchronizers
+in the other domain, and one cycle for every synchronously reset register.
+
+Modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift``
+(both 1, both clocks at 100 MHz). Clock gates use the ASAP7 ICG behind
+``dcmp_clock_gate`` with the test enable on ``scan_en``. Full scan uses 16
+chains: 0 to 14 on ``clk``, balanced within 5%, and 15 on ``apb_pclk``,
+stitched by location after the first global placement. No chain ends on
+a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is a square of side ``S`` with its north-east quarter removed,
+where the DMA descriptor queue's SRAM cluster sits. The notch carries no
+cells, wires or pins on any layer.
+
+::
+
+  y=S   +---------------------------------+
+        | IB |   decode   | ST0 | ST1 | b |  lane 3
+        | IB |   decode   | ST0 | ST1 | b |  lane 2
+  y=S/2 +---------------------------------+-------------------------------+
+        | IB |   decode   | ST0 | ST1 | b |  OB OB      OB OB   (row 1)   |
+        |    |            |     |     |   |  expanders, regroupers,      | egress
+        | IB |   decode   | ST0 | ST1 | b |  OB OB      OB OB   (row 0)   |
+  y=0   +---------------------------------+-------------------------------+
+        x=0  ingress pins               x=S/2                          x=S
+
+Data flows west to east. Ingress pins on the west edge cross over the
+input-buffer column on M6. Each lane owns a band of height ``S/4`` in the
+west arm: input buffer (MY, pins east), decode channel, ST0 (R0, pins
+west into the decode channel) and ST1 (MY, pins east into the back
+channel). Only 9-bit symbols and 8-bit addresses cross the symbol-table
+columns while decoding. The token pair, about 20 bits a lane, is the
+narrowest point of the data flow, and it is where traffic passes under
+the notch into the east arm. The east arm holds the eight output buffers
+in two rows of four, each lane's pair facing one channel (MY, channel,
+R0), with the expanders and regroupers at those channels, and the merge,
+the egress registers and the APB block in the band between the rows.
+
+Sizes
+~~~~~
+
+The utilization target is 52% of the free area, which is the L's area
+``3 S^2 / 4`` less the macros' 9,631 um2. For a standard-cell area ``A``
+the side is
+
+.. math:: S = \sqrt{\tfrac{4}{3}\,(A / 0.52 + 9631)}
+
+so the first estimate of 6,500 um2 gives 171.8 um, and each 1% of cell area
+moves ``S`` by about 0.5 um. Four symbol tables stacked in one column take
+168 um, so the column needs ``S`` of at least 170 um. The output-buffer
+rows are four macros of 16.72 um and two channels wide (about 80 um) and
+fit down to ``S`` of about 160 um.
+
+Pins
+~~~~
+
+The west edge carries ``clk``, ``rst_n`` and the 259 ingress pins, about
+0.66 um apart. The short east edge (``S/2``) carries the 259 egress pins,
+about 0.33 um apart, which is seven M5 tracks. The short north edge carries
+the APB, interrupt and test pins (118), about 0.73 um apart. The pin order
+is written by ``flow/pins.py``.
+
+Power grid
+----------
+
+M1 and M2 rails follow the rows. M5 and M6 straps cover the core and run
+over the macros' M4 supply pins. M7 carries only via stacks, and an M8 and
+M9 mesh forms the block's supply pins. Signal routing stays on M1 to M7.
+The static drop limit is 3% of the supply per rail at the typical corner,
+with each SRAM counted at 1.8 mW, so at 0.7 V the budget is 21 mV. The
+first power estimate is about 60 mW at TT, 36 mW of it in the SRAMs.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the middle of the west edge. The tree is built from
+the registers up, with the SRAM clock pins balanced to the register tree,
+and port registers within 5% of the period of the mean arrival (62 ps).
+
+ECO
+---
+
+The base revision reloads a table half only while its lane is idle. The
+ECO revision lets the loader fill the idle half while the lane decodes,
+stalls the lane on each write cycle, adds one flop per lane that marks
+the idle half as loaded, and stalls decode at a tensor boundary until that
+flop is set. The change lies in ``dcmp_table_port``, beside the symbol
+tables, at about 100 gates and four flops. The base already carries the
+per-stage half bits and the first-chunk flag that the ECO needs. The ECO
+is a script on the routed base database, with macros, pins and the clock
+tree frozen and at most 400 cells added or moved, and its RTL change is a
+patch in ``eco/``.
