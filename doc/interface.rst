@@ -152,7 +152,7 @@ is ignored. A chunk whose segments are all empty has no data beat.
 
 A lane's segment is good when ``1 <= W <= 96``, ``1 <= T <= 512`` and the
 granule count equals ``g[c]``. Otherwise the words of that segment are
-still dealt as ``W`` states, but the lane discards them, and the lane has
+still dealt as its ``W`` field says, but the lane discards them, and the lane has
 a lane error.
 
 A segment decodes to exactly ``T`` tokens, which must produce exactly
@@ -239,6 +239,13 @@ While a code is matched, bits past the end of a segment and padding words
 read as zeros, so a decode always gives a defined length. The token is a
 fault when its code needs any such bit.
 
+A lane reports only its first fault in a tensor, and later fields of that
+lane in the same tensor are not judged. When one token meets several
+faults, CODE is reported before WORDS and WORDS before OVERRUN. SHORT is
+not a token fault, so the tokens of a short segment are kept and counted.
+A table is judged once its last list beat has arrived, and a table that an
+early tlast cuts short is not judged and sets no bit.
+
 Early tlast
 ~~~~~~~~~~~
 
@@ -253,7 +260,9 @@ Every lane still gives its ``N / LANES`` granules.
   that arrived, carries on normally.
 * Every lane's share past the end of the truncated chunk is zeros.
 
-The EARLY bit is set, and a lane that faults also sets its own bits. After
+The EARLY bit is set, and a lane that faults also sets its own bits. A
+lane that only fills with zeros because of the early tlast sets no lane
+bit. After
 an early tlast, ``s_axis_tready`` stays low until every lane has finished
 the tensor's input.
 
