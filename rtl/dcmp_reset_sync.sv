@@ -1,0 +1,26 @@
+// Reset synchronizer: asserted at once, released on the second clock edge
+module dcmp_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic first;
+  logic second;
+
+  // These are the only asynchronous-clear flops of the design.
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      first <= 1'b0;
+      second <= 1'b0;
+    end else begin
+      first <= 1'b1;
+      second <= first;
+    end
+  end
+
+  // Scan controls the reset from the pin.
+  assign rst_n_out = test_mode ? rst_n_in : second;
+
+endmodule
