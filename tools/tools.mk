@@ -1,0 +1,21 @@
+# Command lines of the synthesis, layout, simulation and equivalence tools.
+# The Makefile includes this file. Each recipe variable is called with $(call NAME,...).
+
+SYNTH_EXE ?= gatesyn
+LAYOUT_EXE ?= laypnr
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+
+# Synthesis: $(1) output folder. The script reads cells first and macros last.
+synth_command = $(SYNTH_EXE) --run-record $(1)/synth.run.json tools/synth.tcl \
+  $(TOP) $(LANES) $(THREADS) $(1)/rtl_files.f $(SDC_FUNC) $(1) $(SYNTH_LIBERTY) $(MACRO_LIBERTY)
+
+# Layout stage: $(1) stage script, $(2) log file.
+layout_command = $(LAYOUT_EXE) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1)
+
+# Version lines for the tool table
+tool_versions = $(SYNTH_EXE) --version; $(LAYOUT_EXE) --version; $(SIM_EXE) --version; $(EQUIV_EXE) --version
+
+.PHONY: tool-versions
+tool-versions:
+	@$(tool_versions)
