@@ -1,0 +1,55 @@
+# Flow settings by stage. Exported, so that the stage scripts read them as environment variables.
+
+# Design
+export TOP ?= dcmp
+export LANES ?= 4
+export THREADS ?= 8
+
+# Kit
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export LIB_DIR ?= $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS ?= $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACROS ?= fakeregfile_128x64 fakeram_256x64 fakeram7_128x64
+export MACRO_LEFS ?= $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export MACRO_LIBERTY ?= $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# Slow corner cells: LVT leads and gives the flops, RVT follows, SLVT only for logic.
+vt_libraries = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz
+export SYNTH_LIBERTY ?= $(call vt_libraries,LVT) $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(call vt_libraries,RVT) $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(call vt_libraries,SLVT)
+export SLOW_LIBERTY ?= $(SYNTH_LIBERTY) $(MACRO_LIBERTY)
+export SLVT_LIMIT_PCT ?= 25
+
+# Floorplan
+export OUTLINE_SIDE ?= 172.0
+export CELL_UTILIZATION_PCT ?= 52
+export CORE_MARGIN ?= 1.35
+export SITE ?= asap7sc7p5t
+export OB_CHANNEL ?= 8.64
+export MACRO_PIN_HALO ?= 1.08
+export MACRO_ROW_HALO ?= 1.08
+export TAP_CELL ?= TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE ?= 25
+export DECODE_CHANNEL ?= 38.1
+export WEST_PIN_LAYERS ?= M6
+export EAST_PIN_LAYERS ?= M4 M6
+export NORTH_PIN_LAYERS ?= M5 M7
+
+# Power grid
+export SUPPLY_PIN_LAYERS ?= M8 M9
+
+# Scan
+export SCAN_CHAINS_CORE ?= 15
+export SCAN_BALANCE_PCT ?= 5
+export SCAN_SYNC_FIRST_STAGE ?= *.first$$*
+
+# Placement
+export PLACE_DENSITY ?= 0.60
+export MIN_ROUTING_LAYER ?= M1
+export MAX_ROUTING_LAYER ?= M7
+export DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* ICG*
