@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work against the requirements alone.
 Each finding below was shown with a failing case, and the plan was fixed
 before the RTL was written. A later review of the plan added the cases
-S1 to S4. The last column names the bench run (``+test=NAME`` in
+S1 to S4, and a review of the parts that changed during the RTL work (the
+decode loop, the table flops and the stream rules) added V1 to V10. The last column names the bench run (``+test=NAME`` in
 ``tb/README.rst``) or the flow run in ``runs/`` that covers each one.
 
 === ========================================== ======== ================================================ ==========================
@@ -66,4 +67,28 @@ S3  A count above 320 loses the position of    serious  each lane's symbol count
 S4  Zero words that complete a truncated       serious  the ingress reports where padding starts; a      bench ``errors_stream``
     segment decode as the all-zero code's               code that reaches a padding word is a WORDS      (early_tlast_zero_code)
     symbol                                              fault
-=== ========================================== ======== ================================================ ==========================
+=== ========================================== ======== =============================================V1  An APB access to a core register when    serious  the APB block sees the core reset through its   bench ``reset_core``
+    the core reset starts waits through the             own synchronizer and ends a waiting access with   (reset in every cycle of
+    reset and then performs a stale write               pslverr; after its reset the core side serves    a core-register access)
+                                                        a request only after seeing it low
+V2  Outcome of an access in flight at a core   minor    specified: completes normally or with pslverr,   bench ``reset_core``
+    reset was not specified                             and an access just after the reset completes
+V3  Early tlast on a chunk header: WORDS       minor    specified: every good segment has a WORDS fault  bench ``errors_stream``
+    fault or plain zero fill was ambiguous              and sets its lane bit                            (early_chunk_header)
+V4  Bits past a segment's end come from the    minor    already handled: the prefetched word is masked   bench ``errors_chunk``
+    prefetched word, so a WORDS fault could             to zero when no segment word is left, from        (err_words)
+    read as CODE                                        registers outside the loop
+V5  A chunk header fault raised by the         minor    already handled: the verdict travels in the      not yet a directed case
+    ingress would be reported out of stream             lane's descriptor and the lane raises it, only
+    order, after a later lane fault                     as its first fault of the tensor
+V6  At three lanes a beat takes two granules   minor    plan corrected; the merge takes four granules a  not run: LANES = 3 is not
+    from one lane                                       beat in turn                                     the built value
+V7  The plan's error summary implied that a    minor    plan corrected                                   none needed
+    late tlast zero-fills
+V8  Table flops hold a limit and an offset,    minor    plan states the equivalence and the flop count   bench ``codes``
+    not the first code and base index
+V9  How late irq follows a clearing write      minor    specified: IRQ_STATUS within 4 apb_pclk cycles,  bench ``registers``
+    was not specified                                   irq one cycle later
+V10 How long the ready outputs stay low after  minor    specified: up to four cycles of their clock      bench ``reset_core``,
+    reset was not specified                                                                              ``reset_apb``
+=== ==========================

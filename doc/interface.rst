@@ -259,6 +259,9 @@ Every lane still gives its ``N / LANES`` granules.
   lane whose segment is complete, or whose tokens all lie in the words
   that arrived, carries on normally.
 * Every lane's share past the end of the truncated chunk is zeros.
+* When the tlast falls on a chunk header beat that has data beats, no
+  word of the chunk has arrived, so every lane with a good segment has a
+  WORDS fault at its first token and sets its lane bit.
 
 The EARLY bit is set, and a lane that faults also sets its own bits. A
 lane that only fills with zeros because of the early tlast sets no lane
@@ -299,7 +302,9 @@ is set by the event and cleared by writing 1 to it. When an event and the
 clearing write meet in one cycle, the bit stays set.
 
 ``irq`` is high while IRQ_STATUS is not zero. IRQ_STATUS follows
-ERROR_STATUS a few ``apb_pclk`` cycles late.
+ERROR_STATUS within 4 ``apb_pclk`` cycles, and ``irq`` one cycle after
+IRQ_STATUS, so after a clearing write completes ``irq`` can stay high for
+up to 5 cycles.
 
 STATUS busy is high from the tensor's first beat until its last egress
 beat has moved, and a lane is busy while it holds any of a tensor's work.
@@ -315,7 +320,12 @@ tensor's first beat to its last over a zero-run tensor.
 An address that is not listed completes with ``apb_pslverr`` high, reads
 0, and changes nothing. A write to a read-only register is ignored with no
 error. A core-domain access while the core is in reset completes with
-``apb_pslverr`` high, reads 0 and changes nothing.
+``apb_pslverr`` high, reads 0 and changes nothing. An access that is in
+progress when ``rst_n`` falls either completes normally, when the core
+answered before the reset reached it, or completes in this way. An access
+that starts in the first cycles after the core leaves reset waits and
+completes normally. The APB side sees the core's reset through its own
+synchronizer, so an access is never left waiting for a core in reset.
 
 APB transfers follow APB3. ``apb_pready`` is low in wait states, and
 ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle where
@@ -325,12 +335,12 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released synchronously to its
-own clock, two cycles after the pin rises. Each must be held low for at
+own clock, after two edges of that clock. Each must be held low for at
 least 8 cycles of ``clk`` and 8 cycles of ``apb_pclk`` (80 ns at the
 nominal clocks), with both clocks running. The two can be applied alone
 or together, in any order.
 
-While ``rst_n`` is low and for two ``clk`` cycles after it rises,
+While ``rst_n`` is low and for up to four ``clk`` cycles after it rises,
 ``s_axis_tready`` and ``m_axis_tvalid`` are low, and fall as soon as
 ``rst_n`` falls. A core reset clears every tensor in flight, the error
 bits, the counters and SCRATCH, and an egress tensor is cut off without
@@ -340,8 +350,8 @@ is taken once ``s_axis_tready`` rises, and starts a new tensor. APB
 accesses to the APB-domain registers go on during a core reset, and
 accesses to core registers fail as above.
 
-While ``apb_presetn`` is low and for two ``apb_pclk`` cycles after it
-rises, ``apb_pready`` is low. An APB reset clears IRQ_ENABLE, drops
+While ``apb_presetn`` is low and for up to four ``apb_pclk`` cycles after
+it rises, ``apb_pready`` is low. An APB reset clears IRQ_ENABLE, drops
 ``irq`` and abandons an access in progress. A core-domain write that was
 in progress may or may not take effect. The streams are not affected. An
 access that starts in the first cycle after the reset ends waits until

@@ -50,29 +50,37 @@ read word goes through an entry select into the token pair register. The
 pair crosses to the expander over a link with credit return. The expander
 expands runs at up to 8 bytes a cycle and packs granules into one of two
 output buffers, while the regrouper reads the other one. The egress merge
-takes one granule from each lane in turn.
+takes granules from the lanes in turn, four to a beat, which at four lanes
+is one from each lane and at three lanes takes two from one lane.
 
 The decode loop
 ~~~~~~~~~~~~~~~
 
 The bit-pointer advance is the one path that can't be pipelined, because
-the second code's position depends on the first code's length. From the
-pointer register it runs through the shifter, the thirteen decoders, the
-select of the second length by the first, and the pointer sum, back into
-the window and pointer registers. We keep it inside the period with four
-rules.
+the second code's position depends on the first code's length. We keep it
+inside the period with these rules.
 
+* The 24 bits at the pointer are held in their own register, in four
+  copies by load group (decoders 0 to 3, 4 to 7, 8 to 12, and the pair
+  stage). The thirteen decoders read that register directly, so the
+  shifter is not in the loop.
+* The 88-position shifter runs beside the decoders, from the pointer, the
+  window and the prefetched word, and finds the 24 bits that follow. The
+  next value of the bit register is a select of those 48 bits by the first
+  length and then by the second length.
 * The window refill is decided from the pointer register at the start of
   the cycle. When the pointer is 64 or more the window moves by one word
-  and 64 is taken off, so the refill select is not in the loop, and the
-  shifter covers 88 positions (a pointer of up to 87 plus 24 bits).
-* The pointer and the first-length registers are duplicated by load group,
-  so that no single register drives the whole shifter.
-* The pointer candidates (pointer plus every possible first length, and
-  plus every possible pair) are added in parallel with the decoders, and
-  the lengths only select among them.
+  and 64 is taken off, so the refill select is not in the loop.
+* The pointer candidates (pointer plus 2 to 24) are added in parallel with
+  the decoders from a copy of the pointer register, and the two lengths
+  only select among them.
 * The advance enable comes only from registers: prefetch level, token
   credits, remaining tokens, remaining words and the table stall term.
+
+The plan first had the shifter inside the loop (pointer, shifter,
+decoders, selects, pointer). Synthesized alone at SS that gave 80 ps of
+slack, with the shifter outputs driving about 90 pins each, so we moved
+the shifter beside the decoders (434 ps of slack, see ``runs/``).
 
 The remaining token count decides whether one or two tokens retire in the
 last cycle of a segment. The remaining word count waives the refill once
@@ -84,11 +92,13 @@ to them at the segment's last pair with no bubble.
 Table halves
 ~~~~~~~~~~~~
 
-Each lane holds two tables, and each table half has its own flops (12
-lengths, each a 12-bit first code, a 9-bit base index and a 13-bit limit,
-34 bits) and its own half of each symbol-table macro (words 0 to 127 and
-128 to 255). The limit needs 13 bits because a complete code's last limit
-is 4096. A half bit travels with each token pair through the index stage
+Each lane holds two tables, and each table half has its own flops and its
+own half of each symbol-table macro (words 0 to 127 and 128 to 255). For
+each length the flops hold the left-justified limit in its meaningful
+bits (13 at length 12, because a complete code's last limit is 4096) and
+a 9-bit offset, the base index less the first code, so that the index is
+the code plus the offset. That is 198 flops a half, where first
+code, base and limit at full width would take 408. A half bit travels with each token pair through the index stage
 and both address registers, and each stage reads its flops and macro half
 by its own bit. A half is handed back to the loader only when no valid
 stage carries it. In the base revision the loader writes a lane's idle
@@ -98,8 +108,12 @@ Errors
 ~~~~~~
 
 Only a bad header beat drops a tensor. It is checked before anything is
-written. Every other fault is a lane error, and the lane fills the rest of
-its share of the tensor with zeros, so the egress framing always holds.
+written. A fault in a lane's table, chunk field or codes is a lane error,
+and the lane fills the rest of its share of the tensor with zeros, so the
+egress framing always holds. A late tlast only drops the extra beats, and
+an early tlast ends every lane's share with zeros. The ingress checks a
+chunk header's fields when it takes the beat but writes the verdict into
+the lane's descriptor, so the lane reports it in stream order.
 The ingress derives each chunk's granule count from the tensor length, so
 a bad granule field in a chunk header can't shift a lane against the
 others. The header beat carries each lane's symbol count, so a corrupt

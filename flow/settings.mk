@@ -26,7 +26,8 @@ export SLOW_LIBERTY ?= $(SYNTH_LIBERTY) $(MACRO_LIBERTY)
 export SLVT_LIMIT_PCT ?= 25
 
 # Floorplan
-export OUTLINE_SIDE ?= 172.0
+# Side from the first synthesis (runs/trial_synthesis.rst), fixed again at RTL freeze
+export OUTLINE_SIDE ?= 178.2
 export CELL_UTILIZATION_PCT ?= 52
 export CORE_MARGIN ?= 1.35
 export SITE ?= asap7sc7p5t

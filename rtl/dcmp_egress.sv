@@ -138,11 +138,20 @@ module dcmp_egress #(
   always_ff @(posedge clk) begin
     if (out_load) begin
       out_data <= skid_valid ? skid_data : beat_data;
-      out_last <= skid_valid ? skid_last : beat_last;
     end
     if (skid_load) begin
       skid_data <= beat_data;
       skid_last <= beat_last;
+    end
+  end
+
+  // tlast is a control output, so it resets and stays low without a beat,
+  // while the queue behind it holds no known value after reset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_last <= 1'b0;
+    end else if (out_load) begin
+      out_last <= skid_valid ? skid_last : emit && beat_last;
     end
   end
 
