@@ -231,7 +231,7 @@ module dcmp_apb #(
   logic        acknowledge_pclk;
   logic        core_reset_pclk;
   logic [1:0]  reset_cycles;
-  logic        setup;
+  logic        selected;
   logic [9:0]  word_address;
   logic        local_access;
   logic        core_access;
@@ -263,7 +263,9 @@ module dcmp_apb #(
 
   assign irq_status = {{(32 - ERROR_BITS){1'b0}}, error_pclk} & irq_enable;
 
-  assign setup = psel && !penable;
+  // A transfer is taken on psel alone: a setup phase that fell inside the
+  // APB reset is then still served in its access phase.
+  assign selected = psel;
   assign word_address = paddr[11:2];
   assign local_access = word_address == ADDRESS_ID || word_address == ADDRESS_IRQ_ENABLE
                      || word_address == ADDRESS_IRQ_STATUS;
@@ -306,7 +308,7 @@ module dcmp_apb #(
       case (state)
         APB_IDLE: begin
           reset_cycles <= '0;
-          if (setup) begin
+          if (selected) begin
             if (local_access) begin
               pready <= 1'b1;
               prdata <= local_value;
