@@ -67,7 +67,7 @@ S3  A count above 320 loses the position of    serious  each lane's symbol count
 S4  Zero words that complete a truncated       serious  the ingress reports where padding starts; a      bench ``errors_stream``
     segment decode as the all-zero code's               code that reaches a padding word is a WORDS      (early_tlast_zero_code)
     symbol                                              fault
-=== ========================================== ======== =============================================V1  An APB access to a core register when    serious  the APB block sees the core reset through its   bench ``reset_core``
+V1  An APB access to a core register when      serious  the APB block sees the core reset through its    bench ``reset_core``
     the core reset starts waits through the             own synchronizer and ends a waiting access with   (reset in every cycle of
     reset and then performs a stale write               pslverr; after its reset the core side serves    a core-register access)
                                                         a request only after seeing it low
@@ -91,4 +91,4 @@ V9  How late irq follows a clearing write      minor    specified: IRQ_STATUS wi
     was not specified                                   irq one cycle later
 V10 How long the ready outputs stay low after  minor    specified: up to four cycles of their clock      bench ``reset_core``,
     reset was not specified                                                                              ``reset_apb``
-=== ==========================
+=== ========================================== ======== ================================================ ==========================

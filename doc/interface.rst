@@ -76,8 +76,8 @@ bits       field
 23:16      format: 0 INT8, 1 BF16, 2 FP8 E4M3
 31:24      lane count, equal to ``LANES``
 63:32      length ``N`` of the decompressed tensor in 8-byte granules
-64+16l+15  symbol count ``n[l]`` of lane ``l`` (field ``4+l``, 16 bits),
-:64+16l    for each ``l`` below ``LANES``
+16l+79     symbol count ``n[l]`` of lane ``l`` (field ``4+l``), for each
+to 16l+64  ``l`` below ``LANES``
 others     ignored
 ========== ============================================================
 

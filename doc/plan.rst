@@ -8,8 +8,8 @@ Huffman codes in four lanes, expands zero runs, regroups BF16 and FP8
 blocks and sends the tensor on a 256-bit AXI4-Stream. It is one flat
 partition in ASAP7, closed at 800 MHz at the slow corner (SS, 0.63 V,
 100 C) on an L-shaped outline, with twenty SRAM macros. What is seen at
-the ports and registers is specified in :doc:`interface`, and the review
-of this plan is in :doc:`design_review`.
+the ports and registers is specified in the *dcmp interface
+specification*, and the review of this plan is kept in *Design review*.
 
 Units and pipeline
 ------------------

@@ -1,0 +1,1636 @@
+// Self-checking top-level testbench of dcmp
+`timescale 1ns/1ps
+
+module dcmp_tb;
+
+  // Limits
+  localparam int MaxBeats = 4096;
+  localparam int StallCycles = 5000;
+  localparam int ApbTimeout = 64;
+  localparam int CoreAccessLimit = 12;
+  localparam real ApbPeriod = 9.998;
+  localparam real ApbPhase = 3.7;
+  localparam real MinResetNs = 80.0;
+
+  // Register map
+  localparam logic [11:0] RegId = 12'h000;
+  localparam logic [11:0] RegIrqEnable = 12'h004;
+  localparam logic [11:0] RegIrqStatus = 12'h008;
+  localparam logic [11:0] RegErrorStatus = 12'h010;
+  localparam logic [11:0] RegStatus = 12'h014;
+  localparam logic [11:0] RegTensors = 12'h018;
+  localparam logic [11:0] RegDropped = 12'h01C;
+  localparam logic [11:0] RegPerfSymbols = 12'h020;
+  localparam logic [11:0] RegPerfCycles = 12'h024;
+  localparam logic [11:0] RegPerfLoad = 12'h028;
+  localparam logic [11:0] RegPerfClear = 12'h02C;
+  localparam logic [11:0] RegScratch = 12'h030;
+
+  // Egress ready patterns
+  localparam int ReadyHigh = 0;
+  localparam int ReadyToggle = 1;
+  localparam int ReadyRandom = 2;
+  localparam int ReadyBursts = 3;
+  localparam int ReadyLow = 4;
+
+  // Core reset cut points
+  localparam int CutInput = 0;
+  localparam int CutOutput = 1;
+  localparam int CutStalled = 2;
+  localparam int CutIdle = 3;
+
+  // Reset kinds
+  localparam int ResetCore = 0;
+  localparam int ResetApb = 1;
+  localparam int ResetBoth = 2;
+
+  // Ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic [255:0] s_axis_tdata = '0;
+  logic s_axis_tvalid = 1'b0;
+  wire s_axis_tready;
+  logic s_axis_tlast = 1'b0;
+  wire [255:0] m_axis_tdata;
+  wire m_axis_tvalid;
+  logic m_axis_tready = 1'b1;
+  wire m_axis_tlast;
+  logic apb_pclk = 1'b0;
+  logic apb_presetn = 1'b1;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire irq;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  dcmp dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tlast(s_axis_tlast),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tlast(m_axis_tlast),
+    .apb_pclk(apb_pclk),
+    .apb_presetn(apb_presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .irq(irq),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Clocks
+  // apb_pclk runs 2 ps short of 10 ns, so its phase against clk drifts
+  // through every position instead of repeating one.
+  real clk_period = 1.25;
+  real reset_hold = MinResetNs;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.25;
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(ApbPhase);
+    forever begin
+      apb_pclk = ~apb_pclk;
+      #(ApbPeriod / 2.0);
+    end
+  end
+
+  // Random numbers
+  logic [31:0] random_state = 32'h2545_F491;
+
+  function automatic logic [31:0] random_word();
+    logic [31:0] x;
+    x = random_state;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    random_state = x;
+    return x;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    logic [31:0] word;
+    word = random_word();
+    return int'(word % 32'(limit));
+  endfunction
+
+  // Reporting
+  string test_name = "formats";
+  int error_count = 0;
+  int lanes = 4;
+
+  task automatic fail_now(input string message);
+    $display("[%0.3f ns] BENCH FAIL: %s", $realtime, message);
+    $finish(0);
+  endtask
+
+  function automatic void report_error(input string message);
+    error_count++;
+    $display("[%0.3f ns] ERROR %s", $realtime, message);
+    if (error_count >= 20) begin
+      $display("BENCH FAIL: stopped after %0d errors", error_count);
+      $finish(0);
+    end
+  endfunction
+
+  // Stream source
+  logic [256:0] input_queue[$];
+  int gap_percent = 0;
+  longint input_beats = 0;
+  longint cycle = 0;
+  longint progress_cycle = 0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_axis_tvalid <= 1'b0;
+      s_axis_tlast <= 1'b0;
+    end else begin
+      if (s_axis_tvalid && s_axis_tready) begin
+        if (input_queue.size() != 0) void'(input_queue.pop_front());
+        input_beats++;
+        progress_cycle = cycle;
+      end
+      if (!s_axis_tvalid || s_axis_tready) begin
+        if (input_queue.size() != 0 && random_below(100) >= gap_percent) begin
+          s_axis_tvalid <= 1'b1;
+          s_axis_tdata <= input_queue[0][255:0];
+          s_axis_tlast <= input_queue[0][256];
+        end else begin
+          logic [31:0] noise;
+          noise = random_word();
+          s_axis_tvalid <= 1'b0;
+          s_axis_tdata <= {8{noise}};
+          s_axis_tlast <= noise[7];
+        end
+      end
+    end
+  end
+
+  // Egress ready
+  int ready_mode = ReadyHigh;
+  int ready_percent = 50;
+  int burst_left = 0;
+
+  always @(posedge clk) begin
+    case (ready_mode)
+      ReadyHigh: m_axis_tready <= 1'b1;
+      ReadyToggle: m_axis_tready <= ~m_axis_tready;
+      ReadyRandom: m_axis_tready <= (random_below(100) < ready_percent);
+      ReadyBursts: begin
+        if (burst_left == 0) begin
+          m_axis_tready <= ~m_axis_tready;
+          burst_left = 1 + random_below(24);
+        end else begin
+          burst_left--;
+        end
+      end
+      default: m_axis_tready <= 1'b0;
+    endcase
+  end
+
+  // Egress monitor
+  logic [256:0] expected_queue[$];
+  string expected_case[$];
+  int expected_index[$];
+  longint output_beats = 0;
+  int core_release_edges = 0;
+  bit egress_waiting = 1'b0;
+  logic [256:0] egress_held;
+  bit measure_armed = 1'b0;
+  bit measure_done = 1'b0;
+  longint measure_first = 0;
+  longint measure_last = 0;
+  longint measure_count = 0;
+
+  function automatic void check_egress_beat(input logic [256:0] beat);
+    logic [256:0] expected;
+    string name;
+    int index;
+    int word;
+    if (expected_queue.size() == 0) begin
+      report_error($sformatf("unexpected egress beat, tlast %0b, word 0 %016h", beat[256], beat[63:0]));
+      return;
+    end
+    expected = expected_queue.pop_front();
+    name = expected_case.pop_front();
+    index = expected_index.pop_front();
+    if (beat == expected) return;
+    word = 0;
+    while (word < 3 && beat[64*word +: 64] == expected[64*word +: 64]) word++;
+    report_error($sformatf("%s egress beat %0d: tlast %0b (expected %0b), word %0d %016h (expected %016h)",
+                           name, index, beat[256], expected[256], word,
+                           beat[64*word +: 64], expected[64*word +: 64]));
+  endfunction
+
+  always @(posedge clk) begin
+    logic [256:0] beat;
+    cycle++;
+    beat = {m_axis_tlast, m_axis_tdata};
+    if (!rst_n || core_release_edges < 2) begin
+      if (s_axis_tready) report_error("s_axis_tready high during core reset");
+      if (m_axis_tvalid) report_error("m_axis_tvalid high during core reset");
+      if (rst_n) core_release_edges++;
+      egress_waiting = 1'b0;
+    end else begin
+      if (egress_waiting && !m_axis_tvalid) report_error("m_axis_tvalid fell before its beat moved");
+      else if (egress_waiting && beat != egress_held) report_error("egress beat changed before it moved");
+      if (m_axis_tvalid && input_beats == 0) report_error("egress not idle after core reset: tvalid before any input beat");
+      if (m_axis_tvalid && m_axis_tready) begin
+        output_beats++;
+        progress_cycle = cycle;
+        check_egress_beat(beat);
+        if (measure_armed) begin
+          if (measure_count == 0) measure_first = cycle;
+          measure_count++;
+          if (m_axis_tlast) begin
+            measure_last = cycle;
+            measure_armed = 1'b0;
+            measure_done = 1'b1;
+          end
+        end
+      end
+      egress_waiting = m_axis_tvalid && !m_axis_tready;
+      egress_held = beat;
+    end
+  end
+
+  // Outputs at reset assertion
+  always @(negedge rst_n) begin
+    #0.001;
+    if (!rst_n && s_axis_tready) report_error("s_axis_tready did not fall with rst_n");
+    if (!rst_n && m_axis_tvalid) report_error("m_axis_tvalid did not fall with rst_n");
+  end
+
+  always @(negedge apb_presetn) begin
+    #0.001;
+    if (!apb_presetn && apb_pready) report_error("apb_pready did not fall with apb_presetn");
+  end
+
+  // APB reset monitor
+  int apb_release_edges = 0;
+
+  always @(posedge apb_pclk) begin
+    if (!apb_presetn || apb_release_edges < 2) begin
+      if (apb_pready) report_error("apb_pready high during APB reset");
+      if (apb_presetn) apb_release_edges++;
+    end
+  end
+
+  always @(posedge apb_presetn) begin
+    if (irq) report_error("irq still high at the end of an APB reset");
+  end
+
+  // APB master
+  // Pins are driven from this block with non-blocking assignments, since
+  // the simulator turns them into blocking ones inside tasks, which would
+  // race the design at the clock edge. The block also checks each answer,
+  // which keeps the tasks below small.
+  localparam int CheckNone = 0;
+  localparam int CheckValue = 1;
+  localparam int CheckError = 2;
+  localparam int CheckOk = 3;
+
+  bit apb_busy = 1'b0;
+  bit apb_latency_checks = 1'b1;
+  bit apb_request = 1'b0;
+  bit apb_request_write = 1'b0;
+  logic [11:0] apb_request_address = '0;
+  logic [31:0] apb_request_data = '0;
+  int apb_check = CheckNone;
+  logic [31:0] apb_expected = '0;
+  string apb_what = "";
+  bit apb_done = 1'b0;
+  bit apb_done_error = 1'b0;
+  bit apb_done_aborted = 1'b0;
+  logic [31:0] apb_done_data = '0;
+  int apb_state = 0;
+  int apb_cycles = 0;
+
+  function automatic bit apb_domain(input logic [11:0] address);
+    return address[11:2] == 10'h000 || address[11:2] == 10'h001 || address[11:2] == 10'h002;
+  endfunction
+
+  function automatic void apb_check_answer();
+    string access;
+    string kind;
+    kind = "read";
+    if (apb_request_write) kind = "write";
+    access = $sformatf("%s: %s of %03h", apb_what, kind, apb_request_address);
+    if (apb_done_aborted) begin
+      if (apb_check != CheckNone) report_error({access, " abandoned by APB reset"});
+      return;
+    end
+    if (apb_latency_checks) begin
+      if (apb_domain(apb_request_address) && apb_cycles != 2)
+        report_error($sformatf("%s answered after %0d cycles, not at once", access, apb_cycles));
+      else if (apb_cycles > CoreAccessLimit)
+        report_error($sformatf("%s took %0d apb_pclk cycles, more than %0d", access, apb_cycles, CoreAccessLimit));
+    end
+    if (apb_done_error && apb_done_data != 0)
+      report_error($sformatf("%s ended with apb_pslverr and read %08h, not 0", access, apb_done_data));
+    case (apb_check)
+      CheckValue: begin
+        if (apb_done_error) report_error({access, " ended with apb_pslverr"});
+        else if (apb_done_data != apb_expected)
+          report_error($sformatf("%s reads %08h, expected %08h", access, apb_done_data, apb_expected));
+      end
+      CheckError: if (!apb_done_error) report_error({access, " ended without apb_pslverr"});
+      CheckOk: if (apb_done_error) report_error({access, " ended with apb_pslverr"});
+      default: ;
+    endcase
+  endfunction
+
+  always @(posedge apb_pclk or negedge apb_presetn) begin
+    if (!apb_presetn) begin
+      if (apb_state != 0) begin
+        apb_done_aborted = 1'b1;
+        apb_check_answer();
+        apb_done = 1'b1;
+      end
+      apb_state = 0;
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+    end else begin
+      case (apb_state)
+        0: begin
+          if (apb_request) begin
+            apb_request = 1'b0;
+            apb_psel <= 1'b1;
+            apb_penable <= 1'b0;
+            apb_pwrite <= apb_request_write;
+            apb_paddr <= apb_request_address;
+            apb_pwdata <= apb_request_write ? apb_request_data : random_word();
+            apb_cycles = 1;
+            apb_state = 1;
+          end
+        end
+        1: begin
+          apb_penable <= 1'b1;
+          apb_cycles++;
+          apb_state = 2;
+        end
+        default: begin
+          if (apb_pready) begin
+            apb_done_data = apb_prdata;
+            apb_done_error = apb_pslverr;
+            apb_psel <= 1'b0;
+            apb_penable <= 1'b0;
+            apb_state = 0;
+            apb_check_answer();
+            apb_done = 1'b1;
+          end else begin
+            apb_cycles++;
+            if (apb_cycles > ApbTimeout) begin
+              report_error($sformatf("%s: APB transfer to %03h did not complete in %0d cycles, abandoned",
+                                     apb_what, apb_paddr, ApbTimeout));
+              apb_psel <= 1'b0;
+              apb_penable <= 1'b0;
+              apb_state = 0;
+              apb_done_error = 1'b1;
+              apb_done = 1'b1;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input int check, input logic [31:0] expected, input string what);
+    while (apb_busy) @(posedge apb_pclk);
+    apb_busy = 1'b1;
+    while (!apb_presetn) @(posedge apb_presetn);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = data;
+    apb_check = check;
+    apb_expected = expected;
+    apb_what = what;
+    apb_done = 1'b0;
+    apb_done_aborted = 1'b0;
+    apb_done_error = 1'b0;
+    apb_done_data = '0;
+    apb_request = 1'b1;
+    wait (apb_done);
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic read_value(input logic [11:0] address, output logic [31:0] value, input string what);
+    apb_transfer(1'b0, address, '0, CheckOk, '0, what);
+    value = apb_done_data;
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    apb_transfer(1'b0, address, '0, CheckValue, expected, what);
+  endtask
+
+  task automatic write_ok(input logic [11:0] address, input logic [31:0] value, input string what);
+    apb_transfer(1'b1, address, value, CheckOk, '0, what);
+  endtask
+
+  task automatic apb_raw(input bit write, input logic [11:0] address, input logic [31:0] data, input string what,
+                         output logic [31:0] value, output bit error, output bit aborted);
+    apb_transfer(write, address, data, CheckNone, '0, what);
+    value = apb_done_data;
+    error = apb_done_error;
+    aborted = apb_done_aborted;
+  endtask
+
+  task automatic access_error(input bit write, input logic [11:0] address, input string what);
+    apb_transfer(write, address, random_word(), CheckError, '0, what);
+  endtask
+
+  // Reference vectors
+  logic [256:0] beat_memory[0:MaxBeats];
+  logic [31:0] expect_memory[0:3];
+  logic [31:0] expected_status = '0;
+  logic [31:0] expected_tensors = '0;
+  logic [31:0] expected_dropped = '0;
+  logic [31:0] expected_symbols = '0;
+  string good_cases[$];
+  string error_cases[$];
+  string small_case = "int8_basic";
+  string long_case = "back_to_back";
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  // Case loader, run from this block so that its body is compiled once
+  bit load_request = 1'b0;
+  string load_name = "";
+  int load_inputs = 0;
+  int load_outputs = 0;
+
+  always begin
+    string directory;
+    string path;
+    wait (load_request);
+    directory = {"tests/cases/", load_name, "/"};
+
+    path = {directory, "in.hex"};
+    if (!file_exists(path)) fail_now($sformatf("cannot read %s", path));
+    for (int i = 0; i <= MaxBeats; i++) beat_memory[i] = '0;
+    $readmemh(path, beat_memory);
+    load_inputs = int'(beat_memory[0][31:0]);
+    if (beat_memory[0][256:32] != 0 || load_inputs >= MaxBeats || load_inputs == 0) fail_now($sformatf("%s: bad beat count", path));
+    if (!beat_memory[load_inputs][256]) fail_now($sformatf("%s: the last beat has no tlast", path));
+    for (int i = 1; i <= load_inputs; i++) input_queue.push_back(beat_memory[i]);
+
+    path = {directory, "out.hex"};
+    if (!file_exists(path)) fail_now($sformatf("cannot read %s", path));
+    for (int i = 0; i <= MaxBeats; i++) beat_memory[i] = '0;
+    $readmemh(path, beat_memory);
+    load_outputs = int'(beat_memory[0][31:0]);
+    if (beat_memory[0][256:32] != 0 || load_outputs >= MaxBeats) fail_now($sformatf("%s: bad beat count", path));
+    for (int i = 1; i <= load_outputs; i++) begin
+      expected_queue.push_back(beat_memory[i]);
+      expected_case.push_back(load_name);
+      expected_index.push_back(i - 1);
+    end
+
+    path = {directory, "expect.hex"};
+    if (!file_exists(path)) fail_now($sformatf("cannot read %s", path));
+    for (int i = 0; i < 4; i++) expect_memory[i] = '0;
+    $readmemh(path, expect_memory);
+    expected_status = expected_status | expect_memory[0];
+    expected_tensors = expected_tensors + expect_memory[1];
+    expected_dropped = expected_dropped + expect_memory[2];
+    expected_symbols = expected_symbols + expect_memory[3];
+    load_request = 1'b0;
+  end
+
+  task automatic queue_case(input string name, output int input_count, output int output_count);
+    load_name = name;
+    load_request = 1'b1;
+    wait (!load_request);
+    input_count = load_inputs;
+    output_count = load_outputs;
+  endtask
+
+  task automatic queue(input string name);
+    int input_count;
+    int output_count;
+    queue_case(name, input_count, output_count);
+  endtask
+
+  // A header beat with a wrong magic is dropped with its own tlast.
+  task automatic queue_bad_header(input int count);
+    logic [255:0] data;
+    for (int i = 0; i < count; i++) begin
+      for (int j = 0; j < 8; j++) data[32*j +: 32] = random_word();
+      data[15:0] = 16'h0BAD;
+      input_queue.push_back({1'b1, data});
+    end
+    expected_status = expected_status | 32'h1;
+    expected_dropped = expected_dropped + 32'(count);
+  endtask
+
+  function automatic void set_case_lists();
+    good_cases.delete();
+    error_cases.delete();
+    if (lanes == 3) begin
+      good_cases.push_back("lanes3_basic");
+      small_case = "lanes3_basic";
+      long_case = "lanes3_basic";
+      return;
+    end
+    good_cases.push_back("int8_basic");
+    good_cases.push_back("bf16");
+    good_cases.push_back("fp8");
+    good_cases.push_back("back_to_back");
+    good_cases.push_back("worst_case");
+    good_cases.push_back("zero_runs");
+    good_cases.push_back("complete_codes");
+    error_cases.push_back("err_header");
+    error_cases.push_back("err_table_oversubscribed");
+    error_cases.push_back("err_table_count");
+    error_cases.push_back("err_table_sum");
+    error_cases.push_back("err_table_entry");
+    error_cases.push_back("err_code");
+    error_cases.push_back("err_overrun");
+    error_cases.push_back("err_short");
+    error_cases.push_back("err_chunk_empty");
+    error_cases.push_back("err_chunk_length");
+    error_cases.push_back("err_chunk_granules");
+    error_cases.push_back("err_chunk_tokens");
+    error_cases.push_back("err_words");
+    error_cases.push_back("early_header");
+    error_cases.push_back("early_list");
+    error_cases.push_back("early_chunk_header");
+    error_cases.push_back("early_segment");
+    error_cases.push_back("early_tlast_zero_code");
+    error_cases.push_back("late_tlast");
+  endfunction
+
+  // Completion and register checks
+  function automatic logic [31:0] id_value();
+    return {24'hDC0D01, 8'(lanes)};
+  endfunction
+
+  function automatic logic [31:0] status_mask();
+    return 32'h1FF | (((32'h1 << lanes) - 1) << 16);
+  endfunction
+
+  task automatic wait_stream_done_body(input string what);
+    progress_cycle = cycle;
+    while (input_queue.size() != 0 || s_axis_tvalid || expected_queue.size() != 0) begin
+      @(posedge clk);
+      if (cycle - progress_cycle > StallCycles)
+        fail_now($sformatf("%s: no stream progress for %0d cycles, %0d input and %0d egress beats left",
+                           what, StallCycles, input_queue.size(), expected_queue.size()));
+    end
+  endtask
+
+  task automatic wait_status_idle(input string what);
+    logic [31:0] value;
+    for (int i = 0; i < 16; i++) begin
+      read_value(RegStatus, value, what);
+      if (value == 0) return;
+    end
+    report_error($sformatf("%s: STATUS reads %08h after the stream ended", what, value));
+  endtask
+
+  task automatic check_registers_body(input string what);
+    logic [31:0] cycles;
+    logic [31:0] load;
+    wait_status_idle(what);
+    read_expect(RegErrorStatus, expected_status, {what, ": ERROR_STATUS"});
+    read_expect(RegTensors, expected_tensors, {what, ": TENSORS"});
+    read_expect(RegDropped, expected_dropped, {what, ": DROPPED"});
+    read_expect(RegPerfSymbols, expected_symbols, {what, ": PERF_SYMBOLS"});
+
+    // Each lane keeps at most two tokens a cycle
+    read_value(RegPerfCycles, cycles, what);
+    read_value(RegPerfLoad, load, what);
+    if (64'(cycles) * 64'(2 * lanes) < 64'(expected_symbols))
+      report_error($sformatf("%s: PERF_CYCLES %0d too low for %0d symbols", what, cycles, expected_symbols));
+    if (expected_symbols != 0 && load == 0)
+      report_error($sformatf("%s: PERF_LOAD is 0 after tables were loaded", what));
+  endtask
+
+  task automatic clear_error_status_body(input string what);
+    write_ok(RegErrorStatus, 32'hFFFF_FFFF, what);
+    expected_status = '0;
+    read_expect(RegErrorStatus, 32'h0, {what, ": ERROR_STATUS after clearing"});
+  endtask
+
+  task automatic run_alone_body(input string name);
+    queue(name);
+    wait_stream_done_body(name);
+    check_registers_body(name);
+    clear_error_status_body(name);
+  endtask
+
+  task automatic run_group(ref string names[$], input string what);
+    foreach (names[i]) queue(names[i]);
+    wait_stream_done(what);
+    check_registers(what);
+    clear_error_status(what);
+  endtask
+
+  task automatic wait_apb_cycles(input int count);
+    repeat (count) @(posedge apb_pclk);
+  endtask
+
+  task automatic check_irq_body(input logic [31:0] enable, input string what);
+    logic [31:0] expected;
+    expected = expected_status & enable;
+    wait_apb_cycles(12);
+    read_expect(RegIrqStatus, expected, {what, ": IRQ_STATUS"});
+    if (irq != (expected != 0)) report_error($sformatf("%s: irq is %0b with IRQ_STATUS %08h", what, irq, expected));
+  endtask
+
+  // Reset pins never move within 20 ps of a clock edge, so that the
+  // monitors and the design agree on the edge that first sees them.
+  task automatic clear_of_edges();
+    real now;
+    real clk_phase;
+    real apb_phase;
+    for (int i = 0; i < 8; i++) begin
+      now = $realtime;
+      clk_phase = now - clk_period / 2.0 * $floor(now / (clk_period / 2.0));
+      apb_phase = now - ApbPhase - ApbPeriod / 2.0 * $floor((now - ApbPhase) / (ApbPeriod / 2.0));
+      if (clk_phase > 0.02 && clk_phase < clk_period / 2.0 - 0.02 && apb_phase > 0.02 && apb_phase < ApbPeriod / 2.0 - 0.02) return;
+      #0.025;
+    end
+  endtask
+
+  // Resets
+  task automatic core_reset_assert();
+    clear_of_edges();
+    rst_n = 1'b0;
+    core_release_edges = 0;
+    egress_waiting = 1'b0;
+    input_beats = 0;
+    output_beats = 0;
+    input_queue.delete();
+    expected_queue.delete();
+    expected_case.delete();
+    expected_index.delete();
+    expected_status = '0;
+    expected_tensors = '0;
+    expected_dropped = '0;
+    expected_symbols = '0;
+  endtask
+
+  task automatic apb_reset_assert();
+    clear_of_edges();
+    apb_presetn = 1'b0;
+    apb_release_edges = 0;
+  endtask
+
+  task automatic assert_resets(input int kind);
+    if (kind != ResetApb) core_reset_assert();
+    if (kind != ResetCore) apb_reset_assert();
+  endtask
+
+  task automatic release_resets(input int kind);
+    clear_of_edges();
+    if (kind != ResetApb) rst_n = 1'b1;
+    if (kind != ResetCore) apb_presetn = 1'b1;
+  endtask
+
+  task automatic core_reset_release();
+    clear_of_edges();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset_release();
+    clear_of_edges();
+    apb_presetn = 1'b1;
+  endtask
+
+  task automatic check_reset_values_body(input string what);
+    read_expect(RegId, id_value(), {what, ": ID"});
+    read_expect(RegIrqEnable, 32'h0, {what, ": IRQ_ENABLE"});
+    read_expect(RegIrqStatus, 32'h0, {what, ": IRQ_STATUS"});
+    read_expect(RegErrorStatus, 32'h0, {what, ": ERROR_STATUS"});
+    read_expect(RegStatus, 32'h0, {what, ": STATUS"});
+    read_expect(RegTensors, 32'h0, {what, ": TENSORS"});
+    read_expect(RegDropped, 32'h0, {what, ": DROPPED"});
+    read_expect(RegPerfSymbols, 32'h0, {what, ": PERF_SYMBOLS"});
+    read_expect(RegPerfCycles, 32'h0, {what, ": PERF_CYCLES"});
+    read_expect(RegPerfLoad, 32'h0, {what, ": PERF_LOAD"});
+    read_expect(RegScratch, 32'h0, {what, ": SCRATCH"});
+    if (irq) report_error($sformatf("%s: irq high after reset", what));
+  endtask
+
+  // Check services
+  // Each composite check runs in this one process, so that its body is
+  // compiled once rather than at every place that calls it.
+  int service_request = 0;
+  string service_what = "";
+  logic [31:0] service_value = '0;
+
+  always begin
+    wait (service_request != 0);
+    case (service_request)
+      1: wait_stream_done_body(service_what);
+      2: check_registers_body(service_what);
+      3: clear_error_status_body(service_what);
+      4: check_irq_body(service_value, service_what);
+      5: check_reset_values_body(service_what);
+      6: check_reset_values_core_body(service_what);
+      default: run_alone_body(service_what);
+    endcase
+    service_request = 0;
+  end
+
+  task automatic call_service(input int id, input string what, input logic [31:0] value);
+    service_what = what;
+    service_value = value;
+    service_request = id;
+    wait (service_request == 0);
+  endtask
+
+  task automatic wait_stream_done(input string what);
+    call_service(1, what, '0);
+  endtask
+
+  task automatic check_registers(input string what);
+    call_service(2, what, '0);
+  endtask
+
+  task automatic clear_error_status(input string what);
+    call_service(3, what, '0);
+  endtask
+
+  task automatic check_irq(input logic [31:0] enable, input string what);
+    call_service(4, what, enable);
+  endtask
+
+  task automatic check_reset_values(input string what);
+    call_service(5, what, '0);
+  endtask
+
+  task automatic check_reset_values_core(input string what);
+    call_service(6, what, '0);
+  endtask
+
+  task automatic run_alone(input string name);
+    call_service(7, name, '0);
+  endtask
+
+  // Formats, tables and back-to-back streams
+  task automatic test_formats();
+    logic [31:0] value;
+    ready_mode = ReadyHigh;
+    gap_percent = 0;
+    foreach (good_cases[i]) run_alone(good_cases[i]);
+
+    // Every case in one stream, no gap between tensors
+    foreach (good_cases[i]) queue(good_cases[i]);
+    while (input_beats == 0) @(posedge clk);
+    read_value(RegStatus, value, "formats stream");
+    if (expected_queue.size() != 0 && !value[0]) report_error("STATUS busy low while a tensor is in flight");
+    wait_stream_done("formats stream");
+    check_registers("formats stream");
+    clear_error_status("formats stream");
+  endtask
+
+  // Egress back-pressure and ingress gaps
+  task automatic test_backpressure();
+    ready_mode = ReadyToggle;
+    gap_percent = 0;
+    run_group(good_cases, "tready toggling");
+
+    ready_mode = ReadyRandom;
+    ready_percent = 50;
+    gap_percent = 30;
+    run_group(good_cases, "tready random");
+
+    ready_mode = ReadyBursts;
+    gap_percent = 10;
+    run_group(good_cases, "tready bursts");
+
+    ready_mode = ReadyRandom;
+    ready_percent = 85;
+    gap_percent = 60;
+    run_group(good_cases, "ingress gaps");
+  endtask
+
+  // Error cases, each followed by a good tensor inside its file
+  task automatic test_errors();
+    logic [31:0] enable;
+    logic [31:0] bit_value;
+    ready_mode = ReadyHigh;
+    gap_percent = 0;
+    foreach (error_cases[i]) begin
+      case (i % 4)
+        0: enable = status_mask();
+        1: enable = 32'h1FF;
+        2: enable = status_mask() & ~32'h1FF;
+        default: enable = 32'h0;
+      endcase
+      write_ok(RegIrqEnable, enable, error_cases[i]);
+      read_expect(RegIrqEnable, enable, {error_cases[i], ": IRQ_ENABLE"});
+      queue(error_cases[i]);
+      wait_stream_done(error_cases[i]);
+      check_registers(error_cases[i]);
+      if (expected_status == 0) $display("note: %s sets no error bit", error_cases[i]);
+      check_irq(enable, error_cases[i]);
+
+      // Writing 0 clears nothing, then one bit at a time
+      write_ok(RegErrorStatus, 32'h0, error_cases[i]);
+      read_expect(RegErrorStatus, expected_status, {error_cases[i], ": ERROR_STATUS after writing 0"});
+      for (int b = 0; b < 32; b++) begin
+        if (expected_status[b]) begin
+          bit_value = 32'h1 << b;
+          write_ok(RegErrorStatus, bit_value, error_cases[i]);
+          expected_status = expected_status & ~bit_value;
+          read_expect(RegErrorStatus, expected_status, $sformatf("%s: ERROR_STATUS after clearing bit %0d", error_cases[i], b));
+        end
+      end
+      check_irq(enable, {error_cases[i], " cleared"});
+    end
+    write_ok(RegIrqEnable, 32'h0, "errors");
+
+    // All error cases in one stream under back-pressure
+    ready_mode = ReadyRandom;
+    ready_percent = 60;
+    gap_percent = 20;
+    run_group(error_cases, "error stream");
+  endtask
+
+  // Throughput figures
+  task automatic test_workload();
+    logic [31:0] symbols;
+    logic [31:0] cycles;
+    real symbols_per_cycle;
+    real bytes_per_cycle;
+    ready_mode = ReadyHigh;
+    gap_percent = 0;
+
+    write_ok(RegPerfClear, 32'h1, "workload");
+    expected_symbols = '0;
+    queue(lanes == 3 ? "lanes3_basic" : "workload_literal");
+    wait_stream_done("workload_literal");
+    check_registers("workload_literal");
+    read_value(RegPerfSymbols, symbols, "workload_literal");
+    read_value(RegPerfCycles, cycles, "workload_literal");
+    if (cycles == 0) fail_now("workload_literal: PERF_CYCLES is 0");
+    symbols_per_cycle = real'(symbols) / real'(cycles);
+    $display("FIGURE symbols_per_cycle %0.3f", symbols_per_cycle);
+
+    measure_count = 0;
+    measure_done = 1'b0;
+    measure_armed = 1'b1;
+    queue(lanes == 3 ? "lanes3_basic" : "workload_runs");
+    wait_stream_done("workload_runs");
+    check_registers("workload_runs");
+    if (!measure_done) fail_now("workload_runs: no tlast seen on the egress");
+    bytes_per_cycle = 32.0 * real'(measure_count) / real'(measure_last - measure_first + 1);
+    $display("FIGURE output_bytes_per_cycle %0.3f", bytes_per_cycle);
+
+    if (lanes == 4 && symbols_per_cycle < 7.9)
+      report_error($sformatf("symbols_per_cycle %0.3f below 7.9", symbols_per_cycle));
+    if (lanes == 4 && bytes_per_cycle < 31.0)
+      report_error($sformatf("output_bytes_per_cycle %0.3f below 31.0", bytes_per_cycle));
+  endtask
+
+  // APB registers
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] pattern;
+    logic [11:0] unmapped[$];
+    bit seen_set;
+    bit error;
+    bit aborted;
+    int base;
+
+    check_reset_values("after reset");
+
+    // Byte address bits 1 and 0 are ignored
+    read_expect(12'h001, id_value(), "ID at 001");
+    read_expect(12'h002, id_value(), "ID at 002");
+    read_expect(12'h003, id_value(), "ID at 003");
+    write_ok(12'h033, 32'h1357_9BDF, "SCRATCH at 033");
+    read_expect(12'h031, 32'h1357_9BDF, "SCRATCH at 031");
+
+    // Read-write registers
+    write_ok(RegIrqEnable, 32'hFFFF_FFFF, "IRQ_ENABLE");
+    read_expect(RegIrqEnable, status_mask(), "IRQ_ENABLE all ones");
+    write_ok(RegIrqEnable, 32'h0000_0155, "IRQ_ENABLE");
+    read_expect(RegIrqEnable, 32'h0000_0155 & status_mask(), "IRQ_ENABLE pattern");
+    write_ok(RegIrqEnable, 32'h0, "IRQ_ENABLE");
+    read_expect(RegIrqEnable, 32'h0, "IRQ_ENABLE zero");
+    for (int b = 0; b < 32; b++) begin
+      write_ok(RegScratch, 32'h1 << b, "SCRATCH");
+      read_expect(RegScratch, 32'h1 << b, $sformatf("SCRATCH walking one %0d", b));
+    end
+    pattern = 32'hFFFF_FFFF;
+    write_ok(RegScratch, pattern, "SCRATCH");
+    read_expect(RegScratch, pattern, "SCRATCH ones");
+    pattern = 32'hA5C3_5A3C;
+    write_ok(RegScratch, pattern, "SCRATCH");
+    read_expect(RegScratch, pattern, "SCRATCH pattern");
+
+    // Read-only registers ignore writes
+    write_ok(RegId, 32'hFFFF_FFFF, "write ID");
+    write_ok(RegIrqStatus, 32'hFFFF_FFFF, "write IRQ_STATUS");
+    write_ok(RegStatus, 32'hFFFF_FFFF, "write STATUS");
+    write_ok(RegTensors, 32'hFFFF_FFFF, "write TENSORS");
+    write_ok(RegDropped, 32'hFFFF_FFFF, "write DROPPED");
+    write_ok(RegPerfSymbols, 32'hFFFF_FFFF, "write PERF_SYMBOLS");
+    write_ok(RegPerfCycles, 32'hFFFF_FFFF, "write PERF_CYCLES");
+    write_ok(RegPerfLoad, 32'hFFFF_FFFF, "write PERF_LOAD");
+    write_ok(RegErrorStatus, 32'hFFFF_FFFF, "write ERROR_STATUS");
+    read_expect(RegId, id_value(), "ID after write");
+    read_expect(RegIrqStatus, 32'h0, "IRQ_STATUS after write");
+    read_expect(RegStatus, 32'h0, "STATUS after write");
+    read_expect(RegTensors, 32'h0, "TENSORS after write");
+    read_expect(RegDropped, 32'h0, "DROPPED after write");
+    read_expect(RegPerfSymbols, 32'h0, "PERF_SYMBOLS after write");
+    read_expect(RegPerfCycles, 32'h0, "PERF_CYCLES after write");
+    read_expect(RegPerfLoad, 32'h0, "PERF_LOAD after write");
+    read_expect(RegErrorStatus, 32'h0, "ERROR_STATUS after writing ones");
+    if (irq) report_error("irq high with nothing enabled");
+
+    // Unmapped addresses
+    unmapped.push_back(12'h00C);
+    unmapped.push_back(12'h034);
+    unmapped.push_back(12'h038);
+    unmapped.push_back(12'h03C);
+    unmapped.push_back(12'h040);
+    unmapped.push_back(12'h0FC);
+    unmapped.push_back(12'h100);
+    unmapped.push_back(12'h404);
+    unmapped.push_back(12'h430);
+    unmapped.push_back(12'h810);
+    unmapped.push_back(12'hFFC);
+    foreach (unmapped[i]) begin
+      access_error(1'b0, unmapped[i], "unmapped read");
+      access_error(1'b1, unmapped[i], "unmapped write");
+    end
+    read_expect(RegScratch, pattern, "SCRATCH after unmapped writes");
+    read_expect(RegIrqEnable, 32'h0, "IRQ_ENABLE after unmapped writes");
+    read_expect(RegErrorStatus, 32'h0, "ERROR_STATUS after unmapped writes");
+
+    // PERF_CLEAR clears the three counters only
+    queue(small_case);
+    queue_bad_header(3);
+    wait_stream_done("counters");
+    check_registers("counters");
+    write_ok(RegPerfClear, 32'hFFFF_FFFE, "PERF_CLEAR bit 0 low");
+    read_expect(RegPerfSymbols, expected_symbols, "PERF_SYMBOLS after PERF_CLEAR with bit 0 low");
+    write_ok(RegPerfClear, 32'h1, "PERF_CLEAR");
+    expected_symbols = '0;
+    read_expect(RegPerfSymbols, 32'h0, "PERF_SYMBOLS after PERF_CLEAR");
+    read_expect(RegPerfCycles, 32'h0, "PERF_CYCLES after PERF_CLEAR");
+    read_expect(RegPerfLoad, 32'h0, "PERF_LOAD after PERF_CLEAR");
+    read_expect(RegTensors, expected_tensors, "TENSORS after PERF_CLEAR");
+    read_expect(RegDropped, expected_dropped, "DROPPED after PERF_CLEAR");
+
+    // Interrupt from a dropped header
+    write_ok(RegIrqEnable, 32'h1, "IRQ_ENABLE");
+    check_irq(32'h1, "HEADER enabled");
+    write_ok(RegIrqEnable, 32'h2, "IRQ_ENABLE");
+    check_irq(32'h2, "HEADER masked");
+    write_ok(RegIrqEnable, 32'h1, "IRQ_ENABLE");
+    check_irq(32'h1, "HEADER enabled again");
+    write_ok(RegErrorStatus, 32'hFFFF_FFFE, "ERROR_STATUS other bits");
+    read_expect(RegErrorStatus, 32'h1, "ERROR_STATUS after clearing other bits");
+    clear_error_status("HEADER");
+    check_irq(32'h1, "HEADER cleared");
+
+    // Busy bits and TENSORS while the egress is held and input waits in every lane
+    ready_mode = ReadyLow;
+    queue(lanes == 3 ? small_case : "workload_literal");
+    repeat (600) @(posedge clk);
+    read_expect(RegStatus, 32'h1 | (((32'h1 << lanes) - 1) << 4), "STATUS with the egress held");
+    read_expect(RegTensors, expected_tensors - 32'h1, "TENSORS before the tlast beat moved");
+    if (input_queue.size() == 0) report_error("the ingress took a whole tensor with the egress held");
+    ready_mode = ReadyHigh;
+    wait_stream_done("STATUS");
+    check_registers("STATUS");
+
+    // Events stay counted while clears arrive in a dense stream of drops
+    base = int'(input_beats);
+    queue_bad_header(400);
+    while (input_beats < base + 40) @(posedge clk);
+    write_ok(RegErrorStatus, 32'h1, "clear during drops");
+    apb_raw(1'b0, RegErrorStatus, '0, "ERROR_STATUS during drops", value, error, aborted);
+    if (error || aborted) report_error("ERROR_STATUS read during drops failed");
+    else if (input_queue.size() != 0 && !value[0]) report_error("HEADER bit lost while drops continued after the clear");
+    wait_stream_done("dense drops");
+    check_registers("dense drops");
+    clear_error_status("dense drops");
+
+    // A drop swept across the clearing write: once a later drop survives
+    // the clear, every later one must too.
+    seen_set = 1'b0;
+    for (int delay = 0; delay <= 120; delay += 3) begin
+      queue_bad_header(1);
+      wait_stream_done("sweep");
+      fork
+        write_ok(RegErrorStatus, 32'h1, "sweep clear");
+        begin
+          @(posedge apb_psel);
+          repeat (delay) @(posedge clk);
+          queue_bad_header(1);
+        end
+      join
+      wait_stream_done("sweep");
+      wait_apb_cycles(4);
+      read_value(RegErrorStatus, value, "sweep");
+      if (delay == 0 && value[0]) report_error("HEADER still set after a clear that followed the drop");
+      if (seen_set && !value[0]) report_error($sformatf("HEADER lost for a drop %0d cycles into the clear", delay));
+      if (value[0]) seen_set = 1'b1;
+      clear_error_status("sweep");
+    end
+    if (!seen_set) report_error("no drop after the clearing write left HEADER set");
+    expected_status = '0;
+    read_expect(RegDropped, expected_dropped, "DROPPED after the sweep");
+
+    // Core registers fail while the core is in reset
+    write_ok(RegScratch, 32'h600D_F00D, "SCRATCH before core reset");
+    write_ok(RegIrqEnable, 32'h3, "IRQ_ENABLE before core reset");
+    @(posedge clk);
+    #(0.3);
+    core_reset_assert();
+    wait_apb_cycles(4);
+    access_error(1'b0, RegScratch, "SCRATCH read in core reset");
+    access_error(1'b1, RegScratch, "SCRATCH write in core reset");
+    access_error(1'b0, RegErrorStatus, "ERROR_STATUS read in core reset");
+    access_error(1'b1, RegPerfClear, "PERF_CLEAR write in core reset");
+    access_error(1'b0, RegTensors, "TENSORS read in core reset");
+    read_expect(RegId, id_value(), "ID in core reset");
+    read_expect(RegIrqEnable, 32'h3, "IRQ_ENABLE in core reset");
+    write_ok(RegIrqEnable, 32'h5, "IRQ_ENABLE in core reset");
+    read_expect(RegIrqEnable, 32'h5, "IRQ_ENABLE written in core reset");
+    read_expect(RegIrqStatus, 32'h0, "IRQ_STATUS in core reset");
+    core_reset_release();
+    repeat (2) @(posedge clk);
+    read_expect(RegScratch, 32'h0, "SCRATCH right after core reset");
+    check_reset_values_core("after core reset");
+    write_ok(RegIrqEnable, 32'h0, "IRQ_ENABLE");
+    run_alone(small_case);
+
+    // APB reset clears IRQ_ENABLE only, and the next access waits for it
+    write_ok(RegIrqEnable, 32'h7, "IRQ_ENABLE before APB reset");
+    write_ok(RegScratch, 32'h0BAD_CAFE, "SCRATCH before APB reset");
+    @(posedge apb_pclk);
+    #(1.3);
+    apb_reset_assert();
+    #(reset_hold);
+    apb_reset_release();
+    apb_latency_checks = 1'b0;
+    read_expect(RegIrqEnable, 32'h0, "IRQ_ENABLE in the first cycle after APB reset");
+    apb_latency_checks = 1'b1;
+    read_expect(RegScratch, 32'h0BAD_CAFE, "SCRATCH after APB reset");
+    read_expect(RegId, id_value(), "ID after APB reset");
+  endtask
+
+  task automatic check_reset_values_core_body(input string what);
+    read_expect(RegErrorStatus, 32'h0, {what, ": ERROR_STATUS"});
+    read_expect(RegStatus, 32'h0, {what, ": STATUS"});
+    read_expect(RegTensors, 32'h0, {what, ": TENSORS"});
+    read_expect(RegDropped, 32'h0, {what, ": DROPPED"});
+    read_expect(RegPerfSymbols, 32'h0, {what, ": PERF_SYMBOLS"});
+    read_expect(RegPerfCycles, 32'h0, {what, ": PERF_CYCLES"});
+    read_expect(RegPerfLoad, 32'h0, {what, ": PERF_LOAD"});
+    read_expect(RegScratch, 32'h0, {what, ": SCRATCH"});
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic core_cut(input string what, input int cut, input int cut_value, input real phase,
+                          input string first_case, input string next_case, input int quiet_cycles);
+    int input_count;
+    int output_count;
+    int stalled;
+    int target;
+    longint last_input;
+    logic [31:0] enable;
+    $display("core reset: %s", what);
+    enable = random_word() & status_mask();
+    write_ok(RegScratch, random_word() | 32'h1, what);
+    write_ok(RegIrqEnable, enable, what);
+    ready_mode = ReadyRandom;
+    ready_percent = 70;
+    gap_percent = 20;
+    queue_case(first_case, input_count, output_count);
+
+    case (cut)
+      CutInput: begin
+        target = (input_count * cut_value) / 100;
+        if (target < 2) target = 2;
+        while (input_beats < target) @(posedge clk);
+      end
+      CutOutput: begin
+        target = (output_count * cut_value) / 100;
+        if (target < 1) target = 1;
+        while (output_beats < target) @(posedge clk);
+      end
+      CutStalled: begin
+        ready_mode = ReadyLow;
+        stalled = 0;
+        last_input = input_beats;
+        while (stalled < 200) begin
+          @(posedge clk);
+          if (input_beats == last_input) stalled++;
+          else stalled = 0;
+          last_input = input_beats;
+        end
+      end
+      default: begin
+        wait_stream_done(what);
+        check_registers(what);
+      end
+    endcase
+    @(posedge clk);
+    #(phase);
+
+    fork
+      begin
+        core_reset_assert();
+        #(reset_hold);
+        if (quiet_cycles == 0) queue(next_case);
+        core_reset_release();
+      end
+      begin
+        #(2.0);
+        read_expect(RegId, id_value(), {what, ": ID in core reset"});
+        read_expect(RegIrqEnable, enable, {what, ": IRQ_ENABLE in core reset"});
+      end
+    join
+    ready_mode = ReadyRandom;
+    repeat (2) @(posedge clk);
+    read_expect(RegScratch, 32'h0, {what, ": SCRATCH in the first APB cycle after core reset"});
+    if (quiet_cycles != 0) begin
+      read_expect(RegTensors, 32'h0, {what, ": TENSORS after core reset"});
+      repeat (quiet_cycles) @(posedge clk);
+      queue(next_case);
+    end
+    wait_stream_done({what, ", next case"});
+    check_registers({what, ", next case"});
+    clear_error_status(what);
+    write_ok(RegIrqEnable, 32'h0, what);
+  endtask
+
+  task automatic test_reset_core();
+    string names[6];
+    int cuts[6];
+    int values[6];
+    real phases[6];
+    string firsts[6];
+    string nexts[6];
+    int quiet[6];
+    string other;
+    other = good_cases[1 % good_cases.size()];
+    names = '{"table load", "mid tensor", "egress held, lanes stalled", "egress tail",
+              "idle, quiet afterwards", "mid tensor, quiet afterwards"};
+    cuts = '{CutInput, CutInput, CutStalled, CutOutput, CutIdle, CutInput};
+    values = '{0, 50, 0, 60, 0, 30};
+    phases = '{0.3, 0.9, 0.55, 0.05, 1.1, 0.7};
+    firsts = '{other, long_case, long_case, other, small_case, long_case};
+    nexts = '{long_case, other, small_case, small_case, other, other};
+    quiet = '{0, 0, 0, 0, 300, 300};
+    for (int i = 0; i < 6; i++) core_cut(names[i], cuts[i], values[i], phases[i], firsts[i], nexts[i], quiet[i]);
+  endtask
+
+  // APB reset alone in mid-traffic
+  task automatic test_reset_apb();
+    logic [31:0] value;
+    logic [31:0] scratch;
+    logic [31:0] written;
+    longint base;
+    bit error;
+    bit aborted;
+
+    // Error bit and interrupt in place before the reset
+    write_ok(RegIrqEnable, status_mask(), "before APB reset");
+    queue_bad_header(1);
+    wait_stream_done("drop");
+    check_irq(status_mask(), "before APB reset");
+    scratch = random_word();
+    write_ok(RegScratch, scratch, "before APB reset");
+
+    // Reset during a core-register read while the streams run
+    ready_mode = ReadyRandom;
+    ready_percent = 60;
+    gap_percent = 20;
+    queue(long_case);
+    while (input_beats < 30) @(posedge clk);
+    fork
+      apb_raw(1'b0, RegTensors, '0, "TENSORS across APB reset", value, error, aborted);
+      begin
+        wait_apb_cycles(2);
+        #(3.3);
+        apb_reset_assert();
+        #(reset_hold);
+        apb_reset_release();
+        apb_latency_checks = 1'b0;
+        read_expect(RegIrqEnable, 32'h0, "IRQ_ENABLE in the first cycle after APB reset");
+        apb_latency_checks = 1'b1;
+      end
+    join
+    if (!aborted) $display("note: the read completed before the APB reset");
+    if (irq) report_error("irq high after APB reset");
+    read_expect(RegId, id_value(), "ID after APB reset");
+    read_expect(RegScratch, scratch, "SCRATCH after APB reset");
+    read_expect(RegErrorStatus, expected_status, "ERROR_STATUS after APB reset");
+    read_expect(RegIrqStatus, 32'h0, "IRQ_STATUS after APB reset");
+    wait_apb_cycles(12);
+    if (irq) report_error("irq high after APB reset with nothing enabled");
+    write_ok(RegIrqEnable, 32'h1, "after APB reset");
+    check_irq(32'h1, "interrupt after APB reset");
+    wait_stream_done("stream across APB reset");
+    check_registers("stream across APB reset");
+
+    // Reset during a SCRATCH write: the write may or may not take effect
+    base = input_beats;
+    queue(good_cases[0]);
+    while (input_beats < base + 3) @(posedge clk);
+    written = ~scratch;
+    fork
+      apb_raw(1'b1, RegScratch, written, "SCRATCH across APB reset", value, error, aborted);
+      begin
+        wait_apb_cycles(3);
+        #(7.1);
+        apb_reset_assert();
+        #(reset_hold);
+        apb_reset_release();
+      end
+    join
+    read_value(RegScratch, value, "SCRATCH after APB reset in a write");
+    if (value != scratch && value != written)
+      report_error($sformatf("SCRATCH reads %08h after APB reset in a write, expected %08h or %08h", value, scratch, written));
+    write_ok(RegScratch, scratch, "SCRATCH");
+    read_expect(RegScratch, scratch, "SCRATCH written after APB reset");
+    wait_stream_done("second stream across APB reset");
+    check_registers("second stream across APB reset");
+
+    // Idle reset, then a core-register write in the first cycle
+    @(posedge apb_pclk);
+    #(8.8);
+    apb_reset_assert();
+    #(reset_hold);
+    apb_reset_release();
+    apb_latency_checks = 1'b0;
+    write_ok(RegScratch, 32'h2468_ACE0, "SCRATCH write in the first cycle after APB reset");
+    apb_latency_checks = 1'b1;
+    read_expect(RegScratch, 32'h2468_ACE0, "SCRATCH after first-cycle write");
+    clear_error_status("APB reset");
+    read_expect(RegIrqStatus, 32'h0, "IRQ_STATUS at the end");
+  endtask
+
+  // Both resets, together and overlapping in either order
+  task automatic reset_pair(input string what, input real core_start, input real core_length,
+                            input real apb_start, input real apb_length, input string first_case,
+                            input int cut_input, input string next_case);
+    logic [31:0] scratch;
+    $display("both resets: %s", what);
+    scratch = random_word();
+    write_ok(RegScratch, scratch, what);
+    write_ok(RegIrqEnable, status_mask(), what);
+    ready_mode = ReadyBursts;
+    gap_percent = 10;
+    queue(first_case);
+    while (input_beats < cut_input) @(posedge clk);
+    @(posedge clk);
+    fork
+      begin
+        #(core_start);
+        core_reset_assert();
+        #(core_length);
+        queue(next_case);
+        core_reset_release();
+      end
+      begin
+        #(apb_start);
+        apb_reset_assert();
+        #(apb_length);
+        apb_reset_release();
+      end
+    join
+    apb_latency_checks = 1'b0;
+    read_expect(RegIrqEnable, 32'h0, {what, ": IRQ_ENABLE in the first cycle after the resets"});
+    apb_latency_checks = 1'b1;
+    read_expect(RegScratch, 32'h0, {what, ": SCRATCH after the resets"});
+    read_expect(RegId, id_value(), {what, ": ID after the resets"});
+    wait_stream_done({what, ", next case"});
+    check_registers({what, ", next case"});
+    clear_error_status(what);
+  endtask
+
+  task automatic test_reset_both();
+    string names[5];
+    real core_starts[5];
+    real apb_starts[5];
+    string firsts[5];
+    int cuts[5];
+    string nexts[5];
+    string other;
+    other = good_cases[2 % good_cases.size()];
+    names = '{"together", "core first, overlapping", "APB first, overlapping", "APB then core, apart",
+              "core then APB, apart"};
+    core_starts = '{0.4, 0.8, 17.9, reset_hold + 41.7, 0.6};
+    apb_starts = '{0.4, 23.3, 0.2, 1.1, reset_hold + 13.1};
+    firsts = '{long_case, other, long_case, other, long_case};
+    cuts = '{20, 10, 50, 5, 60};
+    nexts = '{other, long_case, small_case, long_case, other};
+    for (int i = 0; i < 5; i++)
+      reset_pair(names[i], core_starts[i], reset_hold, apb_starts[i], reset_hold, firsts[i], cuts[i], nexts[i]);
+
+    // Both released at once with the egress held
+    ready_mode = ReadyLow;
+    queue(long_case);
+    repeat (500) @(posedge clk);
+    #(0.45);
+    assert_resets(ResetBoth);
+    #(reset_hold);
+    release_resets(ResetBoth);
+    ready_mode = ReadyToggle;
+    apb_latency_checks = 1'b0;
+    read_expect(RegId, id_value(), "ID in the first cycle after both resets");
+    apb_latency_checks = 1'b1;
+    check_reset_values("after both resets");
+    queue(small_case);
+    wait_stream_done("after both resets with the egress held");
+    check_registers("after both resets with the egress held");
+    clear_error_status("both resets");
+  endtask
+
+  // Resets asserted in each cycle of an APB transfer to a core register
+  task automatic sweep_transfer(input int kind);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] read_data;
+    logic [31:0] value;
+    longint start_cycle;
+    int length;
+    bit write;
+    bit error;
+    bit aborted;
+    realtime assert_time;
+    realtime end_time;
+    string what;
+
+    start_cycle = cycle;
+    write_ok(RegScratch, 32'h0, "length");
+    length = int'(cycle - start_cycle);
+
+    for (int offset = 0; offset <= length + 16; offset++) begin
+      what = $sformatf("reset kind %0d at cycle %0d of a transfer", kind, offset);
+      old_value = random_word() | 32'h1;
+      new_value = ~old_value;
+      write = (offset % 2) == 0;
+      write_ok(RegScratch, old_value, what);
+      end_time = 0;
+      apb_latency_checks = 1'b0;
+      fork
+        begin
+          apb_raw(write, RegScratch, new_value, what, read_data, error, aborted);
+          end_time = $realtime;
+        end
+        begin
+          @(posedge apb_psel);
+          repeat (offset) @(posedge clk);
+          #(0.05 + 0.137 * real'(offset % 9));
+          assert_time = $realtime;
+          assert_resets(kind);
+          #(reset_hold);
+          release_resets(kind);
+          if (kind != ResetCore) read_expect(RegId, id_value(), {what, ": ID in the first cycle after APB reset"});
+        end
+      join
+      apb_latency_checks = 1'b1;
+      repeat (2) @(posedge clk);
+      read_value(RegScratch, value, what);
+
+      if (kind == ResetCore && aborted) report_error({what, ": core reset abandoned an APB transfer"});
+      if (end_time != 0 && end_time < assert_time) begin
+        // Finished before the reset
+        if (kind == ResetApb && value != (write ? new_value : old_value))
+          report_error($sformatf("%s: SCRATCH %08h after a finished access", what, value));
+        if (kind != ResetApb && value != 0)
+          report_error($sformatf("%s: SCRATCH %08h after core reset", what, value));
+        if (!write && read_data != old_value && !error)
+          report_error($sformatf("%s: read %08h, expected %08h", what, read_data, old_value));
+      end else if (kind == ResetApb) begin
+        if (value != old_value && !(write && value == new_value))
+          report_error($sformatf("%s: SCRATCH %08h, expected %08h%s", what, value, old_value,
+                                 write ? $sformatf(" or %08h", new_value) : ""));
+      end else begin
+        if (value != 0 && !(write && value == new_value && !error))
+          report_error($sformatf("%s: SCRATCH %08h after core reset", what, value));
+        if (!write && !error && !aborted && read_data != old_value && read_data != 0)
+          report_error($sformatf("%s: read %08h, expected %08h or 0", what, read_data, old_value));
+      end
+
+      // No stale answer is left behind
+      write_ok(RegScratch, new_value ^ 32'h5555_0000, what);
+      read_expect(RegScratch, new_value ^ 32'h5555_0000, {what, ": SCRATCH afterwards"});
+      read_expect(RegId, id_value(), {what, ": ID afterwards"});
+      read_expect(RegErrorStatus, 32'h0, {what, ": ERROR_STATUS afterwards"});
+    end
+    run_alone(small_case);
+  endtask
+
+  task automatic test_reset_transfer();
+    for (int kind = ResetCore; kind <= ResetBoth; kind++) sweep_transfer(kind);
+  endtask
+
+  // Random mix of cases, stream patterns and resets
+  task automatic test_random();
+    string pool[$];
+    string what;
+    int count;
+    int target;
+    int choice;
+    foreach (good_cases[i]) pool.push_back(good_cases[i]);
+    foreach (error_cases[i]) pool.push_back(error_cases[i]);
+    for (int round = 0; round < 8; round++) begin
+      what = $sformatf("random round %0d", round);
+      choice = random_below(4);
+      ready_mode = (choice == 0) ? ReadyToggle : (choice == 1) ? ReadyBursts : ReadyRandom;
+      ready_percent = 25 + random_below(75);
+      gap_percent = random_below(60);
+      count = 2 + random_below(5);
+      for (int k = 0; k < count; k++) queue(pool[random_below(pool.size())]);
+
+      choice = random_below(4);
+      if (choice == 0) begin
+        // Core reset with the neighbours, somewhere in the stream
+        target = 2 + random_below(input_queue.size() / 2 + 1);
+        while (input_beats < target && input_queue.size() != 0) @(posedge clk);
+        #(0.05 + 0.01 * real'(random_below(110)));
+        core_reset_assert();
+        #(reset_hold);
+        queue(pool[random_below(pool.size())]);
+        core_reset_release();
+        $display("%s: core reset after %0d input beats", what, target);
+      end else if (choice == 1) begin
+        // APB reset, which the streams must not notice
+        target = 2 + random_below(input_queue.size() / 2 + 1);
+        while (input_beats < target && input_queue.size() != 0) @(posedge clk);
+        #(0.05 + 0.01 * real'(random_below(990)));
+        apb_reset_assert();
+        #(reset_hold);
+        apb_reset_release();
+        wait_apb_cycles(4);
+        $display("%s: APB reset after %0d input beats", what, target);
+      end
+      wait_stream_done(what);
+      check_registers(what);
+      clear_error_status(what);
+    end
+  endtask
+
+  // Test processes, one each so that each compiles on its own
+  int test_id = 0;
+
+  always begin
+    wait (test_id == 1);
+    test_formats();
+    test_id = 0;
+  end
+
+  always begin
+    wait (test_id == 2);
+    test_backpressure();
+    test_id = 0;
+  end
+
+  always begin
+    wait (test_id == 3);
+    test_errors();
+    test_id = 0;
+  end
+
+  always begin
+    wait (test_id == 4);
+    test_workload();
+    test_id = 0;
+  end
+
+  always begin
+    wait (test_id == 5);
+    test_registers();
+    test_id = 0;
+  end
+
+  always begin
+    wait (test_id == 6);
+    test_reset_core();
+    test_id = 0;
+  end
+
+  always begin
+    wait (test_id == 7);
+    test_reset_apb();
+    test_id = 0;
+  end
+
+  always begin
+    wait (test_id == 8);
+    test_reset_both();
+    test_id = 0;
+  end
+
+  always begin
+    wait (test_id == 9);
+    test_reset_transfer();
+    test_id = 0;
+  end
+
+  always begin
+    wait (test_id == 10);
+    test_random();
+    test_id = 0;
+  end
+
+  // Main sequence
+  initial begin : main
+    logic [31:0] value;
+    int seed;
+    real watchdog_ns;
+
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == 0) random_state = 32'h1;
+
+    #0.001;
+    if (8.0 * clk_period > reset_hold) reset_hold = 8.0 * clk_period;
+    if (8.0 * ApbPeriod > reset_hold) reset_hold = 8.0 * ApbPeriod;
+    watchdog_ns = (test_name == "reset_transfer") ? 1.0e6 : 4.0e5;
+    fork
+      begin
+        #(watchdog_ns);
+        fail_now($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+      end
+    join_none
+
+    // Every input is driven from time 0 and both resets act first
+    assert_resets(ResetBoth);
+    #(reset_hold);
+    core_reset_release();
+    #(2.3);
+    apb_reset_release();
+    repeat (3) @(posedge apb_pclk);
+
+    read_value(RegId, value, "ID");
+    if (value[31:8] != 24'hDC0D01 || (value[7:0] != 8'd3 && value[7:0] != 8'd4))
+      fail_now($sformatf("ID reads %08h", value));
+    lanes = int'(value[7:0]);
+    set_case_lists();
+    $display("test %s, %0d lanes, seed %0d", test_name, lanes, seed);
+
+    case (test_name)
+      "formats": test_id = 1;
+      "backpressure": test_id = 2;
+      "errors": test_id = 3;
+      "workload": test_id = 4;
+      "registers": test_id = 5;
+      "reset_core": test_id = 6;
+      "reset_apb": test_id = 7;
+      "reset_both": test_id = 8;
+      "reset_transfer": test_id = 9;
+      "random": test_id = 10;
+      default: fail_now($sformatf("unknown test %s", test_name));
+    endcase
+    wait (test_id == 0);
+
+    if (input_queue.size() != 0 || expected_queue.size() != 0)
+      report_error($sformatf("%0d input and %0d egress beats left at the end", input_queue.size(), expected_queue.size()));
+    repeat (50) @(posedge clk);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count != 0) $display("BENCH FAIL: %0d errors", error_count);
+    else $display("BENCH PASS");
+    $finish(0);
+  end
+
+endmodule
