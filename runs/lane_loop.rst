@@ -22,14 +22,14 @@ change moved the kept-byte count of a pair one cycle later (it was
 register so that the candidate adders and the shifter each have their
 own.
 
-============================= ================================ ========
-step                          worst loop path                  slack
-============================= ================================ ========
-plan structure                ``pointer[3]`` to ``pointer[5]`` 79.5 ps
-bits register, shifter beside ``pointer[3]`` to ``bits[3][14]`` 433.0 ps
-pointer copied                ``pointer_sum[0]`` to            434.2 ps
+============================= ================================== ========
+step                          worst loop path                    slack
+============================= ================================== ========
+plan structure                ``pointer[3]`` to ``pointer[5]``   79.5 ps
+bits register, shifter beside ``pointer[3]`` to ``bits[3][14]``  433.0 ps
+pointer copied                ``pointer_sum[0]`` to              434.2 ps
                               ``pointer[0]``
-============================= ================================ ========
+============================= ================================== ========
 
 The lane grew from 6,274 to 7,100 cells (693 to 776 um2). At the first
 placement of the whole block (``first_placement.rst``) the loop kept 97 ps

@@ -1,0 +1,149 @@
+# The project's own checks of what sign-off does not measure: scan shift, reset X propagation,
+# utilization, SLVT share and the clock tree. Outputs go to build/checks.
+
+include tools/checks_tools.mk
+
+CHECKS ?= build/checks
+CHECK_LEFS ?= $(CELL_LEFS) $(MACRO_LEFS)
+CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS ?= $(wildcard sim/macros/*.sv)
+CELL_RTL_MODELS ?= $(wildcard sim/cells/*.sv)
+CHECK_FAST_LIBERTY ?= $(or $(FAST_LIBERTY),$(subst _SS_,_FF_,$(SLOW_LIBERTY)))
+CLOCK_STATIC_INPUTS ?= test_mode scan_en rst_n apb_presetn
+XPROP_DESIGN_JSON ?= $(DESIGN_JSON)
+XPROP_BAD_REGISTER ?= irq
+
+# Layout stage that the checks read: final once routing has finished, else the placed layout.
+# The checks take no flow target as a prerequisite, so they never start the flow; a missing
+# input fails them.
+CHECK_STAGE ?= $(if $(wildcard $(BUILD)/6_final.def),final,place)
+ifeq ($(CHECK_STAGE),final)
+  CHECK_NETLIST ?= $(BUILD)/6_final.v
+  CHECK_DEF ?= $(BUILD)/6_final.def
+  CLOCK_DEF ?= $(BUILD)/6_final.def
+  CLOCK_SPEF_SLOW ?= $(BUILD)/6_final_slow.spef
+  CLOCK_SPEF_FAST ?= $(BUILD)/6_final_fast.spef
+  UTILIZATION_FLAGS ?=
+  CLOCK_FLAGS ?= --require-spef
+else
+  CHECK_NETLIST ?= $(CHECKS)/3_place.v
+  CHECK_DEF ?= $(BUILD)/3_place.def
+  CLOCK_DEF ?= $(firstword $(wildcard $(BUILD)/5_route.def) $(BUILD)/4_cts.def)
+  CLOCK_SPEF_SLOW ?= $(wildcard $(BUILD)/5_route.spef)
+  CLOCK_SPEF_FAST ?= $(CLOCK_SPEF_SLOW)
+  UTILIZATION_FLAGS ?= --report-only
+  CLOCK_FLAGS ?=
+endif
+SCAN_REPORT ?= $(BUILD)/scan_chains.txt
+
+scan_shift = $(PYTHON) scripts/scan_shift.py --top $(TOP) --lefs "$(CHECK_LEFS)" --cell-models $(CELL_MODELS) \
+  --models $(MACRO_MODELS) --chains $(SCAN_REPORT)
+xprop_reset = $(PYTHON) scripts/xprop_reset.py --models $(CELL_RTL_MODELS) $(MACRO_MODELS) \
+  --bench tests/xprop/xprop_reset_tb.sv
+clock_tree_judge = $(PYTHON) scripts/clock_tree.py --tables $(CHECKS)/clock/slow.txt $(CHECKS)/clock/fast.txt \
+  --period clk=$(CORE_PERIOD_PS) apb_pclk=$(APB_PERIOD_PS) $(CLOCK_FLAGS)
+CORE_PERIOD_PS ?= $(or $(CORE_PERIOD),1250)
+APB_PERIOD_PS ?= 10000
+
+# Expects a check to fail on a bad input: $(1) command, $(2) log, $(3) what was broken
+expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "$(3): the check passed, but must fail"; exit 1; \
+  else grep -h "FAIL" $(2); echo "$(3): refused, as it must be"; fi
+
+.PHONY: checks checks-bad check-scan_shift check-scan_shift-bad check-xprop_reset check-xprop_reset-bad \
+  check-utilization check-utilization-bad check-slvt_share check-slvt_share-bad check-clock_tree check-clock_tree-bad
+
+checks: check-scan_shift check-xprop_reset check-utilization check-slvt_share check-clock_tree
+
+checks-bad: check-scan_shift-bad check-xprop_reset-bad check-utilization-bad check-slvt_share-bad check-clock_tree-bad
+
+# ---------------------------------------------------------------------------
+# Placed netlist, written from the placed DEF with every cell in it
+
+define placed_netlist_script
+foreach lef [concat $$::env(TECH_LEF) $$::env(CHECK_LEFS)] { read_lef $$lef }
+read_def $$::env(CHECK_DEF)
+write_verilog $$::env(CHECK_NETLIST)
+endef
+export placed_netlist_script
+
+$(CHECKS)/3_place.v: FORCE
+	@mkdir -p $(CHECKS)
+	test -f $(CHECK_DEF) || { echo "missing file $(CHECK_DEF)"; exit 1; }
+	printenv placed_netlist_script > $(CHECKS)/placed_netlist.tcl
+	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$@ \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit $(CHECKS)/placed_netlist.tcl \
+	  > $(CHECKS)/placed_netlist.log 2>&1 || { tail -20 $(CHECKS)/placed_netlist.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Scan shift through every chain
+
+check-scan_shift: $(if $(filter place,$(CHECK_STAGE)),$(CHECKS)/3_place.v)
+	$(scan_shift) --netlist $(CHECK_NETLIST) --work $(CHECKS)/scan
+
+# Copies of the netlist with one scan input left open, and with two scan inputs of different chains swapped.
+check-scan_shift-bad: $(if $(filter place,$(CHECK_STAGE)),$(CHECKS)/3_place.v)
+	$(scan_shift) --netlist $(CHECK_NETLIST) --make-bad cut --out $(CHECKS)/bad/scan_cut.v
+	$(scan_shift) --netlist $(CHECK_NETLIST) --make-bad swap --out $(CHECKS)/bad/scan_swap.v
+	$(call expect_failure,$(scan_shift) --netlist $(CHECKS)/bad/scan_cut.v --work $(CHECKS)/bad/scan_cut,$(CHECKS)/bad/scan_cut.log,scan_shift with a cut chain)
+	$(call expect_failure,$(scan_shift) --netlist $(CHECKS)/bad/scan_swap.v --work $(CHECKS)/bad/scan_swap,$(CHECKS)/bad/scan_swap.log,scan_shift with swapped chains)
+
+# ---------------------------------------------------------------------------
+# Four-state reset of the RTL
+
+check-xprop_reset:
+	$(xprop_reset) --design-json $(XPROP_DESIGN_JSON) --work $(CHECKS)/xprop -- $(call xprop_sim_command,$(CHECKS)/xprop/files.f)
+
+# A copy of the RTL with the reset of one output register (XPROP_BAD_REGISTER) taken out.
+check-xprop_reset-bad:
+	$(xprop_reset) --design-json $(XPROP_DESIGN_JSON) --make-bad $(XPROP_BAD_REGISTER) --out $(CHECKS)/bad/xprop_rtl
+	$(call expect_failure,$(xprop_reset) --design-json $(CHECKS)/bad/xprop_rtl/design.json --work $(CHECKS)/bad/xprop \
+	  -- $(call xprop_sim_command,$(CHECKS)/bad/xprop/files.f),$(CHECKS)/bad/xprop.log,xprop_reset without the reset of $(XPROP_BAD_REGISTER))
+
+# ---------------------------------------------------------------------------
+# Utilization of the L's free area and the empty notch
+
+check-utilization:
+	$(PYTHON) scripts/utilization.py --def $(CHECK_DEF) --lefs "$(CHECK_LEFS)" \
+	  --target-pct $(CELL_UTILIZATION_PCT) $(UTILIZATION_FLAGS)
+
+# A copy of the layout with one logic cell moved into the notch.
+check-utilization-bad:
+	$(PYTHON) scripts/utilization.py --def $(CHECK_DEF) --lefs "$(CHECK_LEFS)" --make-bad $(CHECKS)/bad/notch_cell.def
+	$(call expect_failure,$(PYTHON) scripts/utilization.py --def $(CHECKS)/bad/notch_cell.def --lefs "$(CHECK_LEFS)" \
+	  --target-pct $(CELL_UTILIZATION_PCT) $(UTILIZATION_FLAGS),$(CHECKS)/bad/notch_cell.log,utilization with a cell in the notch)
+
+# ---------------------------------------------------------------------------
+# SLVT share of the standard cells
+
+check-slvt_share: $(if $(filter place,$(CHECK_STAGE)),$(CHECKS)/3_place.v)
+	$(PYTHON) scripts/slvt_share.py --netlist $(CHECK_NETLIST) --top $(TOP) --lefs "$(CHECK_LEFS)" --limit-pct $(SLVT_LIMIT_PCT)
+
+# A copy of the netlist with every RVT cell swapped for its SLVT twin.
+check-slvt_share-bad: $(if $(filter place,$(CHECK_STAGE)),$(CHECKS)/3_place.v)
+	$(PYTHON) scripts/slvt_share.py --netlist $(CHECK_NETLIST) --lefs "$(CHECK_LEFS)" --make-bad $(CHECKS)/bad/slvt.v
+	$(call expect_failure,$(PYTHON) scripts/slvt_share.py --netlist $(CHECKS)/bad/slvt.v --top $(TOP) --lefs "$(CHECK_LEFS)" \
+	  --limit-pct $(SLVT_LIMIT_PCT),$(CHECKS)/bad/slvt.log,slvt_share with every RVT cell made SLVT)
+
+# ---------------------------------------------------------------------------
+# Clock tree at the slow and fast corners, one corner a session
+
+clock_spef = $(if $(filter slow,$*),$(CLOCK_SPEF_SLOW),$(CLOCK_SPEF_FAST))
+
+$(CHECKS)/clock/%.txt: FORCE
+	@mkdir -p $(CHECKS)/clock
+	test -f $(CLOCK_DEF) || { echo "missing file $(CLOCK_DEF)"; exit 1; }
+	$(if $(filter final,$(CHECK_STAGE)),test -f $(clock_spef) || { echo "missing file $(clock_spef)"; exit 1; })
+	rm -f $@
+	CLOCK_CORNER=$* CLOCK_TABLE=$@ CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF="$(clock_spef)" CLOCK_SDC=$(SDC_FUNC) \
+	  CLOCK_LIBERTY="$(if $(filter slow,$*),$(SLOW_LIBERTY),$(CHECK_FAST_LIBERTY))" \
+	  CLOCK_STATIC_INPUTS="$(CLOCK_STATIC_INPUTS)" CLOCK_WIRE_LAYER=$(CTS_WIRE_LAYER) \
+	  $(call clock_tree_command,scripts/clock_tree.tcl,$(CHECKS)/clock/$*.log) > /dev/null 2>&1 \
+	  || { tail -20 $(CHECKS)/clock/$*.log; exit 1; }
+
+check-clock_tree: $(CHECKS)/clock/slow.txt $(CHECKS)/clock/fast.txt
+	$(clock_tree_judge) --sdc $(wildcard constraints/*.sdc)
+
+# A copy of the constraints with a clock-path slew limit, which the script cannot yet measure.
+check-clock_tree-bad: $(CHECKS)/clock/slow.txt $(CHECKS)/clock/fast.txt
+	$(clock_tree_judge) --sdc $(wildcard constraints/*.sdc) --make-bad $(CHECKS)/bad/sdc
+	$(call expect_failure,$(clock_tree_judge) --sdc $(addprefix $(CHECKS)/bad/sdc/,$(notdir $(wildcard constraints/*.sdc))),$(CHECKS)/bad/clock_tree.log,clock_tree with a clock-path slew limit)
