@@ -1,0 +1,121 @@
+# Clock tree, routing and finishing: settings by stage, then the make rules.
+
+# Fast corner: the slow corner's cells at FF, and the macros' typical views again
+fast_libraries = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(1)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_FF_nldm_220122.lib.gz
+export FAST_LIBERTY ?= $(call fast_libraries,LVT) $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib \
+  $(call fast_libraries,RVT) $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
+  $(call fast_libraries,SLVT) $(MACRO_LIBERTY)
+
+# Clock tree, times in ps
+# Port registers must lie within PORT_SKEW_PCT of the core period from the mean clock arrival.
+# The static and asynchronous inputs are left out of that check.
+export CORE_PERIOD ?= 1250
+export CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER ?= BUFx12f_ASAP7_75t_L
+export CTS_MACRO_BUFFER ?= BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW ?= 40
+export CTS_WIRE_LAYER ?= M5
+export PORT_SKEW_PCT ?= 5
+export STATIC_INPUTS ?= test_mode scan_en rst_n apb_presetn
+
+# Timing repair, in ps
+# The hold margin covers the difference between the flow's extraction and the sign-off timer's,
+# which was about 1 ps on the first routed trial.
+export SETUP_MARGIN ?= 0
+export HOLD_MARGIN ?= 5
+export HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+
+# Routing
+# M1 carries the cell pins and rails, so signal wires start on M2.
+export ROUTE_MIN_LAYER ?= M2
+export ROUTE_MAX_LAYER ?= $(MAX_ROUTING_LAYER)
+export ROUTE_CLOCK_MIN_LAYER ?= M4
+export ROUTE_LAYER_ADJUSTMENT ?= 0.25
+export RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Finishing
+export FILL_CELLS ?= $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export GDS_CELLS ?= $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY ?= fake.*
+export KLAYOUT_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+export KLAYOUT_LAYERS ?= $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+cts_settings = CTS_BUFFERS="$(CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) \
+  CTS_MACRO_BUFFER=$(CTS_MACRO_BUFFER) CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_WIRE_LAYER=$(CTS_WIRE_LAYER) \
+  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)" \
+  FAST_LIBERTY="$(FAST_LIBERTY)" STATIC_INPUTS="$(STATIC_INPUTS)"
+route_settings = $(cts_settings) ROUTE_MIN_LAYER=$(ROUTE_MIN_LAYER) ROUTE_MAX_LAYER=$(ROUTE_MAX_LAYER) \
+  ROUTE_CLOCK_MIN_LAYER=$(ROUTE_CLOCK_MIN_LAYER) ROUTE_LAYER_ADJUSTMENT=$(ROUTE_LAYER_ADJUSTMENT) \
+  RCX_RULES=$(RCX_RULES)
+final_settings = $(route_settings) FILL_CELLS="$(FILL_CELLS)"
+
+.PHONY: cts route final gds backend-images
+
+# ---------------------------------------------------------------------------
+# Clock tree
+
+$(BUILD)/cts.key: FORCE $(BUILD)/3_place.def
+	@$(PYTHON) flow/stamp.py $@ $(BUILD)/3_place.odb flow/backend.tcl flow/cts.tcl flow/settings.mk \
+	  $(SDC_FILES) -- $(cts_settings)
+
+$(BUILD)/4_cts.def: $(BUILD)/cts.key
+	$(call layout_command,flow/cts.tcl,$(BUILD)/4_cts.log) > /dev/null 2>&1 \
+	  || { tail -30 $(BUILD)/4_cts.log; exit 1; }
+	cat $(BUILD)/4_cts_summary.txt
+
+cts: $(BUILD)/4_cts.def
+
+# ---------------------------------------------------------------------------
+# Routing
+
+$(BUILD)/route.key: FORCE $(BUILD)/4_cts.def
+	@$(PYTHON) flow/stamp.py $@ $(BUILD)/4_cts.odb flow/backend.tcl flow/route.tcl flow/settings.mk \
+	  $(SDC_FILES) -- $(route_settings)
+
+$(BUILD)/5_route.def: $(BUILD)/route.key
+	$(call layout_command,flow/route.tcl,$(BUILD)/5_route.log) > /dev/null 2>&1 \
+	  || { tail -30 $(BUILD)/5_route.log; exit 1; }
+	cat $(BUILD)/5_route_summary.txt
+
+$(BUILD)/5_route_congestion.png: $(BUILD)/5_route.def flow/congestion_picture.py
+	$(PYTHON) flow/congestion_picture.py --usage $(BUILD)/5_route_usage.txt --out $@
+
+route: $(BUILD)/5_route.def $(BUILD)/5_route_congestion.png
+
+# ---------------------------------------------------------------------------
+# Fill, final database, netlist and parasitics
+
+$(BUILD)/final.key: FORCE $(BUILD)/5_route.def
+	@$(PYTHON) flow/stamp.py $@ $(BUILD)/5_route.odb flow/backend.tcl flow/finish.tcl flow/settings.mk \
+	  $(SDC_FILES) -- $(final_settings)
+
+$(BUILD)/6_final.def: $(BUILD)/final.key
+	$(call layout_command,flow/finish.tcl,$(BUILD)/6_final.log) > /dev/null 2>&1 \
+	  || { tail -30 $(BUILD)/6_final.log; exit 1; }
+	cat $(BUILD)/6_final_summary.txt
+
+final: $(BUILD)/6_final.def
+
+# ---------------------------------------------------------------------------
+# GDS: the cells' layouts merged under the final DEF
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd in_def=$< -rd out_gds=$@ -rd tech=$(KLAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(GDS_CELLS)" \
+	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" > $(BUILD)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/6_final_gds.log; exit 1; }
+	tail -3 $(BUILD)/6_final_gds.log
+
+$(BUILD)/6_final_layout.png: $(BUILD)/6_final.gds flow/gds_picture.py
+	klayout -zz -r flow/gds_picture.py -rd gds=$< -rd out=$@ -rd width=600 -rd layers=$(KLAYOUT_LAYERS) > $(BUILD)/6_final_layout.log 2>&1 \
+	  || { tail -20 $(BUILD)/6_final_layout.log; exit 1; }
+
+gds: $(BUILD)/6_final.gds $(BUILD)/6_final_layout.png
+
+backend-images: $(BUILD)/6_final_layout.png $(BUILD)/5_route_congestion.png
+	mkdir -p $(IMAGES)
+	cp $(BUILD)/6_final_layout.png $(IMAGES)/dcmp_layout.png
+	cp $(BUILD)/5_route_congestion.png $(IMAGES)/dcmp_congestion.png
