@@ -402,6 +402,57 @@ def err_words(rng):
     return parts
 
 
+@case("err_words_second", "Lane 2 chunk 0 is cut so that its first token to reach past the last word has an odd index, the second of a pair of tokens decoded together.")
+def err_words_second(rng):
+    tensor, _, _ = error_tensor(rng)
+    table = tensor.tables[2]
+    lane_table = m.LaneTable(table.counts, table.entries)
+    segment = tensor.chunks[0].segments[2]
+    words = segment.words()
+    for length in range(len(words) - 1, 0, -1):
+        _, index, fault = m.decode_segment(lane_table, words[:length], segment.tokens, segment.granules)
+        if fault == m.WORDS and index % 2 == 1:
+            segment.length = length
+            return [part(tensor), follow_up(rng)]
+    raise AssertionError("no cut puts the WORDS fault on an odd token")
+
+
+def limit_trap_tensor(rng, position):
+    """Lane 2 gets 12-bit codes only, over an even number n of symbols, and token position of
+    chunk 0 becomes the window n, which equals the last limit."""
+    data = activations(rng, 8 * 288)
+    count, lane_tokens = tensor_tokens(m.INT8, data, 4)
+    codes = huffman_codes(lane_tokens)
+    symbols = set(used_symbols(lane_tokens, 2)) | {0x01, m.run(2)}
+    if len(symbols) % 2:
+        symbols.add(min(set(range(1, 256)) - symbols))
+    codes[2] = fixed_code(sorted(symbols), 12)
+    tensor = m.build_tensor(m.INT8, 4, count, lane_tokens, codes)
+    _, _, limit = m.code_limits(codes[2].counts)
+    assert limit[12] == len(symbols) < 4096
+    tensor.chunks[0].segments[2].codes[position] = format(limit[12], "012b")
+    return tensor
+
+
+@case("err_code_limit", "Lane 2 has an incomplete code of 12-bit codes only over an even number n of symbols and meets the window n, exactly its last limit, at token 6 and then at token 9 of chunk 0. The two tensors are three apart, so that lane 2 decodes them from different table halves.")
+def err_code_limit(rng):
+    return [part(limit_trap_tensor(rng, 6)), follow_up(rng), follow_up(rng),
+            part(limit_trap_tensor(rng, 9)), follow_up(rng)]
+
+
+@case("err_chunk_all_empty", "Every segment of a chunk is empty (W = 0 in all lanes), so the chunk has no data beat. It is chunk 0 of a first tensor and the last chunk of a second tensor, whose chunk header beat then carries the expected tlast.")
+def err_chunk_all_empty(rng):
+    parts = []
+    for c in (0, 1):
+        tensor, _, _ = error_tensor(rng)
+        for segment in tensor.chunks[c].segments:
+            segment.length = 0
+        beats, labels = m.serialize(tensor)
+        assert ("data", c, 0) not in labels
+        parts += [Part(beats), follow_up(rng)]
+    return parts
+
+
 # Early and late tlast
 
 @case("early_header", "Early tlast in the tensor header, on the header beat itself, on lane 2's counts beat and on lane 3's last symbol-list beat. Every lane gives zeros.")
