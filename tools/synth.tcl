@@ -27,6 +27,7 @@ while {[gets $channel line] >= 0} {
 close $channel
 read_rtl -top $top -parameter LANES=$lanes {*}$sources
 
+
 # Registers and clock gates
 set_design_rules -same_polarity
 set_register_policy keep
@@ -36,7 +37,11 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 # Constraints
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -effort medium
+# The reset synchronizers' test bypass is one instantiated cell, kept as written
+set_dont_touch [get_cells -hierarchical *u_bypass]
+
+synthesize -effort medium -stages $out_dir/synth_stages
+write_hints $out_dir/synth_hints
 
 # Results
 write_netlist $out_dir/1_synth.v
