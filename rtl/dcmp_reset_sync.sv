@@ -20,7 +20,16 @@ module dcmp_reset_sync (
     end
   end
 
-  // Scan controls the reset from the pin.
-  assign rst_n_out = test_mode ? rst_n_in : second;
+  // Scan controls the reset from the pin. The bypass is one AO21 cell,
+  // second | (test_mode & rst_n_in), kept as placed: with test_mode held low the
+  // raw reset then leaves the cone, which a synthesized multiplexer with its
+  // consensus term did not do. In test mode the asynchronous clear holds
+  // second low while the pin is low, so the OR passes the pin.
+  AO21x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B  (second),
+    .Y  (rst_n_out)
+  );
 
 endmodule
