@@ -31,6 +31,23 @@ proc macro_instances {} {
   return $found
 }
 
+# Height of the centre of the master's first signal pin above its origin. Every macro here
+# has its pins on one pitch, so one pin on a track puts them all on tracks.
+proc pin_centre {master} {
+  global dbu
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        return [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  stage_fail "macro master [$master getName] has no signal pin"
+}
+
 # Macros must lie inside the L, on the placement grid, in R0 or MY, without overlap.
 proc check_macros {core_polygon} {
   set block [ord::get_db_block]
@@ -52,8 +69,10 @@ proc check_macros {core_polygon} {
     if {![$inst isFixed]} {
       puts "FAIL macro $name is not fixed"; incr faults
     }
-    if {($x0 - $core_x) % $site_width || ($y0 - $core_y) % $row_height} {
-      puts "FAIL macro $name at ([expr {double($x0) / $dbu}], [expr {double($y0) / $dbu}]) is off the placement grid"; incr faults
+    set m4_grid [$block findTrackGrid [[$block getTech] findLayer M4]]
+    lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
+    if {($x0 - $core_x) % $site_width || ($y0 + round([pin_centre [$inst getMaster]] * $dbu) - $m4_origin) % $m4_step} {
+      puts "FAIL macro $name at ([expr {double($x0) / $dbu}], [expr {double($y0) / $dbu}]) is off the site grid or its pins off the M4 tracks"; incr faults
     }
     foreach {px py} [list $x0 $y0 $x1 $y0 $x1 $y1 $x0 $y1] {
       if {![point_in_polygon [expr {double($px) / $dbu}] [expr {double($py) / $dbu}] $core_polygon]} {

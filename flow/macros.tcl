@@ -31,14 +31,21 @@ foreach inst [macro_instances] {
   set lanes [expr {max($lanes, $lane + 1)}]
 }
 
-# Down onto the site and row grid of the core, so that rows and macros line up.
+# Down onto the site grid of the core in x
 proc snap_x {x} {
   global core_left site_width
   expr {$core_left + floor(($x - $core_left) / $site_width + 1e-6) * $site_width}
 }
-proc snap_y {y} {
-  global core_bottom row_height
-  expr {$core_bottom + floor(($y - $core_bottom) / $row_height + 1e-6) * $row_height}
+# Macro pins are horizontal M4 shapes, so each macro sits on the M4 track grid, found by query.
+set m4_grid [$block findTrackGrid [[$block getTech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
+set m4_origin [expr {$m4_origin / double($dbu)}]
+set m4_step [expr {$m4_step / double($dbu)}]
+# Up to the next height that puts the pins on M4 tracks, so that a macro on the core's bottom
+# edge stays inside
+proc snap_y {y centre} {
+  global m4_origin m4_step
+  expr {$m4_origin + ceil(($y + $centre - $m4_origin) / $m4_step - 1e-6) * $m4_step - $centre}
 }
 
 # Puts the lower left corner of the oriented macro at (x, y), fixed, with a halo on its pin face.
@@ -46,7 +53,7 @@ proc snap_y {y} {
 proc place_at {inst x y orient} {
   global dbu pin_halo
   set x [snap_x $x]
-  set y [snap_y $y]
+  set y [snap_y $y [pin_centre [$inst getMaster]]]
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   set box [$inst getBBox]
@@ -88,8 +95,10 @@ foreach {lane copies} [dict get $placed symbol_table] {
   lassign [size_of [dict get $copies 0]] width height
   set y [expr {$core_bottom + $lane * $band + ($band - $height) / 2}]
   place_at [dict get $copies 0] $table_left $y R0
-  place_at [dict get $copies 1] [expr {[snap_x $table_left] + ceil($width / $site_width - 1e-6) * $site_width}] $y MY
-  set back_channel [expr {$outline_half - ([snap_x $table_left] + 2 * $width)}]
+  # The two tables stand a few sites apart: abutted at 20 nm their own M4 broke the spacing rule.
+  set table_pitch [expr {ceil($width / $site_width - 1e-6) * $site_width + $::env(TABLE_GAP)}]
+  place_at [dict get $copies 1] [expr {[snap_x $table_left] + $table_pitch}] $y MY
+  set back_channel [expr {$outline_half - ([snap_x $table_left] + $table_pitch + $width)}]
 }
 if {$back_channel < $pin_halo} {
   stage_fail "the back channel is [format %.2f $back_channel] um wide, under the pin halo"
@@ -108,7 +117,7 @@ foreach {lane copies} [dict get $placed output_buffer] {
     stage_fail "an output buffer pair needs [format %.2f $pair_width] um, the half arm has [format %.2f $half_arm]"
   }
   set x [expr {$outline_half + $slot * $half_arm + ($half_arm - $pair_width) / 2}]
-  set y [expr {$row == 0 ? $core_bottom : $arm_top - $height}]
+  set y [expr {$row == 0 ? $core_bottom : $arm_top - $height - $m4_step}]
   place_at [dict get $copies 0] $x $y MY
   place_at [dict get $copies 1] [expr {[snap_x $x] + ceil($width / $site_width - 1e-6) * $site_width + $::env(OB_CHANNEL)}] $y R0
 }

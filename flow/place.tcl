@@ -12,12 +12,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_placement -density $::env(PLACE_DENSITY)
 source flow/scan_stitch.tcl
 
+# A buffer at every port, so that the port's load and drive are the buffer's
+buffer_ports -inputs -outputs
+
 # Timing-driven placement of the stitched netlist
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 
 # Repair and legalisation
-repair_design
+# Slew and load margins: the routed parasitics of long nets such as scan_en exceeded the
+# placement estimate by half (runs/first_signoff.rst).
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

@@ -11,7 +11,13 @@ export LIB_DIR ?= $(PLATFORM_DIR)/lib/NLDM
 export TECH_LEF ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS ?= $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export MACROS ?= fakeregfile_128x64 fakeram_256x64 fakeram7_128x64
-export MACRO_LEFS ?= $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+# The kit's fakeregfile_128x64 abstract runs its M4 supply rails from 24 nm beside the signal
+# pins, closer than the M4 spacing rule, so no wire to those pins is legal. The flow reads a
+# copy written by flow/macro_views.py with the rails starting 0.1 um in, where the abstract's
+# own M4 obstruction starts; the other macros are read as shipped.
+export VIEWS ?= build/views
+export MACRO_LEFS ?= $(VIEWS)/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 export MACRO_LIBERTY ?= $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
 # Slow corner cells: LVT leads and gives the flops, RVT follows, SLVT only for logic.
@@ -32,6 +38,7 @@ export CELL_UTILIZATION_PCT ?= 52
 export CORE_MARGIN ?= 1.35
 export SITE ?= asap7sc7p5t
 export OB_CHANNEL ?= 8.64
+export TABLE_GAP ?= 0.216
 export MACRO_PIN_HALO ?= 1.08
 export MACRO_ROW_HALO ?= 1.08
 export TAP_CELL ?= TAPCELL_ASAP7_75t_L
@@ -51,6 +58,8 @@ export SCAN_SYNC_FIRST_STAGE ?= *.first$$*
 
 # Placement
 export PLACE_DENSITY ?= 0.60
+export SLEW_MARGIN ?= 30
+export CAP_MARGIN ?= 10
 export MIN_ROUTING_LAYER ?= M1
 export MAX_ROUTING_LAYER ?= M7
 export DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* ICG*
