@@ -134,7 +134,13 @@ output buffer   fakeram7_128x64    16.72 x 21.6     2        8     dcmp_sram_1rw
 =============== ================== ================ ======== ===== ========================
 
 The macros take 9,631 um2. Their pins sit on one vertical edge on M4 (west
-in R0). Only R0 and MY are used. The platform ships typical-only Liberty
+in R0). Only R0 and MY are used. Each macro is placed at a height where its
+pins lie on the 48 nm M4 tracks, since the 0.27 um rows leave them off
+track, and the two symbol tables of a lane stand 0.216 um apart, back to
+back. The kit's input-buffer abstract runs its M4 supply rails 24 nm from
+the signal pins, closer than the M4 spacing rule, so the flow reads a copy
+written at build time with the rails pulled in to 0.1 um, where the
+abstract's own M4 obstruction starts. The platform ships typical-only Liberty
 for them and models that don't match every pin, so the project has its
 own models in ``sim/macros``, and their timing carries a 10% derate.
 Figures that rest on these views are estimates.

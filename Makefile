@@ -1,0 +1,180 @@
+# dcmp build: synthesis through global placement, pictures and checks.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+include flow/settings.mk
+include tools/tools.mk
+
+PYTHON ?= python3
+DESIGN_JSON ?= design.json
+BUILD ?= build/$(TOP)
+SDC_FUNC ?= constraints/func.sdc
+SDC_SHIFT ?= constraints/shift.sdc
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/dcmp.sdc
+RTL_FILES = $(shell $(PYTHON) flow/design_files.py $(DESIGN_JSON))
+IMAGES ?= doc/images
+
+export BUILD SDC_FUNC SDC_SHIFT
+
+.PHONY: all views synth floorplan place picture images check-floorplan check-floorplan-bad early ci-flow clean FORCE
+FORCE:
+
+all: place
+
+# ---------------------------------------------------------------------------
+# Synthesis
+
+$(BUILD)/synth.key: FORCE
+	@mkdir -p $(BUILD)
+	@$(PYTHON) flow/stamp.py $@ $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SDC_FILES) \
+	  -- "LANES=$(LANES)" "SYNTH_LIBERTY=$(SYNTH_LIBERTY)" "MACRO_LIBERTY=$(MACRO_LIBERTY)"
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.key
+	printf '%s\n' $(RTL_FILES) > $(BUILD)/rtl_files.f
+	$(call synth_command,$(BUILD)) > $(BUILD)/1_synth.log 2>&1 || { tail -20 $(BUILD)/1_synth.log; exit 1; }
+	$(PYTHON) flow/cell_summary.py $@ --top $(TOP) --macros "$(MACROS)" --slvt-limit $(SLVT_LIMIT_PCT) \
+	  | tee $(BUILD)/synth_summary.txt
+
+synth: $(BUILD)/1_synth.v
+
+# ---------------------------------------------------------------------------
+# Floorplan: outline, macros, pins, taps, power grid and scan flops
+
+# Run-time copy of the input buffer's abstract (see flow/settings.mk)
+$(VIEWS)/fakeregfile_128x64.lef: flow/macro_views.py
+	$(PYTHON) flow/macro_views.py --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --out $@
+
+views: $(VIEWS)/fakeregfile_128x64.lef
+
+$(BUILD)/outline.tcl: $(BUILD)/1_synth.v flow/outline.py $(VIEWS)/fakeregfile_128x64.lef
+	$(PYTHON) flow/outline.py --netlist $< --side $(OUTLINE_SIDE) --margin $(CORE_MARGIN) \
+	  --target-pct $(CELL_UTILIZATION_PCT) --macros "$(MACROS)" --lefs "$(CELL_LEFS) $(MACRO_LEFS)" \
+	  --out $@ | tee $(BUILD)/outline.txt
+
+$(BUILD)/pin_order.txt: flow/pin_order.py $(BUILD)/1_synth.v $(BUILD)/outline.tcl
+	$(PYTHON) flow/pin_order.py --netlist $(BUILD)/1_synth.v --top $(TOP) --outline $(BUILD)/outline.tcl \
+	  --west-layers "$(WEST_PIN_LAYERS)" --east-layers "$(EAST_PIN_LAYERS)" --north-layers "$(NORTH_PIN_LAYERS)" --out $@
+
+$(BUILD)/floorplan.key: FORCE $(BUILD)/1_synth.v $(BUILD)/outline.tcl $(BUILD)/pin_order.txt
+	@$(PYTHON) flow/stamp.py $@ $(BUILD)/1_synth.v $(BUILD)/outline.tcl $(BUILD)/pin_order.txt \
+	  flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/settings.mk $(SDC_FILES) \
+	  $(MACRO_LEFS)
+
+$(BUILD)/2_floorplan.def: $(BUILD)/floorplan.key
+	$(call layout_command,flow/floorplan.tcl,$(BUILD)/2_floorplan.log) > /dev/null 2>&1 \
+	  || { tail -30 $(BUILD)/2_floorplan.log; exit 1; }
+
+floorplan: $(BUILD)/2_floorplan.def
+
+# ---------------------------------------------------------------------------
+# Global placement, scan stitching and repair
+
+$(BUILD)/place.key: FORCE $(BUILD)/2_floorplan.def
+	@$(PYTHON) flow/stamp.py $@ $(BUILD)/2_floorplan.def flow/common.tcl flow/place.tcl \
+	  flow/scan_stitch.tcl flow/settings.mk $(SDC_FILES)
+
+$(BUILD)/3_place.def: $(BUILD)/place.key
+	$(call layout_command,flow/place.tcl,$(BUILD)/3_place.log) > /dev/null 2>&1 \
+	  || { tail -30 $(BUILD)/3_place.log; exit 1; }
+
+$(BUILD)/3_place_density.txt: $(BUILD)/3_place.def flow/density.py flow/def_layout.py
+	$(PYTHON) flow/density.py --def $< --lefs "$(CELL_LEFS) $(MACRO_LEFS)" --macros "$(MACROS)" > $@
+	cat $@
+
+place: $(BUILD)/3_place.def $(BUILD)/3_place_density.txt
+
+# ---------------------------------------------------------------------------
+# Pictures
+
+$(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/$*_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*_picture.log; exit 1; }
+	test -s $@
+
+picture: $(BUILD)/3_place.png
+
+# Small pictures for the documents, at 0.4 um a pixel
+IMAGE_STAGE ?= 3_place
+
+images: $(BUILD)/$(IMAGE_STAGE).def flow/picture.tcl
+	mkdir -p $(IMAGES)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(IMAGES)/dcmp_layout.png PICTURE_RESOLUTION=0.4 \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/images.log 2>&1 \
+	  || { tail -20 $(BUILD)/images.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Checks
+
+check-floorplan: $(BUILD)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.mk --build $(BUILD)
+
+# A copy of the placed layout with one macro mirrored about x, which the check must refuse.
+check-floorplan-bad: $(BUILD)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --make-bad $< --out $(BUILD)/bad/3_place_flipped.def
+	if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/bad/3_place_flipped.def \
+	     --settings flow/settings.mk --build $(BUILD) > $(BUILD)/bad/check.log 2>&1; then \
+	  echo "check_floorplan.py passed a flipped macro"; exit 1; \
+	else \
+	  grep FAIL $(BUILD)/bad/check.log; echo "check_floorplan.py refused the flipped macro, as it must"; \
+	fi
+
+SIGNOFF_CONFIG ?= signoff/dcmp.toml
+
+early: $(BUILD)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/dcmp.early
+
+ci-flow: place check-floorplan check-floorplan-bad
+
+# ---------------------------------------------------------------------------
+# Continuous integration: the README's test command
+
+CI_STEPS ?= ci-model ci-cases ci-signoff ci-flow early equiv
+
+.PHONY: ci ci-model ci-cases ci-signoff
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "CI step $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	$(PYTHON) -m pytest model -q
+
+# The committed vectors must be what the generator writes now.
+ci-cases:
+	rm -rf build/cases
+	$(PYTHON) model/gen_cases.py --out build/cases > /dev/null
+	diff -r tests/cases build/cases
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# ---------------------------------------------------------------------------
+# Sign-off: the whole block from its sources to GDS, then the sign-off command and the
+# project's own checks. The sign-off run comes first and the checks run even when it fails,
+# so that every miss is known; the target fails if either does.
+
+.PHONY: signoff
+
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/dcmp || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
+	exit $$status
+
+clean:
+	rm -rf $(BUILD)
+
+include flow/backend.mk
+include tools/equiv.mk
+include scripts/checks.mk
