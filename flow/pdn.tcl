@@ -12,15 +12,19 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 3.0
+# M8 straps are no wider than the 0.64 um that M6 allows, because the stacks below them
+# leave M6 and M7 pads as tall as an M8 strap.
+add_pdn_stripe -grid core -layer M8 -width 0.576 -spacing 0.576 -pitch 10.8 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M6 reaches M8 through stacked M7 vias. Default via arrays break the kit's cut spacing on V6
-# and on V8, so the cuts are spread.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+# M8 is reached from the vertical M5 straps by via stacks through M6 and M7. M6 and M8 both run
+# east to west, so joining them directly laid M7 along whole straps (188 um, against the M7
+# width limit of 0.64 um) with wide-cut V6 arrays 34 nm apart. Spread cuts keep V6 and V8
+# spacing.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids: the core's M5 straps pass over the macros and drop onto their M4 supply pins.

@@ -32,8 +32,8 @@ export SLOW_LIBERTY ?= $(SYNTH_LIBERTY) $(MACRO_LIBERTY)
 export SLVT_LIMIT_PCT ?= 25
 
 # Floorplan
-# Side from the first synthesis (runs/trial_synthesis.rst), fixed again at RTL freeze
-export OUTLINE_SIDE ?= 178.2
+# Side fixed at RTL freeze from the routed cell area, for 52% of the free area (runs/rtl_freeze.rst)
+export OUTLINE_SIDE ?= 191.16
 export CELL_UTILIZATION_PCT ?= 52
 export CORE_MARGIN ?= 1.35
 export SITE ?= asap7sc7p5t
