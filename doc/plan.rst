@@ -229,7 +229,11 @@ the side is
 .. math:: S = \sqrt{\tfrac{4}{3}\,(A / 0.52 + 9631)}
 
 so the first estimate of 6,500 um2 gives 171.8 um, and each 1% of cell area
-moves ``S`` by about 0.5 um. Four symbol tables stacked in one column take
+moves ``S`` by about 0.5 um.
+The first synthesis gave 7,320 um2 and a side of 177.8 um. After routing
+the standard cells took 9,234 um2 (taps, port buffers, hold buffers and
+repair), so at RTL freeze, commit 35ef76e, the side was fixed at 191.16 um,
+where the routed layout comes out at 51.7% of the free area. Four symbol tables stacked in one column take
 168 um, so the column needs ``S`` of at least 170 um. The output-buffer
 rows are four macros of 16.72 um and two channels wide (about 80 um) and
 fit down to ``S`` of about 160 um.
