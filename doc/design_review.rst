@@ -11,30 +11,30 @@ decode loop, the table flops and the stream rules) added V1 to V10. The last col
 === ========================================== ======== ================================================ ==========================
 id  failing case                               severity fix                                              covered by
 === ========================================== ======== ================================================ ==========================
-R1  Every input registered: the egress         serious  ``m_axis_tready`` drives the load enables of the  bench ``backpressure``;
+R1  Every input registered: the egress         serious  ``m_axis_tready`` drives the load enables of the bench ``backpressure``;
     register can't tell whether the previous            output register and skid entry in its own        tready path in the placed
-    beat moved, so it duplicates, loses or              cycle (about 540 ps at SS after the input         timing report
+    beat moved, so it duplicates, loses or              cycle (about 540 ps at SS after the input        timing report
     halves the rate                                     delay), the one exception to the port rule
-R2  Left-justified 12-bit limits: a complete   serious  13-bit limits (816 table flops a lane)           bench ``codes``
-    code's last limit of 4096 reads as 0, so                                                              (complete_codes case)
+R2  Left-justified 12-bit limits: a complete   serious  13-bit limits (816 table flops a lane)           bench ``formats``
+    code's last limit of 4096 reads as 0, so                                                             (complete_codes case)
     every longest code decodes as an error
 R3  A bubble of k cycles at each segment end   serious  descriptor and next segment's first two words    bench ``workload``
-    caps literal decode at 8 x 256/(256+k)              read ahead, register-driven window switch         (FIGURE symbols_per_cycle)
-R4  A prefetch rule that asks for a word       serious  the segment's remaining word count waives the    bench ``basic`` and
-    beyond the segment waits for the next               refill once its last word is in the window        ``back_to_back``
+    caps literal decode at 8 x 256/(256+k)              read ahead, register-driven window switch        (FIGURE symbols_per_cycle)
+R4  A prefetch rule that asks for a word       serious  the segment's remaining word count waives the    bench ``formats`` and
+    beyond the segment waits for the next               refill once its last word is in the window       ``backpressure``
     tensor and hangs at every tensor end
-R5  At a half flip, in-flight pairs use the    serious  a half bit travels with each pair through every  bench ``back_to_back``
+R5  At a half flip, in-flight pairs use the    serious  a half bit travels with each pair through every  bench ``backpressure``
     new half's flops, and the freed half can            stage; a half is freed only when no valid stage
     be overwritten under them                           carries it
-R6  A truncated tensor leaves lanes waiting    serious  on an early tlast the ingress completes open      bench ``errors_stream``
+R6  A truncated tensor leaves lanes waiting    serious  on an early tlast the ingress completes open     bench ``errors``
     for words behind the next header                    segments with padding and writes abort
                                                         descriptors; every lane zero-fills
-R7  Token and byte counts that disagree shift  serious  byte count at the segment end and a token past   bench ``errors_chunk``
+R7  Token and byte counts that disagree shift  serious  byte count at the segment end and a token past   bench ``errors``
     a lane silently; an empty segment leaves            the chunk end are lane errors with zero fill
     a lane short and the merge borrows
-R8  A bad table in one lane, dropping the      serious  only a bad header beat drops a tensor; a bad     bench ``errors_table``
+R8  A bad table in one lane, dropping the      serious  only a bad header beat drops a tensor; a bad     bench ``errors``
     tensor, strands the other lanes                     table is that lane's error
-R9  Synchronous reset behind ports and closed  serious  reset ORed into every gate enable; handshake     bench ``reset_core``,
+R9  Synchronous reset behind ports and closed  serious  reset ORed into every gate enable; handshake     bench ``reset_core``, ``reset_transfer``,
     clock gates: a beat is taken in reset and           outputs ANDed with the synchronizer output;      ``reset_apb``, ``reset_both``
     a gated lane never resets                           minimum reset length specified
 R10 Output buffers stacked four high overflow  serious  two rows of four in the east arm; symbol-table   first placement, ``runs/``
@@ -44,7 +44,7 @@ R11 Decode channel at 81% to 93% density       serious  column widths from a den
 R12 The decode loop with its fanout stages     serious  refill decided from the pointer register,        placed timing at SS,
     is past its budget                                  duplicated pointer and length registers,         ``runs/``
                                                         parallel pointer candidates
-R13 An INT8 tail still buffered when a BF16    minor    every output-buffer fill is tagged with its      bench ``back_to_back``
+R13 An INT8 tail still buffered when a BF16    minor    every output-buffer fill is tagged with its      bench ``backpressure``
     header arrives is regrouped as BF16                 format, count and tensor-last flag
 R14 The loader's write bus and ST1's enable    minor    counted in the plan; ECO room kept at both       ECO run (not yet built)
     logic also cross the table columns                  symbol tables' pins
@@ -55,28 +55,28 @@ R16 A core reset alone cuts an egress packet   minor    the specification requir
 R17 Egress register latency against the 625 ps minor    not taken: port budgets count from the mean      sign-off ``clocks`` check
     output delay, from an ideal clock                   arrival, and port registers stay on the
                                                         balanced tree
-S1  tlast inside the tensor header: lanes      serious  every lane zero-fills its whole share; the       bench ``errors_stream``
+S1  tlast inside the tensor header: lanes      serious  every lane zero-fills its whole share; the       bench ``errors``
     that never got a table hang the ECO                 loader marks the current and later lanes'        (early tlast in lane 0's
     revision, or get out of step in the base            halves loaded and bad and flips them as after    symbol list)
                                                         a normal load
-S2  A flipped granule count in one chunk       serious  the ingress derives each chunk's granule count   bench ``errors_chunk``
-    header shifts a lane against the others             from the tensor length; a different field is a    (granule counts 63, 65)
+S2  A flipped granule count in one chunk       serious  the ingress derives each chunk's granule count   bench ``errors``
+    header shifts a lane against the others             from the tensor length; a different field is a   (granule counts 63, 65)
                                                         lane error
-S3  A count above 320 loses the position of    serious  each lane's symbol count is in the checked        bench ``errors_table``
-    the next lane's table                               header beat, and the loader steps by it           (count 400 in lane 0)
-S4  Zero words that complete a truncated       serious  the ingress reports where padding starts; a      bench ``errors_stream``
+S3  A count above 320 loses the position of    serious  each lane's symbol count is in the checked       bench ``errors``
+    the next lane's table                               header beat, and the loader steps by it          (count 400 in lane 0)
+S4  Zero words that complete a truncated       serious  the ingress reports where padding starts; a      bench ``errors``
     segment decode as the all-zero code's               code that reaches a padding word is a WORDS      (early_tlast_zero_code)
     symbol                                              fault
-V1  An APB access to a core register when      serious  the APB block sees the core reset through its    bench ``reset_core``
-    the core reset starts waits through the             own synchronizer and ends a waiting access with   (reset in every cycle of
+V1  An APB access to a core register when      serious  the APB block sees the core reset through its    bench ``reset_transfer``
+    the core reset starts waits through the             own synchronizer and ends a waiting access with  (reset in every cycle of
     reset and then performs a stale write               pslverr; after its reset the core side serves    a core-register access)
                                                         a request only after seeing it low
 V2  Outcome of an access in flight at a core   minor    specified: completes normally or with pslverr,   bench ``reset_core``
     reset was not specified                             and an access just after the reset completes
-V3  Early tlast on a chunk header: WORDS       minor    specified: every good segment has a WORDS fault  bench ``errors_stream``
+V3  Early tlast on a chunk header: WORDS       minor    specified: every good segment has a WORDS fault  bench ``errors``
     fault or plain zero fill was ambiguous              and sets its lane bit                            (early_chunk_header)
-V4  Bits past a segment's end come from the    minor    already handled: the prefetched word is masked   bench ``errors_chunk``
-    prefetched word, so a WORDS fault could             to zero when no segment word is left, from        (err_words)
+V4  Bits past a segment's end come from the    minor    already handled: the prefetched word is masked   bench ``errors``
+    prefetched word, so a WORDS fault could             to zero when no segment word is left, from       (err_words)
     read as CODE                                        registers outside the loop
 V5  A chunk header fault raised by the         minor    already handled: the verdict travels in the      not yet a directed case
     ingress would be reported out of stream             lane's descriptor and the lane raises it, only
@@ -85,7 +85,7 @@ V6  At three lanes a beat takes two granules   minor    plan corrected; the merg
     from one lane                                       beat in turn                                     the built value
 V7  The plan's error summary implied that a    minor    plan corrected                                   none needed
     late tlast zero-fills
-V8  Table flops hold a limit and an offset,    minor    plan states the equivalence and the flop count   bench ``codes``
+V8  Table flops hold a limit and an offset,    minor    plan states the equivalence and the flop count   bench ``formats``
     not the first code and base index
 V9  How late irq follows a clearing write      minor    specified: IRQ_STATUS within 4 apb_pclk cycles,  bench ``registers``
     was not specified                                   irq one cycle later

@@ -1,8 +1,8 @@
 Runs
 ====
 
-Each row is a run that decided something, with its record. Slacks are at
-SS in ``func`` mode unless the record says otherwise. Overflow and DRC are
+Each row is a run that decided something, with its record. Setup slack is at
+SS and hold at FF, in ``func`` mode, unless the record says otherwise. Overflow and DRC are
 blank for runs that stopped before routing.
 
 ================================ ========== ========= ======== ====== ======== ========= ===== ========== ======================
@@ -13,4 +13,7 @@ lane alone, bits register        7529d05    synthesis 139.0    0                
 whole block, LANES = 4           7529d05    synthesis 1        0                               7,045      ``trial_synthesis.rst``
 whole block, LANES = 3           7529d05    synthesis                                          5,590      ``trial_synthesis.rst``
 first placement, S = 178.2 um    4ec3471    placement 39.2     0      -6.2                     8,487      ``first_placement.rst``
+route, S = 178.2 um              579897f    route     35.3     0      7.2      4         0     9,234      ``first_route.rst``
+full sign-off, S = 178.2 um      25645df    sign-off  40.7     0      7.3      4         0     9,122      ``first_signoff.rst``
+route, S = 191.16 um             6541b43    route     49.3     0      8.5      20        0     9,185      ``rtl_freeze.rst``
 ================================ ========== ========= ======== ====== ======== ========= ===== ========== ======================

@@ -20,17 +20,17 @@ on the row and site grid. The die's bounding square is 36,542 um2, the L
 
 At that side the routed layout (``make gds``, 8 threads) gives:
 
-============================== ============ ============ ==========
-figure                         S = 178.2 um S = 191.16 um target
-============================== ============ ============ ==========
-routed cell area, um2          9,234        9,185
-utilization of the free area   65.1%        51.7%        52%
-setup slack at SS, func        +35.3 ps     +49.3 ps     >= 0
-hold slack at FF, func         +7.2 ps      +8.5 ps      >= 0
-global route overflow, gcells  4            20
-router violations              0            0            0
-decode channel density, placed 67.3%        55.0%
-============================== ============ ============ ==========
+============================== ============= ============= ==========
+figure                         S = 178.2 um  S = 191.16 um target
+============================== ============= ============= ==========
+routed cell area, um2          9,234         9,185
+utilization of the free area   65.1%         51.7%         52%
+setup slack at SS, func        +35.3 ps      +49.3 ps      >= 0
+hold slack at FF, func         +7.2 ps       +8.5 ps       >= 0
+global route overflow, gcells  4             20
+router violations              0             0             0
+decode channel density, placed 67.3%         55.0%
+============================== ============= ============= ==========
 
 The 20 gcells of global-route overflow left no violation after detailed
 routing.
