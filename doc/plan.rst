@@ -122,6 +122,33 @@ After an early tlast the ingress pads open segments with zero words and
 tells each lane where the padding starts, so that padding never decodes as
 data.
 
+Budgets
+~~~~~~~
+
+=============================== ============================== =====================================
+figure                          budget                         basis
+=============================== ============================== =====================================
+decode loop                     about 1,100 ps of logic        1,250 ps less 30 ps uncertainty, about
+                                                               35 ps of setup and 85 ps from clock to
+                                                               output of the scan flop, with 5% OCV
+literal throughput              at least 7.9 symbols a cycle   8 a cycle at four lanes, so at most
+                                                               about 1% of cycles may be lost
+zero-run throughput             at least 31 bytes a cycle      32 a cycle at four lanes, so at most 4
+                                                               lost cycles in each 128-granule buffer
+egress ready path               about 540 ps                   1,250 ps less the 625 ps input delay,
+                                                               uncertainty and setup
+=============================== ============================== =====================================
+
+The first synthesis counted the cells for both lane counts, and four lanes
+come nearest the planned 50,000.
+
+====== ========== ====== =========== ===================
+LANES  cells      flops  clock gates cell area (synthesis)
+====== ========== ====== =========== ===================
+4      48,122     11,116 1,128       7,045 um2
+3      37,899      9,061   919       5,590 um2
+====== ========== ====== =========== ===================
+
 Memories
 --------
 
