@@ -78,9 +78,9 @@ V3  Early tlast on a chunk header: WORDS       minor    specified: every good se
 V4  Bits past a segment's end come from the    minor    already handled: the prefetched word is masked   bench ``errors``
     prefetched word, so a WORDS fault could             to zero when no segment word is left, from       (err_words)
     read as CODE                                        registers outside the loop
-V5  A chunk header fault raised by the         minor    already handled: the verdict travels in the      not yet a directed case
+V5  A chunk header fault raised by the         minor    already handled: the verdict travels in the      bench ``errors``
     ingress would be reported out of stream             lane's descriptor and the lane raises it, only
-    order, after a later lane fault                     as its first fault of the tensor
+    order, after a later lane fault                     as its first fault of the tensor                 (err_overrun_then_chunk)
 V6  At three lanes a beat takes two granules   minor    plan corrected; the merge takes four granules a  not run: LANES = 3 is not
     from one lane                                       beat in turn                                     the built value
 V7  The plan's error summary implied that a    minor    plan corrected                                   none needed

@@ -341,6 +341,17 @@ def err_overrun(rng):
     return parts
 
 
+@case("err_overrun_then_chunk", "Two faults in lane 2 of one tensor: an extra literal past the end of chunk 0 (OVERRUN) and a granule count of 65 in chunk 1, whose header the ingress takes while lane 2 is still decoding chunk 0. Only the first fault is reported.")
+def err_overrun_then_chunk(rng):
+    tensor, _, _ = error_tensor(rng, fixed_lanes=(2,))
+    book = m.Code(tensor.tables[2].counts, tensor.tables[2].entries).codebook()
+    segment = tensor.chunks[0].segments[2]
+    segment.codes.append(book[0x01])
+    segment.tokens += 1
+    tensor.chunks[1].segments[2].granules = 65
+    return [part(tensor), follow_up(rng)]
+
+
 @case("err_short", "Lane 0 chunk 0 holds 512 literals but its token count is 511, so the segment ends one byte short.")
 def err_short(rng):
     lanes = 4

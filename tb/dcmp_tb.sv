@@ -588,6 +588,7 @@ module dcmp_tb;
     error_cases.push_back("err_words_second");
     error_cases.push_back("err_code_limit");
     error_cases.push_back("err_chunk_all_empty");
+    error_cases.push_back("err_overrun_then_chunk");
     error_cases.push_back("early_header");
     error_cases.push_back("early_list");
     error_cases.push_back("early_chunk_header");
