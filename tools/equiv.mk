@@ -112,10 +112,10 @@ equiv-bad: $(EQUIV_DIR)/job.yaml
 	mkdir -p $(EQUIV_BAD_DIR)/in
 	cp $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/ref.v.boxes $(EQUIV_BAD_DIR)/in/
 	$(if $(wildcard $(EQUIV_DIR)/in/hints),cp -r $(EQUIV_DIR)/in/hints $(EQUIV_BAD_DIR)/in/hints)
-	sed '0,/^\( *\)XOR2x\([0-9p]*_ASAP7_75t_[A-Z]*\) /s//\1XNOR2x\2 /' $(EQUIV_DIR)/in/net.v > $(EQUIV_BAD_DIR)/in/net.v
-	if cmp -s $(EQUIV_DIR)/in/net.v $(EQUIV_BAD_DIR)/in/net.v; then \
-	  echo "equiv-bad: the netlist has no XOR2 to change"; exit 1; \
-	fi
+	$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  bad = re.sub(r'BUF(x\d+)_ASAP7_75t_(\w+)( \S+ \(\.A\(\S+\),\s*\.Y\(m_axis_tvalid\)\);)', r'INVx2_ASAP7_75t_\2\3', text, count=1); \
+	  sys.exit('equiv-bad: no buffer drives m_axis_tvalid') if bad == text else open(sys.argv[2], 'w').write(bad)" \
+	  $(EQUIV_DIR)/in/net.v $(EQUIV_BAD_DIR)/in/net.v
 	diff $(EQUIV_DIR)/in/net.v $(EQUIV_BAD_DIR)/in/net.v > $(EQUIV_BAD_DIR)/change.diff || test $$? = 1
 	cat $(EQUIV_BAD_DIR)/change.diff
 	cp $(EQUIV_DIR)/job.yaml $(EQUIV_BAD_DIR)/job.yaml
