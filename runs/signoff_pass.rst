@@ -66,3 +66,16 @@ the same layout::
 Sign-off's own utilization figure (52.98%) counts taps and macros over the
 core, where the project's script counts standard cells over the L's free
 area, which is the specification's measure.
+
+Repeat from a clean checkout
+----------------------------
+
+``make signoff`` was run again in a fresh clone of commit 18418b4 (the
+frozen design plus one more directed bench case), after ``.ci/run`` had
+passed there with an empty home folder (6 passed, 0 failed). It rebuilt the
+layout, which came out the same, and ended with::
+
+  SIGNOFF PASS dcmp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared the run's figures with ``runs/signoff.csv`` and
+passed, and the five project checks passed with the figures above.
