@@ -91,3 +91,9 @@ min = 7.9
 [[goal]]
 figure = "bench_output_bytes_per_cycle"
 min = 31.0
+
+# Outline fixed at RTL freeze: a square of side 191.16 um with its northeast
+# quarter notched, so its bounding box is 191.16 x 191.16 um.
+[[goal]]
+figure = "die_area_um2"
+max = 36543.0
