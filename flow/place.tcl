@@ -8,6 +8,22 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Symbol-table pin faces
+# Every signal pin of an ST0 faces the decode channel, and wires to them climb to M6 to cross
+# the table columns, so global placement keeps a band beyond each halo at part density. The
+# bands go before legalisation, since taps and end caps stand in them.
+set face_bands {}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [macro_instances] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64" || [$inst getOrient] ne "R0"} continue
+  set box [$inst getBBox]
+  set face [expr {[$box xMin] / double($dbu) - $::env(MACRO_PIN_HALO)}]
+  lappend face_bands [create_blockage -region [list [expr {$face - $::env(TABLE_FACE_BAND)}] \
+    [expr {[$box yMin] / double($dbu)}] $face [expr {[$box yMax] / double($dbu)}]] \
+    -max_density $::env(TABLE_FACE_DENSITY)]
+}
+puts "symbol-table face bands: [llength $face_bands]"
+
 # First placement, then scan chains by location
 global_placement -density $::env(PLACE_DENSITY)
 source flow/scan_stitch.tcl
@@ -17,6 +33,9 @@ buffer_ports -inputs -outputs
 
 # Timing-driven placement of the stitched netlist
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
+foreach band $face_bands {
+  odb::dbBlockage_destroy $band
+}
 estimate_parasitics -placement
 
 # Repair and legalisation
