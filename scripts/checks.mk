@@ -36,8 +36,13 @@ else
 endif
 SCAN_REPORT ?= $(BUILD)/scan_chains.txt
 
+# The clk chains and the one apb_pclk chain
+SCAN_CHAINS ?= 16
+
 scan_shift = $(PYTHON) scripts/scan_shift.py --top $(TOP) --lefs "$(CHECK_LEFS)" --cell-models $(CELL_MODELS) \
-  --models $(MACRO_MODELS) --chains $(SCAN_REPORT)
+  --models $(MACRO_MODELS) --chains $(SCAN_REPORT) --chain-count $(SCAN_CHAINS) --core-chains $(SCAN_CHAINS_CORE)
+# Scan shift simulation: $(1) netlist, $(2) work folder
+scan_shift_run = $(scan_shift) --netlist $(1) --work $(2) -- $(call scan_sim_command,$(2)/files.f,$(2)/chains.hex)
 xprop_reset = $(PYTHON) scripts/xprop_reset.py --models $(CELL_RTL_MODELS) $(MACRO_MODELS) \
   --bench tests/xprop/xprop_reset_tb.sv
 clock_tree_judge = $(PYTHON) scripts/clock_tree.py --tables $(CHECKS)/clock/slow.txt $(CHECKS)/clock/fast.txt \
@@ -78,14 +83,14 @@ $(CHECKS)/3_place.v: FORCE
 # Scan shift through every chain
 
 check-scan_shift: $(if $(filter place,$(CHECK_STAGE)),$(CHECKS)/3_place.v)
-	$(scan_shift) --netlist $(CHECK_NETLIST) --work $(CHECKS)/scan
+	$(call scan_shift_run,$(CHECK_NETLIST),$(CHECKS)/scan)
 
 # Copies of the netlist with one scan input left open, and with two scan inputs of different chains swapped.
 check-scan_shift-bad: $(if $(filter place,$(CHECK_STAGE)),$(CHECKS)/3_place.v)
 	$(scan_shift) --netlist $(CHECK_NETLIST) --make-bad cut --out $(CHECKS)/bad/scan_cut.v
 	$(scan_shift) --netlist $(CHECK_NETLIST) --make-bad swap --out $(CHECKS)/bad/scan_swap.v
-	$(call expect_failure,$(scan_shift) --netlist $(CHECKS)/bad/scan_cut.v --work $(CHECKS)/bad/scan_cut,$(CHECKS)/bad/scan_cut.log,scan_shift with a cut chain)
-	$(call expect_failure,$(scan_shift) --netlist $(CHECKS)/bad/scan_swap.v --work $(CHECKS)/bad/scan_swap,$(CHECKS)/bad/scan_swap.log,scan_shift with swapped chains)
+	$(call expect_failure,$(call scan_shift_run,$(CHECKS)/bad/scan_cut.v,$(CHECKS)/bad/scan_cut),$(CHECKS)/bad/scan_cut.log,scan_shift with a cut chain)
+	$(call expect_failure,$(call scan_shift_run,$(CHECKS)/bad/scan_swap.v,$(CHECKS)/bad/scan_swap),$(CHECKS)/bad/scan_swap.log,scan_shift with swapped chains)
 
 # ---------------------------------------------------------------------------
 # Four-state reset of the RTL

@@ -1,18 +1,20 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of a gate netlist through every chain."""
+"""Scan shift simulation of a gate netlist through every chain.
+
+The simulator's command line comes after '--' and reads the file list and chain table that this
+script writes."""
 
 import argparse
 import re
 import subprocess
 import sys
+import time
 from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from gate_netlist import NetlistError, lef_masters, read_netlist  # noqa: E402
 
-CHAINS = 16
-CORE_CHAINS = 15
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(L|R|SL)$")
 BUFFER = re.compile(r"^(BUFx|HB\dxp|CKBUF)")
 INVERTER = re.compile(r"^(INVx|CKINV)")
@@ -202,10 +204,10 @@ def defined_modules(files) -> set:
     return names
 
 
-def make_bad(netlist_path: Path, top: str, masters: dict, kind: str, out: Path) -> int:
+def make_bad(netlist_path: Path, top: str, masters: dict, kind: str, out: Path, chain_count: int) -> int:
     """A copy of the netlist with one scan connection cut (SI left open) or swapped between two chains."""
     connectivity = Connectivity(read_netlist(netlist_path, top), masters)
-    chains = [trace_chain(connectivity, index)[0] for index in range(CHAINS)]
+    chains = [trace_chain(connectivity, index)[0] for index in range(chain_count)]
     first, second = chains[2], chains[5]
     if len(first) < 12 or len(second) < 24:
         print(f"scan_shift: FAIL chains 2 and 5 are too short to build a bad copy ({len(first)}, {len(second)})")
@@ -247,10 +249,16 @@ def main() -> int:
     parser.add_argument("--models", nargs="*", default=[], help="macro and other models")
     parser.add_argument("--bench", type=Path, default=Path("tests/scan/scan_shift_tb.sv"))
     parser.add_argument("--chains", type=Path, help="the flow's scan report (chain, clock, length, first, last)")
+    parser.add_argument("--chain-count", type=int, required=True, help="scan chains in all")
+    parser.add_argument("--core-chains", type=int, required=True, help="chains on clk, numbered first")
     parser.add_argument("--work", type=Path, default=Path("build/checks/scan"))
     parser.add_argument("--make-bad", choices=("cut", "swap"))
     parser.add_argument("--out", type=Path)
+    parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
+    chain_count, core_chains = args.chain_count, args.core_chains
+    if not 0 < core_chains < chain_count:
+        return fail(f"{core_chains} clk chains out of {chain_count} leaves no apb_pclk chain")
 
     for path in [args.netlist, args.bench, *map(Path, args.models), *map(Path, args.lefs.split())]:
         if not path.is_file():
@@ -259,9 +267,13 @@ def main() -> int:
 
     if args.make_bad:
         try:
-            return make_bad(args.netlist, args.top, masters, args.make_bad, args.out)
+            return make_bad(args.netlist, args.top, masters, args.make_bad, args.out, chain_count)
         except (NetlistError, ValueError) as error:
             return fail(f"cannot build the bad copy: {error}")
+
+    command = args.command[1:] if args.command[:1] == ["--"] else args.command
+    if not command:
+        return fail("no simulator command after '--'")
 
     try:
         netlist = read_netlist(args.netlist, args.top)
@@ -280,12 +292,12 @@ def main() -> int:
 
     # Chains by tracing the netlist
     traced = {}
-    for index in range(CHAINS):
+    for index in range(chain_count):
         flops, inversions, found = trace_chain(connectivity, index)
         problems.extend(found)
         clocks = {connectivity.source(connectivity.pin_net.get((flop, "CLK"), "")) for flop in flops}
         enables = {connectivity.source(connectivity.pin_net.get((flop, "SE"), "")) for flop in flops}
-        wanted = "clk" if index < CORE_CHAINS else "apb_pclk"
+        wanted = "clk" if index < core_chains else "apb_pclk"
         if flops and clocks != {wanted}:
             problems.append(f"chain {index} is clocked from {sorted(map(str, clocks))}, not only from {wanted}")
         if flops and enables != {"scan_en"}:
@@ -304,8 +316,8 @@ def main() -> int:
             report = read_scan_report(args.chains)
         except ValueError as error:
             return fail(str(error))
-        if sorted(report) != list(range(CHAINS)):
-            return fail(f"{args.chains} lists chains {sorted(report)}, not 0 to {CHAINS - 1}")
+        if sorted(report) != list(range(chain_count)):
+            return fail(f"{args.chains} lists chains {sorted(report)}, not 0 to {chain_count - 1}")
         for index, chain in report.items():
             flops = traced[index]["flops"]
             if traced[index]["complete"]:
@@ -336,50 +348,53 @@ def main() -> int:
         return fail(f"no simulation model for {sorted(missing)[:8]}")
     chain_table = work / "chains.hex"
     with chain_table.open("w") as table:
-        for index in range(CHAINS):
+        for index in range(chain_count):
             length, parity = expected[index]
             table.write(f"{length:08x}\n{parity:08x}\n")
+    (work / "scan_shift_design.svh").write_text(f"`define SCAN_TOP {args.top}\n`define SCAN_CHAINS {chain_count}\n")
 
-    executable = work / "scan_shift.vvp"
-    compile_command = ["iverilog", "-g2012", "-o", str(executable), "-s", "scan_shift_tb",
-                       str(args.bench), str(args.netlist), *map(str, model_files)]
-    with (work / "compile.log").open("w") as log:
-        result = subprocess.run(compile_command, stdout=log, stderr=subprocess.STDOUT)
-    if result.returncode != 0 or not executable.is_file():
-        print((work / "compile.log").read_text()[-3000:])
-        return fail(f"compilation failed, see {work / 'compile.log'}")
+    # The Vt copies keep the RVT file's guard macros of the shared primitives, so the RVT
+    # file must come first in the list, or the primitives are never defined.
+    file_list = work / "files.f"
+    lines = [f"+incdir+{work}", str(args.bench), str(args.netlist), *map(str, model_files)]
+    file_list.write_text("\n".join(lines) + "\n")
+    log_path = work / "sim.log"
+    started = time.monotonic()
     try:
-        with (work / "sim.log").open("w") as log:
-            result = subprocess.run(["vvp", "-n", str(executable), f"+chains={chain_table}"],
-                                    stdout=log, stderr=subprocess.STDOUT, timeout=SIMULATION_TIMEOUT_S)
+        with log_path.open("w") as log:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=SIMULATION_TIMEOUT_S)
     except subprocess.TimeoutExpired:
         return fail(f"simulation ran past {SIMULATION_TIMEOUT_S} s")
-    output = (work / "sim.log").read_text()
+    except FileNotFoundError as error:
+        return fail(f"cannot start the simulator: {error}")
+    elapsed = time.monotonic() - started
+    output = log_path.read_text()
 
     results = {}
     for match in re.finditer(r"^SCAN chain (\d+) length (\d+) parity (\d) compared (\d+) mismatches (\d+)(.*)$", output, re.M):
         index, length, parity, compared, mismatches = (int(v) for v in match.groups()[:5])
         results[index] = (length, parity, compared, mismatches, match.group(6).strip())
     done = re.search(r"^SCAN DONE cycles (\d+)$", output, re.M)
-    if result.returncode != 0 or not done or sorted(results) != list(range(CHAINS)):
+    if result.returncode != 0 or not done or sorted(results) != list(range(chain_count)):
         print(output[-3000:])
-        return fail(f"the simulation did not finish cleanly (exit {result.returncode}), see {work / 'sim.log'}")
+        return fail(f"the simulation did not finish cleanly (exit {result.returncode}), see {log_path}")
+    print(f"simulation took {elapsed:.1f} s, log {log_path}")
 
     print(f"{'chain':>5} {'clock':>9} {'flops':>6} {'parity':>6} {'compared':>8} {'mismatches':>10}")
     compared_total = 0
     mismatch_total = 0
-    for index in range(CHAINS):
+    for index in range(chain_count):
         length, parity, compared, mismatches, first = results[index]
-        clock = "clk" if index < CORE_CHAINS else "apb_pclk"
+        clock = "clk" if index < core_chains else "apb_pclk"
         print(f"{index:>5} {clock:>9} {length:>6} {'odd' if parity else 'even':>6} {compared:>8} {mismatches:>10} {first}")
         compared_total += compared
         mismatch_total += mismatches
         if compared < 200:
             problems.append(f"chain {index}: only {compared} bits compared")
-    shortest = min(results[i][0] for i in range(CORE_CHAINS))
-    longest = max(results[i][0] for i in range(CORE_CHAINS))
+    shortest = min(results[i][0] for i in range(core_chains))
+    longest = max(results[i][0] for i in range(core_chains))
 
-    figure = f"{CHAINS} chains, {stitched} of {len(scan_flops)} scan flops traced, clk chains {shortest} to {longest} flops, " \
+    figure = f"{chain_count} chains, {stitched} of {len(scan_flops)} scan flops traced, clk chains {shortest} to {longest} flops, " \
              f"{compared_total} bits compared, {mismatch_total} mismatches, {done.group(1)} shift cycles"
     if mismatch_total or problems:
         return fail(f"{figure}, {len(problems)} connection faults ({args.netlist})")

@@ -1,17 +1,20 @@
 // Scan shift of every chain of a gate netlist, both clocks at 100 MHz
 `timescale 1ns/1ps
 
+// Top module name and chain count, written by scripts/scan_shift.py
+`include "scan_shift_design.svh"
+
 module scan_shift_tb;
 
-  localparam int CHAINS = 16;
+  localparam int CHAINS = `SCAN_CHAINS;
   localparam int MARGIN = 256;
   localparam int MAX_REPORTS = 4;
   localparam int MAX_CYCLES = 16384;
 
   logic clk = 1'b0;
   logic apb_pclk = 1'b0;
-  logic [15:0] scan_in = '0;
-  wire  [15:0] scan_out;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire  [CHAINS-1:0] scan_out;
   wire  [255:0] m_axis_tdata;
   wire  [31:0] apb_prdata;
   wire  s_axis_tready;
@@ -21,7 +24,7 @@ module scan_shift_tb;
   wire  apb_pslverr;
   wire  irq;
 
-  dcmp dut (
+  `SCAN_TOP dut (
     .clk(clk),
     .rst_n(1'b1),
     .s_axis_tdata(256'd0),
