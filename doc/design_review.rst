@@ -92,3 +92,18 @@ V9  How late irq follows a clearing write      minor    specified: IRQ_STATUS wi
 V10 How long the ready outputs stay low after  minor    specified: up to four cycles of their clock      bench ``reset_core``,
     reset was not specified                                                                              ``reset_apb``
 === ========================================== ======== ================================================ ==========================
+
+Closure findings
+----------------
+
+A reading of the landed project before closure gave the findings of this group.
+
+=== ========================================== ======== ================================================ ==========================
+id  failing case                               severity fix                                              covered by
+=== ========================================== ======== ================================================ ==========================
+C2  The scan shift run of the final netlist    minor    the run moved to the team's simulator, whose     ``make checks
+    ran in an open simulator, although the              command line is a make variable in ``tools/``;   CHECK_STAGE=final``
+    team's simulator covers that step and no            the chain count and netlist path come from make  (16 chains, 0 mismatches)
+    failure of it was recorded                          variables, so the ECO level can reuse the check  and ``make
+                                                                                                         check-scan_shift-bad``
+=== ========================================== ======== ================================================ ==========================
