@@ -199,3 +199,4 @@ clean:
 include flow/backend.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include flow/handoff.mk

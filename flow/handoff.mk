@@ -1,0 +1,126 @@
+# Hand-off views of each revision from its final layout, and their checks.
+
+# Revisions, and the stage whose layout is handed off
+HANDOFF_LEVELS ?= dcmp dcmp_eco
+HANDOFF_STAGE ?= 6_final
+HANDOFF_CORNERS := slow typical fast
+
+# Typical corner: the kit's TT cells, and the macros' typical views as at the other corners
+typical_libraries = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(1)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_TT_nldm_220122.lib.gz
+TYPICAL_LIBERTY ?= $(call typical_libraries,LVT) $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib \
+  $(call typical_libraries,RVT) $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+  $(call typical_libraries,SLVT) $(MACRO_LIBERTY)
+view_liberty = $(if $(filter slow,$(1)),$(SLOW_LIBERTY),$(if $(filter typical,$(1)),$(TYPICAL_LIBERTY),$(FAST_LIBERTY)))
+
+# The layout files of one revision
+HANDOFF_LEVEL ?= $(TOP)
+LAYOUT_DIR = build/$(HANDOFF_LEVEL)
+LAYOUT_ODB = $(LAYOUT_DIR)/$(HANDOFF_STAGE).odb
+LAYOUT_DEF = $(LAYOUT_DIR)/$(HANDOFF_STAGE).def
+LAYOUT_GDS = $(LAYOUT_DIR)/$(HANDOFF_STAGE).gds
+HANDOFF_DIR = $(LAYOUT_DIR)/handoff
+
+handoff_views = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+handoff_files = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef $(handoff_views) \
+  $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
+handoff_session = HANDOFF_DIR=$(HANDOFF_DIR) LAYOUT_ODB=$(LAYOUT_ODB)
+
+# The KLayout reader takes relative LEF paths from the DEF's folder, so the notch check gets full ones.
+NOTCH_LEFS = $(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+
+.PHONY: handoff handoff-level handoff-inputs handoff-check handoff-bad
+
+# ---------------------------------------------------------------------------
+# Every revision whose layout exists, or the one that LEVEL names
+
+handoff_present = $(foreach level,$(HANDOFF_LEVELS),$(if $(wildcard build/$(level)/$(HANDOFF_STAGE).odb),$(level)))
+handoff_wanted = $(or $(LEVEL),$(handoff_present))
+
+handoff:
+	@test -n "$(handoff_wanted)" || { echo "FAIL handoff: none of $(HANDOFF_LEVELS) has build/LEVEL/$(HANDOFF_STAGE).odb"; exit 1; }
+	@$(if $(LEVEL),,$(foreach level,$(filter-out $(handoff_wanted),$(HANDOFF_LEVELS)),echo "handoff: $(level) skipped, build/$(level)/$(HANDOFF_STAGE).odb does not exist";))
+	@for level in $(handoff_wanted); do \
+	  echo "== handoff $$level"; \
+	  $(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=$$level || exit 1; \
+	done
+
+handoff-level: handoff-inputs $(handoff_files)
+	$(MAKE) --no-print-directory handoff-check HANDOFF_LEVEL=$(HANDOFF_LEVEL)
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(handoff_files)) > MANIFEST.sha256
+	@echo "handoff $(HANDOFF_LEVEL): $(words $(handoff_files)) files in $(HANDOFF_DIR)"
+
+handoff-inputs:
+	@for file in $(LAYOUT_ODB) $(LAYOUT_DEF) $(LAYOUT_GDS); do \
+	  test -f $$file || { echo "FAIL handoff: revision $(HANDOFF_LEVEL) has no $$file"; exit 1; }; \
+	done
+
+# ---------------------------------------------------------------------------
+# Parasitics and timing view of each corner, one session a corner
+
+$(HANDOFF_DIR)/views.key: FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) flow/stamp.py $@ $(LAYOUT_ODB) flow/handoff_common.tcl flow/handoff_views.tcl $(SDC_FILES) \
+	  -- "SLOW_LIBERTY=$(SLOW_LIBERTY)" "TYPICAL_LIBERTY=$(TYPICAL_LIBERTY)" "FAST_LIBERTY=$(FAST_LIBERTY)" \
+	  "RCX_RULES=$(RCX_RULES)"
+
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DIR)/views.key
+	$(handoff_session) VIEW_CORNER=$* VIEW_LIBERTY="$(call view_liberty,$*)" RCX_RULES=$(RCX_RULES) \
+	  $(call layout_command,flow/handoff_views.tcl,$(HANDOFF_DIR)/$*.log) > /dev/null 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/$*.log; exit 1; }
+	awk '/group clk$$/ {found = 1} found && /MET|VIOLATED/ {print "$*: " $$0; found = 0}' $(HANDOFF_DIR)/$(TOP)_$*.txt
+
+# ---------------------------------------------------------------------------
+# Abstract, netlist and the constraints of both modes, at the slow corner
+
+$(HANDOFF_DIR)/layout.key: FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) flow/stamp.py $@ $(LAYOUT_ODB) $(LAYOUT_DEF) flow/handoff_common.tcl flow/handoff_layout.tcl \
+	  $(SDC_FILES) -- "SLOW_LIBERTY=$(SLOW_LIBERTY)" "FILL_CELLS=$(FILL_CELLS)" "TAP_CELL=$(TAP_CELL)"
+
+$(HANDOFF_DIR)/$(TOP)_box.lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc &: \
+    $(HANDOFF_DIR)/layout.key $(HANDOFF_DIR)/$(TOP)_slow.spef
+	$(handoff_session) VIEW_LIBERTY="$(SLOW_LIBERTY)" VIEW_SPEF=$(HANDOFF_DIR)/$(TOP)_slow.spef \
+	  $(call layout_command,flow/handoff_layout.tcl,$(HANDOFF_DIR)/layout.log) > /dev/null 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/layout.log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/$(TOP)_box.lef flow/notch_abstract.py
+	$(PYTHON) flow/notch_abstract.py --lef $< --def $(LAYOUT_DEF) --top $(TOP) --out $@
+
+# ---------------------------------------------------------------------------
+# GDS, as the layout's final stage merged it
+
+$(HANDOFF_DIR)/gds.key: FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) flow/stamp.py $@ $(LAYOUT_GDS)
+
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_DIR)/gds.key
+	cp $(LAYOUT_GDS) $@
+
+# ---------------------------------------------------------------------------
+# Checks of the views, and their bad inputs
+
+check_views = $(PYTHON) scripts/check_views.py --def $(LAYOUT_DEF) --top $(TOP)
+view_arguments = --lef $(HANDOFF_DIR)/$(TOP).lef --netlist $(HANDOFF_DIR)/$(TOP).v \
+  --liberty $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+check_notch = $(PYTHON) scripts/check_notch.py --def $(1) --tech $(KLAYOUT_TECH) --lefs "$(NOTCH_LEFS)" \
+  --layers $(KLAYOUT_LAYERS)
+
+handoff-check:
+	$(check_views) $(view_arguments)
+	$(call check_notch,$(LAYOUT_DEF)) --gds $(HANDOFF_DIR)/$(TOP).gds --check-def
+
+# A copy of the abstract with one pin moved, the views with the slow and fast corners swapped,
+# a copy of the GDS with a wire in the notch and a copy of the DEF with a pin in the notch.
+HANDOFF_BAD = $(HANDOFF_DIR)/bad
+
+handoff-bad: handoff-inputs
+	@for file in $(handoff_files); do test -f $$file || { echo "FAIL handoff-bad: $$file is missing, run make handoff first"; exit 1; }; done
+	$(check_views) $(view_arguments) --make-bad $(HANDOFF_BAD)
+	$(call expect_failure,$(check_views) --lef $(HANDOFF_BAD)/$(TOP).lef,$(HANDOFF_BAD)/views_pin.log,abstract with a moved pin)
+	$(call expect_failure,$(check_views) --liberty $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_BAD)/$(TOP)_$(corner).lib),$(HANDOFF_BAD)/views_corners.log,views with the slow and fast corners swapped)
+	$(call check_notch,$(LAYOUT_DEF)) --gds $(HANDOFF_DIR)/$(TOP).gds --make-bad $(HANDOFF_BAD)
+	$(call expect_failure,$(call check_notch,$(LAYOUT_DEF)) --gds $(HANDOFF_BAD)/$(TOP).gds,$(HANDOFF_BAD)/notch_gds.log,GDS with a wire in the notch)
+	$(call expect_failure,$(call check_notch,$(HANDOFF_BAD)/$(notdir $(LAYOUT_DEF))) --check-def,$(HANDOFF_BAD)/notch_def.log,DEF with a pin in the notch)
