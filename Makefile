@@ -154,7 +154,7 @@ ci-flow: place check-floorplan check-floorplan-bad
 # ---------------------------------------------------------------------------
 # Continuous integration: the README's test command
 
-CI_STEPS ?= ci-model ci-cases ci-signoff ci-flow early equiv
+CI_STEPS ?= ci-model ci-cases ci-signoff ci-flow ci-pins early equiv
 
 .PHONY: ci ci-model ci-cases ci-signoff
 

@@ -271,8 +271,9 @@ Pins
 The west edge carries ``clk``, ``rst_n`` and the 259 ingress pins, about
 0.66 um apart. The short east edge (``S/2``) carries the 259 egress pins,
 about 0.33 um apart, which is seven M5 tracks. The short north edge carries
-the APB, interrupt and test pins (118), about 0.73 um apart. The pin order
-is written by ``flow/pins.py``.
+the APB, interrupt and test pins (118), about 0.73 um apart. The floorplan
+places them from the list that ``flow/pin_order.py`` writes, and the pins
+of the layout are tabled in ``doc/pin_order.csv``.
 
 Power grid
 ----------

@@ -1,4 +1,4 @@
-# Hand-off views of each revision from its final layout, and their checks.
+# Hand-off views of each revision from its final layout, their checks, and the pin order.
 
 # Revisions, and the stage whose layout is handed off
 HANDOFF_LEVELS ?= dcmp dcmp_eco
@@ -31,7 +31,7 @@ handoff_session = HANDOFF_DIR=$(HANDOFF_DIR) LAYOUT_ODB=$(LAYOUT_ODB)
 # The KLayout reader takes relative LEF paths from the DEF's folder, so the notch check gets full ones.
 NOTCH_LEFS = $(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
 
-.PHONY: handoff handoff-level handoff-inputs handoff-check handoff-bad
+.PHONY: handoff handoff-level handoff-inputs handoff-check handoff-bad pin-order ci-pins ci-pins-bad
 
 # ---------------------------------------------------------------------------
 # Every revision whose layout exists, or the one that LEVEL names
@@ -124,3 +124,30 @@ handoff-bad: handoff-inputs
 	$(call check_notch,$(LAYOUT_DEF)) --gds $(HANDOFF_DIR)/$(TOP).gds --make-bad $(HANDOFF_BAD)
 	$(call expect_failure,$(call check_notch,$(LAYOUT_DEF)) --gds $(HANDOFF_BAD)/$(TOP).gds,$(HANDOFF_BAD)/notch_gds.log,GDS with a wire in the notch)
 	$(call expect_failure,$(call check_notch,$(HANDOFF_BAD)/$(notdir $(LAYOUT_DEF))) --check-def,$(HANDOFF_BAD)/notch_def.log,DEF with a pin in the notch)
+
+# ---------------------------------------------------------------------------
+# Pin order: written from the final layout into doc/, and checked in CI against the placed one,
+# whose pins are the same because they are fixed at the floorplan.
+
+PIN_ORDER ?= doc/pin_order.csv
+PIN_CHECK ?= build/pin_order
+
+pin-order:
+	test -f $(BUILD)/6_final.def || { echo "FAIL pin-order: $(BUILD)/6_final.def is missing"; exit 1; }
+	$(PYTHON) flow/pin_table.py --def $(BUILD)/6_final.def --top $(TOP) --out $(PIN_ORDER)
+
+ci-pins:
+	test -f $(BUILD)/3_place.def || { echo "FAIL ci-pins: $(BUILD)/3_place.def is missing"; exit 1; }
+	$(PYTHON) flow/pin_table.py --def $(BUILD)/3_place.def --top $(TOP) --out $(PIN_CHECK)/pin_order.csv
+	diff $(PIN_ORDER) $(PIN_CHECK)/pin_order.csv
+	$(MAKE) --no-print-directory ci-pins-bad
+
+# A copy of the placed layout with s_axis_tdata[0] moved six M6 tracks north, which must differ.
+ci-pins-bad:
+	$(PYTHON) flow/pin_table.py --def $(BUILD)/3_place.def --make-bad $(PIN_CHECK)/bad/3_place_moved_pin.def
+	$(PYTHON) flow/pin_table.py --def $(PIN_CHECK)/bad/3_place_moved_pin.def --top $(TOP) --out $(PIN_CHECK)/bad/pin_order.csv
+	if diff $(PIN_ORDER) $(PIN_CHECK)/bad/pin_order.csv > $(PIN_CHECK)/bad/diff.log; then \
+	  echo "FAIL ci-pins-bad: the pin order did not change with a moved pin"; exit 1; \
+	else \
+	  cat $(PIN_CHECK)/bad/diff.log; echo "ci-pins-bad: the moved pin shows in the diff, as it must"; \
+	fi
