@@ -5,7 +5,7 @@ source flow/handoff_common.tcl
 set corner $::env(VIEW_CORNER)
 
 # Parasitics
-# The kit has one set of extraction rules, so every corner's SPEF holds the same values.
+# The kit has one set of extraction rules, so the corners' files differ only in the last digits.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $handoff/${top}_$corner.spef
 read_spef $handoff/${top}_$corner.spef

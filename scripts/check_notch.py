@@ -72,6 +72,28 @@ def shapes_in_notch(layout: db.Layout, notch: db.DBox, names: dict, label: str) 
     return faults
 
 
+def clearances(layout: db.Layout, notch: db.DBox, names: dict, reach: float = 3.0) -> str:
+    """Least distance from the notch of the shapes of each layer that come within reach um of it."""
+    top = layout.top_cell()
+    window = notch.enlarged(reach, reach).to_itype(layout.dbu)
+    box = notch.to_itype(layout.dbu)
+    found = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        least = None
+        iterator = db.RecursiveShapeIterator(layout, top, index, window, True)
+        while not iterator.at_end():
+            shape = iterator.shape().bbox().transformed(iterator.trans())
+            dx = max(0, box.left - shape.right, shape.left - box.right)
+            dy = max(0, box.bottom - shape.top, shape.bottom - box.top)
+            distance = (dx * dx + dy * dy) ** 0.5 * layout.dbu
+            least = distance if least is None else min(least, distance)
+            iterator.next()
+        if least is not None:
+            found.append((least, names.get((info.layer, info.datatype), f"{info.layer}/{info.datatype}")))
+    return ", ".join(f"{name} {distance:.3f}" for distance, name in sorted(found)) or "none"
+
+
 def read_gds(path: Path) -> db.Layout:
     layout = db.Layout()
     layout.read(str(path))
@@ -89,7 +111,7 @@ def read_def(path: Path, technology: Path, lefs: list) -> db.Layout:
     return layout
 
 
-# Test inputs: a copy of the GDS with one M5 wire across the notch's corner, and a copy of the
+# Test inputs: a copy of the GDS with one M5 wire across the notch's west edge, and a copy of the
 # DEF with one pin moved into the notch.
 def make_bad(args, notch: db.DBox) -> None:
     out = args.make_bad
@@ -142,6 +164,7 @@ def main() -> int:
         print(f"{args.gds.name}: {layers} layers, top cell {layout.top_cell().name}, "
               f"{'nothing' if not faults_gds else f'{faults_gds} findings'} in the notch {notch}")
         faults += faults_gds
+        print(f"{args.gds.name}: least distance in um from the notch, by layer: {clearances(layout, notch, names)}")
     if args.check_def:
         if not args.tech or not args.lefs:
             print("FAIL notch: reading the DEF needs --tech and --lefs")
