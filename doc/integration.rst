@@ -1,0 +1,288 @@
+dcmp integration notes
+======================
+
+dcmp is the lossless tensor decompressor that sits in the read path of
+each DMA engine, sixteen instances to a chip. It is a hardened ASAP7 block
+closed at 800 MHz at the slow corner, with twenty SRAM macros inside. Its
+outline is an L: a square of side 191.16 um with the north-east quarter
+(95.58 um square) removed, where the DMA descriptor queue's SRAM cluster
+is placed. This note is what the chip team needs to place, power, clock
+and time the block. What the block does at its ports is specified in the
+*dcmp interface specification*.
+
+Figures marked *sign-off* come from the base revision's sign-off run
+recorded in ``runs/signoff_pass.rst`` (commit 6541b43, report read from
+that run's ``report.json``). Figures marked *hand-off* come from ``make
+handoff`` on the same layout (the final DEF has the same SHA-256 as the
+one that run read).
+
+Outline and pins
+----------------
+
+The block origin is the south-west corner of the L. The pins sit on three
+edges, on the layers below, and ``doc/pin_order.csv`` gives every signal
+port's edge, layer and centre, in order along each edge. It is generated
+from the layout by ``flow/pin_table.py``, and CI checks that the placed
+layout still gives the same file.
+
+============ ======================= =============== ======== ===========================================
+edge         extent                  layers          pins     ports, in order
+============ ======================= =============== ======== ===========================================
+west         x = 0, y 0 to 191.16    M6              261      ``s_axis_tdata[127:0]`` (y 2.38 to 93.46),
+                                                              ``s_axis_tvalid``, ``s_axis_tready``,
+                                                              ``clk``, ``rst_n``, ``s_axis_tlast``,
+                                                              ``s_axis_tdata[255:128]`` (y 97.74 to 188.82)
+east         x = 191.16, y 0 to      M4, M6          259      ``m_axis_tdata[127:0]``, ``m_axis_tvalid``,
+             95.58                                            ``m_axis_tready``, ``m_axis_tlast``,
+                                                              ``m_axis_tdata[255:128]`` (y 2.17 to 93.42)
+north        y = 191.16, x 0 to      M5, M7          118      ``scan_in``, ``scan_out``, ``test_mode``,
+             95.58                                            ``scan_en``, ``apb_pclk``, ``apb_presetn``,
+                                                              APB, ``irq`` (x 2.41 to 93.20)
+south        y = 0                                   0
+notch edges  x = 95.58 above y =                     0
+             95.58, y = 95.58 east
+             of x = 95.58
+============ ======================= =============== ======== ===========================================
+
+Layers alternate within the east and north edges (M4 and M6, M5 and M7),
+so neighbouring bits lie on different layers. The ingress pins face the
+DMA read engine, which abuts the west edge. The egress pins face the
+buffer network to the east.
+
+Clocks
+------
+
+The block has two clocks, with no relation between them. Each enters at
+one pin and drives its own tree inside the block.
+
+========= ====================== ======== ================= ====================== =========
+clock     entry pin              period   latency SS/TT/FF  skew at SS             domain
+========= ====================== ======== ================= ====================== =========
+clk       west, y = 95.57, M6    1.25 ns  262 / 189 / 149   33.2 ps                core
+apb_pclk  north, x = 28.76, M5   10 ns    98 / 70 / 54      7.5 ps (own checks)    APB slave
+========= ====================== ======== ================= ====================== =========
+
+The latency is the mean arrival of the clock at the block's registers,
+from the pin, in ps (*sign-off*, ``clock_arrival_*`` figures). When the
+chip balances its own registers that talk to dcmp against the block, it
+should take the register latency above, because the port budgets below
+count from that mean arrival. The registers on port paths lie within
+17.0 ps of the mean at every corner (*sign-off*, ``port_skew``), so the
+mean stands for all of them. The timing views carry the same tree as
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables on the clock
+pins (for ``clk`` at the slow corner, 215 to 245 ps early and 275 to
+305 ps late over the input slew range, *hand-off*). The clock-pin slew
+inside the block is 26.9 ps at TT (*sign-off*).
+
+In scan shift both clocks run at 100 MHz.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``apb_presetn`` the APB domain. Both
+are active low, asserted asynchronously and released synchronously inside
+the block after two edges of their own clock, so the chip needs no
+synchronizer in front of them. Each must be held low for at least 8 cycles
+of ``clk`` and 8 cycles of ``apb_pclk`` (80 ns at the nominal clocks),
+with both clocks running. The resets can be applied alone or together in
+any order.
+
+While ``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are low,
+and a tensor leaving on the egress is cut off without ``tlast``. The DMA
+read engine and the buffer network must therefore be reset together with
+the core of dcmp. The wire from each reset pin is bounded to one core
+period inside the block and has no hold check.
+
+Port budgets
+------------
+
+Every budget is the delay allowed outside the block, counted from the mean
+clock arrival at the block's registers (the latency above). An input
+budget of 500 ps means the data must reach the pin 500 ps after the clock
+edge reaches the registers of dcmp. The block was closed with every input
+driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF.
+
+================================ ======== ====== ============== ===========================
+ports                            clock    mode   budget         neighbour
+================================ ======== ====== ============== ===========================
+``s_axis_*``                     clk      func   500 ps in/out  DMA read engine, abutting
+``m_axis_*``                     clk      func   625 ps in/out  buffer network
+``apb_*``, ``irq``               apb_pclk func   4.5 ns in/out  APB interconnect
+``scan_*``, ``test_mode``,       clk      func   625 ps         test controller
+``scan_en``
+every port                       both     shift  4.5 ns         test controller
+================================ ======== ====== ============== ===========================
+
+``scan_in[15]`` and ``scan_out[15]`` count from ``apb_pclk``, the other
+scan ports from ``clk``. The minimum delay outside is taken as 0 for every
+port, so hold at the pins is met inside the block. ``m_axis_tready`` drives
+load enables inside the block in its own cycle, which is the reason the
+egress budget leaves the block only about 540 ps at SS.
+
+The timing views are written without the input driver, because the model
+would otherwise count the clock pin's driver into every arc. They keep the
+block's 5% OCV derates (10% on the SRAMs), so the chip should not derate
+the block's arcs again. Clock to output of ``m_axis_tvalid``, at the
+least input slew and load of its table, is 497.6 ps at slow, 365.8 ps at
+typical and 290.2 ps at fast (*hand-off*).
+
+Power
+-----
+
+The block's supply pins are its own M8 and M9 mesh. No supply pin lies on
+an edge, and the straps end 1.35 um inside the outline.
+
+===== ===== ========= ================ ======== ========================================
+layer net   direction width, pitch     straps   centres from the block origin
+===== ===== ========= ================ ======== ========================================
+M9    VDD   north     1.6 um, 10.8 um  17       x = 7.55 + 10.8 k
+M9    VSS   north     1.6 um, 10.8 um  18       x = 4.35 + 10.8 k
+M8    VDD   east      0.576, 10.8 um   18       y = 5.502 + 10.8 k
+M8    VSS   east      0.576, 10.8 um   18       y = 4.35 + 10.8 k
+===== ===== ========= ================ ======== ========================================
+
+The chip's mesh joins the block by continuing on exactly these tracks. Its
+M9 and M8 straps are drawn across the instance on the block's strap
+centres, with the same width and net, so that they overlap the block's
+straps (a mirrored instance mirrors the offsets). The abstract leaves only
+those tracks open on M8 and M9 and blocks the rest of the L on both
+layers. The block carries no signal on M8 or M9.
+
+The static drop limit of the specification is 3% of the supply per rail
+at the typical corner (21 mV at 0.7 V), shared between the block and the
+chip grid because their drops add. The block measures 1.26% (8.9 mV) on
+VDD and 0.67% (4.7 mV) on VSS with every M9 strap held ideal and each SRAM
+counted at 1.8 mW (*sign-off*). We propose a split of 1.5% (10.5 mV) to
+the block and 1.5% to the chip, measured from the bumps to the block's M9
+straps. The block draws about 103 mW at TT in the workload run
+(*sign-off*), about 147 mA, of which 90 mW is the SRAMs' estimate.
+
+The notch
+---------
+
+Nothing of dcmp lies in the notch on any layer: no cell, pin, wire, via,
+strap or obstruction, and the two notch edges carry no pin. The chip can
+place the descriptor queue's SRAM cluster there and route over it on any
+layer. The block's own shapes come as close as 0.24 um to the notch (M6
+and M7 wires, *hand-off*), so the cluster keeps at least the spacing rule
+of each layer from the notch edge, and its halo should allow for that.
+
+The abstract (``dcmp.lef``) shows the L in two ways. Every layer that the
+block uses is blocked over the L alone, as a polygon, and the L is given
+again as an ``OVERLAP`` polygon, the last entry of its obstructions. The
+kit's technology LEF has its OVERLAP layer commented out. A tool that
+reads the stock file drops the outline with a warning and keeps every
+obstruction, so the notch still shows free. A chip flow that wants the
+outline itself enables that layer in its run-time copy of the technology
+LEF.
+
+``make handoff`` checked this for the base revision in three ways:
+
+* ``scripts/check_views.py`` read the abstract and found its size,
+  outline and all 640 pins equal to the final DEF, M1 to M7 blocked over
+  exactly the L, and no pin or obstruction with area in the notch.
+* ``scripts/check_notch.py`` read the final GDS (49 layers) and found no
+  shape on any layer, and no cell instance, with area inside the notch.
+* The same script read the final DEF with the cells' LEF views (31 layers,
+  wires, vias, pins, supply straps and cells) and found nothing there.
+
+``make handoff-bad`` shows each of these refuse a bad copy: the abstract
+with ``m_axis_tvalid`` moved 1 um, the GDS with one M5 wire across the
+notch edge, and the DEF with ``irq`` moved into the notch.
+
+Scan and test
+-------------
+
+The block has full scan with 16 chains. Chains 0 to 14 shift on ``clk``
+and hold 731 or 732 flops each, chain 15 shifts on ``apb_pclk`` and holds
+140. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The scan
+flops have only an inverted output, so a chain can invert its data, and
+the test program must take each chain's inversion from the netlist.
+
+============== ======================================================
+port           use
+============== ======================================================
+``test_mode``  1 in test, bypasses the reset synchronizers; 0 in
+               functional mode
+``scan_en``    1 in shift, selects the scan inputs and enables every
+               clock gate; 0 in functional mode
+``scan_in``    16 chain inputs
+``scan_out``   16 chain outputs
+============== ======================================================
+
+In functional mode the chip holds ``test_mode`` and ``scan_en`` at 0.
+Shift runs with both at 1 and both clocks at 100 MHz.
+
+Revisions
+---------
+
+Two revisions are delivered, with the same outline, pins, clock tree and
+macro placement, and the same function at the ports. In the base revision
+(``dcmp``) the table loader writes a lane's idle table half only while the
+lane is idle, so a tensor's tables load after the previous tensor has left
+the lane. The ECO revision (``dcmp_eco``) lets the loader fill the idle
+half while the lane decodes, stalling the lane on each write cycle, so the
+next tensor's tables load during decode and tensors follow each other with
+a shorter gap. The ECO changes about 100 gates and four flops beside the
+symbol tables, and adds or moves at most 400 cells.
+
+The ECO revision's figures come from its own sign-off run, which has not
+been read here. Each row below is to be filled from that run.
+
+==================================== ======================= ==========================
+figure                               base, sign-off          ECO
+==================================== ======================= ==========================
+setup slack, func, SS                +56.9 ps                to be filled from sign-off
+hold slack, FF                       +7.9 ps                 to be filled from sign-off
+clock latency clk, SS                262 ps                  to be filled from sign-off
+port registers from the mean         17.0 ps                 to be filled from sign-off
+static IR drop, VDD                  1.26%                   to be filled from sign-off
+power at TT, workload                103.1 mW                to be filled from sign-off
+cells placed                         57,115                  to be filled from sign-off
+cycles between tensors               not measured            to be filled from sign-off
+==================================== ======================= ==========================
+
+Hand-off files
+--------------
+
+``make handoff`` builds the files of every revision whose final layout
+exists (``LEVEL=dcmp`` or ``LEVEL=dcmp_eco`` asks for one, and fails if
+its layout is missing). They go to ``build/LEVEL/handoff/``, with a
+``MANIFEST.sha256``. The cell is named ``dcmp`` in both revisions.
+
+====================== ==========================================================
+file                   contents
+====================== ==========================================================
+``dcmp.gds``           the final layout, SRAM macros as empty cells
+``dcmp.v``             flat gate netlist, without fill and tap cells
+``dcmp.lef``           abstract with the L outline (see The notch)
+``dcmp_slow.lib``      timing view at SS, 0.63 V, 100 C
+``dcmp_typical.lib``   timing view at TT
+``dcmp_fast.lib``      timing view at FF
+``dcmp_CORNER.spef``   parasitics, one file a corner, extracted with the kit's one
+                       set of rules, so they differ only in the last digits of
+                       some coupling values
+``dcmp_func.sdc``      functional constraints, as signed off
+``dcmp_shift.sdc``     scan shift constraints, as signed off
+``doc/pin_order.csv``  pin order, kept in the repository
+====================== ==========================================================
+
+Each timing view is written in a session with only its corner loaded. The
+views hold the functional mode. Scan shift at 100 MHz is covered by the
+block's own sign-off (+4.92 ns setup at SS) and has no view. The SDC files
+name, as the reference of the port budgets, the clock pin of the register
+nearest the mean arrival, so they hold only for this layout.
+
+Estimates
+---------
+
+The kit ships only typical Liberty views of the SRAMs, so every corner
+reads them with a 10% derate. Every figure that rests on a path into or
+out of a macro is therefore an estimate. This covers the block's internal
+slack on those paths, the SRAMs' 90 mW of the power, and the IR drop,
+which counts each SRAM at the specification's 1.8 mW. The timing views'
+port arcs start and end at registers and the clock tree, not at a macro,
+so they rest on the standard cells' views, but the SRAM clock pins load
+the tree that the views carry. The kit has no layout for the SRAMs, so
+``dcmp.gds`` holds them as empty cells, which the chip's DRC and LVS must
+treat as black boxes.
