@@ -78,16 +78,20 @@ decodes. Applied by 'make eco-rtl' to a copy of rtl/ in build/dcmp_eco/rtl.
    logic        look_valid0;
    logic        look_valid1;
    logic        look_half0;
-@@ -67,19 +74,25 @@
+@@ -66,20 +73,28 @@
+   logic        idle_in_use;
    logic        write;
  
-   // Loader grant. Once given, it holds for as long as the request stays,
+-  // Loader grant. Once given, it holds for as long as the request stays,
 -  // because the lane cannot start a tensor under the hold; the loader raises
 -  // its registered ready on that promise.
-+  // because hold has stopped the lane's advance two cycles before; the loader
-+  // raises its registered ready on that promise. The loader requests a lane
-+  // only while it has one of the lane's beats, so a lane with no beat to
-+  // write is never stopped.
++  // Loader grant. When the loop advanced in the cycle before hold rose but
++  // not in the one before that, the grant comes in hold's first cycle and
++  // drops in the next, while that pair passes the address registers. From a
++  // beat's third write on, hold has stopped the loop for two cycles, so the
++  // fourth write, which the loader's registered ready has promised, is
++  // always granted. The loader requests a lane only while it has one of the
++  // lane's beats, so a lane with no beat to write is never stopped.
    assign idle_in_use = (pair_valid & (pair_half != active)) | (look_valid0 & (look_half0 != active));
 -  assign ld_grant = hold & lane_idle & ~look_valid0 & ~idle_in_use;
 +  assign ld_grant = hold & ~loaded & ~look_valid0 & ~idle_in_use;
@@ -108,7 +112,7 @@ decodes. Applied by 'make eco-rtl' to a copy of rtl/ in build/dcmp_eco/rtl.
        active <= active ^ tab_flip;
        if (write & ld_done) begin
          bad[~active] <= ld_bad;
-@@ -89,10 +102,8 @@
+@@ -89,10 +104,8 @@
  
    assign tab_active = active;
    assign tab_bad = bad[active];
