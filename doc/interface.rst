@@ -14,8 +14,9 @@ lane's next table only after the lane has finished the previous tensor.
 The ECO revision (``dcmp_eco``) loads it while the lane still decodes, so
 that tensors follow each other with a shorter gap. Both have the same
 ports and register map, and for every input stream they give the same
-egress beats and the same register values, apart from the timing
-differences listed under Throughput. Where the two differ, the text names
+egress beats. They also end a stream with the same register values,
+within the limits given under Throughput, which come from the timing
+differences listed there. Where the two differ, the text names
 the revision. The model has no timing, and since no result that it gives
 differs between the revisions, it serves both.
 
@@ -395,19 +396,40 @@ its zero fill. It then takes one beat every four cycles, and a decoding
 lane never stalls for the loader.
 
 In the ECO revision the loader writes a lane's table while the lane
-decodes the previous tensor. The lane's decode stops from two cycles
-before the first write of a run of beats until the run's last write, so
-that no symbol lookup meets a write at the symbol tables. For a table
-whose beats follow each other this costs the decoding lane ``4 (1 + L) +
-2`` cycles (``L`` symbol-list beats), and the loader keeps its rate of one
-beat every four cycles. A pause in the table's beats while the lane
-decodes costs the lane up to three more cycles. A lane that is not
-decoding loses nothing. One
-flag per lane is set by the last write of a table (also when the table is
-bad or cut short by an early tlast) and cleared when the lane starts the
-tensor that uses it. While the flag is set the lane holds one table ahead,
-and the loader waits before it writes that lane's next table. A lane that
-reaches a tensor boundary waits until its flag is set.
+decodes the previous tensor. The lane's decode stops in the cycle after
+the loader starts to wait with one of the lane's beats, and it restarts in
+the cycle after the last write of a run of beats that follow each other.
+No symbol lookup meets a write at the symbol tables, because a write is
+made only in a cycle in which none of the lane's lookups is at the
+macros. The last two lookups that the lane started before its stop
+therefore usually hold back the run's first write by two cycles. For a
+table whose beats follow each other this costs the decoding lane
+``4 (1 + L) + 2`` cycles (``L`` symbol-list beats), and the loader keeps
+its rate of one beat every four cycles. A pause in the table's beats
+while the lane decodes costs the lane up to three more cycles. A lane that
+is not decoding loses nothing.
+
+One flag per lane is set by the last write of a table (also when the
+table is bad or cut short by an early tlast) and cleared when the lane
+starts the tensor that uses it. While the flag is set the lane holds one
+table ahead, and the loader waits before it writes that lane's next table.
+A lane that reaches a tensor boundary waits until its flag is set.
+
+When the loader already waits with a lane's next table as the lane starts
+a tensor, the order is fixed. In the cycle in which the lane starts the
+tensor it switches to the table just loaded. In the next cycle its flag
+reads clear, its decode is stopped and the first write of the waiting
+table goes in. The lane takes the tensor's first segment, but its first
+token pair waits until the cycle after that table's last write. These
+cycles fall between the two tensors, and they count in PERF_CYCLES from
+the cycle in which the lane takes the segment. For example, take a first
+tensor of 1,024 INT8 granules a lane, a second of one granule a lane with
+16-symbol tables, and a third with 320-symbol tables. The loader waits on
+lane 0's flag with the third tensor's counts beat while lane 0 finishes
+the first tensor. Lane 0's gap before the second tensor is then 89 cycles
+(``4 (1 + L) + 5`` with ``L`` = 20) instead of 6, and 83 of them are
+counted in PERF_CYCLES (*ECO revision, RTL* in ``runs/``). Lanes whose next table is not waiting keep the gap
+of 6.
 
 Gap between tensors
 ~~~~~~~~~~~~~~~~~~~
@@ -429,18 +451,29 @@ base       ``16 (1 + L) + 11``   the next tensor's header and tables wait in the
 ECO        6                     the next tensor's table is marked loaded, and its
                                  first chunk descriptor and the first two words of
                                  the lane's segment are in the input buffer, when
-                                 the lane retires its last pair
+                                 the lane retires its last pair, and the loader
+                                 does not wait with the lane's table for the
+                                 tensor after it (see Table loading)
 ========== ===================== ==================================================
 
 For 320-symbol tables (``L`` = 20) that is 347 cycles in the base revision
 and 6 in the ECO revision, and for 16-symbol tables (``L`` = 1) 43 and 6.
-The ECO condition holds when the previous tensor is long enough to hide
-the load. The ingress reaches the next header only when every lane has at
-most 128 words of the previous tensor left in its input buffer, and the
-load then takes ``4 (1 + L) + 3`` cycles a lane, or ``16 (1 + L) + 12``
-for all four (348 cycles for 320-symbol tables). With 9-bit codes, 128
-words hold about 460 cycles of decode, so the load is hidden. When the
-condition does not hold, the ECO gap grows by the cycles still missing.
+The ECO condition holds when the previous tensor still gives each lane
+enough decode to hide its load. The loader writes the tables in lane
+order at ``4 (1 + L) + 3`` cycles a lane, or ``16 (1 + L) + 12`` for all
+four (348 cycles for 320-symbol tables), so lane ``l``'s table is marked
+about ``(l + 1) (4 (1 + L) + 3)`` cycles after the first write of lane 0's
+counts beat. Lane ``l``'s own stop delays its last pair by ``4 (1 + L) +
+2`` cycles. The load of lane ``l`` is therefore hidden when, at that first
+write, the lane still has about ``l (4 (1 + L) + 3)`` cycles of decode of
+the previous tensor left, which is about 260 cycles for lane 3 with
+320-symbol tables. The input buffers give no such
+lower bound. The ingress reaches the next header only once every lane has
+at most 128 words of the previous tensor left, which at 9-bit codes is at
+most 455 cycles of decode (``128 x 64 / 9 / 2``, less the descriptor
+words) and at 12-bit codes 341. A lane whose last chunk is short can have
+far less. When the condition does not hold, the ECO gap grows by the
+cycles still missing.
 
 The throughput within a tensor while the next tensor's table loads is:
 
@@ -456,11 +489,24 @@ ECO        ``32 S / (4 S + 4 (1 + L) + 2)``, because each lane stops
 Register values and event order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Once STATUS reads 0 after a stream, ERROR_STATUS, TENSORS, DROPPED and
-PERF_SYMBOLS read the same in both revisions. PERF_CYCLES also counts the
-cycles in which a decoding lane is stopped for a table write, so in the
-ECO revision it grows by ``4 (1 + L) + 2`` for every table written into a
-decoding lane, and by up to three more for every pause in its beats. PERF_LOAD counts the cycles in which the loader
+For a stream in which no register is written and no core reset is
+applied, ERROR_STATUS, TENSORS, DROPPED and PERF_SYMBOLS read the same in
+both revisions once STATUS reads 0. A write during the stream breaks this,
+because the two revisions reach the same point of the stream at different
+times. A clearing write to ERROR_STATUS can find a different set of bits,
+a write to PERF_CLEAR can come after a different number of tokens, and a
+core reset cuts the egress after a different number of beats.
+
+PERF_CYCLES also counts the cycles in which a decoding lane is stopped for
+a table write, because a stopped lane is still decoding. The count grows
+only where no other lane decodes in the same cycle. When every lane
+decodes the same tensor and the tables are written one lane after the
+other, each lane's stop falls while the others decode and only delays the
+tensor's end, so the count grows by about ``4 (1 + L) + 2`` a tensor.
+It grows by at most the sum of the stops of all lanes, which is
+``LANES (4 (1 + L) + 2)`` a tensor, up to three more for every pause in
+a table's beats, and 3 for every decoding lane that an abort walk writes
+(8 for the lane whose counts beat carries the early tlast). PERF_LOAD counts the cycles in which the loader
 holds a table beat or an abort entry or is inside a lane's table, waits
 included. In the base revision it waits for the lane to finish its
 tensor, and in the ECO revision for the lane's flag to clear or its
@@ -468,8 +514,8 @@ pipeline to empty, so the two counts differ. Neither counter has an exact
 value in this specification.
 
 The error bits are sticky, so the order in which they are set shows only
-in reads made while a stream runs and in the time at which ``irq`` rises.
-The order is as follows.
+in reads made while a stream runs, in the time at which ``irq`` rises, and
+in what a clearing write finds. The order is as follows.
 
 * Within one lane and one tensor, only the first fault is reported, as
   under Errors, in both revisions.
@@ -478,7 +524,11 @@ The order is as follows.
   that is after every event of lane ``l`` from the tensor before. In the
   ECO revision it can come while lane ``l`` still decodes the tensor
   before, so it can be set before that tensor's CHUNK, CODE, OVERRUN,
-  SHORT or WORDS event of the same lane.
+  SHORT or WORDS event of the same lane. For example, take a tensor whose
+  lane 1 meets a CODE fault in its last chunk, followed by a tensor with a
+  bad table in lane 1. An interrupt handler that clears ERROR_STATUS at the
+  first ``irq`` sees CODE and lane 1 first in the base revision, and TABLE
+  and lane 1 first in the ECO revision.
 * Between different lanes, and between a lane's events and the HEADER,
   EARLY or LATE event of another tensor, the order is free in both
   revisions.
