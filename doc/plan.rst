@@ -128,9 +128,11 @@ Budgets
 =============================== ============================== =====================================
 figure                          budget                         basis
 =============================== ============================== =====================================
-decode loop                     about 1,100 ps of logic        1,250 ps less 30 ps uncertainty, about
-                                                               35 ps of setup and 85 ps from clock to
-                                                               output of the scan flop, with 5% OCV
+decode loop                     about 1,040 ps of logic        1,250 ps less 30 ps uncertainty and about
+                                                               35 ps of setup leaves 1,185 ps for the
+                                                               launch path, which is derated 5% late,
+                                                               so 1,128 ps less the scan flop's 85 ps
+                                                               from clock to output
 literal throughput              at least 7.9 symbols a cycle   8 a cycle at four lanes, so at most
                                                                about 1% of cycles may be lost
 zero-run throughput             at least 31 bytes a cycle      32 a cycle at four lanes, so at most 4
@@ -257,10 +259,12 @@ the side is
 
 so the first estimate of 6,500 um2 gives 171.8 um, and each 1% of cell area
 moves ``S`` by about 0.5 um.
-The first synthesis gave 7,320 um2 and a side of 177.8 um. After routing
-the standard cells took 9,234 um2 (taps, port buffers, hold buffers and
-repair), so at RTL freeze, commit 35ef76e, the side was fixed at 191.16 um,
-where the routed layout comes out at 51.7% of the free area. Four symbol tables stacked in one column take
+The first synthesis gave 7,320 um2 and a side of 177.8 um. A layout routed
+at 178.2 um had 9,234 um2 of standard cells (taps, port buffers, hold
+buffers and repair), so at RTL freeze, commit 35ef76e, the side was fixed
+at 191.16 um. There the free area is 17,776 um2 and the routed layout's
+standard cells take 9,185 um2, which is 51.7% (*Sign-off pass* in
+``runs/``). The 9,234 um2 of the smaller layout would be 51.9% of it. Four symbol tables stacked in one column take
 168 um, so the column needs ``S`` of at least 170 um. The output-buffer
 rows are four macros of 16.72 um and two channels wide (about 80 um) and
 fit down to ``S`` of about 160 um.
@@ -268,10 +272,12 @@ fit down to ``S`` of about 160 um.
 Pins
 ~~~~
 
-The west edge carries ``clk``, ``rst_n`` and the 259 ingress pins, about
-0.66 um apart. The short east edge (``S/2``) carries the 259 egress pins,
-about 0.33 um apart, which is seven M5 tracks. The short north edge carries
-the APB, interrupt and test pins (118), about 0.73 um apart. The floorplan
+The west edge carries ``clk``, ``rst_n`` and the 259 ingress pins, 0.72 um
+apart on average. The short east edge (``S/2``) carries the 259 egress
+pins, 0.35 um apart on average (0.30 to 0.40 um, six to eight M4 tracks).
+The short north edge carries the APB, interrupt and test pins (118),
+0.78 um apart on average. These are the spacings of the pins in the
+routed layout at ``S`` = 191.16 um. The floorplan
 places them from the list that ``flow/pin_order.py`` writes, and the pins
 of the layout are tabled in ``doc/pin_order.csv``.
 
@@ -321,10 +327,20 @@ new control term a register and work ahead of the write.
   the loader's request, becomes the lane's stall term. It follows the
   request one cycle later, but only while the lane's loaded flag is clear.
 * The grant needs ``hold``, a clear loaded flag, empty address registers
-  and no pair of the idle half in flight. With the loop stopped from
-  ``hold``, the address registers are empty two cycles later. From then
-  on they stay empty for as long as the request stays, so the grant holds
-  and a beat can never retire without its fourth write.
+  and no pair of the idle half in flight. It does not wait for an empty
+  index stage, so a write can go in while a pair of the active half is
+  there. That pair reaches the address registers in the next cycle, the
+  grant is refused for that cycle, and the pair reads the macro alone.
+  This happens when the loop advanced in the cycle before ``hold`` rose
+  but not in the cycle before that, as after a one-cycle gap in the
+  loader's beats or a credit that returns just before the request. With
+  the loop stopped from ``hold``, the address registers are empty two
+  cycles later and stay empty for as long as the request stays. The
+  loader raises its registered ready after a beat's third write, by which
+  ``hold`` has been up for at least two cycles, so the fourth write is
+  always granted and a beat never retires without it. Waiting for an
+  empty index stage as well would keep the grant steady but make such a
+  beat one cycle later.
 * The loader requests a lane only while it holds one of the lane's beats
   or its abort entry, not between beats as the base revision does. The
   lane therefore stops for runs of table writes, not for the whole load,
@@ -352,10 +368,63 @@ that the lane will use. The new flags sit on the ungated ``clk`` with the
 other table port control registers, not on a half's clock gate or the
 lane's own gate, which are closed when the flag must change.
 
+At a tensor start the order is fixed. In the cycle in which the lane
+starts (``tab_flip``), ``active`` toggles at the clock edge and the loaded
+flag is cleared. If the loader already waits with the lane's next beat,
+``hold`` rises at the same edge, and the first write is granted in that
+next cycle, because no pair is in flight at a start. The lane takes its
+first segment in that cycle and its first pair waits until the cycle
+after the table's last write. The specification gives the gap in this
+case.
+
 In the base netlist the stall term is the constant 0, so synthesis folded
 it out of the lane's advance enable and of the clock-gate enables behind
 it. The ECO therefore touches the decode loop's enable fan-out in the
 decode channel as well as the table port, although the new term itself
-is a register output. The gap between tensors and the throughput of both
+is a register output. The patch changes two modules, and a third changes
+in the netlist only:
+
+============================ ================================================
+module                       what the ECO changes
+============================ ================================================
+``dcmp_table_port``, each    new register ``loaded``. ``ld_grant`` takes
+lane                         ``~loaded`` in place of ``lane_idle``, the ``hold``
+                             register's input becomes ``ld_request &
+                             ~loaded_next``, ``tab_hold`` is driven from
+                             ``~loaded`` instead of ``hold`` and ``tab_stall``
+                             from ``hold`` instead of 0. The input ``lane_idle``
+                             loses its load.
+``dcmp_loader``              ``ld_request[3:0]`` loses the term ``own &
+                             (own_lane == l)``, and the two ``own_lane`` flops
+                             and their input logic go.
+``dcmp_decode_lane``, each   no RTL change. ``advance`` gains the ``tab_stall``
+lane                         term, and with it every enable that synthesis
+                             built from ``advance`` (the pair stage's
+                             ``d_valid``, the pointer, bit copies, token count,
+                             credits and window shift). ``start_tensor``, and so
+                             ``tab_flip``, reads the flag through ``tab_hold``.
+============================ ================================================
+
+In the routed base layout the loader's flops lie at x = 30 to 45 um and
+y = 70 to 91 um, in the west arm's decode channel west of lane 1's ST0, and
+each table port's ``hold`` and ``look_valid0`` flops lie beside its lane's
+symbol tables (for lane 1 east of ST1, where that lane's decode loop is
+placed). The ``ld_request`` nets run from there to the four table ports, so
+the loader's part of the ECO is one place in lane 1's channel and the
+table ports' parts are four places beside the symbol tables. The cells
+that the layout ECO adds or moves are counted against the 400-cell limit
+in the ECO revision's layout run record (*ECO revision, layout* in
+``runs/``), which is not yet written.
+
+Each loaded flag is reset to 0 by the core reset (``rst``, the synchronized
+``rst_n``), like ``hold`` and ``active``. The layout ECO swaps it to a
+scan flop and stitches it into the existing ``clk`` chain that passes the
+table port's control flops, and updates the chain lengths that the scan
+check reads. The scan shift simulation and the four-state reset
+simulation must then run on the ECO netlist, as on the base one. Neither
+has run yet, because the ECO layout is not built. The two ``own_lane``
+flops that the patch removes are scan flops in the base layout, so the
+layout ECO either keeps them in their chain with their outputs unloaded
+or re-stitches that chain. The gap between tensors and the throughput of both
 revisions are derived in the *dcmp interface specification*, under
 Throughput.
