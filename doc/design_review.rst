@@ -112,8 +112,11 @@ ECO revision
 ------------
 
 The ECO revision's plan was reviewed against the base RTL of the table
-port, the loader and the decode lane, and the cases below were worked
-through it before the patch was written. The bench runs named in the last
+port, the loader and the decode lane, and the cases E1 to E7 were worked
+through it before the patch was written. An independent review of the
+plan and specification alone, after the patch, added E8 to E15. Each of
+them was worked through the patched RTL and run as a directed check on
+both revisions, where the finding could be run. The bench runs named in the last
 column belong to the ECO revision's bench build.
 
 === ========================================== ======== ================================================ ==========================
@@ -143,10 +146,50 @@ E5  A loaded flag on a half's or the lane's    minor    the flags are on the ung
     and a lane waits forever at a boundary
 E6  The overlap's throughput is unmeasured:    minor    both figures specified for both revisions: gap   bench ``eco_throughput``
     a stream of 320-symbol tables stalls each           ``16 (1 + L) + 11`` against 6 cycles, and
-    lane about 87 cycles inside the tensor              ``32 S / (4 S + 4 (1 + L) + 2)`` within a tensor
+    lane 86 cycles inside the tensor                    ``32 S / (4 S + 4 (1 + L) + 2)`` within a tensor
                                                         in the ECO revision
 E7  The throughput paragraph says a table is   minor    specification gives each revision its own        none needed
     written only after its lane finished the            wording, PERF_LOAD and PERF_CYCLES, and the
     previous tensor, which the ECO revision             order of TABLE events
     breaks
+E8  A grant without an empty index stage: the  serious  wrong: the grant also needs empty address        directed checks f1_list_gap (T2's table
+    request drops for one cycle between list            registers, so write 2 waits one cycle and P      beats one every 5 to 8 cycles) and
+    beats (or a credit returns just before              reads the macro alone. The loader's ready        f1_credit (periodic egress ready), *ECO
+    it), the loop advances pair P, the first            follows a beat's third write, when hold has been revision, RTL* in ``runs/``
+    write goes in with P in the index stage             up two cycles, so the fourth write is always
+    and P meets write 2 at the macro, or the            granted. The grant can drop for that one cycle,
+    grant drops and entries are lost                    which the plan, specification and table port
+                                                        comment denied. Corrected there
+E9  PERF_CYCLES counts cycles in which any     minor    holds: specification gives about 4 (1 + L) + 2 a eco_throughput_320 (+344 over four
+    lane decodes, so staggered stalls add               tensor when the lanes' stops are staggered, at   tensors) and f2_abort_walk
+    about 86 a tensor, not 4 x 86                       most LANES (4 (1 + L) + 2) a tensor, and the
+                                                        abort walk's 3 cycles a lane
+E10 A lane starts T2 while the loader waits on minor    holds: specified the order (start and flip, then f3_start_wait (gap 89, lane 0 stop 83
+    its flag with T3's beat: the 86-cycle               flag clear, hold and first write in the next     cycles)
+    stop's place against T2's first pair, and           cycle), a gap of 4 (1 + L) + 5 (89 at L = 20)
+    its count in PERF_CYCLES, were not                  before the first pair, counted in PERF_CYCLES
+    specified                                           from the lane's first segment
+E11 Equal register values in both revisions    minor    holds: the claim is limited to streams without   f4_event_order (ECO TABLE at cycle 2198,
+    fail for streams with writes or a core              register writes or core reset, and the example   CODE at 2567; base CODE at 2481, TABLE
+    reset during the stream (a clear at the             is given under event order                       at 2654)
+    first irq sees TABLE first in the ECO
+    revision and CODE first in the base)
+E12 The ECO's reach is wider than stated: the  minor    holds: plan lists each module and net that the   ECO layout run (not yet built)
+    loader's request rule, the start waiting            patch changes, the loader's place in the layout,
+    on the flag, the advance enable fan-out             and where the cell count against the 400-cell
+                                                        limit goes
+E13 The new flops' scan chain and reset value  minor    holds: plan states reset to 0 on the core reset  ECO layout run's scan shift and reset
+    were not given                                      (RTL checked), stitching into the clk chain by   simulations (not yet built)
+                                                        the table port, and the scan shift and four-
+                                                        state reset runs on the ECO netlist
+E14 The load-hiding argument rests on an upper minor    holds: specification states the lower bound that eco_throughput_320 (lane 3 flag 345
+    bound: 128 words are at most 455 cycles of          hides lane l's load, about l (4 (1 + L) + 3)     cycles after that write, 194 before its
+    decode at 9-bit codes (460 stated) and 341          cycles of decode left at lane 0's first counts   last pair)
+    at 12-bit codes, below the 348-cycle load           write
+E15 Figures: E6's 87-cycle stall, the 51.7%    minor    stall is 86 (87 is the loader's time a lane), E6 *Sign-off pass* and *ECO revision, RTL*
+    utilization, the pin spacings and the               corrected. 51.7% holds for the 9,185 um2 of the  in ``runs/``, the pin table
+    decode loop's 1,100 ps budget                       layout at 191.16 um, 9,234 um2 was the 178.2 um
+                                                        layout, plan names both. Pin spacings and the
+                                                        1,040 ps budget with the 5% late derate
+                                                        corrected in the plan
 === ========================================== ======== ================================================ ==========================
