@@ -124,7 +124,7 @@ id  failing case                               severity fix                     
 === ========================================== ======== ================================================ ==========================
 E1  A stall taken in the write cycle comes     serious  the table port's ``hold`` register stops the     bench ``eco_overlap``
     two stages late: a lookup in flight meets           loop a cycle after the request; the grant waits  (all 16 entries of every
-    the write at the macro, or the grant drops          for empty address registers (it can refuse one  list beat, with and
+    the write at the macro, or the grant drops          for empty address registers (it can refuse one   list beat, with and
     between a beat's third and fourth write             cycle, see E8); the loader requests a            without egress
     and entries 12 to 15 are lost with no               lane only while it holds a beat, so the lane     back-pressure)
     error; a stall decoded from the write is            stops for runs of writes, ``4 (1 + L) + 2``
