@@ -51,4 +51,18 @@ module fakeregfile_128x64 (
     end
   end
 
+  // A read and a write of one word at the same edge break the macro's rules,
+  // so the model stops the run. The check starts at the ninth edge, because
+  // until the block's reset (eight cycles at least) has acted, the enables
+  // can come from a random start state.
+  int unsigned edges = 0;
+
+  always @(posedge rclk) begin
+    if (edges < 8) begin
+      edges <= edges + 1;
+    end else if (ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in) begin
+      $error("fakeregfile_128x64: read and write of word %0d at one edge", raddr_in);
+    end
+  end
+
 endmodule
