@@ -310,18 +310,40 @@ module dcmp_tb;
   // Pins are driven from this block with non-blocking assignments, since
   // the simulator turns them into blocking ones inside tasks, which would
   // race the design at the clock edge. The block also checks each answer,
-  // which keeps the tasks below small.
+  // which keeps the tasks below small. It runs a queue of transfers, and in
+  // a back-to-back group it starts the next setup phase in the cycle after
+  // an access phase ends, with psel held high.
   localparam int CheckNone = 0;
   localparam int CheckValue = 1;
   localparam int CheckError = 2;
   localparam int CheckOk = 3;
 
+  typedef struct packed {
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [1:0]  check;
+    logic [31:0] expected;
+  } apb_step_t;
+
+  typedef struct packed {
+    logic [31:0] data;
+    logic        error;
+    logic        aborted;
+    logic        fresh;
+    logic [7:0]  cycles;
+  } apb_result_t;
+
   bit apb_busy = 1'b0;
   bit apb_latency_checks = 1'b1;
-  bit apb_request = 1'b0;
+  apb_step_t apb_steps[$];
+  apb_result_t apb_results[$];
+  bit apb_back_to_back = 1'b0;
+  string apb_group = "";
+  int apb_group_size = 0;
+  int apb_step_index = 0;
   bit apb_request_write = 1'b0;
   logic [11:0] apb_request_address = '0;
-  logic [31:0] apb_request_data = '0;
   int apb_check = CheckNone;
   logic [31:0] apb_expected = '0;
   string apb_what = "";
@@ -331,6 +353,8 @@ module dcmp_tb;
   logic [31:0] apb_done_data = '0;
   int apb_state = 0;
   int apb_cycles = 0;
+  bit apb_fresh = 1'b0;
+  realtime apb_release_time = 0;
 
   function automatic bit apb_domain(input logic [11:0] address);
     return address[11:2] == 10'h000 || address[11:2] == 10'h001 || address[11:2] == 10'h002;
@@ -342,6 +366,7 @@ module dcmp_tb;
     kind = "read";
     if (apb_request_write) kind = "write";
     access = $sformatf("%s: %s of %03h", apb_what, kind, apb_request_address);
+    apb_results.push_back('{apb_done_data, apb_done_error, apb_done_aborted, apb_fresh, 8'(apb_cycles)});
     if (apb_done_aborted) begin
       if (apb_check != CheckNone) report_error({access, " abandoned by APB reset"});
       return;
@@ -367,10 +392,15 @@ module dcmp_tb;
   endfunction
 
   always @(posedge apb_pclk or negedge apb_presetn) begin
+    apb_step_t step;
+    bit start;
+    start = 1'b0;
     if (!apb_presetn) begin
+      // The reset abandons the transfer in flight and the rest of its group.
       if (apb_state != 0) begin
         apb_done_aborted = 1'b1;
         apb_check_answer();
+        apb_steps.delete();
         apb_done = 1'b1;
       end
       apb_state = 0;
@@ -378,18 +408,7 @@ module dcmp_tb;
       apb_penable <= 1'b0;
     end else begin
       case (apb_state)
-        0: begin
-          if (apb_request) begin
-            apb_request = 1'b0;
-            apb_psel <= 1'b1;
-            apb_penable <= 1'b0;
-            apb_pwrite <= apb_request_write;
-            apb_paddr <= apb_request_address;
-            apb_pwdata <= apb_request_write ? apb_request_data : random_word();
-            apb_cycles = 1;
-            apb_state = 1;
-          end
-        end
+        0: start = apb_steps.size() != 0;
         1: begin
           apb_penable <= 1'b1;
           apb_cycles++;
@@ -403,7 +422,8 @@ module dcmp_tb;
             apb_penable <= 1'b0;
             apb_state = 0;
             apb_check_answer();
-            apb_done = 1'b1;
+            if (apb_steps.size() == 0) apb_done = 1'b1;
+            else start = apb_back_to_back;
           end else begin
             apb_cycles++;
             if (apb_cycles > ApbTimeout) begin
@@ -413,32 +433,66 @@ module dcmp_tb;
               apb_penable <= 1'b0;
               apb_state = 0;
               apb_done_error = 1'b1;
+              apb_results.push_back('{32'h0, 1'b1, 1'b0, apb_fresh, 8'hFF});
+              apb_steps.delete();
               apb_done = 1'b1;
             end
           end
         end
       endcase
+
+      // Setup phase of the next transfer
+      if (start) begin
+        step = apb_steps.pop_front();
+        apb_request_write = step.write;
+        apb_request_address = step.address;
+        apb_check = int'(step.check);
+        apb_expected = step.expected;
+        apb_what = (apb_group_size > 1) ? $sformatf("%s, transfer %0d", apb_group, apb_step_index) : apb_group;
+        apb_step_index++;
+        apb_done_aborted = 1'b0;
+        apb_done_error = 1'b0;
+        apb_done_data = '0;
+        apb_psel <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_pwrite <= step.write;
+        apb_paddr <= step.address;
+        apb_pwdata <= step.write ? step.data : random_word();
+        apb_cycles = 1;
+        apb_state = 1;
+        apb_fresh = $realtime - apb_release_time < 4.0 * ApbPeriod;
+      end
     end
   end
 
-  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                              input int check, input logic [31:0] expected, input string what);
+  // Runs a group of transfers, back to back or with an idle cycle between
+  // them, and returns one result for each transfer that started.
+  task automatic apb_run(ref apb_step_t steps[$], input bit back_to_back, input string what,
+                         ref apb_result_t results[$]);
     while (apb_busy) @(posedge apb_pclk);
     apb_busy = 1'b1;
     while (!apb_presetn) @(posedge apb_presetn);
-    apb_request_write = write;
-    apb_request_address = address;
-    apb_request_data = data;
-    apb_check = check;
-    apb_expected = expected;
-    apb_what = what;
+    apb_group = what;
+    apb_group_size = steps.size();
+    apb_step_index = 0;
+    apb_back_to_back = back_to_back;
+    apb_results.delete();
     apb_done = 1'b0;
     apb_done_aborted = 1'b0;
     apb_done_error = 1'b0;
     apb_done_data = '0;
-    apb_request = 1'b1;
+    foreach (steps[i]) apb_steps.push_back(steps[i]);
     wait (apb_done);
+    results = apb_results;
     apb_busy = 1'b0;
+  endtask
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input int check, input logic [31:0] expected, input string what);
+    apb_step_t steps[$];
+    apb_result_t results[$];
+    steps.push_back('{write, address, data, 2'(check), expected});
+    apb_run(steps, 1'b0, what, results);
   endtask
 
   task automatic read_value(input logic [11:0] address, output logic [31:0] value, input string what);
@@ -722,7 +776,10 @@ module dcmp_tb;
   task automatic release_resets(input int kind);
     clear_of_edges();
     if (kind != ResetApb) rst_n = 1'b1;
-    if (kind != ResetCore) apb_presetn = 1'b1;
+    if (kind != ResetCore) begin
+      apb_presetn = 1'b1;
+      apb_release_time = $realtime;
+    end
   endtask
 
   task automatic core_reset_release();
@@ -733,6 +790,7 @@ module dcmp_tb;
   task automatic apb_reset_release();
     clear_of_edges();
     apb_presetn = 1'b1;
+    apb_release_time = $realtime;
   endtask
 
   task automatic check_reset_values_body(input string what);
@@ -1114,6 +1172,8 @@ module dcmp_tb;
     apb_latency_checks = 1'b1;
     read_expect(RegScratch, 32'h0BAD_CAFE, "SCRATCH after APB reset");
     read_expect(RegId, id_value(), "ID after APB reset");
+
+    back_to_back_registers();
   endtask
 
   task automatic check_reset_values_core_body(input string what);
@@ -1125,6 +1185,262 @@ module dcmp_tb;
     read_expect(RegPerfCycles, 32'h0, {what, ": PERF_CYCLES"});
     read_expect(RegPerfLoad, 32'h0, {what, ": PERF_LOAD"});
     read_expect(RegScratch, 32'h0, {what, ": SCRATCH"});
+  endtask
+
+  // Back-to-back APB transfers
+  function automatic void add_read(ref apb_step_t steps[$], input logic [11:0] address, input int check,
+                                   input logic [31:0] expected);
+    steps.push_back('{1'b0, address, 32'h0, 2'(check), expected});
+  endfunction
+
+  function automatic void add_write(ref apb_step_t steps[$], input logic [11:0] address, input logic [31:0] data,
+                                    input int check);
+    steps.push_back('{1'b1, address, data, 2'(check), 32'h0});
+  endfunction
+
+  task automatic back_to_back(ref apb_step_t steps[$], input string what, ref apb_result_t results[$]);
+    apb_run(steps, 1'b1, what, results);
+  endtask
+
+  // Setup phases that follow an access phase with psel held high
+  longint back_to_back_setups = 0;
+  bit apb_access_before = 1'b0;
+
+  always @(posedge apb_pclk) begin
+    if (apb_presetn && apb_psel && !apb_penable && apb_access_before) back_to_back_setups++;
+    apb_access_before = apb_presetn && apb_psel && apb_penable && apb_pready;
+  end
+
+  // Local and core registers mixed, with writes whose data would show a
+  // transfer that was lost, repeated or given its neighbour's data
+  task automatic back_to_back_mixed(input string what);
+    apb_step_t steps[$];
+    apb_result_t results[$];
+    logic [31:0] enable;
+    enable = 32'h0000_0155 & status_mask();
+    add_write(steps, RegIrqEnable, 32'hFFFF_FFFF, CheckOk);
+    add_write(steps, RegIrqEnable, 32'h0000_0155, CheckOk);
+    add_read(steps, RegIrqEnable, CheckValue, enable);
+    add_read(steps, RegId, CheckValue, id_value());
+    add_write(steps, RegScratch, 32'h1111_1111, CheckOk);
+    add_write(steps, RegScratch, 32'h2222_2222, CheckOk);
+    add_read(steps, RegScratch, CheckValue, 32'h2222_2222);
+    add_write(steps, RegIrqEnable, 32'h0, CheckOk);
+    add_read(steps, RegScratch, CheckValue, 32'h2222_2222);
+    add_write(steps, RegScratch, 32'hFFFF_FFFF, CheckOk);
+    add_read(steps, RegIrqEnable, CheckValue, 32'h0);
+    add_write(steps, RegIrqEnable, 32'h2, CheckOk);
+    add_write(steps, RegScratch, 32'h3333_3333, CheckOk);
+    add_read(steps, RegIrqEnable, CheckValue, 32'h2);
+    add_read(steps, RegScratch, CheckValue, 32'h3333_3333);
+    add_read(steps, 12'h034, CheckError, 32'h0);
+    add_write(steps, 12'h100, 32'h4444_4444, CheckError);
+    add_read(steps, RegScratch, CheckValue, 32'h3333_3333);
+    add_write(steps, RegId, 32'hFFFF_FFFF, CheckOk);
+    add_write(steps, RegErrorStatus, 32'h0, CheckOk);
+    add_read(steps, RegId, CheckValue, id_value());
+    add_read(steps, RegIrqStatus, CheckValue, 32'h0);
+    add_read(steps, RegErrorStatus, CheckValue, 32'h0);
+    add_write(steps, RegScratch, 32'h5555_5555, CheckOk);
+    add_write(steps, RegScratch, 32'h6666_6666, CheckOk);
+    add_write(steps, RegScratch, 32'h7777_7777, CheckOk);
+    add_read(steps, RegScratch, CheckValue, 32'h7777_7777);
+    add_read(steps, RegScratch, CheckValue, 32'h7777_7777);
+    add_write(steps, RegIrqEnable, 32'h0, CheckOk);
+    add_read(steps, RegIrqEnable, CheckValue, 32'h0);
+    back_to_back(steps, what, results);
+    if (results.size() != steps.size())
+      report_error($sformatf("%s: %0d of %0d transfers completed", what, results.size(), steps.size()));
+  endtask
+
+  // W1C clears one bit at a time, each followed by an all-ones write to
+  // SCRATCH, and PERF_CLEAR with bit 0 low and then high
+  task automatic back_to_back_clears(input string what);
+    apb_step_t steps[$];
+    apb_result_t results[$];
+    logic [31:0] remaining;
+    logic [31:0] cycles;
+    logic [31:0] load;
+
+    queue(small_case);
+    queue_bad_header(1);
+    if (error_cases.size() != 0) queue(error_cases[error_cases.size() - 2]);
+    queue(small_case);
+    wait_stream_done(what);
+    check_registers(what);
+    if ($countones(expected_status) < 2) report_error($sformatf("%s: only %08h in ERROR_STATUS", what, expected_status));
+
+    remaining = expected_status;
+    add_write(steps, RegErrorStatus, 32'h0, CheckOk);
+    add_write(steps, RegScratch, 32'hFFFF_FFFF, CheckOk);
+    add_read(steps, RegErrorStatus, CheckValue, remaining);
+    for (int b = 0; b < 32; b++) begin
+      if (expected_status[b]) begin
+        remaining[b] = 1'b0;
+        add_write(steps, RegErrorStatus, 32'h1 << b, CheckOk);
+        add_write(steps, RegScratch, 32'hFFFF_FFFF, CheckOk);
+        add_read(steps, RegErrorStatus, CheckValue, remaining);
+      end
+    end
+    add_read(steps, RegIrqStatus, CheckOk, 32'h0);
+    back_to_back(steps, {what, ", W1C"}, results);
+    if (results.size() != steps.size())
+      report_error($sformatf("%s: %0d of %0d W1C transfers completed", what, results.size(), steps.size()));
+    expected_status = '0;
+
+    read_value(RegPerfCycles, cycles, what);
+    read_value(RegPerfLoad, load, what);
+    steps.delete();
+    add_write(steps, RegPerfClear, 32'hFFFF_FFFE, CheckOk);
+    add_write(steps, RegScratch, 32'h0000_0001, CheckOk);
+    add_read(steps, RegPerfSymbols, CheckValue, expected_symbols);
+    add_read(steps, RegPerfCycles, CheckValue, cycles);
+    add_read(steps, RegPerfLoad, CheckValue, load);
+    add_write(steps, RegPerfClear, 32'h0000_0001, CheckOk);
+    add_read(steps, RegPerfSymbols, CheckValue, 32'h0);
+    add_read(steps, RegPerfCycles, CheckValue, 32'h0);
+    add_read(steps, RegPerfLoad, CheckValue, 32'h0);
+    add_read(steps, RegTensors, CheckValue, expected_tensors);
+    add_read(steps, RegDropped, CheckValue, expected_dropped);
+    add_read(steps, RegScratch, CheckValue, 32'h0000_0001);
+    back_to_back(steps, {what, ", PERF_CLEAR"}, results);
+    if (results.size() != steps.size())
+      report_error($sformatf("%s: %0d of %0d PERF_CLEAR transfers completed", what, results.size(), steps.size()));
+    expected_symbols = '0;
+  endtask
+
+  // A long group with a core reset in its middle. Core registers may fail
+  // while the reset is seen, local ones must answer at once throughout, and
+  // after the last failure every SCRATCH read returns the last write.
+  task automatic back_to_back_core_reset(input string what, input int start_cycles, input real phase);
+    apb_step_t steps[$];
+    apb_result_t results[$];
+    logic [31:0] values[$];
+    logic [31:0] written;
+    logic [31:0] enable;
+    int last_failure;
+    int failures;
+    bit known;
+
+    read_value(RegIrqEnable, enable, what);
+    for (int i = 0; i < 16; i++) begin
+      values.push_back(random_word() | 32'h1);
+      add_write(steps, RegScratch, values[i], CheckNone);
+      add_read(steps, RegScratch, CheckNone, values[i]);
+      add_read(steps, (i % 2 == 0) ? RegId : RegIrqEnable, CheckValue, (i % 2 == 0) ? id_value() : enable);
+      add_read(steps, RegTensors, CheckNone, 32'h0);
+    end
+    apb_latency_checks = 1'b0;
+    fork
+      back_to_back(steps, what, results);
+      begin
+        wait_apb_cycles(start_cycles);
+        #(phase);
+        core_reset_assert();
+        #(reset_hold);
+        core_reset_release();
+      end
+    join
+    apb_latency_checks = 1'b1;
+
+    if (results.size() != steps.size())
+      report_error($sformatf("%s: %0d of %0d transfers completed", what, results.size(), steps.size()));
+    last_failure = -1;
+    failures = 0;
+    foreach (results[i]) begin
+      if (results[i].error) begin
+        last_failure = i;
+        failures++;
+      end
+      if (apb_domain(steps[i].address) && results[i].cycles != 2)
+        report_error($sformatf("%s, transfer %0d: local register answered after %0d cycles", what, i, results[i].cycles));
+    end
+    if (failures == 0) report_error({what, ": no core access failed, so the reset missed the group"});
+    known = 1'b0;
+    written = '0;
+    for (int i = last_failure + 1; i < results.size(); i++) begin
+      if (steps[i].write) begin
+        known = 1'b1;
+        written = steps[i].data;
+      end else if (steps[i].address == RegScratch && known && results[i].data != written) begin
+        report_error($sformatf("%s, transfer %0d: SCRATCH reads %08h after the reset, expected %08h",
+                               what, i, results[i].data, written));
+      end
+    end
+    $display("%s: %0d core accesses failed, the last at transfer %0d", what, failures, last_failure);
+    read_expect(RegErrorStatus, 32'h0, {what, ": ERROR_STATUS afterwards"});
+    read_expect(RegTensors, 32'h0, {what, ": TENSORS afterwards"});
+    read_expect(RegPerfSymbols, 32'h0, {what, ": PERF_SYMBOLS afterwards"});
+  endtask
+
+  // A long group cut by an APB reset, and a new group that starts in the
+  // first cycle after it. Transfers before the cut must be exact.
+  task automatic back_to_back_apb_reset(input string what, input int start_cycles, input real phase);
+    apb_step_t steps[$];
+    apb_step_t after[$];
+    apb_result_t results[$];
+    apb_result_t after_results[$];
+    logic [31:0] scratch;
+    logic [31:0] value;
+
+    scratch = random_word();
+    write_ok(RegScratch, scratch, what);
+    for (int i = 0; i < 12; i++) begin
+      value = random_word();
+      add_write(steps, RegIrqEnable, value, CheckNone);
+      add_read(steps, RegIrqEnable, CheckNone, value & status_mask());
+      add_write(steps, RegScratch, value, CheckNone);
+      add_read(steps, RegScratch, CheckNone, value);
+      add_read(steps, RegId, CheckNone, id_value());
+    end
+    value = random_word();
+    add_read(after, RegIrqEnable, CheckValue, 32'h0);
+    add_write(after, RegScratch, value, CheckOk);
+    add_read(after, RegScratch, CheckValue, value);
+    add_write(after, RegIrqEnable, 32'h3, CheckOk);
+    add_read(after, RegIrqEnable, CheckValue, 32'h3 & status_mask());
+    add_read(after, RegId, CheckValue, id_value());
+
+    fork
+      back_to_back(steps, what, results);
+      begin
+        wait_apb_cycles(start_cycles);
+        #(phase);
+        apb_reset_assert();
+        #(reset_hold);
+        apb_reset_release();
+        apb_latency_checks = 1'b0;
+        back_to_back(after, {what, ", first cycle after the reset"}, after_results);
+        apb_latency_checks = 1'b1;
+      end
+    join
+
+    if (results.size() == 0 || !results[results.size() - 1].aborted)
+      report_error({what, ": the APB reset did not cut the group"});
+    for (int i = 0; i + 1 < results.size(); i++) begin
+      if (results[i].error || results[i].aborted)
+        report_error($sformatf("%s, transfer %0d: failed before the reset", what, i));
+      else if (!steps[i].write && results[i].data != steps[i].expected)
+        report_error($sformatf("%s, transfer %0d: read %08h from %03h, expected %08h", what, i,
+                               results[i].data, steps[i].address, steps[i].expected));
+    end
+    if (after_results.size() != after.size())
+      report_error($sformatf("%s: %0d of %0d transfers after the reset completed", what, after_results.size(), after.size()));
+    $display("%s: cut at transfer %0d of %0d", what, results.size() - 1, steps.size());
+    write_ok(RegIrqEnable, 32'h0, what);
+  endtask
+
+  task automatic back_to_back_registers();
+    longint setups;
+    setups = back_to_back_setups;
+    back_to_back_mixed("back to back, mixed");
+    back_to_back_clears("back to back, clears");
+    back_to_back_core_reset("back to back across a core reset", 61, 3.3);
+    run_alone(small_case);
+    back_to_back_apb_reset("back to back across an APB reset", 87, 6.1);
+    back_to_back_mixed("back to back after both resets");
+    $display("back to back: %0d setup phases right after an access phase", back_to_back_setups - setups);
+    if (back_to_back_setups - setups < 150) report_error("too few back-to-back transfers seen on the bus");
   endtask
 
   // Core reset alone in mid-traffic
@@ -1466,6 +1782,90 @@ module dcmp_tb;
     for (int kind = ResetCore; kind <= ResetBoth; kind++) sweep_transfer(kind);
   endtask
 
+  // Random back-to-back group during a round of the random run. Where a
+  // reset may cut it, every transfer is judged after the group: core
+  // registers only for their error answer under a core reset, nothing after
+  // the transfer that an APB reset abandoned, and no latency for a transfer
+  // that started within four cycles of the APB reset's end.
+  task automatic random_back_to_back(input string what, input int reset_kind);
+    apb_step_t steps[$];
+    apb_result_t results[$];
+    int checks[$];
+    logic [31:0] scratch;
+    logic [31:0] enable;
+    logic [31:0] value;
+    logic [11:0] address;
+    logic [11:0] core_reads[7];
+    bit core;
+    int pick;
+
+    core_reads = '{RegErrorStatus, RegStatus, RegTensors, RegDropped, RegPerfSymbols, RegPerfCycles, RegPerfLoad};
+    enable = random_word() & status_mask();
+    scratch = random_word();
+    add_write(steps, RegIrqEnable, enable, CheckOk);
+    add_write(steps, RegScratch, scratch, CheckOk);
+    for (int k = 3 + random_below(14); k > 0; k--) begin
+      pick = random_below(9);
+      case (pick)
+        0: add_read(steps, RegId, CheckValue, id_value());
+        1: add_read(steps, RegIrqEnable, CheckValue, enable);
+        2: begin
+          value = random_word();
+          enable = value & status_mask();
+          add_write(steps, RegIrqEnable, value, CheckOk);
+        end
+        3: add_read(steps, RegIrqStatus, CheckOk, 32'h0);
+        4: add_read(steps, RegScratch, CheckValue, scratch);
+        5: begin
+          scratch = random_word() | 32'h1;
+          add_write(steps, RegScratch, scratch, CheckOk);
+        end
+        6: add_read(steps, core_reads[random_below(7)], CheckOk, 32'h0);
+        7: begin
+          // Writes that change nothing, unless they take a neighbour's data
+          if (random_below(2) == 0) add_write(steps, RegErrorStatus, 32'h0, CheckOk);
+          else add_write(steps, RegPerfClear, 32'hFFFF_FFFE, CheckOk);
+        end
+        default: begin
+          address = (random_below(2) == 0) ? 12'h038 : 12'h404;
+          if (random_below(2) == 0) add_read(steps, address, CheckError, 32'h0);
+          else add_write(steps, address, random_word(), CheckError);
+        end
+      endcase
+    end
+
+    foreach (steps[i]) begin
+      checks.push_back(int'(steps[i].check));
+      if (reset_kind == ResetCore || reset_kind == ResetApb) steps[i].check = 2'(CheckNone);
+    end
+    if (reset_kind == ResetCore || reset_kind == ResetApb) apb_latency_checks = 1'b0;
+    back_to_back(steps, what, results);
+    apb_latency_checks = 1'b1;
+    if (reset_kind != ResetCore && reset_kind != ResetApb) return;
+
+    foreach (results[i]) begin
+      core = !apb_domain(steps[i].address) && checks[i] != CheckError;
+      if (results[i].aborted || (reset_kind == ResetCore && core)) continue;
+      case (checks[i])
+        CheckValue: if (results[i].error || results[i].data != steps[i].expected)
+          report_error($sformatf("%s, transfer %0d: %03h reads %08h (error %0b), expected %08h", what, i,
+                                 steps[i].address, results[i].data, results[i].error, steps[i].expected));
+        CheckError: if (!results[i].error)
+          report_error($sformatf("%s, transfer %0d: %03h ended without apb_pslverr", what, i, steps[i].address));
+        default: if (results[i].error)
+          report_error($sformatf("%s, transfer %0d: %03h ended with apb_pslverr", what, i, steps[i].address));
+      endcase
+      if (reset_kind == ResetApb && apb_domain(steps[i].address) && !results[i].fresh && results[i].cycles != 2)
+        report_error($sformatf("%s, transfer %0d: local register answered after %0d cycles", what, i, results[i].cycles));
+    end
+    if (results.size() != steps.size() && !(reset_kind == ResetApb && results.size() != 0 && results[results.size() - 1].aborted))
+      report_error($sformatf("%s: %0d of %0d transfers completed", what, results.size(), steps.size()));
+    foreach (results[i]) begin
+      if (results[i].aborted) $display("%s: cut by the APB reset at transfer %0d of %0d", what, i, steps.size());
+      else if (results[i].error && checks[i] != CheckError) $display("%s: transfer %0d failed in the core reset", what, i);
+    end
+  endtask
+
   // Random mix of cases, stream patterns and resets
   task automatic test_random();
     string pool[$];
@@ -1473,6 +1873,7 @@ module dcmp_tb;
     int count;
     int target;
     int choice;
+    longint start_beats;
     foreach (good_cases[i]) pool.push_back(good_cases[i]);
     foreach (error_cases[i]) pool.push_back(error_cases[i]);
     for (int round = 0; round < 8; round++) begin
@@ -1482,34 +1883,43 @@ module dcmp_tb;
       ready_percent = 25 + random_below(75);
       gap_percent = random_below(60);
       count = 2 + random_below(5);
+      start_beats = input_beats;
       for (int k = 0; k < count; k++) queue(pool[random_below(pool.size())]);
 
+      // A back-to-back group runs beside the stream and any reset
       choice = random_below(4);
-      if (choice == 0) begin
-        // Core reset with the neighbours, somewhere in the stream
-        target = 2 + random_below(input_queue.size() / 2 + 1);
-        while (input_beats < target && input_queue.size() != 0) @(posedge clk);
-        #(0.05 + 0.01 * real'(random_below(110)));
-        core_reset_assert();
-        #(reset_hold);
-        queue(pool[random_below(pool.size())]);
-        core_reset_release();
-        $display("%s: core reset after %0d input beats", what, target);
-      end else if (choice == 1) begin
-        // APB reset, which the streams must not notice
-        target = 2 + random_below(input_queue.size() / 2 + 1);
-        while (input_beats < target && input_queue.size() != 0) @(posedge clk);
-        #(0.05 + 0.01 * real'(random_below(990)));
-        apb_reset_assert();
-        #(reset_hold);
-        apb_reset_release();
-        wait_apb_cycles(4);
-        $display("%s: APB reset after %0d input beats", what, target);
-      end
+      fork
+        random_back_to_back($sformatf("%s, back to back", what), (choice == 0) ? ResetCore : (choice == 1) ? ResetApb : -1);
+        begin
+          if (choice == 0) begin
+            // Core reset with the neighbours, somewhere in the stream
+            target = 2 + random_below(input_queue.size() / 2 + 1);
+            while (input_beats < start_beats + target && input_queue.size() != 0) @(posedge clk);
+            #(0.05 + 0.01 * real'(random_below(110)));
+            core_reset_assert();
+            #(reset_hold);
+            queue(pool[random_below(pool.size())]);
+            core_reset_release();
+            $display("%s: core reset after %0d input beats", what, target);
+          end else if (choice == 1) begin
+            // APB reset, which the streams must not notice
+            target = 2 + random_below(input_queue.size() / 2 + 1);
+            while (input_beats < start_beats + target && input_queue.size() != 0) @(posedge clk);
+            #(0.05 + 0.01 * real'(random_below(990)));
+            apb_reset_assert();
+            #(reset_hold);
+            apb_reset_release();
+            wait_apb_cycles(4);
+            $display("%s: APB reset after %0d input beats", what, target);
+          end
+        end
+      join
       wait_stream_done(what);
       check_registers(what);
       clear_error_status(what);
     end
+    $display("back to back: %0d setup phases right after an access phase", back_to_back_setups);
+    if (back_to_back_setups < 40) report_error("too few back-to-back transfers seen on the bus");
   endtask
 
   // Test processes, one each so that each compiles on its own
