@@ -595,6 +595,54 @@ def lanes3_basic(rng):
     return parts
 
 
+def three_lane_follow_up(rng):
+    tensor, data = good_int8(rng, 24, lanes=3)
+    return part(tensor, data)
+
+
+@case("lanes3_literal", "12 KiB of random literal bytes in one INT8 tensor at LANES = 3, all 256 literals at 8 bits in every lane, for the symbols-per-cycle figure of that build.", lanes=3)
+def lanes3_literal(rng):
+    data = bytes(rng.getrandbits(8) for _ in range(12288))
+    code = m.uniform_literal_code()
+    tensor = m.encode(m.INT8, data, 3, codes=[code] * 3, runs=False)
+    return [part(tensor, data)]
+
+
+@case("lanes3_runs", "Two INT8 tensors at LANES = 3: 1,536 zero bytes a lane coded as 64-zero runs, then activations in three chunks a lane.", lanes=3)
+def lanes3_runs(rng):
+    lanes = 3
+    data = bytes(8 * 576)
+    parts = [part(m.encode(m.INT8, data, lanes), data)]
+    data = activations(rng, 8 * 432, 0.7)
+    parts.append(part(m.encode(m.INT8, data, lanes), data))
+    return parts
+
+
+@case("lanes3_errors", "Faults at LANES = 3, each followed by a good tensor: a header with a lane count of 4 (dropped), an entry of 320 in lane 1's symbol list, an extra literal past the end of lane 2 chunk 0, and an early tlast on chunk 1's header.", lanes=3)
+def lanes3_errors(rng):
+    lanes = 3
+    tensor, _ = good_int8(rng, 24, lanes=3)
+    tensor.lane_field = 4
+    beats, _ = m.serialize(tensor)
+    parts = [Part(beats, dropped=True), three_lane_follow_up(rng)]
+
+    tensor, _, _ = error_tensor(rng, lanes=lanes)
+    tensor.tables[1].entries[3] = 320
+    parts += [part(tensor), three_lane_follow_up(rng)]
+
+    tensor, _, _ = error_tensor(rng, fixed_lanes=(2,), lanes=lanes)
+    book = m.Code(tensor.tables[2].counts, tensor.tables[2].entries).codebook()
+    segment = tensor.chunks[0].segments[2]
+    segment.codes.append(book[0x01])
+    segment.tokens += 1
+    parts += [part(tensor), three_lane_follow_up(rng)]
+
+    tensor, _, _ = error_tensor(rng, lanes=lanes)
+    beats, labels = m.serialize(tensor)
+    parts += [Part(m.cut(beats, labels.index(("chunk", 1)))), three_lane_follow_up(rng)]
+    return parts
+
+
 # Output
 
 def hex_lines(beats):
@@ -655,7 +703,7 @@ def write_readme(path, rows):
         "",
         "A case can hold several tensors back to back. Every fault is followed by a",
         "good tensor, which must decode correctly. The cases run at four lanes",
-        "except ``lanes3_basic``, which is only for a build with ``LANES`` = 3.",
+        "except the ``lanes3`` ones, which are only for a build with ``LANES`` = 3.",
         "",
         ".. list-table::",
         "   :header-rows: 1",

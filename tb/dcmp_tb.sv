@@ -71,7 +71,13 @@ module dcmp_tb;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
+  // The three-lane build of the testbench defines BENCH_LANES. Sign-off
+  // builds it without, since a netlist has no parameter to set.
+`ifdef BENCH_LANES
+  dcmp #(.LANES(`BENCH_LANES)) dut (
+`else
   dcmp dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .s_axis_tdata(s_axis_tdata),
@@ -615,8 +621,11 @@ module dcmp_tb;
     error_cases.delete();
     if (lanes == 3) begin
       good_cases.push_back("lanes3_basic");
+      good_cases.push_back("lanes3_runs");
+      good_cases.push_back("lanes3_literal");
+      error_cases.push_back("lanes3_errors");
       small_case = "lanes3_basic";
-      long_case = "lanes3_basic";
+      long_case = "lanes3_runs";
       return;
     end
     good_cases.push_back("int8_basic");
@@ -956,7 +965,7 @@ module dcmp_tb;
 
     write_ok(RegPerfClear, 32'h1, "workload");
     expected_symbols = '0;
-    queue(lanes == 3 ? "lanes3_basic" : "workload_literal");
+    queue(lanes == 3 ? "lanes3_literal" : "workload_literal");
     wait_stream_done("workload_literal");
     check_registers("workload_literal");
     read_value(RegPerfSymbols, symbols, "workload_literal");
@@ -968,7 +977,7 @@ module dcmp_tb;
     measure_count = 0;
     measure_done = 1'b0;
     measure_armed = 1'b1;
-    queue(lanes == 3 ? "lanes3_basic" : "workload_runs");
+    queue(lanes == 3 ? "lanes3_runs" : "workload_runs");
     wait_stream_done("workload_runs");
     check_registers("workload_runs");
     if (!measure_done) fail_now("workload_runs: no tlast seen on the egress");
@@ -1088,7 +1097,7 @@ module dcmp_tb;
 
     // Busy bits and TENSORS while the egress is held and input waits in every lane
     ready_mode = ReadyLow;
-    queue(lanes == 3 ? small_case : "workload_literal");
+    queue(lanes == 3 ? "lanes3_literal" : "workload_literal");
     repeat (600) @(posedge clk);
     read_expect(RegStatus, 32'h1 | (((32'h1 << lanes) - 1) << 4), "STATUS with the egress held");
     read_expect(RegTensors, expected_tensors - 32'h1, "TENSORS before the tlast beat moved");
@@ -1110,11 +1119,17 @@ module dcmp_tb;
     clear_error_status("dense drops");
 
     // A drop swept across the clearing write: once a later drop survives
-    // the clear, every later one must too.
+    // the clear, every later one must too. The first drop must be seen in
+    // ERROR_STATUS before the clear starts, because the time from a header
+    // beat to its drop is not bounded (at three lanes the length check takes
+    // a 25-cycle divide).
     seen_set = 1'b0;
+    value = '0;
     for (int delay = 0; delay <= 120; delay += 3) begin
       queue_bad_header(1);
       wait_stream_done("sweep");
+      for (int i = 0; i < 16 && !value[0]; i++) read_value(RegErrorStatus, value, "sweep, first drop");
+      if (!value[0]) report_error("sweep: HEADER not set by the first drop");
       fork
         write_ok(RegErrorStatus, 32'h1, "sweep clear");
         begin
@@ -1124,14 +1139,22 @@ module dcmp_tb;
         end
       join
       wait_stream_done("sweep");
+      wait_status_idle("sweep");
       wait_apb_cycles(4);
       read_value(RegErrorStatus, value, "sweep");
-      if (delay == 0 && value[0]) report_error("HEADER still set after a clear that followed the drop");
       if (seen_set && !value[0]) report_error($sformatf("HEADER lost for a drop %0d cycles into the clear", delay));
       if (value[0]) seen_set = 1'b1;
       clear_error_status("sweep");
+      value = '0;
     end
     if (!seen_set) report_error("no drop after the clearing write left HEADER set");
+
+    // A clear that meets no drop leaves HEADER low
+    queue_bad_header(1);
+    wait_stream_done("clear after a drop");
+    wait_status_idle("clear after a drop");
+    read_expect(RegErrorStatus, 32'h1, "ERROR_STATUS after a drop");
+    clear_error_status("clear after a drop");
     expected_status = '0;
     read_expect(RegDropped, expected_dropped, "DROPPED after the sweep");
 
@@ -1264,7 +1287,7 @@ module dcmp_tb;
 
     queue(small_case);
     queue_bad_header(1);
-    if (error_cases.size() != 0) queue(error_cases[error_cases.size() - 2]);
+    if (error_cases.size() != 0) queue(error_cases[error_cases.size() > 1 ? error_cases.size() - 2 : 0]);
     queue(small_case);
     wait_stream_done(what);
     check_registers(what);
