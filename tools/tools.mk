@@ -13,6 +13,11 @@ synth_command = $(SYNTH_EXE) --run-record $(1)/synth.run.json tools/synth.tcl \
 # Layout stage: $(1) stage script, $(2) log file.
 layout_command = $(LAYOUT_EXE) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1)
 
+# Testbench build outside sign-off: $(1) build folder, $(2) defines, $(3) sources
+bench_build_command = $(SIM_EXE) verilate --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+  --top-module dcmp_tb $(2) -Mdir $(1) -o dcmp_tb $(3)
+BENCH_THREADS ?= 4
+
 # Version lines for the tool table
 tool_versions = $(SYNTH_EXE) --version; $(LAYOUT_EXE) --version; $(SIM_EXE) --version; $(EQUIV_EXE) --version
 
