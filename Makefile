@@ -152,9 +152,39 @@ early: $(BUILD)/3_place.def
 ci-flow: place check-floorplan check-floorplan-bad
 
 # ---------------------------------------------------------------------------
+# Testbench at three lanes, a build that sign-off does not make. Each run must
+# end with BENCH PASS and report three lanes from ID.
+
+LANES3_BUILD ?= build/lanes3
+LANES3_RUNS ?= formats backpressure errors workload registers reset_core reset_apb reset_both reset_transfer random
+BENCH_MODELS = $(wildcard sim/macros/*.sv) $(wildcard sim/cells/*.sv)
+
+.PHONY: bench-lanes3
+
+bench-lanes3:
+	rm -rf $(LANES3_BUILD)
+	mkdir -p $(LANES3_BUILD)
+	$(call bench_build_command,$(LANES3_BUILD)/obj,-DBENCH_LANES=3,tb/dcmp_tb.sv $(RTL_FILES) $(BENCH_MODELS)) \
+	  > $(LANES3_BUILD)/build.log 2>&1 || { tail -20 $(LANES3_BUILD)/build.log; exit 1; }
+	@failed=0; \
+	for run in $(LANES3_RUNS); do \
+	  log=$(LANES3_BUILD)/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  timeout 300 $(LANES3_BUILD)/obj/dcmp_tb +test=$$run +seed=1 +period_ns=1.25 > $$log 2>&1; status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ $$status -eq 0 ] && grep -q "^test $$run, 3 lanes" $$log && grep -q "^BENCH PASS" $$log \
+	     && ! grep -q "BENCH FAIL\|%Error" $$log; then \
+	    printf "%-16s pass %6.2f s\n" $$run $$seconds; \
+	  else \
+	    printf "%-16s FAIL (exit %s), see %s\n" $$run $$status $$log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# ---------------------------------------------------------------------------
 # Continuous integration: the README's test command
 
-CI_STEPS ?= ci-model ci-cases ci-signoff ci-flow ci-pins early equiv
+CI_STEPS ?= ci-model ci-cases ci-signoff bench-lanes3 ci-flow ci-pins early equiv
 
 .PHONY: ci ci-model ci-cases ci-signoff
 
