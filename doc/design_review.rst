@@ -48,8 +48,9 @@ R13 An INT8 tail still buffered when a BF16    minor    every output-buffer fill
     header arrives is regrouped as BF16                 format, count and tensor-last flag
 R14 The loader's write bus and ST1's enable    minor    counted in the plan; ECO room kept at both       ECO run (not yet built)
     logic also cross the table columns                  symbol tables' pins
-R15 At three lanes a tensor can end with the   minor    the turn restarts at lane 0 for each tensor      not run: LANES = 3 is not
-    merge's turn at lane 2                                                                               the built value
+R15 At three lanes a tensor can end with the   minor    the turn restarts at lane 0 for each tensor      ``make bench-lanes3``
+    merge's turn at lane 2                                                                               (``lanes3`` cases, every
+                                                                                                         tensor ends at lane 2)
 R16 A core reset alone cuts an egress packet   minor    the specification requires the neighbours'       bench ``reset_core``
     without tlast                                       stream ports to be reset with the core
 R17 Egress register latency against the 625 ps minor    not taken: port budgets count from the mean      sign-off ``clocks`` check
@@ -81,8 +82,8 @@ V4  Bits past a segment's end come from the    minor    already handled: the pre
 V5  A chunk header fault raised by the         minor    already handled: the verdict travels in the      bench ``errors``
     ingress would be reported out of stream             lane's descriptor and the lane raises it, only
     order, after a later lane fault                     as its first fault of the tensor                 (err_overrun_then_chunk)
-V6  At three lanes a beat takes two granules   minor    plan corrected; the merge takes four granules a  not run: LANES = 3 is not
-    from one lane                                       beat in turn                                     the built value
+V6  At three lanes a beat takes two granules   minor    plan corrected; the merge takes four granules a  ``make bench-lanes3``
+    from one lane                                       beat in turn                                     (``lanes3`` cases)
 V7  The plan's error summary implied that a    minor    plan corrected                                   none needed
     late tlast zero-fills
 V8  Table flops hold a limit and an offset,    minor    plan states the equivalence and the flop count   bench ``formats``
@@ -96,16 +97,27 @@ V10 How long the ready outputs stay low after  minor    specified: up to four cy
 Closure findings
 ----------------
 
-A reading of the landed project before closure gave the findings of this group.
+A reading of the landed project before closure gave the findings of this group. The
+last column names the run that now covers each.
 
 === ========================================== ======== ================================================ ==========================
 id  failing case                               severity fix                                              covered by
 === ========================================== ======== ================================================ ==========================
+C1  Three surviving mutants were said to be    minor    each survivor listed in ``tb/README.rst``; the   sign-off ``mutants`` on
+    harmless but not listed, and one of them            input buffer model stops a run on a read and a   commit 560e8a2: 28 of 30
+    (lane 0's input buffer read enable held             write of one word at one edge, which catches     and 20 of 20 caught; two
+    high) was visible at a macro pin                    the read enable; the other two are argued        survivors argued
 C2  The scan shift run of the final netlist    minor    the run moved to the team's simulator, whose     ``make checks
     ran in an open simulator, although the              command line is a make variable in ``tools/``;   CHECK_STAGE=final``
     team's simulator covers that step and no            the chain count and netlist path come from make  (16 chains, 0 mismatches)
     failure of it was recorded                          variables, so the ECO level can reuse the check  and ``make
                                                                                                          check-scan_shift-bad``
+C3  The APB master always dropped psel between minor    back-to-back groups of local and core reads and  bench ``registers`` and
+    transfers, so the setup phase right after           writes, W1C clears, PERF_CLEAR and SCRATCH       ``random`` (seeds 1 to 3)
+    an access phase, on which taking transfers          writes, and groups across a core reset and an
+    on psel alone rests, was never run                  APB reset; no failure found
+C4  ``LANES = 3`` had no simulation run        minor    the testbench builds at three lanes with         ``make bench-lanes3``, in
+                                                        ``BENCH_LANES``; three more three-lane vectors   ``make ci``: ten runs pass
 === ========================================== ======== ================================================ ==========================
 
 ECO revision
