@@ -104,7 +104,7 @@ last column names the run that now covers each.
 id  failing case                               severity fix                                              covered by
 === ========================================== ======== ================================================ ==========================
 C1  Three surviving mutants were said to be    minor    each survivor listed in ``tb/README.rst``; the   sign-off ``mutants`` on
-    harmless but not listed, and one of them            input buffer model stops a run on a read and a   commit 560e8a2: 28 of 30
+    harmless but not listed, and one of them            input buffer model stops a run on a read and a   commit e411bb7: 28 of 30
     (lane 0's input buffer read enable held             write of one word at one edge, which catches     and 20 of 20 caught; two
     high) was visible at a macro pin                    the read enable; the other two are argued        survivors argued
 C2  The scan shift run of the final netlist    minor    the run moved to the team's simulator, whose     ``make checks

@@ -21,7 +21,7 @@ costs two cycles a table and hides the load.
 
 Figures with ``s_axis_tvalid`` and ``m_axis_tready`` high, five literal
 tensors of 4,096 granules (``S`` = 1,024 a lane), new tables for every
-tensor, commit 35a84f9:
+tensor, commit d931949:
 
 ============================= ========== ========== ========== ==========
 figure                        base L=20  ECO L=20   base L=1   ECO L=1
