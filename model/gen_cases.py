@@ -580,6 +580,172 @@ def workload_runs(rng):
     return [part(tensor, data)]
 
 
+# Tables loaded while lanes decode (ECO revision). The streams are valid for
+# both revisions, which must give the same egress beats and registers.
+
+# Count profiles of 320-symbol tables. Each differs from the other two in every
+# group of three lengths that one counts-beat write carries, so a lost write
+# changes the decode wherever the profiles alternate.
+FULL_PROFILES = [
+    {3: 1, 5: 2, 8: 40, 9: 200, 10: 77},
+    {2: 1, 6: 2, 8: 30, 9: 180, 11: 107},
+    {1: 1, 4: 1, 7: 16, 9: 80, 10: 50, 12: 172},
+]
+
+
+def full_table(order, index, profile=None):
+    """320-symbol table of tensor index: the lane's symbol order rotated by 97 places a tensor, so
+    that no list entry of one tensor equals the same entry of another, and the counts of
+    FULL_PROFILES[index mod 3] unless a profile is given."""
+    lengths = profile or FULL_PROFILES[index % len(FULL_PROFILES)]
+    counts = [lengths.get(length, 0) for length in range(1, m.MAX_LENGTH + 1)]
+    assert sum(counts) == m.MAX_SYMBOLS and m.kraft_sum(counts) <= 1 << m.MAX_LENGTH
+    shift = 97 * index % m.MAX_SYMBOLS
+    return m.Code(counts, order[shift:] + order[:shift])
+
+
+def symbol_orders(rng, lanes=4):
+    orders = []
+    for _ in range(lanes):
+        order = list(range(m.MAX_SYMBOLS))
+        rng.shuffle(order)
+        orders.append(order)
+    return orders
+
+
+def every_symbol_tokens(rng, granules, fast):
+    """One lane's chunks: every symbol once in random order, then literals, or 64-zero runs
+    where the lane is to finish early."""
+    pending = list(range(m.MAX_SYMBOLS))
+    rng.shuffle(pending)
+    chunks = []
+    for g in m.chunk_granules(4 * granules, 4):
+        left = 8 * g
+        tokens = []
+        while left:
+            if pending and len(m.symbol_bytes(pending[0])) <= left:
+                symbol = pending.pop(0)
+            elif fast:
+                symbol = m.run(min(64, left))
+            else:
+                symbol = rng.randrange(1, 256)
+            tokens.append(symbol)
+            left -= len(m.symbol_bytes(symbol))
+        chunks.append(tokens)
+    assert not pending, "the share is too short for every symbol"
+    return chunks
+
+
+def every_symbol_tensor(rng, orders, index, granules, long_lanes=(0, 1, 2, 3)):
+    lane_tokens = [every_symbol_tokens(rng, granules // 4, l not in long_lanes) for l in range(4)]
+    codes = [full_table(orders[l], index) for l in range(4)]
+    tensor = m.build_tensor(m.INT8, 4, granules, lane_tokens, codes)
+    data = m.merge_lanes([m.token_bytes([s for tokens in lane for s in tokens]) for lane in lane_tokens])
+    return part(tensor, data)
+
+
+def literal_tensor(rng, granules, codes):
+    data = bytes(rng.getrandbits(8) for _ in range(8 * granules))
+    return part(m.encode(m.INT8, data, codes=codes, runs=False), data)
+
+
+def uniform_tensor(rng, granules):
+    return literal_tensor(rng, granules, [m.uniform_literal_code()] * 4)
+
+
+def full_literal_tensor(rng, orders, index, granules):
+    """Literal bytes with 320-symbol tables (64 codes of 8 bits and 256 of 9), so that every
+    lane's table has 20 list beats."""
+    codes = [full_table(orders[l], index, {8: 64, 9: 256}) for l in range(4)]
+    return literal_tensor(rng, granules, codes)
+
+
+def small_table_tensor(rng, granules):
+    """Literal bytes from 16 values a lane, each coded in 4 bits: one list beat a table."""
+    shares = []
+    codes = []
+    for _ in range(4):
+        alphabet = rng.sample(range(256), 16)
+        codes.append(m.Code.from_lengths({symbol: 4 for symbol in alphabet}))
+        shares.append(bytes(rng.choice(alphabet) for _ in range(2 * granules)))
+    data = m.merge_lanes(shares)
+    return part(m.encode(m.INT8, data, codes=codes, runs=False), data)
+
+
+@case("eco_overlap", "Five INT8 tensors of 2,048 granules with 320-symbol tables. Every lane uses every entry of its table, and no entry or counts group equals that of the tensor before or after. In tensors 0 and 4 every lane decodes literals to the end, in tensor 1 lanes 0 and 2, in tensor 2 lane 3 and in tensor 3 lane 0, while the other lanes finish early on 64-zero runs.")
+def eco_overlap(rng):
+    orders = symbol_orders(rng)
+    masks = [(0, 1, 2, 3), (0, 2), (3,), (0,), (0, 1, 2, 3)]
+    return [every_symbol_tensor(rng, orders, index, 2048, lanes) for index, lanes in enumerate(masks)]
+
+
+@case("eco_credit", "A tensor of 2,048 granules of activations with Huffman tables, one of 2,048 granules with 320-symbol tables whose entries are all used, and one of 256 granules with 16-symbol tables.")
+def eco_credit(rng):
+    first, first_data = good_int8(rng, 2048)
+    return [part(first, first_data), every_symbol_tensor(rng, symbol_orders(rng), 1, 2048),
+            small_table_tensor(rng, 256)]
+
+
+@case("eco_paced", "Literal tensors of 1,024 granules (256 literals at 8 bits) and 512 granules (320-symbol tables, 84 table beats), then 256 granules with 16-symbol tables.")
+def eco_paced(rng):
+    return [uniform_tensor(rng, 1024), full_literal_tensor(rng, symbol_orders(rng), 0, 512),
+            small_table_tensor(rng, 256)]
+
+
+@case("eco_short_after_long", "A literal tensor of 2,048 granules, one of 4 granules with 16-symbol tables, a literal tensor of 1,024 granules with 320-symbol tables and one of 64 granules with 16-symbol tables.")
+def eco_short_after_long(rng):
+    return [uniform_tensor(rng, 2048), small_table_tensor(rng, 4),
+            full_literal_tensor(rng, symbol_orders(rng), 0, 1024), small_table_tensor(rng, 64)]
+
+
+def cut_at_lane1_counts(rng, orders):
+    """Tensor of 256 granules with 320-symbol tables that ends early on lane 1's counts beat."""
+    tensor = m.encode(m.INT8, bytes(rng.getrandbits(8) for _ in range(2048)), runs=False,
+                      codes=[full_table(orders[l], 0, {8: 64, 9: 256}) for l in range(4)])
+    beats, labels = m.serialize(tensor)
+    index = labels.index(("counts", 1))
+    assert index == 22
+    return Part(m.cut(beats, index), bytes(8 * tensor.granules))
+
+
+@case("eco_early_idle", "Early tlast on lane 1's counts beat (beat 22) of the tensor that follows a long one, twice: after a literal tensor of 2,048 granules, and after one of 2,048 granules whose lanes 2 and 3 finish early on 64-zero runs. Each is followed by a tensor with 16-symbol tables.")
+def eco_early_idle(rng):
+    orders = symbol_orders(rng)
+    return [uniform_tensor(rng, 2048), cut_at_lane1_counts(rng, orders), small_table_tensor(rng, 256),
+            every_symbol_tensor(rng, orders, 1, 2048, (0, 1)), cut_at_lane1_counts(rng, orders),
+            small_table_tensor(rng, 256)]
+
+
+@case("eco_event_order", "A literal tensor of 2,048 granules whose lane 1 meets nine 1 bits (CODE) eight tokens before the end of its last chunk, a tensor of 256 granules whose lane 1 counts field 7 is raised by 100 (TABLE), and a tensor with 16-symbol tables.")
+def eco_event_order(rng):
+    orders = symbol_orders(rng)
+    codes = [full_table(orders[l], 0, {8: 64, 9: 256}) for l in range(4)]
+    first = m.encode(m.INT8, bytes(rng.getrandbits(8) for _ in range(8 * 2048)), codes=codes, runs=False)
+    segment = first.chunks[-1].segments[1]
+    segment.codes[len(segment.codes) - 8] = "1" * 9
+    codes = [full_table(orders[l], 1, {8: 64, 9: 256}) for l in range(4)]
+    second = m.encode(m.INT8, bytes(rng.getrandbits(8) for _ in range(8 * 256)), codes=codes, runs=False)
+    second.tables[1].counts[7] += 100
+    return [part(first), part(second), small_table_tensor(rng, 256)]
+
+
+@case("eco_gap_320", "Three literal tensors of 4,096 granules with 320-symbol tables (20 list beats a lane), for the gap and throughput figures.")
+def eco_gap_320(rng):
+    orders = symbol_orders(rng)
+    return [full_literal_tensor(rng, orders, index, 4096) for index in range(3)]
+
+
+@case("eco_gap_16", "Three literal tensors of 4,096 granules with 16-symbol tables (one list beat a lane), for the gap and throughput figures.")
+def eco_gap_16(rng):
+    return [small_table_tensor(rng, 4096) for _ in range(3)]
+
+
+@case("eco_load", "A literal tensor of 1,024 granules, one of 256 granules with 320-symbol tables and one of 64 granules with 16-symbol tables, for core resets during the second tensor's load.")
+def eco_load(rng):
+    return [uniform_tensor(rng, 1024), full_literal_tensor(rng, symbol_orders(rng), 0, 256),
+            small_table_tensor(rng, 64)]
+
+
 # Three lanes
 
 @case("lanes3_basic", "INT8, BF16 and FP8 tensors back to back at LANES = 3, each ending on a granule of lane 2.", lanes=3)
