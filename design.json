@@ -64,8 +64,8 @@
       "+test=reset_both",
       "+test=reset_transfer",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=eco_overlap",
+      "+test=eco_throughput"
     ]
   },
   "spec": "doc/interface.rst",

@@ -12,6 +12,13 @@ module dcmp_tb;
   localparam real ApbPhase = 3.7;
   localparam real MinResetNs = 80.0;
 
+  // Revision under test: the ECO revision writes tables into decoding lanes
+`ifdef DCMP_ECO
+  localparam bit EcoRevision = 1'b1;
+`else
+  localparam bit EcoRevision = 1'b0;
+`endif
+
   // Register map
   localparam logic [11:0] RegId = 12'h000;
   localparam logic [11:0] RegIrqEnable = 12'h004;
@@ -32,12 +39,14 @@ module dcmp_tb;
   localparam int ReadyRandom = 2;
   localparam int ReadyBursts = 3;
   localparam int ReadyLow = 4;
+  localparam int ReadyPeriodic = 5;
 
   // Core reset cut points
   localparam int CutInput = 0;
   localparam int CutOutput = 1;
   localparam int CutStalled = 2;
   localparam int CutIdle = 3;
+  localparam int CutBeat = 4;
 
   // Reset kinds
   localparam int ResetCore = 0;
@@ -166,8 +175,14 @@ module dcmp_tb;
   endfunction
 
   // Stream source
-  logic [256:0] input_queue[$];
+  // Bit 257 of a queued beat marks a table beat (counts or symbol list) of a
+  // tensor that follows another in its case, before which the source can hold
+  // tvalid low for exactly pace_idle cycles. The first tensor's tables load
+  // with nothing decoding, so they are not paced.
+  logic [257:0] input_queue[$];
   int gap_percent = 0;
+  int pace_idle = 0;
+  int idle_cycles = 0;
   longint input_beats = 0;
   longint cycle = 0;
   longint progress_cycle = 0;
@@ -183,13 +198,16 @@ module dcmp_tb;
         progress_cycle = cycle;
       end
       if (!s_axis_tvalid || s_axis_tready) begin
-        if (input_queue.size() != 0 && random_below(100) >= gap_percent) begin
+        if (input_queue.size() != 0 && (!input_queue[0][257] || idle_cycles >= pace_idle)
+            && random_below(100) >= gap_percent) begin
           s_axis_tvalid <= 1'b1;
           s_axis_tdata <= input_queue[0][255:0];
           s_axis_tlast <= input_queue[0][256];
+          idle_cycles = 0;
         end else begin
           logic [31:0] noise;
           noise = random_word();
+          idle_cycles++;
           s_axis_tvalid <= 1'b0;
           s_axis_tdata <= {8{noise}};
           s_axis_tlast <= noise[7];
@@ -201,6 +219,9 @@ module dcmp_tb;
   // Egress ready
   int ready_mode = ReadyHigh;
   int ready_percent = 50;
+  int ready_period = 4;
+  int ready_low = 1;
+  int ready_phase = 0;
   int burst_left = 0;
 
   always @(posedge clk) begin
@@ -215,6 +236,10 @@ module dcmp_tb;
         end else begin
           burst_left--;
         end
+      end
+      ReadyPeriodic: begin
+        m_axis_tready <= ready_phase >= ready_low;
+        ready_phase = (ready_phase + 1) % ready_period;
       end
       default: m_axis_tready <= 1'b0;
     endcase
@@ -233,6 +258,13 @@ module dcmp_tb;
   longint measure_first = 0;
   longint measure_last = 0;
   longint measure_count = 0;
+
+  // Egress timing of each tensor while timing_armed is set
+  bit timing_armed = 1'b0;
+  bit timing_open = 1'b0;
+  longint tensor_first[$];
+  longint tensor_last[$];
+  int tensor_beats[$];
 
   function automatic void check_egress_beat(input logic [256:0] beat);
     logic [256:0] expected;
@@ -271,6 +303,18 @@ module dcmp_tb;
         output_beats++;
         progress_cycle = cycle;
         check_egress_beat(beat);
+        if (timing_armed) begin
+          if (!timing_open) begin
+            tensor_first.push_back(cycle);
+            tensor_beats.push_back(0);
+            timing_open = 1'b1;
+          end
+          tensor_beats[tensor_beats.size() - 1]++;
+          if (m_axis_tlast) begin
+            tensor_last.push_back(cycle);
+            timing_open = 1'b0;
+          end
+        end
         if (measure_armed) begin
           if (measure_count == 0) measure_first = cycle;
           measure_count++;
@@ -535,6 +579,7 @@ module dcmp_tb;
   logic [31:0] expected_symbols = '0;
   string good_cases[$];
   string error_cases[$];
+  int case_headers[$];
   string small_case = "int8_basic";
   string long_case = "back_to_back";
 
@@ -544,6 +589,20 @@ module dcmp_tb;
     if (fd == 0) return 1'b0;
     $fclose(fd);
     return 1'b1;
+  endfunction
+
+  // Number of table beats behind a header beat, 0 if the header is not valid
+  function automatic int header_table_beats(input logic [255:0] header);
+    int beats;
+    int symbols;
+    if (header[15:0] != 16'hDC5A || header[23:16] > 8'd2 || int'(header[31:24]) != lanes) return 0;
+    beats = 0;
+    for (int l = 0; l < lanes; l++) begin
+      symbols = int'(header[64 + 16 * l +: 16]);
+      if (symbols < 1 || symbols > 320) return 0;
+      beats += 1 + (symbols + 15) / 16;
+    end
+    return beats;
   endfunction
 
   // Case loader, run from this block so that its body is compiled once
@@ -565,7 +624,28 @@ module dcmp_tb;
     load_inputs = int'(beat_memory[0][31:0]);
     if (beat_memory[0][256:32] != 0 || load_inputs >= MaxBeats || load_inputs == 0) fail_now($sformatf("%s: bad beat count", path));
     if (!beat_memory[load_inputs][256]) fail_now($sformatf("%s: the last beat has no tlast", path));
-    for (int i = 1; i <= load_inputs; i++) input_queue.push_back(beat_memory[i]);
+    // Table beats of each valid header, read as the specification lays them out
+    case_headers.delete();
+    begin
+      int table_left;
+      bit tensor_start;
+      table_left = 0;
+      tensor_start = 1'b1;
+      for (int i = 1; i <= load_inputs; i++) begin
+        bit table_beat;
+        table_beat = 1'b0;
+        if (tensor_start) begin
+          case_headers.push_back(i - 1);
+          table_left = (i == 1) ? 0 : header_table_beats(beat_memory[i][255:0]);
+        end else if (table_left != 0) begin
+          table_beat = 1'b1;
+          table_left--;
+        end
+        tensor_start = beat_memory[i][256];
+        if (tensor_start) table_left = 0;
+        input_queue.push_back({table_beat, beat_memory[i]});
+      end
+    end
 
     path = {directory, "out.hex"};
     if (!file_exists(path)) fail_now($sformatf("cannot read %s", path));
@@ -610,7 +690,7 @@ module dcmp_tb;
     for (int i = 0; i < count; i++) begin
       for (int j = 0; j < 8; j++) data[32*j +: 32] = random_word();
       data[15:0] = 16'h0BAD;
-      input_queue.push_back({1'b1, data});
+      input_queue.push_back({2'b01, data});
     end
     expected_status = expected_status | 32'h1;
     expected_dropped = expected_dropped + 32'(count);
@@ -1468,11 +1548,13 @@ module dcmp_tb;
 
   // Core reset alone in mid-traffic
   task automatic core_cut(input string what, input int cut, input int cut_value, input real phase,
-                          input string first_case, input string next_case, input int quiet_cycles);
+                          input string first_case, input string next_case, input int quiet_cycles,
+                          input int extra_cycles = 0);
     int input_count;
     int output_count;
     int stalled;
     int target;
+    longint base;
     longint last_input;
     logic [31:0] enable;
     $display("core reset: %s", what);
@@ -1482,6 +1564,7 @@ module dcmp_tb;
     ready_mode = ReadyRandom;
     ready_percent = 70;
     gap_percent = 20;
+    base = input_beats;
     queue_case(first_case, input_count, output_count);
 
     case (cut)
@@ -1494,6 +1577,12 @@ module dcmp_tb;
         target = (output_count * cut_value) / 100;
         if (target < 1) target = 1;
         while (output_beats < target) @(posedge clk);
+      end
+      CutBeat: begin
+        // cut_value counts beats from the header of the case's second tensor
+        if (case_headers.size() < 2) fail_now($sformatf("%s: %s has one tensor", what, first_case));
+        while (input_beats < base + case_headers[1] + cut_value) @(posedge clk);
+        repeat (extra_cycles) @(posedge clk);
       end
       CutStalled: begin
         ready_mode = ReadyLow;
@@ -1560,6 +1649,17 @@ module dcmp_tb;
     nexts = '{long_case, other, small_case, small_case, other, other};
     quiet = '{0, 0, 0, 0, 300, 300};
     for (int i = 0; i < 6; i++) core_cut(names[i], cuts[i], values[i], phases[i], firsts[i], nexts[i], quiet[i]);
+    if (lanes == 4) begin
+      // During the second tensor's load in eco_load (320-symbol tables, 21
+      // beats a lane), which the ECO revision writes while the lanes still
+      // decode the first tensor: just after its header, in lane 0's list
+      // beats, once every table beat has been taken and lane 0's flag is set,
+      // and in lane 2's stall.
+      core_cut("load, before the first counts beat", CutBeat, 1, 0.35, "eco_load", "eco_load", 0);
+      core_cut("load, lane 0 list beats", CutBeat, 10, 0.8, "eco_load", "eco_load", 0, 1);
+      core_cut("load, tables taken, lanes not started", CutBeat, 85, 0.15, "eco_load", "eco_load", 0, 24);
+      core_cut("load, lane 2 stalled", CutBeat, 44, 0.6, "eco_load", "eco_load", 0, 2);
+    end
   endtask
 
   // APB reset alone in mid-traffic
@@ -1890,6 +1990,8 @@ module dcmp_tb;
   endtask
 
   // Random mix of cases, stream patterns and resets
+  int random_seed = 1;
+
   task automatic test_random();
     string pool[$];
     string what;
@@ -1897,10 +1999,18 @@ module dcmp_tb;
     int target;
     int choice;
     longint start_beats;
+    longint setups;
     foreach (good_cases[i]) pool.push_back(good_cases[i]);
     foreach (error_cases[i]) pool.push_back(error_cases[i]);
-    for (int round = 0; round < 8; round++) begin
-      what = $sformatf("random round %0d", round);
+    setups = back_to_back_setups;
+    for (int round = 0; round < 24; round++) begin
+      // Three seeds of eight rounds each
+      if (round % 8 == 0) begin
+        random_state = 32'h2545_F491 ^ (32'(random_seed + round / 8) * 32'h9E37_79B9);
+        if (random_state == 0) random_state = 32'h1;
+        setups = back_to_back_setups;
+      end
+      what = $sformatf("random seed %0d round %0d", random_seed + round / 8, round % 8);
       choice = random_below(4);
       ready_mode = (choice == 0) ? ReadyToggle : (choice == 1) ? ReadyBursts : ReadyRandom;
       ready_percent = 25 + random_below(75);
@@ -1940,9 +2050,167 @@ module dcmp_tb;
       wait_stream_done(what);
       check_registers(what);
       clear_error_status(what);
+      if (round % 8 == 7) begin
+        $display("seed %0d back to back: %0d setup phases right after an access phase", random_seed + round / 8,
+                 back_to_back_setups - setups);
+        if (back_to_back_setups - setups < 40) report_error("too few back-to-back transfers seen on the bus");
+      end
     end
-    $display("back to back: %0d setup phases right after an access phase", back_to_back_setups);
-    if (back_to_back_setups < 40) report_error("too few back-to-back transfers seen on the bus");
+  endtask
+
+  // Tables loaded while lanes decode
+  task automatic run_case(input string name, input string what);
+    queue(name);
+    wait_stream_done(what);
+    check_registers(what);
+    clear_error_status(what);
+    $display("%s: done at cycle %0d", what, cycle);
+  endtask
+
+  task automatic four_lanes_only(input string what);
+    if (lanes != 4) fail_now($sformatf("%s: the ECO cases are written for four lanes", what));
+  endtask
+
+  // CODE in lane 1 near the end of the first tensor, and a bad table for
+  // lane 1 in the second. The ECO revision writes that table while lane 1
+  // still decodes, so TABLE shows first there and CODE first in the base.
+  task automatic event_order(input string what);
+    logic [31:0] first;
+    logic [31:0] expected_first;
+    logic [31:0] expected_rest;
+    longint start;
+    expected_first = EcoRevision ? 32'h0002_0002 : 32'h0002_0008;
+    expected_rest = EcoRevision ? 32'h0002_0008 : 32'h0002_0002;
+    ready_mode = ReadyHigh;
+    gap_percent = 0;
+    write_ok(RegIrqEnable, 32'hA, what);
+    queue("eco_event_order");
+    start = cycle;
+    while (!irq && cycle - start < 20000) @(posedge apb_pclk);
+    if (!irq) fail_now({what, ": no irq"});
+    read_value(RegErrorStatus, first, what);
+    $display("%s: ERROR_STATUS %08h at the first irq, %0d cycles after the stream started", what, first, cycle - start);
+    if (first != expected_first)
+      report_error($sformatf("%s: ERROR_STATUS %08h at the first irq, expected %08h in the %s revision", what, first,
+                             expected_first, EcoRevision ? "ECO" : "base"));
+    write_ok(RegErrorStatus, first, what);
+    wait_stream_done(what);
+    expected_status = expected_rest;
+    check_registers(what);
+    check_irq(32'hA, {what, ", second event"});
+    clear_error_status(what);
+    write_ok(RegIrqEnable, 32'h0, what);
+  endtask
+
+  task automatic test_eco_overlap();
+    longint base;
+    four_lanes_only("eco_overlap");
+
+    // Every lane, two lanes and one lane decoding as the next tables load
+    ready_mode = ReadyHigh;
+    gap_percent = 0;
+    run_case("eco_overlap", "eco_overlap, ready high");
+    ready_mode = ReadyRandom;
+    ready_percent = 50;
+    gap_percent = 30;
+    run_case("eco_overlap", "eco_overlap, ready random");
+
+    // Egress credits returning around the table writes: ready low 1 cycle
+    // in 4 while the second tensor's tables load, then 5 in 16 from the
+    // third tensor's header on
+    gap_percent = 0;
+    ready_mode = ReadyPeriodic;
+    ready_period = 4;
+    ready_low = 1;
+    base = input_beats;
+    queue("eco_credit");
+    while (input_beats < base + case_headers[2]) @(posedge clk);
+    ready_period = 16;
+    ready_low = 5;
+    wait_stream_done("eco_credit");
+    check_registers("eco_credit");
+    clear_error_status("eco_credit");
+
+    // Table beats paced at one every 5 to 9 cycles. Where a stop meets a
+    // lookup depends on the phase, so the idle count is swept.
+    ready_mode = ReadyHigh;
+    for (int idle = 4; idle <= 8; idle++) begin
+      pace_idle = idle;
+      run_case("eco_paced", $sformatf("eco_paced, %0d idle cycles before each table beat", idle));
+    end
+    pace_idle = 0;
+
+    // A short tensor between two long ones
+    run_case("eco_short_after_long", "eco_short_after_long, ready high");
+    ready_mode = ReadyRandom;
+    ready_percent = 60;
+    gap_percent = 20;
+    run_case("eco_short_after_long", "eco_short_after_long, ready random");
+
+    // Early tlast in the next header while some lanes are idle
+    ready_mode = ReadyHigh;
+    gap_percent = 0;
+    run_case("eco_early_idle", "eco_early_idle");
+
+    event_order("eco_event_order");
+  endtask
+
+  // Gap between tensors and throughput while the next table loads, from the
+  // tlast beats of three literal tensors of S granules a lane, sent with
+  // s_axis_tvalid and m_axis_tready high. The egress drains each output buffer
+  // in a burst, so only the tlast beats keep a fixed distance from the lanes'
+  // last token pairs. The last tensor decodes in 4 S cycles, since no table
+  // loads during it, so the tlast spacing before it less 4 S is the gap. The
+  // middle tensor, during which the last one's tables load, then takes its
+  // own tlast spacing less that gap.
+  task automatic timing_run(input string name);
+    ready_mode = ReadyHigh;
+    gap_percent = 0;
+    tensor_first.delete();
+    tensor_last.delete();
+    tensor_beats.delete();
+    timing_open = 1'b0;
+    timing_armed = 1'b1;
+    queue(name);
+    wait_stream_done(name);
+    timing_armed = 1'b0;
+    check_registers(name);
+    clear_error_status(name);
+    if (tensor_last.size() != case_headers.size()) fail_now($sformatf("%s: %0d tensors timed", name, tensor_last.size()));
+  endtask
+
+  function automatic int expected_gap(input int list_beats);
+    return EcoRevision ? 6 : 16 * (1 + list_beats) + 11;
+  endfunction
+
+  function automatic real expected_rate(input int share, input int list_beats);
+    return EcoRevision ? 32.0 * real'(share) / real'(4 * share + 4 * (1 + list_beats) + 2) : 8.0;
+  endfunction
+
+  task automatic gap_figures(input string name, input int share, input int list_beats, input string suffix);
+    int gap;
+    int middle;
+    real rate;
+    timing_run(name);
+    if (tensor_last.size() != 3) fail_now($sformatf("%s: expected three tensors", name));
+    gap = int'(tensor_last[2] - tensor_last[1]) - 4 * share;
+    middle = int'(tensor_last[1] - tensor_last[0]) - gap;
+    rate = 32.0 * real'(share) / real'(middle);
+    $display("%s: tlast beats at cycles %0d, %0d, %0d; gap %0d cycles, middle tensor %0d cycles", name,
+             tensor_last[0], tensor_last[1], tensor_last[2], gap, middle);
+    $display("FIGURE tensor_gap_cycles%s %0d", suffix, gap);
+    $display("FIGURE symbols_per_cycle_loading%s %0.4f", suffix, rate);
+    if (gap < expected_gap(list_beats) - 1 || gap > expected_gap(list_beats) + 1)
+      report_error($sformatf("%s: gap of %0d cycles, expected %0d", name, gap, expected_gap(list_beats)));
+    if (rate < expected_rate(share, list_beats) - 0.005 || rate > expected_rate(share, list_beats) + 0.005)
+      report_error($sformatf("%s: %0.4f symbols a cycle while the next table loads, expected %0.4f", name, rate,
+                             expected_rate(share, list_beats)));
+  endtask
+
+  task automatic test_eco_throughput();
+    four_lanes_only("eco_throughput");
+    gap_figures("eco_gap_320", 1024, 20, "");
+    gap_figures("eco_gap_16", 1024, 1, "_16_symbols");
   endtask
 
   // Test processes, one each so that each compiles on its own
@@ -2008,6 +2276,18 @@ module dcmp_tb;
     test_id = 0;
   end
 
+  always begin
+    wait (test_id == 11);
+    test_eco_overlap();
+    test_id = 0;
+  end
+
+  always begin
+    wait (test_id == 12);
+    test_eco_throughput();
+    test_id = 0;
+  end
+
   // Main sequence
   initial begin : main
     logic [31:0] value;
@@ -2017,13 +2297,14 @@ module dcmp_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    random_seed = seed;
     random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0) random_state = 32'h1;
 
     #0.001;
     if (8.0 * clk_period > reset_hold) reset_hold = 8.0 * clk_period;
     if (8.0 * ApbPeriod > reset_hold) reset_hold = 8.0 * ApbPeriod;
-    watchdog_ns = (test_name == "reset_transfer") ? 1.0e6 : 4.0e5;
+    watchdog_ns = (test_name == "reset_transfer" || test_name == "eco_overlap") ? 1.0e6 : 4.0e5;
     fork
       begin
         #(watchdog_ns);
@@ -2044,7 +2325,8 @@ module dcmp_tb;
       fail_now($sformatf("ID reads %08h", value));
     lanes = int'(value[7:0]);
     set_case_lists();
-    $display("test %s, %0d lanes, seed %0d", test_name, lanes, seed);
+    if (EcoRevision) $display("test %s, %0d lanes, seed %0d, ECO revision", test_name, lanes, seed);
+    else $display("test %s, %0d lanes, seed %0d, base revision", test_name, lanes, seed);
 
     case (test_name)
       "formats": test_id = 1;
@@ -2057,6 +2339,8 @@ module dcmp_tb;
       "reset_both": test_id = 8;
       "reset_transfer": test_id = 9;
       "random": test_id = 10;
+      "eco_overlap": test_id = 11;
+      "eco_throughput": test_id = 12;
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
     wait (test_id == 0);
