@@ -2091,8 +2091,7 @@ module dcmp_tb;
     read_value(RegErrorStatus, first, what);
     $display("%s: ERROR_STATUS %08h at the first irq, %0d cycles after the stream started", what, first, cycle - start);
     if (first != expected_first)
-      report_error($sformatf("%s: ERROR_STATUS %08h at the first irq, expected %08h in the %s revision", what, first,
-                             expected_first, EcoRevision ? "ECO" : "base"));
+      report_error($sformatf("%s: ERROR_STATUS %08h at the first irq, expected %08h", what, first, expected_first));
     write_ok(RegErrorStatus, first, what);
     wait_stream_done(what);
     expected_status = expected_rest;
