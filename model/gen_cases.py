@@ -315,12 +315,15 @@ def err_table_entry(rng):
 
 # Chunk and segment faults
 
-@case("err_code", "Lane 1 has an incomplete code (9-bit codes only) and meets a window of ones, beyond the last limit, at token 10 of chunk 0.")
+@case("err_code", "Lane 1 has an incomplete code (9-bit codes only) and meets a window of ones, beyond the last limit, at token 10 of chunk 0. In a second tensor lane 2 meets it at token 11, the second of a pair.")
 def err_code(rng):
-    tensor, _, _ = error_tensor(rng, fixed_lanes=(1,))
-    segment = tensor.chunks[0].segments[1]
-    segment.codes[10] = "1" * 9
-    return [part(tensor), follow_up(rng)]
+    parts = []
+    for lane, index in ((1, 10), (2, 11)):
+        tensor, _, _ = error_tensor(rng, fixed_lanes=(lane,))
+        segment = tensor.chunks[0].segments[lane]
+        segment.codes[index] = "1" * 9
+        parts += [part(tensor), follow_up(rng)]
+    return parts
 
 
 @case("err_overrun", "Tokens past the chunk end. An extra literal follows the 8 x g bytes of lane 2 chunk 0 (T one higher), and in a second tensor the last literal of lane 0 chunk 1 becomes a run of 2.")
