@@ -129,7 +129,8 @@ through it before the patch was written. An independent review of the
 plan and specification alone, after the patch, added E8 to E15. Each of
 them was worked through the patched RTL and run as a directed check on
 both revisions, where the finding could be run. The bench runs named in the last
-column belong to the ECO revision's bench build.
+column run on the bench builds of both revisions (``tb/README.rst``), and a
+name in parentheses after a run is one of its cases.
 
 === ========================================== ======== ================================================ ==========================
 id  failing case                               severity fix                                              covered by
@@ -141,20 +142,20 @@ E1  A stall taken in the write cycle comes     serious  the table port's ``hold`
     and entries 12 to 15 are lost with no               lane only while it holds a beat, so the lane     back-pressure)
     error; a stall decoded from the write is            stops for runs of writes, ``4 (1 + L) + 2``
     combinational into the advance enable               cycles a table
-E2  T1 long, T2 short, T3 behind: T3's table   serious  grant and stall only while the lane's loaded     bench
-    overwrites T2's loaded but unused table,            flag is clear; the flag is set by the table's    ``eco_short_after_long``
-    and a stall or start gated on ``hold``              last write and cleared by the tensor start; the  (with and without
+E2  T1 long, T2 short, T3 behind: T3's table   serious  grant and stall only while the lane's loaded     bench ``eco_overlap``
+    overwrites T2's loaded but unused table,            flag is clear; the flag is set by the table's    (eco_short_after_long,
+    and a stall or start gated on ``hold``              last write and cleared by the tensor start; the  with and without
     deadlocks lane 0 or the loader                      start waits only on the flag                     back-pressure)
-E3  tlast on lane 1's counts beat while lane   serious  the tensor start, which is the flip, waits on    bench ``eco_early_idle``
-    3 is idle: lane 3 flips before the abort            the flag, so the abort walk marks the half that  (then a good tensor)
-    walk marks its half, its flag stays set             lane 3 will use
+E3  tlast on lane 1's counts beat while lane   serious  the tensor start, which is the flip, waits on    bench ``eco_overlap``
+    3 is idle: lane 3 flips before the abort            the flag, so the abort walk marks the half that  (eco_early_idle, then a
+    walk marks its half, its flag stays set             lane 3 will use                                  good tensor)
     and the next load is refused forever
 E4  The base netlist folded the constant       minor    the term stays a register output (``hold``); the ECO run's timing at
     stall out of each lane's advance enable,            patch lists the base nets that the ECO reaches   SS (not yet built)
     so the ECO reaches the decode loop's                (plan, ECO)
     enable fan-out, not only the table port
-E5  A loaded flag on a half's or the lane's    minor    the flags are on the ungated ``clk`` with the    bench ``eco_overlap``,
-    gate misses the done write or the flip,             table port's other control registers             ``eco_short_after_long``
+E5  A loaded flag on a half's or the lane's    minor    the flags are on the ungated ``clk`` with the    bench ``eco_overlap``
+    gate misses the done write or the flip,             table port's other control registers
     and a lane waits forever at a boundary
 E6  The overlap's throughput is unmeasured:    minor    both figures specified for both revisions: gap   bench ``eco_throughput``
     a stream of 320-symbol tables stalls each           ``16 (1 + L) + 11`` against 6 cycles, and
@@ -167,9 +168,9 @@ E7  The throughput paragraph says a table is   minor    specification gives each
 E8  A grant without an empty index stage: the  serious  wrong: the grant also needs empty address        directed checks f1_list_gap (T2's table
     request drops for one cycle between list            registers, so write 2 waits one cycle and P      beats one every 5 to 8 cycles) and
     beats (or a credit returns just before              reads the macro alone. The loader's ready        f1_credit (periodic egress ready), *ECO
-    it), the loop advances pair P, the first            follows a beat's third write, when hold has been revision, RTL* in ``runs/``
-    write goes in with P in the index stage             up two cycles, so the fourth write is always
-    and P meets write 2 at the macro, or the            granted. The grant can drop for that one cycle,
+    it), the loop advances pair P, the first            follows a beat's third write, when hold has been revision, RTL* in ``runs/``; bench
+    write goes in with P in the index stage             up two cycles, so the fourth write is always     ``eco_overlap`` (eco_paced at 4 to 8
+    and P meets write 2 at the macro, or the            granted. The grant can drop for that one cycle,  idle cycles, eco_credit)
     grant drops and entries are lost                    which the plan, specification and table port
                                                         comment denied. Corrected there
 E9  PERF_CYCLES counts cycles in which any     minor    holds: specification gives about 4 (1 + L) + 2 a eco_throughput_320 (+344 over four
@@ -177,14 +178,14 @@ E9  PERF_CYCLES counts cycles in which any     minor    holds: specification giv
     about 86 a tensor, not 4 x 86                       most LANES (4 (1 + L) + 2) a tensor, and the
                                                         abort walk's 3 cycles a lane
 E10 A lane starts T2 while the loader waits on minor    holds: specified the order (start and flip, then f3_start_wait (gap 89, lane 0 stop 83
-    its flag with T3's beat: the 86-cycle               flag clear, hold and first write in the next     cycles)
-    stop's place against T2's first pair, and           cycle), a gap of 4 (1 + L) + 5 (89 at L = 20)
-    its count in PERF_CYCLES, were not                  before the first pair, counted in PERF_CYCLES
+    its flag with T3's beat: the 86-cycle               flag clear, hold and first write in the next     cycles); bench ``eco_overlap``
+    stop's place against T2's first pair, and           cycle), a gap of 4 (1 + L) + 5 (89 at L = 20)    (eco_short_after_long, egress data
+    its count in PERF_CYCLES, were not                  before the first pair, counted in PERF_CYCLES    only, the gap is not seen at the ports)
     specified                                           from the lane's first segment
 E11 Equal register values in both revisions    minor    holds: the claim is limited to streams without   f4_event_order (ECO TABLE at cycle 2198,
     fail for streams with writes or a core              register writes or core reset, and the example   CODE at 2567; base CODE at 2481, TABLE
-    reset during the stream (a clear at the             is given under event order                       at 2654)
-    first irq sees TABLE first in the ECO
+    reset during the stream (a clear at the             is given under event order                       at 2654); bench ``eco_overlap``
+    first irq sees TABLE first in the ECO                                                                (eco_event_order, read at the first irq)
     revision and CODE first in the base)
 E12 The ECO's reach is wider than stated: the  minor    holds: plan lists each module and net that the   ECO layout run (not yet built)
     loader's request rule, the start waiting            patch changes, the loader's place in the layout,
@@ -192,12 +193,12 @@ E12 The ECO's reach is wider than stated: the  minor    holds: plan lists each m
                                                         limit goes
 E13 The new flops' scan chain and reset value  minor    holds: plan states reset to 0 on the core reset  ECO layout run's scan shift and reset
     were not given                                      (RTL checked), stitching into the clk chain by   simulations (not yet built)
-                                                        the table port, and the scan shift and four-
-                                                        state reset runs on the ECO netlist
+                                                        the table port, and the scan shift and four-     (the flags' reset only: bench
+                                                        state reset runs on the ECO netlist              ``reset_core``, cut with the flags set)
 E14 The load-hiding argument rests on an upper minor    holds: specification states the lower bound that eco_throughput_320 (lane 3 flag 345
     bound: 128 words are at most 455 cycles of          hides lane l's load, about l (4 (1 + L) + 3)     cycles after that write, 194 before its
-    decode at 9-bit codes (460 stated) and 341          cycles of decode left at lane 0's first counts   last pair)
-    at 12-bit codes, below the 348-cycle load           write
+    decode at 9-bit codes (460 stated) and 341          cycles of decode left at lane 0's first counts   last pair); bench ``eco_throughput``
+    at 12-bit codes, below the 348-cycle load           write                                            (gap 6 with 320-symbol tables)
 E15 Figures: E6's 87-cycle stall, the 51.7%    minor    stall is 86 (87 is the loader's time a lane), E6 *Sign-off pass* and *ECO revision, RTL*
     utilization, the pin spacings and the               corrected. 51.7% holds for the 9,185 um2 of the  in ``runs/``, the pin table
     decode loop's 1,100 ps budget                       layout at 191.16 um, 9,234 um2 was the 178.2 um
