@@ -42,7 +42,7 @@ SCAN_CHAINS ?= 16
 scan_shift = $(PYTHON) scripts/scan_shift.py --top $(TOP) --lefs "$(CHECK_LEFS)" --cell-models $(CELL_MODELS) \
   --models $(MACRO_MODELS) --chains $(SCAN_REPORT) --chain-count $(SCAN_CHAINS) --core-chains $(SCAN_CHAINS_CORE)
 # Scan shift simulation: $(1) netlist, $(2) work folder
-scan_shift_run = $(scan_shift) --netlist $(1) --work $(2) -- $(call scan_sim_command,$(2)/files.f,$(2)/chains.hex)
+scan_shift_run = $(scan_shift) --netlist $(1) --work $(2) -- $(call scan_sim_command,$(2)/files.f,$(2)/chains.hex) +macro_rules_off
 xprop_reset = $(PYTHON) scripts/xprop_reset.py --models $(CELL_RTL_MODELS) $(MACRO_MODELS) \
   --bench tests/xprop/xprop_reset_tb.sv
 clock_tree_judge = $(PYTHON) scripts/clock_tree.py --tables $(CHECKS)/clock/slow.txt $(CHECKS)/clock/fast.txt \

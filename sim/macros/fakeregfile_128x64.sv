@@ -55,10 +55,19 @@ module fakeregfile_128x64 (
   // so the model stops the run. The check starts at the ninth edge, because
   // until the block's reset (eight cycles at least) has acted, the enables
   // can come from a random start state.
+  // The scan shift run turns the check off (+macro_rules_off), since its
+  // enables carry shifted data and the contents are never read.
   int unsigned edges = 0;
+  bit rules_off = 1'b0;
+
+  initial begin
+    rules_off = $test$plusargs("macro_rules_off");
+  end
 
   always @(posedge rclk) begin
-    if (edges < 8) begin
+    if (rules_off) begin
+      edges <= 0;
+    end else if (edges < 8) begin
       edges <= edges + 1;
     end else if (ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in) begin
       $error("fakeregfile_128x64: read and write of word %0d at one edge", raddr_in);
