@@ -176,5 +176,6 @@ clean:
 	rm -rf $(BUILD)
 
 include flow/backend.mk
+include flow/eco.mk
 include tools/equiv.mk
 include scripts/checks.mk

@@ -1,0 +1,110 @@
+# ECO revision (dcmp_eco): the patched RTL is synthesized as the base is, and its changed cones
+# are copied into the base's routed database. Every output goes to $(ECO_BUILD); the base's
+# final layout in $(BASE_BUILD) is read only, and must be built first (make gds).
+
+ECO_BUILD ?= build/$(TOP)_eco
+BASE_BUILD ?= build/$(TOP)
+ECO_DESIGN_JSON ?= design_eco.json
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES = $(shell $(PYTHON) flow/design_files.py $(ECO_DESIGN_JSON))
+ECO_SIGNOFF_CONFIG ?= signoff/dcmp_eco.toml
+
+# Cone comparison: random vectors a net, and the time given to the search for the nets where
+# the change enters
+ECO_VECTORS ?= 2048
+ECO_SEARCH_SECONDS ?= 600
+
+# Placement: fillers cleared around each new cell, and the legaliser's reach, in um
+export ECO_FILL_WINDOW ?= 2.0
+export ECO_PLACE_DISPLACEMENT ?= 10
+
+# Cells added and moved, at most
+export ECO_CELL_LIMIT ?= 400
+
+export BASE_BUILD
+
+.PHONY: eco-rtl eco-synth eco-patch eco eco-gds
+
+# ---------------------------------------------------------------------------
+# Patched RTL: a copy of rtl/ with the patches of eco/ applied
+
+$(ECO_BUILD)/rtl.key: FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) flow/stamp.py $@ $(wildcard rtl/*.sv) $(ECO_PATCHES) -- "ECO_PATCHES=$(ECO_PATCHES)"
+
+$(ECO_BUILD)/rtl/patched: $(ECO_BUILD)/rtl.key
+	test -n "$(ECO_PATCHES)" || { echo "no ECO patch in eco/"; exit 1; }
+	rm -rf $(ECO_BUILD)/rtl
+	mkdir -p $(ECO_BUILD)/rtl
+	cp rtl/*.sv $(ECO_BUILD)/rtl/
+	for patch in $(ECO_PATCHES); do \
+	  patch --batch --forward -p1 -d $(ECO_BUILD) < $$patch || exit 1; \
+	done
+	printf '%s\n' $(ECO_PATCHES) > $@
+
+eco-rtl: $(ECO_BUILD)/rtl/patched
+
+# ---------------------------------------------------------------------------
+# Synthesis of the patched RTL, with the base's script and settings
+
+$(ECO_BUILD)/synth.key: FORCE $(ECO_BUILD)/rtl/patched
+	@$(PYTHON) flow/stamp.py $@ $(ECO_DESIGN_JSON) $(ECO_RTL_FILES) tools/synth.tcl $(SDC_FILES) \
+	  -- "LANES=$(LANES)" "SYNTH_LIBERTY=$(SYNTH_LIBERTY)" "MACRO_LIBERTY=$(MACRO_LIBERTY)"
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/synth.key
+	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_BUILD)/rtl_files.f
+	$(call synth_command,$(ECO_BUILD)) > $(ECO_BUILD)/1_synth.log 2>&1 || { tail -20 $(ECO_BUILD)/1_synth.log; exit 1; }
+	$(PYTHON) flow/cell_summary.py $@ --top $(TOP) --macros "$(MACROS)" --slvt-limit $(SLVT_LIMIT_PCT) \
+	  | tee $(ECO_BUILD)/synth_summary.txt
+
+eco-synth: $(ECO_BUILD)/1_synth.v
+
+# ---------------------------------------------------------------------------
+# Cone comparison and the patch of the database
+
+$(ECO_BUILD)/patch.key: FORCE $(ECO_BUILD)/1_synth.v
+	@$(PYTHON) flow/stamp.py $@ $(BASE_BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(BASE_BUILD)/6_final.v \
+	  flow/eco_patch.py flow/eco_netlist.py -- "ECO_VECTORS=$(ECO_VECTORS)"
+
+$(ECO_BUILD)/eco_patch.txt: $(ECO_BUILD)/patch.key
+	$(PYTHON) flow/eco_patch.py --base-synth $(BASE_BUILD)/1_synth.v --new-synth $(ECO_BUILD)/1_synth.v \
+	  --layout $(BASE_BUILD)/6_final.v --top $(TOP) --liberty $(SYNTH_LIBERTY) $(MACRO_LIBERTY) \
+	  --width $(ECO_VECTORS) --search-seconds $(ECO_SEARCH_SECONDS) --patch $@ --report $(ECO_BUILD)/eco_cones.txt
+
+eco-patch: $(ECO_BUILD)/eco_patch.txt
+
+# ---------------------------------------------------------------------------
+# The patch on the routed database: placement, clock and scan joins, repair, routing, fill
+
+eco_settings = $(final_settings) ECO_FILL_WINDOW=$(ECO_FILL_WINDOW) \
+  ECO_PLACE_DISPLACEMENT=$(ECO_PLACE_DISPLACEMENT) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) SCAN_BALANCE_PCT=$(SCAN_BALANCE_PCT)
+
+$(ECO_BUILD)/eco.key: FORCE $(ECO_BUILD)/eco_patch.txt
+	@$(PYTHON) flow/stamp.py $@ $(ECO_BUILD)/eco_patch.txt $(BASE_BUILD)/6_final.odb \
+	  $(BASE_BUILD)/6_final_slow.spef $(BASE_BUILD)/6_final_fast.spef flow/backend.tcl flow/eco.tcl \
+	  flow/settings.mk $(SDC_FILES) -- $(eco_settings)
+
+$(ECO_BUILD)/6_final.def: $(ECO_BUILD)/eco.key
+	BUILD=$(ECO_BUILD) $(call layout_command,flow/eco.tcl,$(ECO_BUILD)/6_final.log) > /dev/null 2>&1 \
+	  || { tail -30 $(ECO_BUILD)/6_final.log; exit 1; }
+	cat $(ECO_BUILD)/eco_counts.txt $(ECO_BUILD)/6_final_summary.txt
+
+eco: $(ECO_BUILD)/6_final.def
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd in_def=$< -rd out_gds=$@ -rd tech=$(KLAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(GDS_CELLS)" \
+	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" > $(ECO_BUILD)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/6_final_gds.log; exit 1; }
+	tail -3 $(ECO_BUILD)/6_final_gds.log
+
+eco-gds: $(ECO_BUILD)/6_final.gds
+
+# ---------------------------------------------------------------------------
+# Equivalence of the ECO's final netlist with the patched RTL, as the base's proof is run
+
+.PHONY: equiv-eco
+
+equiv-eco: $(ECO_BUILD)/6_final.def
+	$(MAKE) --no-print-directory equiv EQUIV_DIR=build/equiv_eco EQUIV_NETLIST=$(ECO_BUILD)/6_final.v \
+	  DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_HINTS_DIR=$(ECO_BUILD)/synth_hints
