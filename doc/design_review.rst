@@ -92,3 +92,45 @@ V9  How late irq follows a clearing write      minor    specified: IRQ_STATUS wi
 V10 How long the ready outputs stay low after  minor    specified: up to four cycles of their clock      bench ``reset_core``,
     reset was not specified                                                                              ``reset_apb``
 === ========================================== ======== ================================================ ==========================
+
+ECO revision
+------------
+
+The ECO revision's plan was reviewed against the base RTL of the table
+port, the loader and the decode lane, and the cases below were worked
+through it before the patch was written. The bench runs named in the last
+column belong to the ECO revision's bench build.
+
+=== ========================================== ======== ================================================ ==========================
+id  failing case                               severity fix                                              covered by
+=== ========================================== ======== ================================================ ==========================
+E1  A stall taken in the write cycle comes     serious  the table port's ``hold`` register stops the     bench ``eco_overlap``
+    two stages late: a lookup in flight meets           loop a cycle after the request; the grant waits  (all 16 entries of every
+    the write at the macro, or the grant drops          for empty address registers; ``hold`` drops      list beat, with and
+    between a beat's third and fourth write             after the second write only when the index       without egress
+    and entries 12 to 15 are lost with no               stage is empty, so the last two writes are       back-pressure)
+    error; a stall decoded from the write is            sure; four stall cycles a beat
+    combinational into the advance enable
+E2  T1 long, T2 short, T3 behind: T3's table   serious  grant and stall only while the lane's loaded     bench
+    overwrites T2's loaded but unused table,            flag is clear; the flag is set by the table's    ``eco_short_after_long``
+    and a stall or start gated on ``hold``              last write and cleared by the tensor start; the  (with and without
+    deadlocks lane 0 or the loader                      start waits only on the flag                     back-pressure)
+E3  tlast on lane 1's counts beat while lane   serious  the tensor start, which is the flip, waits on    bench ``eco_early_idle``
+    3 is idle: lane 3 flips before the abort            the flag, so the abort walk marks the half that  (then a good tensor)
+    walk marks its half, its flag stays set             lane 3 will use
+    and the next load is refused forever
+E4  The base netlist folded the constant       minor    the term stays a register output (``hold``); the ECO run's timing at
+    stall out of each lane's advance enable,            patch lists the base nets that the ECO reaches   SS (not yet built)
+    so the ECO reaches the decode loop's                (plan, ECO)
+    enable fan-out, not only the table port
+E5  A loaded flag on a half's or the lane's    minor    the flags are on the ungated ``clk`` with the    bench ``eco_overlap``,
+    gate misses the done write or the flip,             table port's other control registers             ``eco_short_after_long``
+    and a lane waits forever at a boundary
+E6  The overlap's throughput is unmeasured:    minor    both figures specified for both revisions: gap   bench ``eco_throughput``
+    a stream of 320-symbol tables stalls each           ``16 (1 + L) + 11`` against 6 cycles, and
+    lane about 84 cycles inside the tensor              ``8 S / (S + 1 + L)`` within a tensor in the ECO
+E7  The throughput paragraph says a table is   minor    specification gives each revision its own        none needed
+    written only after its lane finished the            wording, PERF_LOAD and PERF_CYCLES, and the
+    previous tensor, which the ECO revision             order of TABLE events
+    breaks
+=== ========================================== ======== ================================================ ==========================

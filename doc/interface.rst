@@ -9,6 +9,16 @@ AXI4-Stream. A 32-bit APB port on its own clock gives status, error bits
 and counters. This document says what is seen at the ports and registers,
 and is the reference for the model in ``model/`` and for the testbench.
 
+Two revisions are built. The base revision (design level ``dcmp``) loads a
+lane's next table only after the lane has finished the previous tensor.
+The ECO revision (``dcmp_eco``) loads it while the lane still decodes, so
+that tensors follow each other with a shorter gap. Both have the same
+ports and register map, and for every input stream they give the same
+egress beats and the same register values, apart from the timing
+differences listed under Throughput. Where the two differ, the text names
+the revision. The model has no timing, and since no result that it gives
+differs between the revisions, it serves both.
+
 Bit and byte order is little-endian throughout. Bit 0 of a bus is its
 least significant bit. Field ``i`` of a beat seen as 16-bit fields is
 bits ``16i+15`` to ``16i``, word ``j`` of a beat seen as 64-bit words is
@@ -363,7 +373,111 @@ Throughput
 Each lane retires up to two tokens a cycle, and expands up to 8 bytes a
 cycle into granules. Egress moves one beat a cycle. At four lanes a
 literal tensor decodes at eight symbols a cycle, and a tensor of long zero
-runs leaves at 32 bytes a cycle, both measured within the tensor. A new
-tensor's tables are loaded between tensors: the loader takes one counts
-beat and one symbol-list beat every four cycles, and writes a lane's table
-only once that lane has finished the previous tensor.
+runs leaves at 32 bytes a cycle, both measured within the tensor while no
+table is being written into its lanes. These are the figures of the
+workload run, whose tensor is the only one in its stream, in both
+revisions.
+
+Table loading
+~~~~~~~~~~~~~
+
+Each lane holds two tables. It decodes a tensor with one of them, and the
+loader writes the next tensor's table into the other one, the idle table.
+The lane switches tables when it starts its next tensor. The loader takes
+the table beats in stream order and writes each beat in four cycles: a
+counts beat three code lengths a cycle, a symbol-list beat one 64-bit word
+of four entries a cycle. While it waits to write a beat, the ingress stops
+taking beats once its skid buffer is full.
+
+In the base revision the loader writes a lane's table only once that lane
+has finished the previous tensor, that is, decoded its last token or sent
+its zero fill. It then takes one beat every four cycles, and a decoding
+lane never stalls for the loader.
+
+In the ECO revision the loader writes a lane's table while the lane
+decodes the previous tensor. The lane's decode stops for one cycle for
+every write of its table, two cycles ahead of the write, so that the
+symbol lookup which that cycle would have started never meets the write.
+When the lane decodes at full rate this costs it exactly four cycles a
+beat, and the loader then takes one beat every seven cycles for that
+lane. While the lane is not decoding, the loader takes a beat every four
+cycles, as in the base revision. One
+flag per lane is set by the last write of a table (also when the table is
+bad or cut short by an early tlast) and cleared when the lane starts the
+tensor that uses it. While the flag is set the lane holds one table ahead,
+and the loader waits before it writes that lane's next table. A lane that
+reaches a tensor boundary waits until its flag is set.
+
+Gap between tensors
+~~~~~~~~~~~~~~~~~~~
+
+The gap is counted in each lane as the cycles in which its decode loop
+retires nothing between the last token pair of one tensor and the first
+pair of the next. Within a tensor, segments follow each other with no gap.
+The figures below hold for a stream that is offered with ``s_axis_tvalid``
+high, ``m_axis_tready`` high, four lanes, and ``L`` symbol-list beats in
+every lane's table (``L = ceil(n / 16)``).
+
+========== ===================== ==================================================
+revision   gap (cycles)          condition
+========== ===================== ==================================================
+base       ``16 (1 + L) + 11``   the next tensor's header and tables wait in the
+                                 ingress, and the four lanes finish the tensor in
+                                 the same cycle; a lane that finishes earlier waits
+                                 longer
+ECO        6                     the next tensor's table is marked loaded, and its
+                                 first chunk descriptor and the first two words of
+                                 the lane's segment are in the input buffer, when
+                                 the lane retires its last pair
+========== ===================== ==================================================
+
+For 320-symbol tables (``L`` = 20) that is 347 cycles in the base revision
+and 6 in the ECO revision, and for 16-symbol tables (``L`` = 1) 43 and 6.
+The ECO condition holds when the previous tensor is long enough to hide
+the load. The ingress reaches the next header only when every lane has at
+most 128 words of the previous tensor left in its input buffer, and the
+load then takes about ``7 (1 + L)`` cycles a lane while the lanes decode,
+or ``28 (1 + L)`` for all four. When the condition does not hold, the ECO
+gap grows by the cycles still missing, and it is never longer than the
+base revision's.
+
+The throughput within a tensor while the next tensor's table loads is:
+
+========== =============================================================
+revision   literal tensor of ``S`` granules a lane, symbols a cycle
+========== =============================================================
+base       8, because no table is written into a decoding lane
+ECO        ``8 S / (S + 1 + L)``, because each lane stops ``4 (1 + L)``
+           cycles; 7.84 for ``S`` = 1024 and ``L`` = 20, 7.98 for ``L``
+           = 1
+========== =============================================================
+
+Register values and event order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once STATUS reads 0 after a stream, ERROR_STATUS, TENSORS, DROPPED and
+PERF_SYMBOLS read the same in both revisions. PERF_CYCLES also counts the
+cycles in which a decoding lane is stopped for a table write, so in the
+ECO revision it grows by ``4 (1 + L)`` at most for every table written
+into a decoding lane. PERF_LOAD counts the cycles in which the loader
+holds a table beat or an abort entry or is inside a lane's table, waits
+included. In the base revision it waits for the lane to finish its
+tensor, and in the ECO revision for the lane's flag to clear or its
+pipeline to empty, so the two counts differ. Neither counter has an exact
+value in this specification.
+
+The error bits are sticky, so the order in which they are set shows only
+in reads made while a stream runs and in the time at which ``irq`` rises.
+The order is as follows.
+
+* Within one lane and one tensor, only the first fault is reported, as
+  under Errors, in both revisions.
+* The TABLE event of lane ``l`` for a tensor (bits 1 and ``16+l``) is
+  raised when the lane's last list beat is written. In the base revision
+  that is after every event of lane ``l`` from the tensor before. In the
+  ECO revision it can come while lane ``l`` still decodes the tensor
+  before, so it can be set before that tensor's CHUNK, CODE, OVERRUN,
+  SHORT or WORDS event of the same lane.
+* Between different lanes, and between a lane's events and the HEADER,
+  EARLY or LATE event of another tensor, the order is free in both
+  revisions.

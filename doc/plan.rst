@@ -299,8 +299,55 @@ ECO revision lets the loader fill the idle half while the lane decodes,
 stalls the lane on each write cycle, adds one flop per lane that marks
 the idle half as loaded, and stalls decode at a tensor boundary until that
 flop is set. The change lies in ``dcmp_table_port``, beside the symbol
-tables, at about 100 gates and four flops. The base already carries the
-per-stage half bits and the first-chunk flag that the ECO needs. The ECO
-is a script on the routed base database, with macros, pins and the clock
-tree frozen and at most 400 cells added or moved, and its RTL change is a
-patch in ``eco/``.
+tables, at about 100 gates and four flops. The ECO is a script on the
+routed base database, with macros, pins and the clock tree frozen and at
+most 400 cells added or moved, and its RTL change is a patch in ``eco/``
+that the build applies to a copy of ``rtl/``. The base RTL stays as it is,
+so that the base database can always be rebuilt.
+
+Handshake between loader and lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A symbol lookup that the decode loop starts in cycle ``t`` is in the index
+stage at ``t + 1`` and in the address registers beside the macros at
+``t + 2``, and neither stage can stall. A write that takes the macro port
+in cycle ``w`` therefore needs the loop stopped at ``w - 2``, and a stall
+decoded from the write itself would come two stages late and would put a
+combinational path from loader to the loop's advance enable. We keep every
+new control term a register and work ahead of the write.
+
+* The table port's ``hold`` register, which in the base revision follows
+  the loader's request, becomes the lane's stall term. It is set in the
+  cycle after a request, only while the lane's loaded flag is clear.
+* The grant needs ``hold`` (or the beat's third or fourth write), a clear
+  loaded flag, empty address registers and no pair of the idle half in
+  flight. With the loop stopped from ``hold``, the address registers are
+  empty two cycles later and the beat's writes go in.
+* ``hold`` drops after a write of the beat's second word (or a later one)
+  in a cycle where the index stage is empty, and after the fourth write.
+  The two writes that follow are then sure to find the address registers
+  empty, so a beat can never retire without its fourth write, and the
+  lane decodes again while they go in. A beat therefore costs the lane
+  four cycles, and the loader takes a beat every seven cycles.
+* The loader requests a lane only while it holds one of its beats or its
+  abort entry, not between beats, so that a slow ingress does not stall
+  the lane.
+* The loaded flag is set by the write that finishes a table (the last
+  list beat's fourth write, or the abort walk's write) and cleared when
+  the lane starts a tensor. The lane's start, which is also its table
+  flip, waits on the flag, and nothing else waits on it.
+
+With these rules a table that is loaded but not yet used is never
+overwritten, a lane never starts with a half that is still being written,
+and an abort walk that reaches an idle lane late still lands on the half
+that the lane will use. The new flags sit on the ungated ``clk`` with the
+other table port control registers, not on a half's clock gate or the
+lane's own gate, which are closed when the flag must change.
+
+In the base netlist the stall term is the constant 0, so synthesis folded
+it out of the lane's advance enable and of the clock-gate enables behind
+it. The ECO therefore touches the decode loop's enable fan-out in the
+decode channel as well as the table port, although the new term itself
+is a register output. The gap between tensors and the throughput of both
+revisions are derived in the *dcmp interface specification*, under
+Throughput.
