@@ -20,15 +20,36 @@ IMAGES ?= doc/images
 
 export BUILD SDC_FUNC SDC_SHIFT
 
-.PHONY: all views synth floorplan place picture images check-floorplan check-floorplan-bad early ci-flow clean FORCE
+.PHONY: all views synth floorplan place picture images check-floorplan check-floorplan-bad early ci-flow clean eco-rtl FORCE
 FORCE:
 
 all: place
 
 # ---------------------------------------------------------------------------
+# ECO revision's RTL: a copy of rtl/ with the patch in eco/ applied
+
+ECO_BUILD ?= build/dcmp_eco
+ECO_PATCH := eco/dcmp_eco.patch
+
+$(ECO_BUILD)/rtl.key: FORCE
+	@$(PYTHON) flow/stamp.py $@ $(ECO_PATCH) $(sort $(wildcard rtl/*.sv))
+
+$(ECO_BUILD)/rtl/patched: $(ECO_BUILD)/rtl.key
+	rm -rf $(ECO_BUILD)/rtl
+	mkdir -p $(ECO_BUILD)/rtl
+	cp rtl/*.sv $(ECO_BUILD)/rtl/
+	patch -s -p2 -d $(ECO_BUILD)/rtl -i $(abspath $(ECO_PATCH))
+	touch $@
+
+eco-rtl: $(ECO_BUILD)/rtl/patched
+
+# The ECO revision's description names the patched copy.
+RTL_STAGE := $(if $(filter design_eco.json,$(notdir $(DESIGN_JSON))),eco-rtl)
+
+# ---------------------------------------------------------------------------
 # Synthesis
 
-$(BUILD)/synth.key: FORCE
+$(BUILD)/synth.key: FORCE $(RTL_STAGE)
 	@mkdir -p $(BUILD)
 	@$(PYTHON) flow/stamp.py $@ $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SDC_FILES) \
 	  -- "LANES=$(LANES)" "SYNTH_LIBERTY=$(SYNTH_LIBERTY)" "MACRO_LIBERTY=$(MACRO_LIBERTY)"
