@@ -26,16 +26,7 @@ decodes. Applied by 'make eco-rtl' to a copy of rtl/ in build/dcmp_eco/rtl.
          ld_request[l] = 1'b1;
        end
      end
-@@ -131,14 +131,13 @@
-   assign ld_symbols = hdr_data[64*step +: 64];
- 
-   // A beat is taken in the cycle of its fourth write. The ready is a register,
--  // so it is raised one write ahead; the table port keeps a grant for as long
--  // as the request stays, so that write cannot be refused.
-+  // so it is raised one write ahead; the table port grants the fourth write
-+  // in the cycle after the third, so that write cannot be refused.
-   always_ff @(posedge clk) begin
-     if (rst) begin
+@@ -138,7 +138,6 @@
        step <= '0;
        beat <= '0;
        own <= 1'b0;
@@ -78,35 +69,30 @@ decodes. Applied by 'make eco-rtl' to a copy of rtl/ in build/dcmp_eco/rtl.
    input  logic         tab_flip,
    output logic         tab_active,
    output logic [89:0]  tab_limit,
-@@ -55,6 +60,9 @@
+@@ -55,6 +60,8 @@
    logic        active;
    logic [1:0]  bad;
    logic        hold;
 +  logic        loaded;
 +  logic        loaded_next;
-+  logic        hold_done;
    logic        look_valid0;
    logic        look_valid1;
    logic        look_half0;
-@@ -66,20 +74,28 @@
-   logic        idle_in_use;
+@@ -67,19 +74,25 @@
    logic        write;
  
--  // Loader grant. Once given, it holds for as long as the request stays,
+   // Loader grant. Once given, it holds for as long as the request stays,
 -  // because the lane cannot start a tensor under the hold; the loader raises
 -  // its registered ready on that promise.
-+  // Loader grant. A beat's first two writes need hold, so that the lane has
-+  // stopped; its third and fourth go in on the promise kept by hold_done.
++  // because hold has stopped the lane's advance two cycles before; the loader
++  // raises its registered ready on that promise. The loader requests a lane
++  // only while it has one of the lane's beats, so a lane with no beat to
++  // write is never stopped.
    assign idle_in_use = (pair_valid & (pair_half != active)) | (look_valid0 & (look_half0 != active));
 -  assign ld_grant = hold & lane_idle & ~look_valid0 & ~idle_in_use;
-+  assign ld_grant = (hold | ld_addr[1]) & ~loaded & ~look_valid0 & ~idle_in_use;
++  assign ld_grant = hold & ~loaded & ~look_valid0 & ~idle_in_use;
    assign write = ld_request & ld_grant;
  
-+  // Release the lane after a write past the first one with the index stage
-+  // empty: the address registers then stay empty for the next two cycles,
-+  // which covers the rest of the beat. The loader raises its registered
-+  // ready on that promise, one write ahead.
-+  assign hold_done = write & ((ld_addr[1] & ld_addr[0]) | ((ld_addr[1] | ld_addr[0]) & ~pair_valid));
 +  assign loaded_next = ~tab_flip & (loaded | (write & ld_done));
 +
    always_ff @(posedge clk) begin
@@ -117,12 +103,12 @@ decodes. Applied by 'make eco-rtl' to a copy of rtl/ in build/dcmp_eco/rtl.
        bad <= '0;
      end else begin
 -      hold <= ld_request;
-+      hold <= ld_request & ~loaded_next & ~hold_done;
++      hold <= ld_request & ~loaded_next;
 +      loaded <= loaded_next;
        active <= active ^ tab_flip;
        if (write & ld_done) begin
          bad[~active] <= ld_bad;
-@@ -89,10 +105,8 @@
+@@ -89,10 +102,8 @@
  
    assign tab_active = active;
    assign tab_bad = bad[active];
