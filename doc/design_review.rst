@@ -106,11 +106,11 @@ id  failing case                               severity fix                     
 === ========================================== ======== ================================================ ==========================
 E1  A stall taken in the write cycle comes     serious  the table port's ``hold`` register stops the     bench ``eco_overlap``
     two stages late: a lookup in flight meets           loop a cycle after the request; the grant waits  (all 16 entries of every
-    the write at the macro, or the grant drops          for empty address registers; ``hold`` drops      list beat, with and
-    between a beat's third and fourth write             after the second write only when the index       without egress
-    and entries 12 to 15 are lost with no               stage is empty, so the last two writes are       back-pressure)
-    error; a stall decoded from the write is            sure; four stall cycles a beat
-    combinational into the advance enable
+    the write at the macro, or the grant drops          for empty address registers and then holds       list beat, with and
+    between a beat's third and fourth write             while the request stays; the loader requests a   without egress
+    and entries 12 to 15 are lost with no               lane only while it holds a beat, so the lane     back-pressure)
+    error; a stall decoded from the write is            stops for runs of writes, ``4 (1 + L) + 2``
+    combinational into the advance enable               cycles a table
 E2  T1 long, T2 short, T3 behind: T3's table   serious  grant and stall only while the lane's loaded     bench
     overwrites T2's loaded but unused table,            flag is clear; the flag is set by the table's    ``eco_short_after_long``
     and a stall or start gated on ``hold``              last write and cleared by the tensor start; the  (with and without
@@ -128,7 +128,8 @@ E5  A loaded flag on a half's or the lane's    minor    the flags are on the ung
     and a lane waits forever at a boundary
 E6  The overlap's throughput is unmeasured:    minor    both figures specified for both revisions: gap   bench ``eco_throughput``
     a stream of 320-symbol tables stalls each           ``16 (1 + L) + 11`` against 6 cycles, and
-    lane about 84 cycles inside the tensor              ``8 S / (S + 1 + L)`` within a tensor in the ECO
+    lane about 87 cycles inside the tensor              ``32 S / (4 S + 4 (1 + L) + 2)`` within a tensor
+                                                        in the ECO revision
 E7  The throughput paragraph says a table is   minor    specification gives each revision its own        none needed
     written only after its lane finished the            wording, PERF_LOAD and PERF_CYCLES, and the
     previous tensor, which the ECO revision             order of TABLE events

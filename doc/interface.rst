@@ -395,13 +395,14 @@ its zero fill. It then takes one beat every four cycles, and a decoding
 lane never stalls for the loader.
 
 In the ECO revision the loader writes a lane's table while the lane
-decodes the previous tensor. The lane's decode stops for one cycle for
-every write of its table, two cycles ahead of the write, so that the
-symbol lookup which that cycle would have started never meets the write.
-When the lane decodes at full rate this costs it exactly four cycles a
-beat, and the loader then takes one beat every seven cycles for that
-lane. While the lane is not decoding, the loader takes a beat every four
-cycles, as in the base revision. One
+decodes the previous tensor. The lane's decode stops from two cycles
+before the first write of a run of beats until the run's last write, so
+that no symbol lookup meets a write at the symbol tables. For a table
+whose beats follow each other this costs the decoding lane ``4 (1 + L) +
+2`` cycles (``L`` symbol-list beats), and the loader keeps its rate of one
+beat every four cycles. A pause in the table's beats while the lane
+decodes costs the lane up to three more cycles. A lane that is not
+decoding loses nothing. One
 flag per lane is set by the last write of a table (also when the table is
 bad or cut short by an early tlast) and cleared when the lane starts the
 tensor that uses it. While the flag is set the lane holds one table ahead,
@@ -436,10 +437,10 @@ and 6 in the ECO revision, and for 16-symbol tables (``L`` = 1) 43 and 6.
 The ECO condition holds when the previous tensor is long enough to hide
 the load. The ingress reaches the next header only when every lane has at
 most 128 words of the previous tensor left in its input buffer, and the
-load then takes about ``7 (1 + L)`` cycles a lane while the lanes decode,
-or ``28 (1 + L)`` for all four. When the condition does not hold, the ECO
-gap grows by the cycles still missing, and it is never longer than the
-base revision's.
+load then takes ``4 (1 + L) + 3`` cycles a lane, or ``16 (1 + L) + 12``
+for all four (348 cycles for 320-symbol tables). With 9-bit codes, 128
+words hold about 460 cycles of decode, so the load is hidden. When the
+condition does not hold, the ECO gap grows by the cycles still missing.
 
 The throughput within a tensor while the next tensor's table loads is:
 
@@ -447,9 +448,9 @@ The throughput within a tensor while the next tensor's table loads is:
 revision   literal tensor of ``S`` granules a lane, symbols a cycle
 ========== =============================================================
 base       8, because no table is written into a decoding lane
-ECO        ``8 S / (S + 1 + L)``, because each lane stops ``4 (1 + L)``
-           cycles; 7.84 for ``S`` = 1024 and ``L`` = 20, 7.98 for ``L``
-           = 1
+ECO        ``32 S / (4 S + 4 (1 + L) + 2)``, because each lane stops
+           ``4 (1 + L) + 2`` cycles; 7.84 for ``S`` = 1024 and ``L`` = 20,
+           7.98 for ``L`` = 1
 ========== =============================================================
 
 Register values and event order
@@ -458,8 +459,8 @@ Register values and event order
 Once STATUS reads 0 after a stream, ERROR_STATUS, TENSORS, DROPPED and
 PERF_SYMBOLS read the same in both revisions. PERF_CYCLES also counts the
 cycles in which a decoding lane is stopped for a table write, so in the
-ECO revision it grows by ``4 (1 + L)`` at most for every table written
-into a decoding lane. PERF_LOAD counts the cycles in which the loader
+ECO revision it grows by ``4 (1 + L) + 2`` for every table written into a
+decoding lane, and by up to three more for every pause in its beats. PERF_LOAD counts the cycles in which the loader
 holds a table beat or an abort entry or is inside a lane's table, waits
 included. In the base revision it waits for the lane to finish its
 tensor, and in the ECO revision for the lane's flag to clear or its

@@ -317,25 +317,32 @@ combinational path from loader to the loop's advance enable. We keep every
 new control term a register and work ahead of the write.
 
 * The table port's ``hold`` register, which in the base revision follows
-  the loader's request, becomes the lane's stall term. It is set in the
-  cycle after a request, only while the lane's loaded flag is clear.
-* The grant needs ``hold`` (or the beat's third or fourth write), a clear
-  loaded flag, empty address registers and no pair of the idle half in
-  flight. With the loop stopped from ``hold``, the address registers are
-  empty two cycles later and the beat's writes go in.
-* ``hold`` drops after a write of the beat's second word (or a later one)
-  in a cycle where the index stage is empty, and after the fourth write.
-  The two writes that follow are then sure to find the address registers
-  empty, so a beat can never retire without its fourth write, and the
-  lane decodes again while they go in. A beat therefore costs the lane
-  four cycles, and the loader takes a beat every seven cycles.
-* The loader requests a lane only while it holds one of its beats or its
-  abort entry, not between beats, so that a slow ingress does not stall
-  the lane.
+  the loader's request, becomes the lane's stall term. It follows the
+  request one cycle later, but only while the lane's loaded flag is clear.
+* The grant needs ``hold``, a clear loaded flag, empty address registers
+  and no pair of the idle half in flight. With the loop stopped from
+  ``hold``, the address registers are empty two cycles later. From then
+  on they stay empty for as long as the request stays, so the grant holds
+  and a beat can never retire without its fourth write.
+* The loader requests a lane only while it holds one of the lane's beats
+  or its abort entry, not between beats as the base revision does. The
+  lane therefore stops for runs of table writes, not for the whole load,
+  and the table's beats still go in at one every four cycles. A table of
+  ``B`` beats that follow each other costs the decoding lane ``4 B + 2``
+  cycles.
 * The loaded flag is set by the write that finishes a table (the last
   list beat's fourth write, or the abort walk's write) and cleared when
   the lane starts a tensor. The lane's start, which is also its table
   flip, waits on the flag, and nothing else waits on it.
+
+We first dropped ``hold`` after the second write of every beat, once the
+last two writes were sure to find the address registers empty. That costs
+the lane exactly four cycles a beat, but the loader then takes a beat
+every seven cycles, and for 320-symbol tables the four loads outlast the
+decode that the input buffers hold ahead of the ingress. In a simulation
+of tensors of 512 granules a lane following each other, the gap came to 20
+to 84 cycles instead of 6, so we keep ``hold`` up across a lane's beats at
+the cost of two cycles a table.
 
 With these rules a table that is loaded but not yet used is never
 overwritten, a lane never starts with a half that is still being written,
