@@ -341,8 +341,8 @@ the lane exactly four cycles a beat, but the loader then takes a beat
 every seven cycles, and for 320-symbol tables the four loads outlast the
 decode that the input buffers hold ahead of the ingress. In a simulation
 of tensors of 512 granules a lane following each other, the gap came to 20
-to 84 cycles instead of 6, so we keep ``hold`` up across a lane's beats at
-the cost of two cycles a table.
+to 84 cycles instead of 6 (*ECO revision, RTL* in ``runs/``), so we keep
+``hold`` up across a lane's beats at the cost of two cycles a table.
 
 With these rules a table that is loaded but not yet used is never
 overwritten, a lane never starts with a half that is still being written,

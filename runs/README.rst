@@ -17,4 +17,5 @@ route, S = 178.2 um              579897f    route     35.3     0      7.2      4
 full sign-off, S = 178.2 um      25645df    sign-off  40.7     0      7.3      4         0     9,122      ``first_signoff.rst``
 route, S = 191.16 um             6541b43    route     49.3     0      8.5      20        0     9,185      ``rtl_freeze.rst``
 full sign-off, S = 191.16 um     6541b43    sign-off  56.9     0      7.9      20        0     9,044      ``signoff_pass.rst``
+ECO RTL, directed simulation     35a84f9    RTL                                                           ``eco_rtl.rst``
 ================================ ========== ========= ======== ====== ======== ========= ===== ========== ======================
