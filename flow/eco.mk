@@ -1,11 +1,10 @@
-# ECO revision (dcmp_eco): the patched RTL is synthesized as the base is, and its changed cones
-# are copied into the base's routed database. Every output goes to $(ECO_BUILD); the base's
+# ECO revision (dcmp_eco): the patched RTL (make eco-rtl) is synthesized as the base is, and its
+# changed cones are copied into the base's routed database. Every output goes to $(ECO_BUILD); the base's
 # final layout in $(BASE_BUILD) is read only, and must be built first (make gds).
 
 ECO_BUILD ?= build/$(TOP)_eco
 BASE_BUILD ?= build/$(TOP)
 ECO_DESIGN_JSON ?= design_eco.json
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES = $(shell $(PYTHON) flow/design_files.py $(ECO_DESIGN_JSON))
 ECO_SIGNOFF_CONFIG ?= signoff/dcmp_eco.toml
 
@@ -23,26 +22,7 @@ export ECO_CELL_LIMIT ?= 400
 
 export BASE_BUILD
 
-.PHONY: eco-rtl eco-synth eco-patch eco eco-gds
-
-# ---------------------------------------------------------------------------
-# Patched RTL: a copy of rtl/ with the patches of eco/ applied
-
-$(ECO_BUILD)/rtl.key: FORCE
-	@mkdir -p $(@D)
-	@$(PYTHON) flow/stamp.py $@ $(wildcard rtl/*.sv) $(ECO_PATCHES) -- "ECO_PATCHES=$(ECO_PATCHES)"
-
-$(ECO_BUILD)/rtl/patched: $(ECO_BUILD)/rtl.key
-	test -n "$(ECO_PATCHES)" || { echo "no ECO patch in eco/"; exit 1; }
-	rm -rf $(ECO_BUILD)/rtl
-	mkdir -p $(ECO_BUILD)/rtl
-	cp rtl/*.sv $(ECO_BUILD)/rtl/
-	for patch in $(ECO_PATCHES); do \
-	  patch --batch --forward -p1 -d $(ECO_BUILD) < $$patch || exit 1; \
-	done
-	printf '%s\n' $(ECO_PATCHES) > $@
-
-eco-rtl: $(ECO_BUILD)/rtl/patched
+.PHONY: eco-synth eco-patch eco eco-gds
 
 # ---------------------------------------------------------------------------
 # Synthesis of the patched RTL, with the base's script and settings

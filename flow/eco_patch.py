@@ -332,6 +332,7 @@ def main() -> int:
     parser.add_argument("--scan-outputs", nargs="+", default=["scan_out"])
     parser.add_argument("--width", type=int, default=2048, help="random vectors a net")
     parser.add_argument("--search-seconds", type=float, default=300, help="time for the search of rectification points")
+    parser.add_argument("--leaves", type=int, default=8, help="entering leaves tried, those that most endpoints gain first")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -383,8 +384,12 @@ def main() -> int:
     added = sorted(set(new_points) - set(final_points))
     removed = sorted(set(final_points) - set(new_points))
     common = sorted(set(new_points) & set(final_points))
+    # Endpoints compare by value. A support that differs at equal values is structural (a leaf
+    # that the new gates read but that cannot change the result on any vector), and is only counted.
     wanted = {key: new_sim.net(endpoint_net(new, new_points[key])) for key in common}
-    changed = [key for key in common if wanted[key] != final_sim.net(endpoint_net(final, final_points[key]))]
+    changed = [key for key in common if wanted[key][0] != final_sim.net(endpoint_net(final, final_points[key]))[0]]
+    support_only = [key for key in common if key not in set(changed)
+                    and wanted[key][1] != final_sim.net(endpoint_net(final, final_points[key]))[1]]
     restructured = [key for key in common if key not in set(changed) and key in base_points
                     and base_shape(endpoint_net(base, base_points[key])) != new_shape(endpoint_net(new, new_points[key]))]
     for key in added:
@@ -407,10 +412,29 @@ def main() -> int:
     # best covers the endpoints' differences are tried first.
     points = {key: final_points[key] for key in common}
     mask = (1 << args.width) - 1
+    # Leaves that the changed endpoints read now and did not before: new registers, or old ones
+    # that the change brings in.
+    keys = {index: key for key, index in leaf_index.items()}
+    entering = Counter()
+    for key in changed:
+        gained = wanted[key][1] & ~final_sim.net(endpoint_net(final, final_points[key]))[1]
+        index = 0
+        while gained >> index:
+            if gained >> index & 1:
+                entering[index] += 1
+            index += 1
     leaves = []
-    for name in new_registers:
-        net = final.instances[name][1]["QN"]
-        leaves.append((net, final_sim.net(net)[0]))
+    for index, _ in entering.most_common():
+        kind, _, rest = keys[index].partition(":")
+        inst, _, pin = rest.rpartition(":")
+        if kind == "register" and inst in final.instances:
+            net = final.instances[inst][1][pin]
+            leaves.append((net, final_sim.net(net)[0]))
+        elif kind == "port":
+            leaves.append((rest, final_sim.net(rest)[0]))
+        if len(leaves) == args.leaves:
+            break
+    print(f"leaves entering the changed cones: {len(leaves)}", flush=True)
 
     def point_nets():
         found = defaultdict(list)
@@ -457,7 +481,7 @@ def main() -> int:
             final_sim.supports.clear()
             net_points = point_nets()
             before = len(wrong)
-            wrong = {key for key in wrong if final_sim.net(endpoint_net(final, points[key])) != wanted[key]}
+            wrong = {key for key in wrong if final_sim.net(endpoint_net(final, points[key]))[0] != wanted[key][0]}
             accepted.append((net, f"{operation} {leaf}", len(loads), before - len(wrong)))
             print(f"rectified {net} by {operation} {leaf}: {before - len(wrong)} endpoints mended, "
                   f"{len(wrong)} left, {time.monotonic() - started:.0f} s", flush=True)
@@ -518,7 +542,7 @@ def main() -> int:
     check = Simulation(final, args.width, leaf_index)
     final_points = endpoints(final, args.scan_pins, args.scan_outputs, {})
     misses = [key for key in new_points if key not in final_points
-              or check.net(endpoint_net(final, final_points[key])) != new_sim.net(endpoint_net(new, new_points[key]))]
+              or check.net(endpoint_net(final, final_points[key]))[0] != new_sim.net(endpoint_net(new, new_points[key]))[0]]
     for key in misses[:20]:
         print(f"FAIL: endpoint {key} differs from the new netlist after the patch")
     if misses:
@@ -546,6 +570,7 @@ def main() -> int:
         f"endpoints {len(new_points)} in the new netlist, {len(points) + len(removed)} in the layout",
         f"changed_endpoints {len(changed)} ({', '.join(f'{kind} {count}' for kind, count in sorted(kinds.items()))})",
         f"restructured_endpoints {len(restructured)} (other gates, same function, not patched)",
+        f"support_only_endpoints {len(support_only)} (same values, other leaves read, not patched)",
         f"new_endpoints {len(added)}",
         f"removed_endpoints {len(removed)}",
         f"new_registers {len(new_registers)}",
