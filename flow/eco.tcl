@@ -174,14 +174,15 @@ puts "patch: [llength $new_cells] cells created, [llength $new_flops] of them fl
 
 # Placement beside the connected cells
 # Each new cell starts at the mean place of the placed cells on its nets; cells that meet only
-# new cells follow in later rounds.
-proc neighbour_centre {inst placed} {
+# new cells follow in later rounds. Nets of over 40 pins count only in the last round, because
+# their cells spread over the lane.
+proc neighbour_centre {inst placed fanout} {
   set sum_x 0
   set sum_y 0
   set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 40} continue
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > $fanout} continue
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
       if {$other_inst eq $inst || ![dict exists $placed $other_inst]} continue
@@ -206,8 +207,9 @@ foreach inst [$block getInsts] {
 set waiting $new_cells
 for {set round 0} {$round < 8 && [llength $waiting]} {incr round} {
   set still {}
+  set fanout [expr {$round < 7 ? 40 : 1000000}]
   foreach inst $waiting {
-    set centre [neighbour_centre $inst $placed]
+    set centre [neighbour_centre $inst $placed $fanout]
     if {$centre eq ""} {
       lappend still $inst
       continue
@@ -355,12 +357,20 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
   set flops {}
   while {1} {
     set next ""
+    set buffer ""
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+      if {[$iterm isInputSignal] && [string match "BUF*" [[[$iterm getInst] getMaster] getName]]} { set buffer [$iterm getInst] }
+    }
+    # The scan inputs reach their first flop through the port buffer.
+    if {$next eq "" && ![llength $flops] && $buffer ne ""} {
+      set net [[$buffer findITerm Y] getNet]
+      continue
     }
     if {$next eq ""} break
     lappend flops $next
     if {[llength $flops] > 20000} { stage_fail "scan chain $index does not end" }
+    if {[llength $flops] == 0} { stage_fail "scan chain $index reaches no flop" }
     set net [[find_iterm $next QN] getNet]
   }
   set clock [expr {[string match "*apb*" [[[find_iterm [lindex $flops 0] CLK] getNet] getName]] ? "apb_pclk" : "clk"}]
