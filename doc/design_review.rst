@@ -48,8 +48,9 @@ R13 An INT8 tail still buffered when a BF16    minor    every output-buffer fill
     header arrives is regrouped as BF16                 format, count and tensor-last flag
 R14 The loader's write bus and ST1's enable    minor    counted in the plan; ECO room kept at both       ECO run (not yet built)
     logic also cross the table columns                  symbol tables' pins
-R15 At three lanes a tensor can end with the   minor    the turn restarts at lane 0 for each tensor      not run: LANES = 3 is not
-    merge's turn at lane 2                                                                               the built value
+R15 At three lanes a tensor can end with the   minor    the turn restarts at lane 0 for each tensor      ``make bench-lanes3``
+    merge's turn at lane 2                                                                               (``lanes3`` cases, every
+                                                                                                         tensor ends at lane 2)
 R16 A core reset alone cuts an egress packet   minor    the specification requires the neighbours'       bench ``reset_core``
     without tlast                                       stream ports to be reset with the core
 R17 Egress register latency against the 625 ps minor    not taken: port budgets count from the mean      sign-off ``clocks`` check
@@ -81,8 +82,8 @@ V4  Bits past a segment's end come from the    minor    already handled: the pre
 V5  A chunk header fault raised by the         minor    already handled: the verdict travels in the      bench ``errors``
     ingress would be reported out of stream             lane's descriptor and the lane raises it, only
     order, after a later lane fault                     as its first fault of the tensor                 (err_overrun_then_chunk)
-V6  At three lanes a beat takes two granules   minor    plan corrected; the merge takes four granules a  not run: LANES = 3 is not
-    from one lane                                       beat in turn                                     the built value
+V6  At three lanes a beat takes two granules   minor    plan corrected; the merge takes four granules a  ``make bench-lanes3``
+    from one lane                                       beat in turn                                     (``lanes3`` cases)
 V7  The plan's error summary implied that a    minor    plan corrected                                   none needed
     late tlast zero-fills
 V8  Table flops hold a limit and an offset,    minor    plan states the equivalence and the flop count   bench ``formats``
@@ -93,12 +94,41 @@ V10 How long the ready outputs stay low after  minor    specified: up to four cy
     reset was not specified                                                                              ``reset_apb``
 === ========================================== ======== ================================================ ==========================
 
+Closure findings
+----------------
+
+A reading of the landed project before closure gave the findings of this group. The
+last column names the run that now covers each.
+
+=== ========================================== ======== ================================================ ==========================
+id  failing case                               severity fix                                              covered by
+=== ========================================== ======== ================================================ ==========================
+C1  Three surviving mutants were said to be    minor    each survivor listed in ``tb/README.rst``; the   sign-off ``mutants`` on
+    harmless but not listed, and one of them            input buffer model stops a run on a read and a   commit e411bb7: 28 of 30
+    (lane 0's input buffer read enable held             write of one word at one edge, which catches     and 20 of 20 caught; two
+    high) was visible at a macro pin                    the read enable; the other two are argued        survivors argued
+C2  The scan shift run of the final netlist    minor    the run moved to the team's simulator, whose     ``make checks
+    ran in an open simulator, although the              command line is a make variable in ``tools/``;   CHECK_STAGE=final``
+    team's simulator covers that step and no            the chain count and netlist path come from make  (16 chains, 0 mismatches)
+    failure of it was recorded                          variables, so the ECO level can reuse the check  and ``make
+                                                                                                         check-scan_shift-bad``
+C3  The APB master always dropped psel between minor    back-to-back groups of local and core reads and  bench ``registers`` and
+    transfers, so the setup phase right after           writes, W1C clears, PERF_CLEAR and SCRATCH       ``random`` (seeds 1 to 3)
+    an access phase, on which taking transfers          writes, and groups across a core reset and an
+    on psel alone rests, was never run                  APB reset; no failure found
+C4  ``LANES = 3`` had no simulation run        minor    the testbench builds at three lanes with         ``make bench-lanes3``, in
+                                                        ``BENCH_LANES``; three more three-lane vectors   ``make ci``: ten runs pass
+=== ========================================== ======== ================================================ ==========================
+
 ECO revision
 ------------
 
 The ECO revision's plan was reviewed against the base RTL of the table
-port, the loader and the decode lane, and the cases below were worked
-through it before the patch was written. The bench runs named in the last
+port, the loader and the decode lane, and the cases E1 to E7 were worked
+through it before the patch was written. An independent review of the
+plan and specification alone, after the patch, added E8 to E15. Each of
+them was worked through the patched RTL and run as a directed check on
+both revisions, where the finding could be run. The bench runs named in the last
 column belong to the ECO revision's bench build.
 
 === ========================================== ======== ================================================ ==========================
@@ -106,8 +136,8 @@ id  failing case                               severity fix                     
 === ========================================== ======== ================================================ ==========================
 E1  A stall taken in the write cycle comes     serious  the table port's ``hold`` register stops the     bench ``eco_overlap``
     two stages late: a lookup in flight meets           loop a cycle after the request; the grant waits  (all 16 entries of every
-    the write at the macro, or the grant drops          for empty address registers and then holds       list beat, with and
-    between a beat's third and fourth write             while the request stays; the loader requests a   without egress
+    the write at the macro, or the grant drops          for empty address registers (it can refuse one   list beat, with and
+    between a beat's third and fourth write             cycle, see E8); the loader requests a            without egress
     and entries 12 to 15 are lost with no               lane only while it holds a beat, so the lane     back-pressure)
     error; a stall decoded from the write is            stops for runs of writes, ``4 (1 + L) + 2``
     combinational into the advance enable               cycles a table
@@ -128,10 +158,50 @@ E5  A loaded flag on a half's or the lane's    minor    the flags are on the ung
     and a lane waits forever at a boundary
 E6  The overlap's throughput is unmeasured:    minor    both figures specified for both revisions: gap   bench ``eco_throughput``
     a stream of 320-symbol tables stalls each           ``16 (1 + L) + 11`` against 6 cycles, and
-    lane about 87 cycles inside the tensor              ``32 S / (4 S + 4 (1 + L) + 2)`` within a tensor
+    lane 86 cycles inside the tensor                    ``32 S / (4 S + 4 (1 + L) + 2)`` within a tensor
                                                         in the ECO revision
 E7  The throughput paragraph says a table is   minor    specification gives each revision its own        none needed
     written only after its lane finished the            wording, PERF_LOAD and PERF_CYCLES, and the
     previous tensor, which the ECO revision             order of TABLE events
     breaks
+E8  A grant without an empty index stage: the  serious  wrong: the grant also needs empty address        directed checks f1_list_gap (T2's table
+    request drops for one cycle between list            registers, so write 2 waits one cycle and P      beats one every 5 to 8 cycles) and
+    beats (or a credit returns just before              reads the macro alone. The loader's ready        f1_credit (periodic egress ready), *ECO
+    it), the loop advances pair P, the first            follows a beat's third write, when hold has been revision, RTL* in ``runs/``
+    write goes in with P in the index stage             up two cycles, so the fourth write is always
+    and P meets write 2 at the macro, or the            granted. The grant can drop for that one cycle,
+    grant drops and entries are lost                    which the plan, specification and table port
+                                                        comment denied. Corrected there
+E9  PERF_CYCLES counts cycles in which any     minor    holds: specification gives about 4 (1 + L) + 2 a eco_throughput_320 (+344 over four
+    lane decodes, so staggered stalls add               tensor when the lanes' stops are staggered, at   tensors) and f2_abort_walk
+    about 86 a tensor, not 4 x 86                       most LANES (4 (1 + L) + 2) a tensor, and the
+                                                        abort walk's 3 cycles a lane
+E10 A lane starts T2 while the loader waits on minor    holds: specified the order (start and flip, then f3_start_wait (gap 89, lane 0 stop 83
+    its flag with T3's beat: the 86-cycle               flag clear, hold and first write in the next     cycles)
+    stop's place against T2's first pair, and           cycle), a gap of 4 (1 + L) + 5 (89 at L = 20)
+    its count in PERF_CYCLES, were not                  before the first pair, counted in PERF_CYCLES
+    specified                                           from the lane's first segment
+E11 Equal register values in both revisions    minor    holds: the claim is limited to streams without   f4_event_order (ECO TABLE at cycle 2198,
+    fail for streams with writes or a core              register writes or core reset, and the example   CODE at 2567; base CODE at 2481, TABLE
+    reset during the stream (a clear at the             is given under event order                       at 2654)
+    first irq sees TABLE first in the ECO
+    revision and CODE first in the base)
+E12 The ECO's reach is wider than stated: the  minor    holds: plan lists each module and net that the   ECO layout run (not yet built)
+    loader's request rule, the start waiting            patch changes, the loader's place in the layout,
+    on the flag, the advance enable fan-out             and where the cell count against the 400-cell
+                                                        limit goes
+E13 The new flops' scan chain and reset value  minor    holds: plan states reset to 0 on the core reset  ECO layout run's scan shift and reset
+    were not given                                      (RTL checked), stitching into the clk chain by   simulations (not yet built)
+                                                        the table port, and the scan shift and four-
+                                                        state reset runs on the ECO netlist
+E14 The load-hiding argument rests on an upper minor    holds: specification states the lower bound that eco_throughput_320 (lane 3 flag 345
+    bound: 128 words are at most 455 cycles of          hides lane l's load, about l (4 (1 + L) + 3)     cycles after that write, 194 before its
+    decode at 9-bit codes (460 stated) and 341          cycles of decode left at lane 0's first counts   last pair)
+    at 12-bit codes, below the 348-cycle load           write
+E15 Figures: E6's 87-cycle stall, the 51.7%    minor    stall is 86 (87 is the loader's time a lane), E6 *Sign-off pass* and *ECO revision, RTL*
+    utilization, the pin spacings and the               corrected. 51.7% holds for the 9,185 um2 of the  in ``runs/``, the pin table
+    decode loop's 1,100 ps budget                       layout at 191.16 um, 9,234 um2 was the 178.2 um
+                                                        layout, plan names both. Pin spacings and the
+                                                        1,040 ps budget with the 5% late derate
+                                                        corrected in the plan
 === ========================================== ======== ================================================ ==========================
