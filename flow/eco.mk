@@ -13,8 +13,10 @@ ECO_SIGNOFF_CONFIG ?= signoff/dcmp_eco.toml
 ECO_VECTORS ?= 2048
 ECO_SEARCH_SECONDS ?= 600
 
-# Placement: fillers cleared around each new cell, and the legaliser's reach, in um
-export ECO_FILL_WINDOW ?= 2.0
+# Patch that the layout stage applies
+export ECO_PATCH_FILE ?= $(ECO_BUILD)/eco_patch.txt
+
+# Legaliser's reach in um, for cells that found no free site of their own
 export ECO_PLACE_DISPLACEMENT ?= 10
 
 # Cells added and moved, at most
@@ -56,11 +58,11 @@ eco-patch: $(ECO_BUILD)/eco_patch.txt
 # ---------------------------------------------------------------------------
 # The patch on the routed database: placement, clock and scan joins, repair, routing, fill
 
-eco_settings = $(final_settings) ECO_FILL_WINDOW=$(ECO_FILL_WINDOW) \
+eco_settings = $(final_settings) TAP_CELL=$(TAP_CELL) \
   ECO_PLACE_DISPLACEMENT=$(ECO_PLACE_DISPLACEMENT) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) SCAN_BALANCE_PCT=$(SCAN_BALANCE_PCT)
 
-$(ECO_BUILD)/eco.key: FORCE $(ECO_BUILD)/eco_patch.txt
-	@$(PYTHON) flow/stamp.py $@ $(ECO_BUILD)/eco_patch.txt $(BASE_BUILD)/6_final.odb \
+$(ECO_BUILD)/eco.key: FORCE $(ECO_PATCH_FILE)
+	@$(PYTHON) flow/stamp.py $@ $(ECO_PATCH_FILE) $(BASE_BUILD)/6_final.odb \
 	  $(BASE_BUILD)/6_final_slow.spef $(BASE_BUILD)/6_final_fast.spef flow/backend.tcl flow/eco.tcl \
 	  flow/settings.mk $(SDC_FILES) -- $(eco_settings)
 

@@ -8,20 +8,29 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 stage_settings
 set_thread_count $::env(THREADS)
-read_spef -corner slow $base/6_final_slow.spef
-read_spef -corner fast $base/6_final_fast.spef
+
+proc read_base_parasitics {} {
+  global base
+  read_spef -corner slow $base/6_final_slow.spef
+  read_spef -corner fast $base/6_final_fast.spef
+}
+read_base_parasitics
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Worst setup slack of the decode loop at SS, from the pointer and bit registers back to them
+# Worst setup slack at SS of each lane's decode loop, from its pointer registers back to them
 proc decode_loop_slack {} {
-  set registers [get_cells -quiet {g_lane*.u_lane.bits* g_lane*.u_lane.pointer*}]
-  if {![llength $registers]} { stage_fail "no decode loop registers found" }
-  set path [lindex [find_timing_paths -from $registers -to $registers -path_delay max -corner slow -sort_by_slack] 0]
-  if {$path eq ""} { stage_fail "no decode loop path found" }
-  return [sta::format_time [get_property $path slack] 1]
+  set lines {}
+  for {set lane 0} {[llength [get_cells -quiet "g_lane\\\[$lane\\\].u_lane.pointer*"]]} {incr lane} {
+    set registers [get_cells "g_lane\\\[$lane\\\].u_lane.pointer*"]
+    set path [lindex [find_timing_paths -from $registers -to $registers -path_delay max -corner slow -sort_by_slack] 0]
+    if {$path eq ""} { stage_fail "no decode loop path in lane $lane" }
+    lappend lines [format "decode_loop lane %d slow setup wns_ps %.1f" $lane [get_property $path slack]]
+  }
+  if {![llength $lines]} { stage_fail "no pointer registers found" }
+  return [join $lines \n]
 }
 
 proc is_filler {inst} {
@@ -32,13 +41,19 @@ proc is_filler {inst} {
 file delete $build/eco_before.txt
 timing_summary $build/eco_before.txt func
 set report [open $build/eco_before.txt a]
-puts $report "decode_loop slow setup wns_ps [decode_loop_slack]"
+puts $report [decode_loop_slack]
 close $report
 
+# Start places; the unchanged cells stay locked until the last legalisation is done.
 set base_places [dict create]
+set locked {}
 foreach inst [$block getInsts] {
   if {[is_filler $inst]} continue
   dict set base_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 
 global_route -start_incremental
@@ -70,112 +85,285 @@ proc find_iterm {inst pin} {
   return $iterm
 }
 
-# Where a chain passes a flop: the scan input or scan-out buffer that its output feeds
-proc chain_successor {flop} {
-  set output [[find_iterm $flop QN] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $flop || ![$iterm isInputSignal]} continue
-    if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
-    set inst [$iterm getInst]
-    if {[string match "BUF*" [[$inst getMaster] getName]]} {
-      set out_net [[$inst findITerm Y] getNet]
-      if {$out_net ne "NULL"} {
-        foreach bterm [$out_net getBTerms] {
-          if {[string match "scan_out*" [$bterm getName]]} { return $iterm }
-        }
-      }
-    }
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return "NULL"
+}
+
+# Single-input buffers count 0 and inverters 1, by their Liberty function; other cells are "".
+proc pass_kind {inst} {
+  global pass_kinds
+  set master [[$inst getMaster] getName]
+  if {![info exists pass_kinds($master)]} {
+    set pass_kinds($master) ""
+    set cell [lindex [get_lib_cells -quiet $master] 0]
+    if {$cell ne "" && [get_property $cell is_buffer]} { set pass_kinds($master) 0 }
+    if {$cell ne "" && [get_property $cell is_inverter]} { set pass_kinds($master) 1 }
+  }
+  return $pass_kinds($master)
+}
+
+proc is_scan_flop {inst} {
+  expr {[[$inst getMaster] findMTerm SI] ne "NULL" && [[$inst getMaster] findMTerm SE] ne "NULL"}
+}
+
+# Where a chain goes from a load pin: the scan flop or scan output behind it, through buffers and
+# inverters, with the inversions on the way. Empty if the pin leads elsewhere.
+proc chain_end {iterm depth} {
+  set inst [$iterm getInst]
+  if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop $inst]} { return [list $inst 0] }
+  set kind [pass_kind $inst]
+  if {$kind eq "" || $depth > 16} { return "" }
+  set net [output_net $inst]
+  if {$net eq "NULL"} { return "" }
+  foreach bterm [$net getBTerms] {
+    if {[string match "scan_out*" [$bterm getName]]} { return [list [$bterm getName] $kind] }
+  }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set end [chain_end $load [expr {$depth + 1}]]
+    if {$end ne ""} { return [list [lindex $end 0] [expr {[lindex $end 1] + $kind}]] }
   }
   return ""
 }
 
-set scan_enable [find_net scan_en]
+# The chain's next step from a net: the load pin that carries it on, the flop or port reached, and
+# the inversions between.
+proc chain_successor {net} {
+  foreach bterm [$net getBTerms] {
+    if {[string match "scan_out*" [$bterm getName]]} { return [list "" [$bterm getName] 0] }
+  }
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set end [chain_end $iterm 0]
+    if {$end ne ""} { lappend found [list $iterm {*}$end] }
+  }
+  if {[llength $found] > 1} { stage_fail "net [$net getName] carries [llength $found] scan paths" }
+  return [lindex $found 0]
+}
+
+proc touch_pins {inst} {
+  global touched
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+  }
+}
+
+# Footprints left free by removed cells, for the placement below
+proc release {inst} {
+  global released
+  lappend released [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax]
+}
+
 set new_cells {}
 set new_flops {}
 set touched [dict create]
-set removed_sinks {}
-set patch [open $build/eco_patch.txt r]
+set removed_flops {}
+set released {}
+set joins [open $build/eco_joins.txt w]
+
+# Lines go by kind, so that every net exists before it is used and every rewire is made
+# before a removed flop's chain is closed.
+set lines [dict create]
+set patch [open $::env(ECO_PATCH_FILE) r]
 while {[gets $patch line] >= 0} {
   if {$line eq "" || [string index $line 0] eq "#"} continue
   set words [split $line " "]
-  switch -- [lindex $words 0] {
-    net {
-      odb::dbNet_create $block [lindex $words 1]
-    }
-    cell {
-      lassign $words - name master
-      set inst [odb::dbInst_create $block [$db findMaster $master] [database_name $name]]
-      if {$inst eq "NULL"} { stage_fail "could not create $name of $master" }
-      lappend new_cells $inst
-    }
-    flop {
-      lassign $words - name master data output
-      set inst [odb::dbInst_create $block [$db findMaster $master] [database_name $name]]
-      if {$inst eq "NULL"} { stage_fail "could not create flop $name of $master" }
-      [find_iterm $inst D] connect [find_net $data]
-      [find_iterm $inst QN] connect [find_net $output]
-      [find_iterm $inst SE] connect $scan_enable
-      lappend new_cells $inst
-      lappend new_flops $inst
-    }
-    connect {
-      lassign $words - name pin net
-      [find_iterm [find_instance $name] $pin] connect [find_net $net]
-      dict set touched $net 1
-    }
-    rewire {
-      lassign $words - name pin old net
-      set iterm [find_iterm [find_instance $name] $pin]
-      if {[[$iterm getNet] getName] ne $old} {
-        stage_fail "$name/$pin is on [[$iterm getNet] getName], not on $old"
-      }
-      $iterm disconnect
-      $iterm connect [find_net $net]
-      dict set touched $old 1
-      dict set touched $net 1
-    }
-    unflop {
-      set flop [find_instance [lindex $words 1]]
-      set successor [chain_successor $flop]
-      set chain_input [[find_iterm $flop SI] getNet]
-      if {$successor ne ""} {
-        $successor disconnect
-        $successor connect $chain_input
-        dict set touched [$chain_input getName] 1
-      }
-      lappend removed_sinks [$flop getName]
-      foreach iterm [$flop getITerms] {
-        if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
-      }
-      odb::dbInst_destroy $flop
-    }
-    remove {
-      set inst [find_instance [lindex $words 1]]
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
-      }
-      odb::dbInst_destroy $inst
-    }
-    unnet {
-      set net [$block findNet [lindex $words 1]]
-      if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-        dict unset touched [$net getName]
-        odb::dbNet_destroy $net
-      }
-    }
-    default {
-      stage_fail "unreadable patch line: $line"
-    }
+  set kind [lindex $words 0]
+  if {$kind ni {net cell flop connect rewire unflop remove unnet}} {
+    stage_fail "unreadable patch line: $line"
   }
+  dict lappend lines $kind $words
 }
 close $patch
-global_connect
-puts "patch: [llength $new_cells] cells created, [llength $new_flops] of them flops, [llength $removed_sinks] flops removed"
+proc patch_lines {kind} {
+  global lines
+  expr {[dict exists $lines $kind] ? [dict get $lines $kind] : {}}
+}
 
-# Placement beside the connected cells
-# Each new cell starts at the mean place of the placed cells on its nets; cells that meet only
-# new cells follow in later rounds. Nets of over 40 pins count only in the last round, because
-# their cells spread over the lane.
+foreach words [patch_lines net] {
+  if {[$block findNet [lindex $words 1]] ne "NULL"} { stage_fail "net [lindex $words 1] exists already" }
+  odb::dbNet_create $block [lindex $words 1]
+}
+foreach words [patch_lines cell] {
+  lassign $words - name master
+  set master_cell [$db findMaster $master]
+  if {$master_cell eq "NULL"} { stage_fail "no master $master" }
+  set inst [odb::dbInst_create $block $master_cell [database_name $name]]
+  if {$inst eq "NULL"} { stage_fail "could not create $name of $master" }
+  lappend new_cells $inst
+}
+foreach words [patch_lines flop] {
+  lassign $words - name master data output
+  set master_cell [$db findMaster $master]
+  if {$master_cell eq "NULL" || ![is_scan_flop [odb::dbInst_create $block $master_cell [database_name $name]]]} {
+    stage_fail "flop $name of $master is no scan flop"
+  }
+  set inst [find_instance $name]
+  [find_iterm $inst D] connect [find_net $data]
+  [find_iterm $inst QN] connect [find_net $output]
+  lappend new_cells $inst
+  lappend new_flops $inst
+}
+foreach words [patch_lines connect] {
+  lassign $words - name pin net
+  [find_iterm [find_instance $name] $pin] connect [find_net $net]
+  dict set touched $net 1
+}
+foreach words [patch_lines rewire] {
+  lassign $words - name pin old net
+  set iterm [find_iterm [find_instance $name] $pin]
+  if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $old} {
+    stage_fail "$name/$pin is not on $old"
+  }
+  $iterm disconnect
+  $iterm connect [find_net $net]
+  dict set touched $old 1
+  dict set touched $net 1
+}
+
+# A removed flop's chain successor moves to the flop's own scan input.
+foreach words [patch_lines unflop] {
+  set flop [find_instance [lindex $words 1]]
+  if {![is_scan_flop $flop]} { stage_fail "[$flop getName] is no scan flop" }
+  set chain_input [[find_iterm $flop SI] getNet]
+  set successor [chain_successor [[find_iterm $flop QN] getNet]]
+  if {$successor eq ""} { stage_fail "removed flop [$flop getName] has no chain successor" }
+  set successor_pin [lindex $successor 0]
+  if {$successor_pin eq ""} {
+    # The flop drives the scan output port itself: the port moves to the chain input net.
+    set port [$block findBTerm [lindex $successor 1]]
+    $port disconnect
+    $port connect $chain_input
+  } else {
+    $successor_pin disconnect
+    $successor_pin connect $chain_input
+  }
+  dict set touched [$chain_input getName] 1
+  touch_pins $flop
+  set reached [lindex $successor 1]
+  if {![string match "scan_out*" $reached]} { set reached [$reached getName] }
+  puts $joins "unflop [$flop getName] chain from [$chain_input getName] to $reached"
+  lappend removed_flops [$flop getName]
+  release $flop
+  odb::dbInst_destroy $flop
+}
+foreach words [patch_lines remove] {
+  set inst [find_instance [lindex $words 1]]
+  touch_pins $inst
+  release $inst
+  odb::dbInst_destroy $inst
+}
+foreach words [patch_lines unnet] {
+  set net [$block findNet [lindex $words 1]]
+  if {$net eq "NULL"} continue
+  if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
+    stage_fail "net [lindex $words 1] still has pins"
+  }
+  dict unset touched [$net getName]
+  odb::dbNet_destroy $net
+}
+puts "patch: [llength $new_cells] cells created, [llength $new_flops] of them flops, [llength $removed_flops] flops removed"
+
+# Free sites by row: those under fillers and under removed cells. Fillers are taken out only where
+# a cell is placed, and fill comes back after routing.
+set rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth] [$box dy]]
+}
+set fillers [dict create]
+set spans [dict create]
+foreach inst [$block getInsts] {
+  if {![is_filler $inst]} continue
+  set box [$inst getBBox]
+  dict lappend fillers [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+foreach {x y x_end} $released {
+  dict lappend spans $y [list $x $x_end]
+}
+
+# Joins touching spans into free runs, sorted by x.
+proc merge_spans {spans} {
+  set runs {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span x x_end
+    if {[llength $runs] && $x <= [lindex $runs end 1]} {
+      lset runs end 1 [expr {max([lindex $runs end 1], $x_end)}]
+    } else {
+      lappend runs [list $x $x_end]
+    }
+  }
+  return $runs
+}
+set free [dict create]
+dict for {y row_spans} $spans {
+  dict set free $y [merge_spans $row_spans]
+}
+set row_ys [lsort -integer [dict keys $free]]
+
+# Takes the free run nearest to (x, y) that holds the cell, removes the fillers there and places
+# the cell on the row's site grid. Returns the distance moved in database units.
+proc place_in_free {inst target_x target_y} {
+  global free fillers rows row_ys fillers_removed
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach y $row_ys {
+    set dy [expr {abs($y - $target_y)}]
+    if {$best ne "" && $dy >= $best_cost} continue
+    lassign [dict get $rows $y] row_x - - site
+    set index 0
+    foreach run [dict get $free $y] {
+      lassign $run x x_end
+      if {$x_end - $x >= $width} {
+        set left [expr {$row_x + (($x - $row_x + $site - 1) / $site) * $site}]
+        set right [expr {$row_x + (($x_end - $width - $row_x) / $site) * $site}]
+        if {$left <= $right} {
+          set place [expr {$row_x + (($target_x - $row_x) / $site) * $site}]
+          set place [expr {min(max($place, $left), $right)}]
+          set cost [expr {abs($place - $target_x) + $dy}]
+          if {$best eq "" || $cost < $best_cost} {
+            set best [list $y $index $place]
+            set best_cost $cost
+          }
+        }
+      }
+      incr index
+    }
+  }
+  if {$best eq ""} { stage_fail "no free site for [$inst getName]" }
+  lassign $best y index place
+  set place_end [expr {$place + $width}]
+  lassign [lindex [dict get $free $y] $index] x x_end
+  set pieces {}
+  if {$place > $x} { lappend pieces [list $x $place] }
+  if {$x_end > $place_end} { lappend pieces [list $place_end $x_end] }
+  dict set free $y [lreplace [dict get $free $y] $index $index {*}$pieces]
+  set kept {}
+  foreach filler [expr {[dict exists $fillers $y] ? [dict get $fillers $y] : {}}] {
+    lassign $filler filler_x filler_end filler_inst
+    if {$filler_end > $place && $filler_x < $place_end} {
+      odb::dbInst_destroy $filler_inst
+      incr fillers_removed
+    } else {
+      lappend kept $filler
+    }
+  }
+  dict set fillers $y $kept
+  $inst setOrient [lindex [dict get $rows $y] 2]
+  $inst setLocation $place $y
+  $inst setPlacementStatus PLACED
+  return $best_cost
+}
+
+# Each new cell goes to the mean place of the placed cells on its nets. Cells that meet only new
+# cells follow in later rounds. Nets of over 40 pins count only in the last round, because their
+# cells spread over the lane.
 proc neighbour_centre {inst placed fanout} {
   set sum_x 0
   set sum_y 0
@@ -196,15 +384,15 @@ proc neighbour_centre {inst placed fanout} {
   list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
 }
 
-set is_new [dict create]
-foreach inst $new_cells { dict set is_new $inst 1 }
+set fillers_removed 0
 set placed [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst isPlaced] && ![dict exists $is_new $inst] && ![is_filler $inst]} {
+  if {[$inst isPlaced] && ![is_filler $inst]} {
     dict set placed $inst [$inst getLocation]
   }
 }
 set waiting $new_cells
+set worst_distance 0
 for {set round 0} {$round < 8 && [llength $waiting]} {incr round} {
   set still {}
   set fanout [expr {$round < 7 ? 40 : 1000000}]
@@ -214,98 +402,43 @@ for {set round 0} {$round < 8 && [llength $waiting]} {incr round} {
       lappend still $inst
       continue
     }
-    $inst setLocation {*}$centre
-    $inst setPlacementStatus PLACED
-    dict set placed $inst $centre
+    set distance [place_in_free $inst {*}$centre]
+    set worst_distance [expr {max($worst_distance, $distance)}]
+    dict set placed $inst [$inst getLocation]
   }
   set waiting $still
 }
 if {[llength $waiting]} {
   stage_fail "[llength $waiting] new cells meet no placed cell, such as [[lindex $waiting 0] getName]"
 }
+puts [format "placement: %d cells placed, %d fillers removed, %.2f um at most from the mean of their neighbours" \
+  [llength $new_cells] $fillers_removed [expr {double($worst_distance) / $dbu}]]
 
-# Room for the new cells: the fillers near each one go, and return after routing.
-proc clear_fillers {cells} {
-  global block dbu
-  set window [expr {round($::env(ECO_FILL_WINDOW) * $dbu)}]
-  set bins [dict create]
-  foreach cell $cells {
-    lassign [$cell getLocation] x y
-    dict lappend bins "[expr {$x / $window}] [expr {$y / $window}]" $x $y
-  }
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![is_filler $inst]} continue
-    lassign [$inst getLocation] x y
-    set bin_x [expr {$x / $window}]
-    set bin_y [expr {$y / $window}]
-    set near 0
-    foreach dx {-1 0 1} {
-      foreach dy {-1 0 1} {
-        set key "[expr {$bin_x + $dx}] [expr {$bin_y + $dy}]"
-        if {![dict exists $bins $key]} continue
-        foreach {cell_x cell_y} [dict get $bins $key] {
-          if {abs($x - $cell_x) < $window && abs($y - $cell_y) < $window} { set near 1 }
-        }
-      }
-    }
-    if {$near} {
-      odb::dbInst_destroy $inst
-      incr removed
-    }
-  }
-  return $removed
-}
-set fillers_removed [clear_fillers $new_cells]
-
-# Legalise only the given cells: the others are locked, then set free again.
-proc legalise_new {new_cells} {
-  global block
-  set movable [dict create]
-  foreach inst $new_cells { dict set movable $inst 1 }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $movable $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement -max_displacement $::env(ECO_PLACE_DISPLACEMENT)
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-legalise_new $new_cells
-puts "placement: $fillers_removed fillers cleared around the new cells"
-
-# Clock: each new flop joins the nearest leaf net of the clk tree with no clock gate above it.
+# Clock: each new flop joins the nearest leaf of the clk tree that no clock gate feeds.
 set clock_port [$block findBTerm clk]
 set ungated {}
 set pending [list [$clock_port getNet]]
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
-  set flops 0
+  set sinks 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match "SDFH*" $master] || [string match "DFF*" $master]} {
-      incr flops
-    } elseif {[string match "BUF*" $master] || [string match "CKBUF*" $master]} {
-      set output [[$inst findITerm Y] getNet]
+    if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      incr sinks
+    } elseif {[pass_kind $inst] eq "0"} {
+      set output [output_net $inst]
       if {$output ne "NULL"} { lappend pending $output }
     }
   }
-  if {$flops} {
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-      lappend ungated $net [[$driver getInst] getLocation]
-    }
+  set driver [$net getFirstOutput]
+  if {$sinks && $driver ne "NULL"} {
+    lappend ungated $net [[$driver getInst] getLocation]
   }
 }
 if {![llength $ungated]} { stage_fail "no ungated leaf of the clk tree" }
 
-set joins [open $build/eco_joins.txt w]
 foreach flop $new_flops {
   lassign [$flop getLocation] flop_x flop_y
   set best ""
@@ -322,14 +455,23 @@ foreach flop $new_flops {
   puts $joins [format "clock %s %s %.1f" [$flop getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 
-# Scan: each new flop goes into the chain after the nearest scan flop on clk.
+# Scan: each new flop goes into the chain after the nearest scan flop on an ungated clk leaf, so
+# that the shift path between them sees little skew, and takes that flop's scan enable net, so
+# that the enable's buffer tree stays as it is.
+proc clock_net_of {inst} {
+  set net [[find_iterm $inst CLK] getNet]
+  expr {$net eq "NULL" ? "" : [$net getName]}
+}
+set ungated_nets [dict create]
+foreach {net location} $ungated {
+  dict set ungated_nets $net 1
+}
 foreach flop $new_flops {
   lassign [$flop getLocation] flop_x flop_y
   set best ""
   foreach inst [$block getInsts] {
-    if {$inst in $new_flops || ![string match "SDFH*" [[$inst getMaster] getName]]} continue
-    set clock [[find_iterm $inst CLK] getNet]
-    if {$clock eq "NULL" || [string match "*apb*" [$clock getName]]} continue
+    if {$inst in $new_flops || ![is_scan_flop $inst]} continue
+    if {![dict exists $ungated_nets [[find_iterm $inst CLK] getNet]]} continue
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -337,44 +479,55 @@ foreach flop $new_flops {
       set best_distance $distance
     }
   }
-  set successor [chain_successor $best]
-  if {$successor eq ""} { stage_fail "scan flop [$best getName] has no chain successor" }
   set output [[find_iterm $best QN] getNet]
+  set successor [chain_successor $output]
+  if {$successor eq ""} { stage_fail "scan flop [$best getName] has no chain successor" }
   [find_iterm $flop SI] connect $output
-  $successor disconnect
-  $successor connect [[find_iterm $flop QN] getNet]
+  [find_iterm $flop SE] connect [[find_iterm $best SE] getNet]
+  set successor_pin [lindex $successor 0]
+  if {$successor_pin eq ""} {
+    set port [$block findBTerm [lindex $successor 1]]
+    $port disconnect
+    $port connect [[find_iterm $flop QN] getNet]
+  } else {
+    $successor_pin disconnect
+    $successor_pin connect [[find_iterm $flop QN] getNet]
+  }
   dict set touched [$output getName] 1
+  dict set touched [[[find_iterm $best SE] getNet] getName] 1
   puts $joins [format "scan %s after %s %.1f" [$flop getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 close $joins
 
-# Chains walked from each scan input, for the chain file and the balance limit
+# Chains walked from each scan input, for the scan check's chain table and the balance limit
 set chain_file [open $build/scan_chains.txt w]
 puts $chain_file "# chain clock length first_flop last_flop"
 set lengths {}
 for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set flops {}
+  set inversions 0
   while {1} {
-    set next ""
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
-      if {[$iterm isInputSignal] && [string match "BUF*" [[[$iterm getInst] getMaster] getName]]} { set buffer [$iterm getInst] }
+    set step [chain_successor $net]
+    if {$step eq ""} {
+      set where [expr {[llength $flops] ? "after [[lindex $flops end] getName]" : "at its scan input"}]
+      stage_fail "scan chain $index stops $where"
     }
-    # The scan inputs reach their first flop through the port buffer.
-    if {$next eq "" && ![llength $flops] && $buffer ne ""} {
-      set net [[$buffer findITerm Y] getNet]
-      continue
+    lassign $step - end step_inversions
+    incr inversions $step_inversions
+    if {[string match "scan_out*" $end]} {
+      if {$end ne "scan_out\[$index\]"} { stage_fail "scan chain $index comes out on $end" }
+      break
     }
-    if {$next eq ""} break
-    lappend flops $next
+    lappend flops $end
+    incr inversions
     if {[llength $flops] > 20000} { stage_fail "scan chain $index does not end" }
-    if {[llength $flops] == 0} { stage_fail "scan chain $index reaches no flop" }
-    set net [[find_iterm $next QN] getNet]
+    set net [[find_iterm $end QN] getNet]
   }
-  set clock [expr {[string match "*apb*" [[[find_iterm [lindex $flops 0] CLK] getNet] getName]] ? "apb_pclk" : "clk"}]
+  if {![llength $flops]} { stage_fail "scan chain $index holds no flop" }
+  set clock [expr {[string match "*apb*" [clock_net_of [lindex $flops 0]]] ? "apb_pclk" : "clk"}]
   puts $chain_file "$index $clock [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
+  puts "scan chain $index: $clock, [llength $flops] flops, $inversions inversions"
   if {$clock eq "clk"} { lappend lengths [llength $flops] }
 }
 close $chain_file
@@ -385,63 +538,249 @@ if {100.0 * ($longest - $shortest) / $longest > $::env(SCAN_BALANCE_PCT)} {
 }
 puts "scan: clk chains $shortest to $longest flops"
 
-# Repair where the change touched timing, at SS and FF as in the base flow
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set changed_cells {}
-foreach inst [$block getInsts] {
-  if {[is_filler $inst]} continue
-  set name [$inst getName]
-  if {![dict exists $base_places $name] || [lindex [dict get $base_places $name] 3] ne [[$inst getMaster] getName]} {
-    lappend changed_cells $inst
+# Legalisation moves only the cells that are not locked, and fillers stay put too.
+proc legalise {} {
+  global block
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [is_filler $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement -max_displacement $::env(ECO_PLACE_DISPLACEMENT)
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+legalise
+
+# The legaliser leaves placement estimates on every net, so the base's extracted wires are read
+# again, from copies without the touched nets: their old wires no longer reach their pins, and
+# they keep the estimates.
+proc filter_spef {source target skipped} {
+  set names [dict create]
+  foreach name $skipped {
+    dict set names [string map {\\ {}} $name] 1
+  }
+  set in [open $source r]
+  set out [open $target w]
+  set dropped [dict create]
+  set section ""
+  set skip 0
+  while {[gets $in line] >= 0} {
+    if {[string index $line 0] eq "*"} {
+      set word [lindex [split $line " "] 0]
+      switch -- $word {
+        *NAME_MAP - *PORTS - *POWER_NETS - *GROUND_NETS { set section $word }
+        *D_NET {
+          set section ""
+          set net [lindex [split $line " "] 1]
+          set skip [expr {[dict exists $dropped $net] || [dict exists $names [string map {\\ {}} $net]]}]
+        }
+        *END {
+          if {$skip} {
+            set skip 0
+            continue
+          }
+        }
+        default {
+          if {$section eq "*NAME_MAP" && [string is digit [string range $word 1 end]]} {
+            set name [string map {\\ {}} [string range $line [string length $word]+1 end]]
+            if {[dict exists $names $name]} { dict set dropped $word 1 }
+          }
+        }
+      }
+    }
+    if {!$skip} { puts $out $line }
+  }
+  close $in
+  close $out
+}
+foreach corner {slow fast} {
+  filter_spef $base/6_final_$corner.spef $build/eco_base_$corner.spef [dict keys $touched]
+  read_spef -corner $corner $build/eco_base_$corner.spef
+}
+file delete $build/eco_patched.txt
+timing_summary $build/eco_patched.txt func
+puts [exec cat $build/eco_patched.txt]
+
+# Repair at SS and FF as in the base flow, but only near the change: every other cell and net is
+# dont_touch for the repair.
+set near_nets $touched
+set frontier [dict keys $touched]
+set near_cells [dict create]
+for {set level 0} {$level < 2} {incr level} {
+  set next {}
+  foreach name $frontier {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $near_cells $inst]} continue
+      dict set near_cells $inst 1
+      foreach other [$inst getITerms] {
+        set other_net [$other getNet]
+        if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} continue
+        if {![dict exists $near_nets [$other_net getName]]} {
+          dict set near_nets [$other_net getName] 1
+          lappend next [$other_net getName]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+set pins_before [dict create]
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[dict exists $near_nets [$net getName]]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  } elseif {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
   }
 }
-incr fillers_removed [clear_fillers $changed_cells]
-legalise_new $changed_cells
+foreach inst [$block getInsts] {
+  if {[dict exists $near_cells $inst] || [is_filler $inst] || [$inst isDoNotTouch]} continue
+  $inst setDoNotTouch 1
+  lappend held $inst
+}
+puts "repair: [dict size $near_cells] cells and [dict size $near_nets] nets near the change"
 
-# Nets to route again: those whose pins changed, and those of every new, moved or resized cell
+# Repair moves no placed cell, takes out no buffer and leaves the clock tree, because every start
+# cell must keep its place.
+set repair_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set repair_masters $inst [[$inst getMaster] getName]
+}
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves -skip_buffer_removal \
+  -skip_last_gasp -skip_pin_swap -skip_remap -skip_placing_again
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_cell_moves -skip_placing_again
+foreach object $held {
+  $object setDoNotTouch 0
+}
+
+set repair_added {}
+set repair_resized {}
+foreach inst [$block getInsts] {
+  if {![dict exists $repair_masters $inst]} {
+    lappend repair_added $inst
+  } elseif {[dict get $repair_masters $inst] ne [[$inst getMaster] getName]} {
+    lappend repair_resized $inst
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  } elseif {![dict exists $pins_before $name] && ![dict exists $near_nets $name] && [$net getSigType] ni {POWER GROUND}} {
+    if {[llength [$net getITerms]] && [$net getWire] eq "NULL"} { dict set touched $name 1 }
+  }
+}
+puts "repair: [llength $repair_added] cells added, [llength $repair_resized] resized"
+
+# Room for the repair's cells: a resized cell stays where it stood if the sites beside it are
+# free, and a new buffer takes the free sites nearest to where the repair put it.
+proc free_add {y x x_end} {
+  global free
+  dict set free $y [merge_spans [concat [dict get $free $y] [list [list $x $x_end]]]]
+}
+foreach inst $repair_resized {
+  lassign [dict get $base_places [$inst getName]] x y - master
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  free_add $y $x [expr {$x + [[$db findMaster $master] getWidth]}]
+  place_in_free $inst $x $y
+}
+foreach inst $repair_added {
+  lassign [$inst getLocation] x y
+  place_in_free $inst $x $y
+}
+legalise
+foreach inst $locked {
+  if {![catch {$inst getName}] && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# Counts against the start, and the nets to route again: those whose pins changed, and every net
+# of a new, moved or resized cell
 set counts [dict create cells_added 0 cells_removed 0 cells_resized 0 cells_moved 0 nets_rerouted 0]
 set present [dict create]
+set moved_cells {}
 foreach inst [$block getInsts] {
   if {[is_filler $inst]} continue
   set name [$inst getName]
   dict set present $name 1
-  set moved 0
   if {![dict exists $base_places $name]} {
     dict incr counts cells_added
-    set moved 1
-  } else {
-    lassign [dict get $base_places $name] x y orient master
-    if {[[$inst getMaster] getName] ne $master} {
-      dict incr counts cells_resized
-      set moved 1
-    }
-    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
-      dict incr counts cells_moved
-      set moved 1
-    }
+    touch_pins $inst
+    continue
   }
-  if {$moved} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
-    }
+  lassign [dict get $base_places $name] x y orient master
+  set changed 0
+  if {[[$inst getMaster] getName] ne $master} {
+    dict incr counts cells_resized
+    set changed 1
   }
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+    dict incr counts cells_moved
+    lappend moved_cells $name
+    set changed 1
+  }
+  if {$changed} { touch_pins $inst }
 }
 dict for {name place} $base_places {
   if {![dict exists $present $name]} { dict incr counts cells_removed }
 }
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  dict incr counts nets_rerouted
+dict set counts fillers_removed $fillers_removed
+dict set counts repair_added [llength $repair_added]
+dict set counts repair_resized [llength $repair_resized]
+set joins [open $build/eco_joins.txt a]
+foreach name $moved_cells {
+  puts $joins "moved $name"
 }
+close $joins
+
+set summary [open $build/eco_counts.txt w]
+dict for {key value} $counts {
+  puts $summary "$key $value"
+}
+close $summary
+puts [exec cat $build/eco_counts.txt]
+set changed [expr {[dict get $counts cells_added] + [dict get $counts cells_moved]}]
+if {$changed > $::env(ECO_CELL_LIMIT)} {
+  stage_fail "$changed cells added or moved, over the limit of $::env(ECO_CELL_LIMIT)"
+}
+
+# Incremental route of the touched nets
+proc unroute {names} {
+  global block
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+unroute [dict keys $touched]
 global_route -end_incremental
+
+# Nets with pins to join and no wire, before and after the detailed route
+proc unrouted_nets {} {
+  global block
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend names [$net getName] }
+  }
+  return $names
+}
+dict set counts nets_rerouted [llength [unrouted_nets]]
 
 detailed_route -output_drc $build/6_final_drc.rpt \
   -bottom_routing_layer $::env(ROUTE_MIN_LAYER) -top_routing_layer $::env(ROUTE_MAX_LAYER) -verbose 1
@@ -449,21 +788,44 @@ set router_violations 0
 if {[file exists $build/6_final_drc.rpt]} {
   set router_violations [llength [regexp -all -inline -line {^violation type} [exec cat $build/6_final_drc.rpt]]]
 }
+dict set counts router_violations $router_violations
+set open_nets [unrouted_nets]
+if {[llength $open_nets]} {
+  stage_fail "[llength $open_nets] nets have no wire after the route, such as [lindex $open_nets 0]"
+}
+
+# The kit states no antenna rules, so any finding stops the stage, as in the base flow.
 set antenna_violations [check_antennas -report_file $build/6_final_antenna.rpt]
+dict set counts antenna_violations $antenna_violations
+if {$antenna_violations} {
+  stage_fail "$antenna_violations antenna violations after the ECO route"
+}
 
 # Fill the sites that the patch left free
 filler_placement -prefix FILLER_ECO_ $::env(FILL_CELLS)
 global_connect
 check_placement
+set faults 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $wanted} {
+      puts "FAIL [$inst getName]/[[$iterm getMTerm] getName] is not on $wanted"
+      incr faults
+    }
+  }
+}
+if {$faults} {
+  stage_fail "$faults unconnected supplies"
+}
 
-# Counts
+# Counts, with the route's figures
 set summary [open $build/eco_counts.txt w]
 dict for {key value} $counts {
   puts $summary "$key $value"
 }
-puts $summary "fillers_removed $fillers_removed"
-puts $summary "router_violations $router_violations"
-puts $summary "antenna_violations $antenna_violations"
 close $summary
 puts [exec cat $build/eco_counts.txt]
 
@@ -483,13 +845,8 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner fast > $build/6_final_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_final_electrical.txt
 set summary [open $build/6_final_summary.txt a]
-puts $summary "decode_loop slow setup wns_ps [decode_loop_slack]"
+puts $summary [decode_loop_slack]
 puts $summary [format "port_register_offset_ps %.1f" $port_offset]
 close $summary
 shift_summary $build/6_final_summary.txt
 puts [exec cat $build/6_final_summary.txt]
-
-set changed [expr {[dict get $counts cells_added] + [dict get $counts cells_moved]}]
-if {$changed > $::env(ECO_CELL_LIMIT)} {
-  stage_fail "$changed cells added or moved, over the limit of $::env(ECO_CELL_LIMIT)"
-}
