@@ -254,6 +254,7 @@ foreach words [patch_lines unflop] {
 }
 foreach words [patch_lines remove] {
   set inst [find_instance [lindex $words 1]]
+  puts $joins "removed [$inst getName]"
   touch_pins $inst
   release $inst
   odb::dbInst_destroy $inst
@@ -266,6 +267,20 @@ foreach words [patch_lines unnet] {
   }
   dict unset touched [$net getName]
   odb::dbNet_destroy $net
+}
+# Every touched net must still have a driver for its loads.
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set drivers 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { incr drivers } elseif {[$iterm isInputSignal]} { incr loads }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { incr drivers }
+  }
+  if {$loads && $drivers != 1} { stage_fail "net $name has $loads loads and $drivers drivers after the patch" }
 }
 puts "patch: [llength $new_cells] cells created, [llength $new_flops] of them flops, [llength $removed_flops] flops removed"
 

@@ -73,13 +73,16 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "word addresses; transfers are taken on psel, so penable is redundant for this slave"
 
-# The ECO keeps the base's pins, outline, clock tree and placement. The new loaded flops are new
-# sinks on an ungated leaf of the clk tree, and the patch's cells are added where fillers stood.
+# The ECO keeps the base's pins, outline, clock tree and placement. The new loaded flags are new
+# sinks on ungated clk leaves, beside their table ports. The loader's two own_lane flops and the
+# gates that the patch sweeps with them (the removed lines of build/dcmp_eco/eco_joins.txt) are
+# the removed start cells. The patch's gates and the repair's buffers go on free sites, and no
+# start cell moves.
 [frozen]
 start = "build/dcmp/6_final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["g_lane*.u_table_port.loaded*"]
-reason = "the loaded flags are the ECO's new registers, each a new sink on an ungated clk leaf"
+except = ["g_lane*.u_table_port.loaded*", "u_loader.own_lane*", "_073923_", "_073924_"]
+reason = "the loaded flags are the ECO's new registers, each a new sink on an ungated clk leaf; the own_lane flops and their next-state gates are logic that the ECO removes"
 
 # At most 400 cells added or moved by the ECO
 [[goal]]
