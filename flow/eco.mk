@@ -19,6 +19,9 @@ export ECO_PATCH_FILE ?= $(ECO_BUILD)/eco_patch.txt
 # Legaliser's reach in um, for cells that found no free site of their own
 export ECO_PLACE_DISPLACEMENT ?= 10
 
+# Rounds of repair and route, the first on the base's parasitics
+export ECO_REPAIR_ROUNDS ?= 3
+
 # Cells added and moved, at most
 export ECO_CELL_LIMIT ?= 400
 
@@ -59,7 +62,7 @@ eco-patch: $(ECO_BUILD)/eco_patch.txt
 # The patch on the routed database: placement, clock and scan joins, repair, routing, fill
 
 eco_settings = $(final_settings) TAP_CELL=$(TAP_CELL) \
-  ECO_PLACE_DISPLACEMENT=$(ECO_PLACE_DISPLACEMENT) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) SCAN_BALANCE_PCT=$(SCAN_BALANCE_PCT)
+  ECO_PLACE_DISPLACEMENT=$(ECO_PLACE_DISPLACEMENT) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) SCAN_BALANCE_PCT=$(SCAN_BALANCE_PCT)
 
 $(ECO_BUILD)/eco.key: FORCE $(ECO_PATCH_FILE)
 	@$(PYTHON) flow/stamp.py $@ $(ECO_PATCH_FILE) $(BASE_BUILD)/6_final.odb \

@@ -9,12 +9,8 @@ read_constraints $::env(SDC_FUNC)
 stage_settings
 set_thread_count $::env(THREADS)
 
-proc read_base_parasitics {} {
-  global base
-  read_spef -corner slow $base/6_final_slow.spef
-  read_spef -corner fast $base/6_final_fast.spef
-}
-read_base_parasitics
+read_spef -corner slow $base/6_final_slow.spef
+read_spef -corner fast $base/6_final_fast.spef
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -52,7 +48,7 @@ foreach inst [$block getInsts] {
   dict set base_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [$inst getName]
   }
 }
 
@@ -289,7 +285,7 @@ puts "patch: [llength $new_cells] cells created, [llength $new_flops] of them fl
 set rows [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  dict set rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth] [$box dy]]
+  dict set rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
 }
 set fillers [dict create]
 set spans [dict create]
@@ -621,171 +617,129 @@ file delete $build/eco_patched.txt
 timing_summary $build/eco_patched.txt func
 puts [exec cat $build/eco_patched.txt]
 
-# Repair at SS and FF as in the base flow, but only near the change: every other cell and net is
-# dont_touch for the repair.
-set near_nets $touched
-set frontier [dict keys $touched]
-set near_cells [dict create]
-for {set level 0} {$level < 2} {incr level} {
-  set next {}
-  foreach name $frontier {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[dict exists $near_cells $inst]} continue
-      dict set near_cells $inst 1
-      foreach other [$inst getITerms] {
-        set other_net [$other getNet]
-        if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} continue
-        if {![dict exists $near_nets [$other_net getName]]} {
-          dict set near_nets [$other_net getName] 1
-          lappend next [$other_net getName]
-        }
-      }
-    }
-  }
-  set frontier $next
-}
-
+# Repair at SS and FF as in the base flow, but only near the change: every cell and net more than
+# two steps from a touched net is dont_touch for the repair. The repair moves no placed cell,
+# takes out no buffer and leaves the clock tree, because every start cell must keep its place.
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
-set pins_before [dict create]
-set held {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[dict exists $near_nets [$net getName]]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  } elseif {![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
-foreach inst [$block getInsts] {
-  if {[dict exists $near_cells $inst] || [is_filler $inst] || [$inst isDoNotTouch]} continue
-  $inst setDoNotTouch 1
-  lappend held $inst
-}
-puts "repair: [dict size $near_cells] cells and [dict size $near_nets] nets near the change"
 
-# Repair moves no placed cell, takes out no buffer and leaves the clock tree, because every start
-# cell must keep its place.
-set repair_masters [dict create]
-foreach inst [$block getInsts] {
-  dict set repair_masters $inst [[$inst getMaster] getName]
-}
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves -skip_buffer_removal \
-  -skip_last_gasp -skip_pin_swap -skip_remap -skip_placing_again
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_cell_moves -skip_placing_again
-foreach object $held {
-  $object setDoNotTouch 0
-}
-
-set repair_added {}
-set repair_resized {}
-foreach inst [$block getInsts] {
-  if {![dict exists $repair_masters $inst]} {
-    lappend repair_added $inst
-  } elseif {[dict get $repair_masters $inst] ne [[$inst getMaster] getName]} {
-    lappend repair_resized $inst
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set touched $name 1
-  } elseif {![dict exists $pins_before $name] && ![dict exists $near_nets $name] && [$net getSigType] ni {POWER GROUND}} {
-    if {[llength [$net getITerms]] && [$net getWire] eq "NULL"} { dict set touched $name 1 }
-  }
-}
-puts "repair: [llength $repair_added] cells added, [llength $repair_resized] resized"
-
-# Room for the repair's cells: a resized cell stays where it stood if the sites beside it are
-# free, and a new buffer takes the free sites nearest to where the repair put it.
 proc free_add {y x x_end} {
-  global free
-  dict set free $y [merge_spans [concat [dict get $free $y] [list [list $x $x_end]]]]
-}
-foreach inst $repair_resized {
-  lassign [dict get $base_places [$inst getName]] x y - master
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-  free_add $y $x [expr {$x + [[$db findMaster $master] getWidth]}]
-  place_in_free $inst $x $y
-}
-foreach inst $repair_added {
-  lassign [$inst getLocation] x y
-  place_in_free $inst $x $y
-}
-legalise
-foreach inst $locked {
-  if {![catch {$inst getName}] && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  global free row_ys
+  set runs [expr {[dict exists $free $y] ? [dict get $free $y] : {}}]
+  dict set free $y [merge_spans [concat $runs [list [list $x $x_end]]]]
+  set row_ys [lsort -integer [dict keys $free]]
 }
 
-# Counts against the start, and the nets to route again: those whose pins changed, and every net
-# of a new, moved or resized cell
-set counts [dict create cells_added 0 cells_removed 0 cells_resized 0 cells_moved 0 nets_rerouted 0]
-set present [dict create]
-set moved_cells {}
-foreach inst [$block getInsts] {
-  if {[is_filler $inst]} continue
-  set name [$inst getName]
-  dict set present $name 1
-  if {![dict exists $base_places $name]} {
-    dict incr counts cells_added
-    touch_pins $inst
-    continue
+proc repair_near {} {
+  global block db touched round_touched base_places repair_added repair_resized
+  set near_nets $touched
+  set frontier [dict keys $touched]
+  set near_cells [dict create]
+  for {set level 0} {$level < 2} {incr level} {
+    set next {}
+    foreach name $frontier {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $near_cells $inst]} continue
+        dict set near_cells $inst 1
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} continue
+          if {![dict exists $near_nets [$other_net getName]]} {
+            dict set near_nets [$other_net getName] 1
+            lappend next [$other_net getName]
+          }
+        }
+      }
+    }
+    set frontier $next
   }
-  lassign [dict get $base_places $name] x y orient master
-  set changed 0
-  if {[[$inst getMaster] getName] ne $master} {
-    dict incr counts cells_resized
-    set changed 1
-  }
-  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
-    dict incr counts cells_moved
-    lappend moved_cells $name
-    set changed 1
-  }
-  if {$changed} { touch_pins $inst }
-}
-dict for {name place} $base_places {
-  if {![dict exists $present $name]} { dict incr counts cells_removed }
-}
-dict set counts fillers_removed $fillers_removed
-dict set counts repair_added [llength $repair_added]
-dict set counts repair_resized [llength $repair_resized]
-set joins [open $build/eco_joins.txt a]
-foreach name $moved_cells {
-  puts $joins "moved $name"
-}
-close $joins
 
-set summary [open $build/eco_counts.txt w]
-dict for {key value} $counts {
-  puts $summary "$key $value"
-}
-close $summary
-puts [exec cat $build/eco_counts.txt]
-set changed [expr {[dict get $counts cells_added] + [dict get $counts cells_moved]}]
-if {$changed > $::env(ECO_CELL_LIMIT)} {
-  stage_fail "$changed cells added or moved, over the limit of $::env(ECO_CELL_LIMIT)"
-}
+  set pins_before [dict create]
+  set known [dict create]
+  set held {}
+  foreach net [$block getNets] {
+    dict set known [$net getName] 1
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $near_nets [$net getName]]} {
+      dict set pins_before [$net getName] [net_pins $net]
+    } elseif {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters $inst [[$inst getMaster] getName]
+    if {[dict exists $near_cells $inst] || [is_filler $inst] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+  puts "repair: [dict size $near_cells] cells and [dict size $near_nets] nets near the change"
 
-# Incremental route of the touched nets
-proc unroute {names} {
-  global block
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves -skip_buffer_removal \
+    -skip_last_gasp -skip_pin_swap -skip_remap -skip_placing_again
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_cell_moves -skip_placing_again
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+
+  set added {}
+  set resized {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $masters $inst]} {
+      lappend added $inst
+    } elseif {[dict get $masters $inst] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set new_net [expr {![dict exists $known $name]}]
+    if {$new_net || ([dict exists $pins_before $name] && [dict get $pins_before $name] ne [net_pins $net])} {
+      dict set touched $name 1
+      dict set round_touched $name 1
+    }
+  }
+  puts "repair: [llength $added] cells added, [llength $resized] resized"
+  lappend repair_added {*}$added
+  lappend repair_resized {*}$resized
+
+  # A resized cell stays where it stood if the sites beside it are free, and a new buffer takes the
+  # free sites nearest to where the repair put it.
+  foreach inst $resized {
+    if {[dict exists $base_places [$inst getName]]} {
+      lassign [dict get $base_places [$inst getName]] x y - master
+    } else {
+      lassign [$inst getLocation] x y
+      set master [dict get $masters $inst]
+    }
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    free_add $y $x [expr {$x + [[$db findMaster $master] getWidth]}]
+    place_in_free $inst $x $y
+  }
+  foreach inst $added {
+    lassign [$inst getLocation] x y
+    place_in_free $inst $x $y
+  }
+  legalise
+  foreach inst [concat $added $resized] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+        dict set round_touched [$net getName] 1
+      }
+    }
   }
 }
-unroute [dict keys $touched]
-global_route -end_incremental
 
-# Nets with pins to join and no wire, before and after the detailed route
+# Nets with pins to join and no wire
 proc unrouted_nets {} {
   global block
   set names {}
@@ -795,26 +749,109 @@ proc unrouted_nets {} {
   }
   return $names
 }
-dict set counts nets_rerouted [llength [unrouted_nets]]
 
-detailed_route -output_drc $build/6_final_drc.rpt \
-  -bottom_routing_layer $::env(ROUTE_MIN_LAYER) -top_routing_layer $::env(ROUTE_MAX_LAYER) -verbose 1
-set router_violations 0
-if {[file exists $build/6_final_drc.rpt]} {
-  set router_violations [llength [regexp -all -inline -line {^violation type} [exec cat $build/6_final_drc.rpt]]]
+# Incremental route of the nets touched in the round, which ends the global router's session
+proc route_round {round} {
+  global block build rerouted
+  foreach name [dict keys $::round_touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  foreach name [unrouted_nets] {
+    dict set rerouted $name 1
+  }
+
+  detailed_route -output_drc $build/6_final_drc.rpt \
+    -bottom_routing_layer $::env(ROUTE_MIN_LAYER) -top_routing_layer $::env(ROUTE_MAX_LAYER) -verbose 1
+  set violations 0
+  if {[file exists $build/6_final_drc.rpt]} {
+    set violations [llength [regexp -all -inline -line {^violation type} [exec cat $build/6_final_drc.rpt]]]
+  }
+  set open_nets [unrouted_nets]
+  if {[llength $open_nets]} {
+    stage_fail "round $round: [llength $open_nets] nets have no wire after the route, such as [lindex $open_nets 0]"
+  }
+  return $violations
 }
-dict set counts router_violations $router_violations
-set open_nets [unrouted_nets]
-if {[llength $open_nets]} {
-  stage_fail "[llength $open_nets] nets have no wire after the route, such as [lindex $open_nets 0]"
+
+# Rounds of repair and route. The first works on the base's extracted wires, the later ones on the
+# ECO's own, and a round follows only while setup, hold or a slew, load or fanout limit fails.
+set repair_added {}
+set repair_resized {}
+set rerouted [dict create]
+set round_touched $touched
+for {set round 1} {1} {incr round} {
+  repair_near
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  set router_violations [route_round $round]
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $build/eco_round.spef
+  read_spef -corner slow $build/eco_round.spef
+  read_spef -corner fast $build/eco_round.spef
+  file delete $build/eco_round_$round.txt
+  timing_summary $build/eco_round_$round.txt func
+  with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set setup [sta::worst_slack_scene [sta::find_scene slow] max]
+  set hold [sta::worst_slack_scene [sta::find_scene fast] min]
+  set limits_met [expr {![string match "*VIOLATED*" $limits]}]
+  puts "round $round: [exec cat $build/eco_round_$round.txt]"
+  puts "round $round: limits [expr {$limits_met ? "met" : "broken"}], $router_violations router violations"
+  if {($setup >= 0 && $hold >= 0 && $limits_met) || $round == $::env(ECO_REPAIR_ROUNDS)} break
+
+  set round_touched [dict create]
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  global_route -start_incremental
 }
 
 # The kit states no antenna rules, so any finding stops the stage, as in the base flow.
 set antenna_violations [check_antennas -report_file $build/6_final_antenna.rpt]
-dict set counts antenna_violations $antenna_violations
 if {$antenna_violations} {
   stage_fail "$antenna_violations antenna violations after the ECO route"
 }
+
+# Counts against the start
+set counts [dict create cells_added 0 cells_removed 0 cells_resized 0 cells_moved 0]
+set present [dict create]
+set moved_cells {}
+foreach inst [$block getInsts] {
+  if {[is_filler $inst]} continue
+  set name [$inst getName]
+  dict set present $name 1
+  if {![dict exists $base_places $name]} {
+    dict incr counts cells_added
+    continue
+  }
+  lassign [dict get $base_places $name] x y orient master
+  if {[[$inst getMaster] getName] ne $master} { dict incr counts cells_resized }
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+    dict incr counts cells_moved
+    lappend moved_cells $name
+  }
+}
+dict for {name place} $base_places {
+  if {![dict exists $present $name]} { dict incr counts cells_removed }
+}
+dict set counts nets_rerouted [dict size $rerouted]
+dict set counts repair_rounds $round
+dict set counts repair_added [llength $repair_added]
+dict set counts repair_resized [llength $repair_resized]
+dict set counts fillers_removed $fillers_removed
+dict set counts router_violations $router_violations
+dict set counts antenna_violations $antenna_violations
+set joins [open $build/eco_joins.txt a]
+foreach name $moved_cells {
+  puts $joins "moved $name"
+}
+close $joins
 
 # Fill the sites that the patch left free
 filler_placement -prefix FILLER_ECO_ $::env(FILL_CELLS)
@@ -836,13 +873,17 @@ if {$faults} {
   stage_fail "$faults unconnected supplies"
 }
 
-# Counts, with the route's figures
+# Counts, and the limit on cells added or moved
 set summary [open $build/eco_counts.txt w]
 dict for {key value} $counts {
   puts $summary "$key $value"
 }
 close $summary
 puts [exec cat $build/eco_counts.txt]
+set changed [expr {[dict get $counts cells_added] + [dict get $counts cells_moved]}]
+if {$changed > $::env(ECO_CELL_LIMIT)} {
+  stage_fail "$changed cells added or moved, over the limit of $::env(ECO_CELL_LIMIT)"
+}
 
 # Final database, DEF, netlist and parasitics, as the base flow writes them
 write_stage 6_final
