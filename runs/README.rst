@@ -18,4 +18,5 @@ full sign-off, S = 178.2 um      25645df    sign-off  40.7     0      7.3      4
 route, S = 191.16 um             6541b43    route     49.3     0      8.5      20        0     9,185      ``rtl_freeze.rst``
 full sign-off, S = 191.16 um     6541b43    sign-off  56.9     0      7.9      20        0     9,044      ``signoff_pass.rst``
 ECO RTL, directed simulation     d931949    RTL                                                           ``eco_rtl.rst``
+ECO layout, stand-in patch       a3a78ab    ECO route 29.9     0      5.2                0     9,010      ``eco.rst``
 ================================ ========== ========= ======== ====== ======== ========= ===== ========== ======================
