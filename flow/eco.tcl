@@ -193,13 +193,14 @@ foreach words [patch_lines cell] {
   if {$inst eq "NULL"} { stage_fail "could not create $name of $master" }
   lappend new_cells $inst
 }
+# A plain flop of the patch becomes the scan flop of the same drive and Vt, as in the scan swap.
 foreach words [patch_lines flop] {
   lassign $words - name master data output
+  regsub {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} $master {SDFHx\1_ASAP7_75t_\2} master
   set master_cell [$db findMaster $master]
-  if {$master_cell eq "NULL" || ![is_scan_flop [odb::dbInst_create $block $master_cell [database_name $name]]]} {
-    stage_fail "flop $name of $master is no scan flop"
-  }
-  set inst [find_instance $name]
+  if {$master_cell eq "NULL"} { stage_fail "no master $master for flop $name" }
+  set inst [odb::dbInst_create $block $master_cell [database_name $name]]
+  if {$inst eq "NULL" || ![is_scan_flop $inst]} { stage_fail "flop $name of $master is no scan flop" }
   [find_iterm $inst D] connect [find_net $data]
   [find_iterm $inst QN] connect [find_net $output]
   lappend new_cells $inst
