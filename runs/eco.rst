@@ -100,8 +100,11 @@ gates swept. It is not the ECO's function and is not proved against anything: it
 every kind of patch line beside the table ports and the loader.
 
 ``make eco ECO_PATCH_FILE=build/standin/small_patch.txt THREADS=4`` at commit a3a78ab then
-gave these figures (``make eco-gds`` wrote the GDS, 256 cells). Two runs gave the same counts
-and slacks.
+gave these figures (``make eco-gds`` wrote the GDS, 256 cells). The run was repeated at the
+next commit, and once with the stand-in's flops given as plain ``DFFHQNx1`` flops, which the
+stage swaps to ``SDFHx1``. All three wrote the same DEF and netlist, byte for byte. The DEF
+keeps the router's patches through the extraction inside the rounds (76,270 rectangles, against
+76,242 in the base's final DEF).
 
 ============================= ============= ================= ============ ============
 figure                        base          patched, placed   round 1      round 2
