@@ -13,6 +13,12 @@ synth_command = $(SYNTH_EXE) --run-record $(1)/synth.run.json tools/synth.tcl \
 # Layout stage: $(1) stage script, $(2) log file.
 layout_command = $(LAYOUT_EXE) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1)
 
+# Repair options of the ECO stage. laypnr's repair moves placed cells, places a crowded die
+# again and rebuilds cones of logic unless told not to, and every start cell must keep its place.
+# OpenROAD's repair does none of these, so with openroad both lists are empty.
+export ECO_SETUP_REPAIR_ARGS ?= -skip_cell_moves -skip_placing_again -skip_remap
+export ECO_HOLD_REPAIR_ARGS ?= -skip_cell_moves -skip_placing_again
+
 # Testbench build outside sign-off: $(1) build folder, $(2) defines, $(3) sources
 bench_build_command = $(SIM_EXE) verilate --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
   --top-module dcmp_tb $(2) -Mdir $(1) -o dcmp_tb $(3)
