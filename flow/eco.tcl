@@ -682,9 +682,9 @@ proc repair_near {} {
   puts "repair: [dict size $near_cells] cells and [dict size $near_nets] nets near the change"
 
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves -skip_buffer_removal \
-    -skip_last_gasp -skip_pin_swap -skip_remap -skip_placing_again
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_cell_moves -skip_placing_again
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -skip_last_gasp \
+    -skip_pin_swap {*}$::env(ECO_SETUP_REPAIR_ARGS)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(ECO_HOLD_REPAIR_ARGS)
   foreach object $held {
     $object setDoNotTouch 0
   }
