@@ -100,9 +100,9 @@ gates swept. It is not the ECO's function and is not proved against anything: it
 every kind of patch line beside the table ports and the loader.
 
 ``make eco ECO_PATCH_FILE=build/standin/small_patch.txt THREADS=4`` at commit a3a78ab then
-gave these figures (``make eco-gds`` wrote the GDS, 256 cells). The run was repeated at the
-next commit, and once with the stand-in's flops given as plain ``DFFHQNx1`` flops, which the
-stage swaps to ``SDFHx1``. All three wrote the same DEF and netlist, byte for byte. The DEF
+gave these figures (``make eco-gds`` wrote the GDS, 256 cells). The run was repeated at
+commits 5bcaad9 and 16a6e2d, and once with the stand-in's flops given as plain ``DFFHQNx1`` flops, which the
+stage swaps to ``SDFHx1``. All four wrote the same DEF and netlist, byte for byte. The DEF
 keeps the router's patches through the extraction inside the rounds (76,270 rectangles, against
 76,242 in the base's final DEF).
 
@@ -137,7 +137,7 @@ antenna violations            0
 
 The net count is of nets without wire before each detailed route. It is larger than the
 patch needs, because hold repair removes the wires of 130 to 170 nets near the change whose pins
-do not change (GRT-1347), and the router then wires them again.
+do not change, and the router then wires them again.
 
 Faults found on the way
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -145,7 +145,7 @@ Faults found on the way
 * The chain walk followed only ``BUF*`` cells. ``scan_in[1]`` reaches its first flop through an
   inverter pair (``rebuffer1192``, ``rebuffer1193``) and ``scan_out[0]`` is driven by a hold cell
   (``output616``, HB1xp67), so the walk now goes by the Liberty function.
-* The legaliser switches every net to placement estimates (DPL-0062). Reading the base's SPEF
+* The legaliser switches every net to placement estimates. Reading the base's SPEF
   again put the old wires back on the touched nets too, whose pins they no longer reach, so those
   nets are now left out of the copies that are read.
 * Clearing fillers in a 2 um window removed 80,771 of them for the 4,049-cell patch. Free runs
@@ -209,8 +209,8 @@ run fails because the input buffer model stops on a read and a write of one word
 during shift. The base netlist fails the same way, so this is not from the ECO.
 
 Not run on the stand-in: equivalence (``make equiv-eco``), the four-state reset simulation and
-the sign-off groups other than those above. The ``DRT-1231`` case that the router can meet on an
-ECO did not occur, so the stage has no retry for it.
+the sign-off groups other than those above. The router can stop on an ECO at a pin without access
+point, on nets that were not touched. That did not occur, so the stage has no retry for it.
 
 What is open
 ------------
