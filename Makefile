@@ -227,6 +227,7 @@ clean:
 	rm -rf $(BUILD)
 
 include flow/backend.mk
+include flow/eco.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include flow/handoff.mk
