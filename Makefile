@@ -184,9 +184,9 @@ bench-lanes3:
 # ---------------------------------------------------------------------------
 # Continuous integration: the README's test command
 
-CI_STEPS ?= ci-model ci-cases ci-signoff bench-lanes3 ci-flow ci-pins early equiv
+CI_STEPS ?= ci-model ci-cases ci-signoff ci-signoff-eco bench-lanes3 ci-flow ci-pins early equiv
 
-.PHONY: ci ci-model ci-cases ci-signoff
+.PHONY: ci ci-model ci-cases ci-signoff ci-signoff-eco
 
 ci:
 	@passed=0; failed=0; \
@@ -210,17 +210,34 @@ ci-cases:
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
+# The ECO revision's RTL is the patched copy that make eco-rtl writes.
+ci-signoff-eco: eco-rtl
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco
+
 # ---------------------------------------------------------------------------
-# Sign-off: the whole block from its sources to GDS, then the sign-off command and the
-# project's own checks. The sign-off run comes first and the checks run even when it fails,
-# so that every miss is known; the target fails if either does.
+# Sign-off: both revisions from their sources to GDS (the base, then the ECO on the base's
+# routed database), the sign-off command on each, and the project's own checks on each. The
+# two sign-off runs go side by side on half the cores each. Every run and check goes ahead
+# even when another fails, so that every miss is known, and the target fails if any does.
+# SIGNOFF_FLAGS=--record writes the figures of both runs into runs/signoff.csv.
 
 .PHONY: signoff
 
-signoff: gds
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/dcmp || status=1; \
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 7
+ECO_CHECKS ?= build/checks_eco
+
+signoff: gds eco-gds
+	@status=0; mkdir -p build/signoff; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dcmp \
+	  > build/signoff/dcmp.log 2>&1 & base=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dcmp_eco \
+	  > build/signoff/dcmp_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	tail -n 2 build/signoff/dcmp.log build/signoff/dcmp_eco.log; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory checks BUILD=$(ECO_BUILD) CHECKS=$(ECO_CHECKS) DESIGN_JSON=$(ECO_DESIGN_JSON) \
+	  CHECK_STAGE=final || status=1; \
 	exit $$status
 
 clean:
