@@ -49,7 +49,8 @@ $(ECO_BUILD)/patch.key: FORCE $(ECO_BUILD)/1_synth.v
 $(ECO_BUILD)/eco_patch.txt: $(ECO_BUILD)/patch.key
 	$(PYTHON) flow/eco_patch.py --base-synth $(BASE_BUILD)/1_synth.v --new-synth $(ECO_BUILD)/1_synth.v \
 	  --layout $(BASE_BUILD)/6_final.v --top $(TOP) --liberty $(SYNTH_LIBERTY) $(MACRO_LIBERTY) \
-	  --width $(ECO_VECTORS) --search-seconds $(ECO_SEARCH_SECONDS) --patch $@ --report $(ECO_BUILD)/eco_cones.txt
+	  --width $(ECO_VECTORS) --search-seconds $(ECO_SEARCH_SECONDS) --patch $@ --report $(ECO_BUILD)/eco_cones.txt \
+  --netlist $(ECO_BUILD)/eco_patched.v
 
 eco-patch: $(ECO_BUILD)/eco_patch.txt
 
@@ -83,8 +84,13 @@ eco-gds: $(ECO_BUILD)/6_final.gds
 # ---------------------------------------------------------------------------
 # Equivalence of the ECO's final netlist with the patched RTL, as the base's proof is run
 
-.PHONY: equiv-eco
+.PHONY: equiv-eco equiv-eco-patch
 
 equiv-eco: $(ECO_BUILD)/6_final.def
 	$(MAKE) --no-print-directory equiv EQUIV_DIR=build/equiv_eco EQUIV_NETLIST=$(ECO_BUILD)/6_final.v \
+	  DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_HINTS_DIR=$(ECO_BUILD)/synth_hints
+
+# The same proof on the patched base netlist, before placement and routing
+equiv-eco-patch: $(ECO_BUILD)/eco_patch.txt
+	$(MAKE) --no-print-directory equiv EQUIV_DIR=build/equiv_eco_patch EQUIV_NETLIST=$(ECO_BUILD)/eco_patched.v \
 	  DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_HINTS_DIR=$(ECO_BUILD)/synth_hints

@@ -484,3 +484,70 @@ def structure_hashes(design):
         return hashes[net]
 
     return of
+
+
+# ---------------------------------------------------------------------------
+# Verilog out
+
+SIMPLE = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*$")
+
+
+def verilog_name(name):
+    return name if SIMPLE.match(name) else f"\\{name} "
+
+
+def write_verilog(design, top, path):
+    """The design as a flat structural netlist, with the port list and declarations of its source."""
+    text = Path(design.path).read_text()
+    start = re.search(rf"\bmodule\s+{re.escape(top)}\b", text)
+    header = text[start.start():text.index(";", start.end()) + 1]
+    lines = [header]
+
+    def bus_bit(net):
+        match = re.fullmatch(r"(.+)\[(\d+)\]", net)
+        return match and match.group(1) in design.buses
+
+    def reference(net):
+        if net in CONSTANTS or bus_bit(net):
+            base, _, index = net.rpartition("[")
+            return net if net in CONSTANTS else f"{verilog_name(base)}[{index}"
+        return verilog_name(net)
+
+    ports = {}
+    for bit, kind in design.ports.items():
+        base = bit.split("[")[0] if bus_bit(bit) else bit
+        ports.setdefault(base, kind)
+    for name, kind in ports.items():
+        if name in design.buses:
+            high, low = design.buses[name]
+            lines.append(f"  {kind} [{high}:{low}] {verilog_name(name)};")
+        else:
+            lines.append(f"  {kind} {verilog_name(name)};")
+    for name, (high, low) in design.buses.items():
+        if name not in ports:
+            lines.append(f"  wire [{high}:{low}] {verilog_name(name)};")
+    nets = set(design.driver) | {net for net, loads in design.loads.items() if loads}
+    for _, pins in design.instances.values():
+        nets.update(pins.values())
+    for net in sorted(nets):
+        if net in CONSTANTS or net in design.ports or bus_bit(net):
+            continue
+        lines.append(f"  wire {verilog_name(net)};")
+    for name, (master, pins) in design.instances.items():
+        groups = {}
+        for pin, net in pins.items():
+            match = re.fullmatch(r"(.+)\[(\d+)\]", pin)
+            if match:
+                groups.setdefault(match.group(1), {})[int(match.group(2))] = net
+            else:
+                groups[pin] = net
+        connections = []
+        for pin, net in groups.items():
+            if isinstance(net, dict):
+                bits = [reference(net[index]) for index in range(max(net), -1, -1)]
+                connections.append(f".{pin}({{{', '.join(bits)}}})")
+            else:
+                connections.append(f".{pin}({reference(net)})")
+        lines.append(f"  {master} {verilog_name(name)} ({', '.join(connections)});")
+    lines.append("endmodule")
+    Path(path).write_text("\n".join(lines) + "\n")

@@ -8,6 +8,7 @@ gates, reusing every existing net that computes the same function of the same le
 """
 
 import argparse
+import heapq
 import re
 import sys
 import time
@@ -15,7 +16,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from eco_netlist import CONSTANTS, Design, Simulation, read_liberty, structure_hashes  # noqa: E402
+from eco_netlist import CONSTANTS, Design, Simulation, read_liberty, structure_hashes, write_verilog  # noqa: E402
 
 BUFFER_FUNCTIONS = {"A", "(A)"}
 
@@ -98,51 +99,24 @@ def endpoints(design, scan_pins, scan_outputs, gate_names):
     return found
 
 
+def scan_buffer(design, inst, scan_outputs):
+    """Whether a cell is a single-input buffer that drives a scan output port."""
+    master, pins = design.instances[inst]
+    cell = design.cell(master)
+    if design.kind(inst) != "logic" or len(cell.inputs) != 1:
+        return False
+    for pin in cell.outputs:
+        for load, port in design.loads.get(pins.get(pin), []):
+            if load == "port" and any(port == out or port.startswith(out + "[") for out in scan_outputs):
+                return True
+    return False
+
+
 def endpoint_net(design, pin):
     inst, name = pin
     if inst == "port":
         return name
     return design.instances[inst][1].get(name)
-
-
-def forward_cone(design, starts):
-    """Nets driven by logic below the start nets, in an order where every input comes first."""
-    cone = set()
-    pending = list(starts)
-    while pending:
-        net = pending.pop()
-        for inst, _ in design.loads.get(net, []):
-            if inst == "port" or design.kind(inst) != "logic":
-                continue
-            master, pins = design.instances[inst]
-            for pin in design.cell(master).outputs:
-                out = pins.get(pin)
-                if out is not None and out not in cone:
-                    cone.add(out)
-                    pending.append(out)
-    waiting = {}
-    for net in cone:
-        inst, _ = design.driver[net]
-        master, pins = design.instances[inst]
-        waiting[net] = sum(1 for pin in design.cell(master).inputs if pins.get(pin) in cone)
-    order = [net for net, count in waiting.items() if count == 0]
-    position = 0
-    while position < len(order):
-        net = order[position]
-        position += 1
-        for inst, _ in design.loads.get(net, []):
-            if inst == "port" or design.kind(inst) != "logic":
-                continue
-            master, pins = design.instances[inst]
-            for pin in design.cell(master).outputs:
-                out = pins.get(pin)
-                if out in waiting:
-                    waiting[out] -= 1
-                    if waiting[out] == 0:
-                        order.append(out)
-    if len(order) != len(cone):
-        raise ValueError("combinational loop below the changed nets")
-    return order
 
 
 def backward_cone(design, starts):
@@ -161,40 +135,458 @@ def backward_cone(design, starts):
     return cone
 
 
-def trial_loads(final, simulation, head, loads, value, net_points, points, wanted, wrong):
-    """The loads of a layout net, if giving them the new value mends some endpoint, breaks none,
-    and leaves no endpoint changed but still wrong; else none."""
-    saved = {}
-    for inst, pin in loads:
-        saved[(inst, pin)] = final.instances[inst][1][pin]
-        final.instances[inst][1][pin] = "__trial__"
-    trial = {"__trial__": value}
-    starts = []
-    try:
-        for inst, pin in loads:
-            if final.kind(inst) != "logic":
+def bit_positions(word):
+    base = 0
+    while word:
+        low = (word & -word).bit_length() - 1
+        yield base + low
+        word >>= low + 1
+        base += low + 1
+
+
+def popcount(word):
+    return bin(word).count("1")
+
+
+class Rectifier:
+    """Rectification points of the layout netlist, found and checked on the simulation signatures.
+
+    A point is a layout net whose loads take a new function: the net ANDed or ORed with a signal
+    that the change brings in (a table port's hold or loaded flop, say), or a net of the new
+    netlist that agrees with it wherever the endpoints below it do not differ. A candidate is kept
+    only if re-simulating its forward cone mends endpoints, breaks none and leaves the others no
+    further from the new netlist.
+    """
+
+    def __init__(self, final, simulation, patch, points, wanted, wanted_supports, signals, new, new_sim, new_points):
+        self.final = final
+        self.simulation = simulation
+        self.mask = simulation.mask
+        self.values = simulation.values
+        self.supports = simulation.supports
+        self.patch = patch
+        self.points = points
+        self.wanted = wanted
+        self.wanted_supports = wanted_supports
+        self.signals = signals
+        self.new = new
+        self.new_sim = new_sim
+        self.new_points = new_points
+        self.order = []
+        self.level = {}
+        self.used = set()
+        self.accepted = []
+        self.point_nets = defaultdict(list)
+        for key, pin in points.items():
+            self.point_nets[endpoint_net(final, pin)].append(key)
+        self.signal_nets = {net for net, _, _ in signals}
+        # Loads left on a removed register's output read an undriven net, whatever the values say.
+        self.blocked = 0
+        for net in list(final.loads):
+            if final.loads[net] and net not in final.driver and net not in CONSTANTS:
+                self.blocked |= simulation.net(net)[1]
+        self.wrong = {key for key, pin in points.items() if not self.right(key, *simulation.net(endpoint_net(final, pin)))}
+        self.levelize()
+
+    def logic_driver(self, net):
+        source = self.final.driver.get(net)
+        if source is None or source[0] == "port" or self.final.kind(source[0]) != "logic":
+            return None
+        return source[0]
+
+    def inputs(self, design, inst):
+        master, pins = design.instances[inst]
+        return [pins[pin] for pin in design.cell(master).inputs if pin in pins]
+
+    def outputs(self, design, inst):
+        master, pins = design.instances[inst]
+        return [pins[pin] for pin in design.cell(master).outputs if pin in pins and pins[pin] not in CONSTANTS]
+
+    def levelize(self):
+        final = self.final
+        nets = [net for net in final.driver if self.logic_driver(net)]
+        waiting = {net: sum(1 for item in self.inputs(final, self.logic_driver(net)) if self.logic_driver(item))
+                   for net in nets}
+        level = {net: 1 for net, count in waiting.items() if count == 0}
+        ready = list(level)
+        order = []
+        while ready:
+            net = ready.pop()
+            order.append(net)
+            for item in self.fanout(net):
+                waiting[item] -= 1
+                level[item] = max(level.get(item, 1), level[net] + 1)
+                if waiting[item] == 0:
+                    ready.append(item)
+        if len(order) != len(nets):
+            raise ValueError("combinational loop in the patched layout netlist")
+        self.order = order
+        self.level = level
+
+    def forward(self, net):
+        found = {net}
+        pending = [net]
+        while pending:
+            for item in self.fanout(pending.pop()):
+                if item not in found:
+                    found.add(item)
+                    pending.append(item)
+        return found
+
+    def fanout(self, net):
+        found = []
+        for inst, _ in self.final.loads.get(net, []):
+            if inst != "port" and self.final.kind(inst) == "logic":
+                found.extend(self.outputs(self.final, inst))
+        return found
+
+    def evaluate(self, net, changed):
+        inst, pin = self.final.driver[net]
+        master, pins = self.final.instances[inst]
+        function, names = self.simulation.function(master, pin)
+        known = {}
+        support = 0
+        for name in names:
+            item = pins[name]
+            if item in CONSTANTS:
+                known[name] = self.mask if CONSTANTS[item] else 0
                 continue
-            master, pins = final.instances[inst]
-            for out in final.cell(master).outputs:
-                if out in pins:
-                    starts.append(pins[out])
-                    trial[pins[out]] = simulation.gate_value(pins[out], trial)
-        for item in forward_cone(final, starts):
-            if item not in trial:
-                trial[item] = simulation.gate_value(item, trial)
-    finally:
-        for (inst, pin), net in saved.items():
-            final.instances[inst][1][pin] = net
-    better = worse = 0
-    for key in net_points.get(head, []):
-        if points[key] in loads:
-            better += key in wrong and value == wanted[key][0]
-            worse += key not in wrong and value != wanted[key][0]
-    for item, item_value in trial.items():
-        for key in net_points.get(item, []):
-            better += key in wrong and item_value == wanted[key][0]
-            worse += key not in wrong and item_value != wanted[key][0]
-    return loads if better and not worse else []
+            known[name] = changed[item][0] if item in changed else self.values[item]
+            support |= changed[item][1] if item in changed else self.supports[item]
+        return function(known, self.mask) & self.mask, support
+
+    def propagate(self, overrides, seeds=()):
+        """New values of the nets below the overridden ones, as (value, support)."""
+        changed = dict(overrides)
+        heap = []
+        for net in list(overrides) + list(seeds):
+            for item in self.fanout(net):
+                heapq.heappush(heap, (self.level[item], item))
+        seen = set()
+        while heap:
+            _, net = heapq.heappop(heap)
+            if net in seen:
+                continue
+            seen.add(net)
+            value, support = self.evaluate(net, changed)
+            if value != self.values[net] or support != self.supports[net]:
+                changed[net] = (value, support)
+                for item in self.fanout(net):
+                    heapq.heappush(heap, (self.level[item], item))
+        return changed
+
+    def right(self, key, value, support):
+        return value == self.wanted[key] and not support & self.blocked
+
+    def judge(self, changed):
+        mended = []
+        broken = []
+        distance = 0
+        for net, (value, support) in changed.items():
+            for key in self.point_nets.get(net, []):
+                if key in self.wrong:
+                    if self.right(key, value, support):
+                        mended.append(key)
+                    else:
+                        distance += popcount(value ^ self.wanted[key]) - popcount(self.values[net] ^ self.wanted[key])
+                elif not self.right(key, value, support):
+                    broken.append(key)
+        return mended, broken, distance
+
+    def differences(self):
+        return {key: self.values[endpoint_net(self.final, self.points[key])] ^ self.wanted[key] for key in self.wrong}
+
+    def reach(self):
+        """For every net, the wrong endpoints below it as a bit set over a fixed endpoint order."""
+        keys = sorted(self.wrong)
+        reach = defaultdict(int)
+        self.reads = defaultdict(int)
+        for position, key in enumerate(keys):
+            net = endpoint_net(self.final, self.points[key])
+            reach[net] |= 1 << position
+            self.reads[net] |= self.wanted_supports[key]
+        for net in reversed(self.order):
+            below = reach.get(net)
+            if below:
+                for item in self.inputs(self.final, self.logic_driver(net)):
+                    reach[item] |= below
+                    self.reads[item] |= self.reads[net]
+        return keys, reach
+
+    def gating_candidates(self, keys, reach, differences):
+        # A signal counts for an endpoint only if the new netlist's cone of that endpoint reads it.
+        compatible = [[index for index, (net, value, _) in enumerate(self.signals)
+                       if differences[key] & ~value == 0 and self.supports[net] & self.wanted_supports[key]]
+                      for key in keys]
+        found = []
+        for net, below in reach.items():
+            if net in CONSTANTS or net in self.used or net in self.signal_nets or net not in self.values:
+                continue
+            if not self.final.loads.get(net) or any(inst == "port" for inst, _ in self.final.loads[net]):
+                continue
+            value = self.values[net]
+            count = Counter()
+            region = 0
+            for position in bit_positions(below):
+                region |= differences[keys[position]]
+            for position in bit_positions(below):
+                difference = differences[keys[position]]
+                low = difference & ~value == 0
+                high = difference & value == 0
+                for index in compatible[position]:
+                    if low:
+                        count[(index, "and")] += 1
+                    if high:
+                        count[(index, "or")] += 1
+            for (index, operation), cover in count.items():
+                _, signal, inverted = self.signals[index]
+                change = value & signal if operation == "and" else ~value & signal
+                # AND with a signal's complement and OR with the signal itself take one gate when
+                # the leaf net carries that polarity already.
+                cost = 1 if (operation == "and") == inverted else 2
+                # A change that reaches past the differences below the net is left out, because
+                # ranking such candidates by cover filled the trials with failures.
+                if not change & ~region:
+                    found.append((cover, cost, ("gate", net, index, operation)))
+        return found
+
+    def pin_candidates(self, keys, reach, differences):
+        """One input of a gate moved to a signal, a tie or a signal's complement."""
+        choices = [(index, value, self.supports[net]) for index, (net, value, _) in enumerate(self.signals)]
+        choices += [("1'b0", 0, 0), ("1'b1", self.mask, 0)]
+        found = []
+        for net, below in reach.items():
+            inst = self.logic_driver(net)
+            if inst is None or net in self.used:
+                continue
+            master, pins = self.final.instances[inst]
+            cell = self.final.cell(master)
+            if len(cell.outputs) != 1:
+                continue
+            function, names = self.simulation.function(master, next(iter(cell.outputs)))
+            known = {}
+            for name in names:
+                item = pins[name]
+                known[name] = (self.mask if CONSTANTS[item] else 0) if item in CONSTANTS else self.values[item]
+            region = 0
+            for position in bit_positions(below):
+                region |= differences[keys[position]]
+            value = self.values[net]
+            for name in names:
+                for choice, signal, support in choices:
+                    if support and not support & self.reads[net]:
+                        continue
+                    if signal == known[name]:
+                        continue
+                    trial = dict(known)
+                    trial[name] = signal
+                    change = (function(trial, self.mask) & self.mask) ^ value
+                    if not change or change & ~region:
+                        continue
+                    cover = sum(1 for position in bit_positions(below) if differences[keys[position]] & ~change == 0)
+                    if cover:
+                        if isinstance(choice, int):
+                            leaf, _, inverted = self.signals[choice]
+                            cost = int(inverted and not self.complement(leaf))
+                        else:
+                            cost = 1
+                        found.append((cover, cost, ("pin", net, (inst, name), choice)))
+        return found
+
+    def complement(self, net):
+        """An existing net that carries the complement of a layout net, if any."""
+        existing = self.patch.by_function.get((self.mask ^ self.values[net], self.supports[net]), [])
+        return next((item for item in existing if item in self.final.driver), None)
+
+    def substitution_candidates(self, keys, reach, differences):
+        # Nets are paired by their values outside the union of all differences first, then each
+        # pair must agree outside the differences of the endpoints below the layout net.
+        union = 0
+        for difference in differences.values():
+            union |= difference
+        outside = self.mask & ~union
+        layout = defaultdict(list)
+        for net in reach:
+            if net in CONSTANTS or net in self.used or net not in self.values:
+                continue
+            if not self.final.loads.get(net) or any(inst == "port" for inst, _ in self.final.loads[net]):
+                continue
+            layout[self.values[net] & outside].append(net)
+        starts = [endpoint_net(self.new, self.new_points[key]) for key in keys]
+        found = []
+        memo = {}
+        below = {}
+        for item in backward_cone(self.new, starts):
+            if item is None or item in CONSTANTS or self.new_sim.leaf_key(item) is not None:
+                continue
+            value = self.new_sim.net(item)[0]
+            for inverted, target in ((False, value), (True, self.mask ^ value)):
+                for net in layout.get(target & outside, []):
+                    change = self.values[net] ^ target
+                    if not change:
+                        continue
+                    if net not in below:
+                        below[net] = 0
+                        for position in bit_positions(reach[net]):
+                            below[net] |= differences[keys[position]]
+                    if change & ~below[net]:
+                        continue
+                    cover = sum(1 for position in bit_positions(reach[net]) if differences[keys[position]] & ~change == 0)
+                    if cover:
+                        found.append((cover, self.cost(item, memo) + inverted, ("net", net, item, inverted)))
+        return found
+
+    def cost(self, net, memo):
+        """Cells that the new netlist's net would need in the layout."""
+        if net in memo:
+            return memo[net]
+        pending = [net]
+        seen = set()
+        count = 0
+        while pending:
+            item = pending.pop()
+            if item in seen or item in CONSTANTS or self.new_sim.leaf_key(item) is not None:
+                continue
+            seen.add(item)
+            value, support = self.new_sim.net(item)
+            if self.patch.by_function.get((value, support)):
+                continue
+            count += 1
+            pending.extend(self.inputs(self.new, self.new.driver[item][0]))
+        memo[net] = count
+        return count
+
+    def pin_signal(self, choice):
+        if isinstance(choice, int):
+            leaf, value, inverted = self.signals[choice]
+            return value, self.supports[leaf]
+        return (self.mask if CONSTANTS[choice] else 0), 0
+
+    def trial_value(self, candidate):
+        kind, net, payload, operation = candidate
+        if kind == "pin":
+            inst, name = payload
+            master, pins = self.final.instances[inst]
+            function, names = self.simulation.function(master, self.final.driver[net][1])
+            known = {}
+            support = 0
+            for item_name in names:
+                item = pins[item_name]
+                if item_name == name:
+                    known[item_name], extra = self.pin_signal(operation)
+                    support |= extra
+                elif item in CONSTANTS:
+                    known[item_name] = self.mask if CONSTANTS[item] else 0
+                else:
+                    known[item_name] = self.values[item]
+                    support |= self.supports[item]
+            return function(known, self.mask) & self.mask, support
+        if kind == "gate":
+            _, value, _ = self.signals[payload]
+            support = self.supports[net] | self.supports[self.signals[payload][0]]
+            return (self.values[net] & ~value, support) if operation == "and" else (self.values[net] | value, support)
+        value, support = self.new_sim.net(payload)
+        return (self.mask ^ value if operation else value), support
+
+    def apply(self, candidate):
+        kind, net, payload, operation = candidate
+        if kind == "pin":
+            if isinstance(operation, int):
+                leaf, _, inverted = self.signals[operation]
+                signal = (self.complement(leaf) or self.patch.inverter(leaf)) if inverted else leaf
+            else:
+                signal = self.patch.tie(CONSTANTS[operation])
+            self.patch.rewire(*payload, signal)
+            return signal, []
+        if kind == "gate":
+            leaf, _, inverted = self.signals[payload]
+            if operation == "and":
+                target = self.patch.combine(net, leaf, "and" if inverted else "and_not")
+            else:
+                target = self.patch.combine(net, leaf, "or_not" if inverted else "or")
+        else:
+            # Nets below the point would close a loop, so the new net's cone is built without them.
+            self.patch.excluded = self.forward(net) - {net}
+            target = self.patch.resolve(payload)
+            if operation:
+                target = self.patch.inverter(target)
+            self.patch.excluded = set()
+        loads = [item for item in self.final.loads.get(net, []) if item[0] != "port"]
+        return target, loads
+
+    def run(self, seconds, trials):
+        started = time.monotonic()
+        while self.wrong and time.monotonic() - started < seconds:
+            differences = self.differences()
+            keys, reach = self.reach()
+            candidates = self.gating_candidates(keys, reach, differences)
+            candidates += self.pin_candidates(keys, reach, differences)
+            candidates += self.substitution_candidates(keys, reach, differences)
+            candidates.sort(key=lambda item: (-item[0], item[1], item[2][1]))
+            chosen = None
+            for cover, cost, candidate in candidates[:trials]:
+                changed = self.propagate({candidate[1]: self.trial_value(candidate)})
+                mended, broken, distance = self.judge(changed)
+                if mended and not broken and distance <= 0:
+                    chosen = (cover, cost, candidate, mended)
+                    break
+            if chosen is None:
+                break
+            cover, cost, candidate, mended = chosen
+            created = len(self.patch.cells)
+            target, loads = self.apply(candidate)
+            for inst, pin in loads:
+                if inst not in self.patch.cells[created:]:
+                    self.patch.rewire(inst, pin, target)
+            self.used.add(candidate[1])
+            self.used.add(target)
+            self.settle_new_cells(created)
+            self.levelize()
+            if candidate[0] == "pin":
+                changed = self.propagate({candidate[1]: self.evaluate(candidate[1], {})})
+            else:
+                changed = self.propagate({}, seeds=[target])
+            for net, (value, support) in changed.items():
+                self.values[net] = value
+                self.supports[net] = support
+            self.reindex()
+            before = set(self.wrong)
+            self.wrong = {key for key in self.wrong if not self.right(key, *self.simulation.net(endpoint_net(self.final, self.points[key])))}
+            self.accepted.append((candidate, len(self.patch.cells) - created, sorted(before - self.wrong)))
+            before = len(before)
+            print(f"point {self.describe(candidate)}: {before - len(self.wrong)} endpoints mended, "
+                  f"{len(self.patch.cells) - created} cells, {len(self.wrong)} left, "
+                  f"{time.monotonic() - started:.0f} s", flush=True)
+        return self.wrong
+
+    def settle_new_cells(self, created):
+        for name in self.patch.cells[created:]:
+            for net in self.outputs(self.final, name):
+                value, support = self.evaluate(net, {})
+                self.values[net] = value
+                self.supports[net] = support
+
+    def reindex(self):
+        self.patch.by_function = defaultdict(list)
+        for net in self.final.driver:
+            value = self.values.get(net)
+            if value is not None and 0 < value < self.mask:
+                self.patch.by_function[(value, self.supports[net])].append(net)
+
+    def describe(self, candidate):
+        kind, net, payload, operation = candidate
+        if kind == "pin":
+            if isinstance(operation, int):
+                leaf, _, inverted = self.signals[operation]
+                signal = f"~{leaf}" if inverted else leaf
+            else:
+                signal = operation
+            return f"{payload[0]}/{payload[1]} (driving {net}) moves to {signal}"
+        if kind == "gate":
+            leaf, _, inverted = self.signals[payload]
+            signal = f"~{leaf}" if inverted else leaf
+            return f"{net} {'and not' if operation == 'and' else 'or'} {signal}"
+        return f"{net} takes {'~' if operation else ''}{payload} of the new netlist"
 
 
 class Patch:
@@ -209,6 +601,7 @@ class Patch:
         self.cells = []
         self.nets = []
         self.rewires = []
+        self.excluded = set()
         self.ties = 0
         self.by_function = defaultdict(list)
         for net in list(final.driver):
@@ -239,7 +632,7 @@ class Patch:
 
     def resolve(self, net):
         """The layout net that carries a net of the new netlist, built from its gates where none does."""
-        if net in self.resolved:
+        if net in self.resolved and self.resolved[net] not in self.excluded:
             return self.resolved[net]
         if net in CONSTANTS:
             tie = self.tie(CONSTANTS[net])
@@ -264,8 +657,9 @@ class Patch:
             return result
         value, support = self.new_sim.net(net)
         candidates = self.by_function.get((value, support)) if 0 < value < self.new_sim.mask else None
+        candidates = [item for item in candidates or [] if item in self.final.driver and item not in self.excluded]
         if candidates:
-            result = self.choose([item for item in candidates if item in self.final.driver])
+            result = self.choose(candidates)
             self.resolved[net] = result
             return result
         inst, _ = self.new.driver[net]
@@ -295,8 +689,15 @@ class Patch:
         return net
 
     def inverter(self, net):
-        if ("inverse", net) in self.resolved:
+        if ("inverse", net) in self.resolved and self.resolved[("inverse", net)] not in self.excluded:
             return self.resolved[("inverse", net)]
+        value = self.final_sim.values.get(net)
+        if value is not None:
+            existing = [item for item in self.by_function.get((self.final_sim.mask ^ value, self.final_sim.supports[net]), [])
+                        if item in self.final.driver and item not in self.excluded]
+            if existing:
+                self.resolved[("inverse", net)] = self.choose(existing)
+                return self.resolved[("inverse", net)]
         name = self.new_name(f"inverse_{net}")
         out = self.new_net(name)
         self.final.add_instance(name, "INVx1_ASAP7_75t_R", {"A": net, "Y": out})
@@ -332,9 +733,11 @@ def main() -> int:
     parser.add_argument("--scan-outputs", nargs="+", default=["scan_out"])
     parser.add_argument("--width", type=int, default=2048, help="random vectors a net")
     parser.add_argument("--search-seconds", type=float, default=300, help="time for the search of rectification points")
-    parser.add_argument("--leaves", type=int, default=8, help="entering leaves tried, those that most endpoints gain first")
+    parser.add_argument("--leaves", type=int, default=12, help="entering leaves tried, those that most endpoints gain first")
+    parser.add_argument("--trials", type=int, default=400, help="candidates re-simulated in each round of the search")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--netlist", help="the patched layout netlist, written for the equivalence check")
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
@@ -403,92 +806,55 @@ def main() -> int:
         master, pins = new.instances[name]
         patch.resolved[pins["QN"]] = patch.new_net(f"{name}_QN")
         final.add_instance(name, re.sub(r"^DFFHQNx(\d)", r"SDFHx\1", master), {"QN": patch.resolved[pins["QN"]]})
+    # Removed registers go first, so that every load left on their outputs reads an undriven net
+    # and its endpoint shows as wrong.
+    # The layout step closes the scan chain over each removed flop, as done here.
+    touched = []
+    for name in old_registers:
+        master, pins = final.instances[name]
+        touched.extend(net for pin, net in pins.items() if final.pin_direction(master, pin) == "input")
+        for output in (net for pin, net in pins.items() if final.pin_direction(master, pin) == "output"):
+            for inst, pin in list(final.loads.get(output, [])):
+                if inst != "port" and (pin in args.scan_pins or scan_buffer(final, inst, args.scan_outputs)):
+                    final.connect(inst, pin, pins["SI"])
+        final.remove_instance(name)
     final_sim.values.clear()
     final_sim.supports.clear()
 
-    # Rectification points. The change enters where a new register meets the old logic, so we
-    # try each layout net in the cones of the changed endpoints with one new register ANDed or
-    # ORed in, and keep a net whose new function mends endpoints and breaks none. Nets whose change
-    # best covers the endpoints' differences are tried first.
+    # Rectification points
+    for net in list(final.driver):
+        final_sim.net(net)
     points = {key: final_points[key] for key in common}
-    mask = (1 << args.width) - 1
-    # Leaves that the changed endpoints read now and did not before: new registers, or old ones
-    # that the change brings in.
+    # Signals that the changed endpoints read now and did not before, in both polarities:
+    # new registers, or old ones that the change brings in (each table port's hold).
     keys = {index: key for key, index in leaf_index.items()}
     entering = Counter()
     for key in changed:
-        gained = wanted[key][1] & ~final_sim.net(endpoint_net(final, final_points[key]))[1]
-        index = 0
-        while gained >> index:
-            if gained >> index & 1:
-                entering[index] += 1
-            index += 1
-    leaves = []
+        for index in bit_positions(wanted[key][1] & ~final_sim.supports[endpoint_net(final, final_points[key])]):
+            entering[index] += 1
+    signals = []
     for index, _ in entering.most_common():
         kind, _, rest = keys[index].partition(":")
         inst, _, pin = rest.rpartition(":")
         if kind == "register" and inst in final.instances:
             net = final.instances[inst][1][pin]
-            leaves.append((net, final_sim.net(net)[0]))
         elif kind == "port":
-            leaves.append((rest, final_sim.net(rest)[0]))
-        if len(leaves) == args.leaves:
+            net = rest
+        else:
+            continue
+        signals.append((net, final_sim.values[net], False))
+        signals.append((net, final_sim.mask ^ final_sim.values[net], True))
+        if len(signals) == 2 * args.leaves:
             break
-    print(f"leaves entering the changed cones: {len(leaves)}", flush=True)
-
-    def point_nets():
-        found = defaultdict(list)
-        for key, pin in points.items():
-            found[endpoint_net(final, pin)].append(key)
-        return found
-
-    net_points = point_nets()
-    wrong = set(changed)
-    accepted = []
-    tried = set()
+    print(f"signals entering the changed cones: {len(signals) // 2}", flush=True)
     started = time.monotonic()
-    while wrong and time.monotonic() - started < args.search_seconds:
-        differences = 0
-        for key in wrong:
-            differences |= final_sim.net(endpoint_net(final, points[key]))[0] ^ wanted[key][0]
-        ranked = []
-        for net in backward_cone(final, [endpoint_net(final, points[key]) for key in wrong]):
-            source = final.driver.get(net)
-            if source is None or source[0] == "port" or final.kind(source[0]) != "logic":
-                continue
-            value = final_sim.net(net)[0]
-            for leaf, leaf_value in leaves:
-                for operation in ("and", "and_not", "or", "or_not"):
-                    other = leaf_value if operation in ("and", "or") else mask ^ leaf_value
-                    changed_value = value & other if operation.startswith("and") else value | other
-                    change = value ^ changed_value
-                    overlap = bin(change & differences).count("1")
-                    if overlap and (net, leaf, operation) not in tried:
-                        ranked.append((overlap - bin(change & ~differences).count("1"), net, leaf, operation, changed_value))
-        ranked.sort(key=lambda item: -item[0])
-        found = False
-        for score, net, leaf, operation, changed_value in ranked[:40]:
-            if time.monotonic() - started > args.search_seconds:
-                break
-            tried.add((net, leaf, operation))
-            loads = [item for item in final.loads.get(net, []) if item[0] != "port"]
-            if not trial_loads(final, final_sim, net, loads, changed_value, net_points, points, wanted, wrong):
-                continue
-            target = patch.combine(net, leaf, operation)
-            for inst, pin in loads:
-                patch.rewire(inst, pin, target)
-            final_sim.values.clear()
-            final_sim.supports.clear()
-            net_points = point_nets()
-            before = len(wrong)
-            wrong = {key for key in wrong if final_sim.net(endpoint_net(final, points[key]))[0] != wanted[key][0]}
-            accepted.append((net, f"{operation} {leaf}", len(loads), before - len(wrong)))
-            print(f"rectified {net} by {operation} {leaf}: {before - len(wrong)} endpoints mended, "
-                  f"{len(wrong)} left, {time.monotonic() - started:.0f} s", flush=True)
-            found = True
-            break
-        if not found:
-            break
+    rectifier = Rectifier(final, final_sim, patch, points, {key: value for key, (value, _) in wanted.items()},
+                          {key: support for key, (_, support) in wanted.items()}, signals, new, new_sim, new_points)
+    print(f"endpoints wrong before the search: {len(rectifier.wrong)}", flush=True)
+    rectifier.reindex()
+    wrong = rectifier.run(args.search_seconds, args.trials)
+    search_seconds = time.monotonic() - started
+    accepted = rectifier.accepted
 
     # Endpoints left over: their cones are rebuilt from the new netlist
     for key in sorted(wrong):
@@ -516,11 +882,7 @@ def main() -> int:
         final.connect(name, "D", patch.resolve(new.instances[name][1]["D"]))
 
     # Removed registers, then the gates that no longer drive anything
-    touched = [old for _, _, old, _ in patch.rewires]
-    for name in old_registers:
-        master, pins = final.instances[name]
-        touched.extend(net for pin, net in pins.items() if final.pin_direction(master, pin) == "input")
-        final.remove_instance(name)
+    touched += [old for _, _, old, _ in patch.rewires]
     clocks = clock_nets(final, args.clocks)
     dead = []
     while touched:
@@ -538,6 +900,13 @@ def main() -> int:
         final.remove_instance(inst)
     created = [name for name in patch.cells if name in final.instances]
 
+    floating = sorted(net for net, loads in final.loads.items() if loads and net not in final.driver
+                      and net not in CONSTANTS and not any(inst == "port" for inst, _ in loads))
+    for net in floating[:20]:
+        print(f"FAIL: net {net} has loads and no driver after the patch")
+    if floating:
+        return 1
+
     # The patched layout netlist must now compute what the new netlist does, endpoint by endpoint.
     check = Simulation(final, args.width, leaf_index)
     final_points = endpoints(final, args.scan_pins, args.scan_outputs, {})
@@ -547,6 +916,20 @@ def main() -> int:
         print(f"FAIL: endpoint {key} differs from the new netlist after the patch")
     if misses:
         return 1
+
+    # The layout step joins new flops to a clock leaf and a scan chain. The netlist for the
+    # equivalence check takes the clock and scan input of a flop of the same module instead.
+    if args.netlist:
+        for name in new_registers:
+            module = name.rsplit(".", 1)[0] + "."
+            neighbour = next(item for item in sorted(final.instances) if item.startswith(module)
+                             and item not in new_registers and final.kind(item) == "register"
+                             and final_sources.get(item) == f"port:{args.clocks[0]}")
+            pins = final.instances[neighbour][1]
+            final.connect(name, "CLK", pins["CLK"])
+            final.connect(name, "SE", pins["SE"])
+            final.connect(name, "SI", pins["QN"])
+        write_verilog(final, args.top, args.netlist)
 
     # Patch file
     lines = ["# ECO patch of the routed database, written by flow/eco_patch.py"]
@@ -575,14 +958,16 @@ def main() -> int:
         f"removed_endpoints {len(removed)}",
         f"new_registers {len(new_registers)}",
         f"removed_registers {len(old_registers)}",
-        f"rectified_nets {len(accepted)}",
+        f"rectification_points {len(accepted)}",
+        f"search_seconds {search_seconds:.0f}",
         f"rebuilt_endpoints {len(wrong)}",
         f"cells_created {len(created) + len(new_registers)}",
         f"pins_rewired {len(patch.rewires)}",
         f"cells_swept {len(dead)}",
         "",
     ]
-    report += [f"rectified {head} by {net}, {loads} loads, {count} endpoints" for head, net, loads, count in accepted]
+    report += [f"point {rectifier.describe(candidate)}, {cells} cells, {len(mended)} endpoints, first {mended[0]}"
+               for candidate, cells, mended in accepted]
     report += [f"rebuilt {key}" for key in sorted(wrong)]
     report += [f"new_register {name}" for name in new_registers]
     report += [f"removed_register {name}" for name in old_registers]
