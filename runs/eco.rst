@@ -6,18 +6,15 @@ patched RTL (``make eco-rtl``) is synthesized with the base's script and setting
 ``build/dcmp_eco/1_synth.v``. ``flow/eco_patch.py`` then compares every endpoint (register
 input, clock-gate enable, macro input and output port) of that netlist with the same endpoint
 of the base's final netlist, by simulating both on 2,048 random vectors whose leaf values are
-keyed by register, port and macro pin names. It looks for layout nets where a leaf that the
-changed cones gain enters the old logic (the net ANDed or ORed with that leaf), rebuilds the
-cones that are still wrong from the new netlist's gates, reusing every layout net that computes
-the same function, sweeps the gates left without loads and simulates the patched netlist
-against the new one, endpoint by endpoint. ``flow/eco.tcl`` applies that patch to
-``build/dcmp/6_final.odb``, places the new cells beside their neighbours with every other cell
-locked, joins new flops to the nearest ungated ``clk`` leaf and to the nearest scan chain,
-repairs at SS and FF, reroutes the touched nets incrementally, fills, and writes the final views
-and ``build/dcmp_eco/eco_counts.txt``.
+keyed by register, port and macro pin names. It finds rectification points in the layout
+netlist, rebuilds the few cones that are still wrong from the new netlist's gates, sweeps the
+gates left without loads and simulates the patched netlist against the new one, endpoint by
+endpoint. ``flow/eco.tcl`` applies that patch to ``build/dcmp/6_final.odb``, places the new
+cells beside their neighbours with every other cell locked, joins new flops to the nearest
+ungated ``clk`` leaf and to the nearest scan chain, repairs at SS and FF, reroutes the touched
+nets incrementally, fills, and writes the final views and ``build/dcmp_eco/eco_counts.txt``.
 
-The stage does not work yet: the patch for the real ECO is ten times the allowed size, and the
-layout script has not run to its end.
+The layout script has not run to its end on the current patch.
 
 Cone comparison
 ---------------
@@ -26,34 +23,123 @@ The first check of the comparison used the base's own synthesized netlist as the
 14,297 endpoints matched the base's final netlist, so the scan swap, the layout's buffers and
 resizes and the Liberty functions are read correctly.
 
-Synthesis is repeatable (the base RTL at 4 threads gave a netlist equal byte for byte to the
-base's, which was built at 8), but a local change still moves gates all over the flat netlist.
+Almost every changed endpoint changes for one reason. In the base the table port's stall term
+was the constant 0 and synthesis folded it out, while in the ECO each lane's ``advance`` gains
+``~hold``, and every register loaded under ``advance`` (window, bits, pointer, prefetch, counts
+and the clock-gate enables behind them) changes with it. Rebuilding those cones from the new
+netlist cost thousands of cells, because the new netlist's gates near the registers have no
+counterpart in the layout. The search now looks for the few nets where the change enters.
 
-=============================================== ================= =================
-figure                                          stand-in patch    ECO patch
-=============================================== ================= =================
-endpoints whose function changed                1,788             1,549
-endpoints with other gates, same function       7,702             8,292
-new and removed registers                       4, 0              4, 2
-rectification points found                      45                1 (search cut at 300 s)
-endpoints rebuilt from the new netlist          380               1,533
-cells created                                   998               4,049
-gates swept                                     559               not recorded
-=============================================== ================= =================
+For a changed endpoint ``e`` the difference ``D(e)`` is the bitwise XOR of its new and old
+signatures. A layout net ``n`` below ``e`` can mend it only if the change of ``n`` covers
+``D(e)``, which is one AND of two Python integers. Three kinds of candidate are ranked by the
+number of wrong endpoints whose difference they cover:
 
-The stand-in was a patch of our own, kept in the build folder, with one registered stall term
-per lane in ``dcmp_table_port``. Its column comes from an earlier form of the search, which took
-the new netlist's nets whose function, with the new registers held at one level, was that of a
-layout net. The ECO column comes from ``make eco-patch ECO_SEARCH_SECONDS=300`` at commit
-80431a6, on the patch of ``eco/`` as merged at 21b13c2.
+================ ============================================================ =============
+kind             new function of the net                                      cells
+================ ============================================================ =============
+gate             ``n & ~s`` or ``n | s``, with ``s`` a flop that the          1, or 2 with
+                 endpoint's new cone reads and the old one did not (each       an inverter
+                 lane's ``hold`` and ``loaded``)
+pin move         one input of the gate that drives ``n`` moves to such a      0, or 1 for
+                 flop, its complement or a tie                                an inverter
+                 (``ld_grant`` reads ``~loaded`` in place of ``lane_idle``)   or tie
+new-netlist net  a net of the new netlist that agrees with ``n`` wherever     the cells of
+                 the endpoints below ``n`` do not differ                      its cone
+================ ============================================================ =============
 
-Both changes reach about 1,500 endpoints, because the stall term enters each lane's advance
-enable, which the window, bit, prefetch and count registers all read. Rebuilding those cones
-from the new netlist costs thousands of cells, since the new netlist's gates near the registers
-have no counterpart in the layout. The search for rectification points is the part that must
-shrink this. It fixed 1,400 endpoints of the stand-in with 45 points, but it costs about 10 s a
-step, and on the real ECO, where 101 leaves enter the changed cones (the loader changes too),
-it found one point before its time ran out.
+A gate or pin move counts for an endpoint only if that endpoint's new cone reads the flop,
+and its change must lie inside the differences of the endpoints below the net. Without these
+two rules the first run gated lane 0 with lane 3's ``loaded`` flop, which matched on the few
+vectors where that endpoint differs. Each of the best 400 candidates is tried in turn by
+re-simulating the forward cone of the net, event by event in level order. A candidate is kept
+if it mends at least one endpoint, breaks none and takes no other endpoint further from the
+new netlist. The cone of a new-netlist net is built without the nets below the point, which
+would close a loop. The two ``own_lane`` flops are removed before the search, so that every
+gate left reading them shows as wrong, and the scan chain is closed over them as the layout
+step does.
+
+The run below is ``make equiv-eco-patch THREADS=4`` at commit b22b3e1, on the base layout with
+the symbol-table face bands. The patch step took 7 minutes, of which the search took 418 s
+(127 rounds). Its report is ``build/dcmp_eco/eco_cones.txt``::
+
+    changed_endpoints 1549 (gate 347, macro 80, register 1122)
+    rectification_points 127
+    search_seconds 418
+    rebuilt_endpoints 15
+    cells_created 370
+    pins_rewired 325
+    cells_swept 362
+    point _014813_ or ~_002739_, 1 cells, 345 endpoints, first gate:clockgate$_831:ENA
+    point net3063 and not ~_002734_, 1 cells, 158 endpoints, first gate:clockgate$_752:ENA
+    point _017177_ and not ~_002724_, 1 cells, 186 endpoints, first register:g_lane[0].u_lane.bits[0][10]$_DFFE_PP_:D
+    point _022416_ or ~_002729_, 1 cells, 143 endpoints, first gate:clockgate$_673:ENA
+
+The first four points gate the advance enable of lanes 3, 2, 0 and 1 with that lane's
+``hold``, at one cell each, and mend 832 endpoints. ``_014813_`` and ``_022416_`` are the
+advance nets that the RTL trace had found in the routed base of before the face bands. The
+1,626 wrong endpoints (1,549 changed and 77 that read an ``own_lane`` flop) fall into these
+groups, by the lane of the first endpoint that each point mends:
+
+============ ====== ===== =========
+group        points cells endpoints
+============ ====== ===== =========
+lane 0       19     62    304
+lane 1       16     39    90
+lane 2       17     43    91
+lane 3       39     94    90
+loader       19     65    44
+clock gates  17     45    992
+============ ====== ===== =========
+
+By kind, 5 gates mended 871 endpoints with 5 cells, 10 pin moves mended 118 with one tie cell,
+and 112 new-netlist nets mended 622 with 342 cells. The last 15 endpoints (clock-gate enables,
+among them the table halves' gates) were rebuilt from the new netlist.
+
+==================================== ======================== ==========================
+figure                               cone rebuild (80431a6)   rectification (b22b3e1)
+==================================== ======================== ==========================
+endpoints whose function changed     1,549                    1,549
+rectification points                 1 (search cut at 300 s)  127
+endpoints rebuilt from the new       1,533                    15
+netlist
+cells created, new flops included    4,049                    370
+pins rewired                         1,534                    325
+cells removed (swept gates, flops)   3,526 and 2              362 and 2
+time of the patch step               over 300 s of search     7 minutes, 418 s of search
+==================================== ======================== ==========================
+
+The rebuild column was made on the routed base of before the face bands, so its figures are
+not of the same layout netlist. Every endpoint of the patched netlist matches the new netlist
+on the 2,048 vectors. The patched netlist is written to ``build/dcmp_eco/eco_patched.v``, with
+each new flop on the clock leaf, scan enable and scan input of a flop of its own module, and
+``make equiv-eco-patch`` proves it against the patched RTL with scan held off, as the base's
+proof is run.
+
+That proof did not decide, so it counts as a failure. From ``build/equiv_eco_patch/summary.txt``::
+
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share
+    at 1127 s; no-proof no relation between the registers was found
+    exit 2, wall 1131 s, job build/equiv_eco_patch/job.yaml
+
+Its diagnosis lists 4,317 registers without a partner and no trace in which the designs part.
+So many unpaired registers point at the pairing (the hints come from the ECO's synthesis, the
+register names from the base layout) rather than at the patch, but that has not been checked,
+and neither has the base's own proof on this layout for comparison.
+
+The patch is under the 400-cell limit but not under the 200 cells that leave room for the
+layout repair's buffers. The tail of the search is the weak part: 90 of the 127 points mend
+one endpoint each at one to thirteen cells (``words_left``, ``share_bytes``, ``format`` and the
+table ports' ``bad`` flops), which is a cone copy in all but name. Those registers change
+through the lane's start, which in the ECO reads ``loaded`` where the base read ``hold``. The
+pin move that makes this change at lane 0's start gate (``_063552_/B`` to ``loaded``, one
+inverter) mends 60 endpoints and breaks none, but its change reaches past the differences below
+it (the rest is masked further down), so the rule for pin moves drops it. Admitting such moves
+by cover alone filled the 400 trials with failures and gave a worse patch (2,184 cells after
+four points). Trying the masked pin moves as a second tier, after the candidates that pass the
+rule, should take the four starts and most of the tail. The random vectors are also sparse for
+deep enables, many differences are one to three vectors wide, so a point can match by chance
+and only the formal proof settles it.
 
 Layout stage
 ------------
@@ -86,9 +172,8 @@ decode loop at SS (ps)    not measured     not run
 What is open
 ------------
 
-* The patch must come under 400 cells added or moved. The search should rank candidates once,
-  keep its differences by lane, and also try old layout nets whose loads can take the new
-  function of a net one level above.
+* The patch (370 cells created, 364 removed) must come well under 400 cells so that the layout
+  repair has room. The masked pin moves at each lane's start are the next step.
 * ``make eco`` has not been run to its end, so there is no ECO DEF, GDS, netlist or SPEF, no
   counts file and no equivalence run (``make equiv-eco``).
 * ``signoff/dcmp_eco.toml`` passes ``signoff validate``. The runs with ``--only
