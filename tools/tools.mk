@@ -17,7 +17,7 @@ layout_command = $(LAYOUT_EXE) -no_init -no_splash -threads $(THREADS) -exit -lo
 # again and rebuilds cones of logic unless told not to, and every start cell must keep its place.
 # OpenROAD's repair does none of these, so with openroad both lists are empty.
 export ECO_SETUP_REPAIR_ARGS ?= -skip_cell_moves -skip_placing_again -skip_remap
-export ECO_HOLD_REPAIR_ARGS ?= -skip_cell_moves -skip_placing_again
+export ECO_HOLD_REPAIR_ARGS ?= -skip_cell_moves -skip_placing_again -hold_missed_only
 
 # Testbench build outside sign-off: $(1) build folder, $(2) defines, $(3) sources
 bench_build_command = $(SIM_EXE) verilate --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
