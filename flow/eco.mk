@@ -20,7 +20,7 @@ export ECO_PATCH_FILE ?= $(ECO_BUILD)/eco_patch.txt
 export ECO_PLACE_DISPLACEMENT ?= 10
 
 # Rounds of repair and route, the first on the base's parasitics
-export ECO_REPAIR_ROUNDS ?= 3
+export ECO_REPAIR_ROUNDS ?= 4
 
 # Cells added and moved, at most
 export ECO_CELL_LIMIT ?= 400

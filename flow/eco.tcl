@@ -617,6 +617,8 @@ foreach corner {slow fast} {
 file delete $build/eco_patched.txt
 timing_summary $build/eco_patched.txt func
 puts [exec cat $build/eco_patched.txt]
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {cap slew fanout} \
+  > $build/eco_patched_setup.txt
 
 # Repair at SS and FF as in the base flow, but only near the change: every cell and net more than
 # two steps from a touched net is dont_touch for the repair. The repair moves no placed cell,
@@ -659,6 +661,27 @@ proc repair_near {} {
     set frontier $next
   }
 
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters $inst [[$inst getMaster] getName]
+  }
+
+  # Setup first, over the whole block: a path that the change slowed (a new load on a base net)
+  # can start and end far from the change. Here the repair may only swap a cell for one of the
+  # same footprint (another Vt), so that no start cell moves; locked cells are freed for it.
+  set freed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+      lappend freed $inst
+    }
+  }
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -match_cell_footprint -skip_buffering \
+    -skip_buffer_removal -skip_last_gasp -skip_pin_swap -skip_gate_cloning {*}$::env(ECO_SETUP_REPAIR_ARGS)
+  foreach inst $freed {
+    $inst setPlacementStatus LOCKED
+  }
+
   set pins_before [dict create]
   set known [dict create]
   set held {}
@@ -672,19 +695,22 @@ proc repair_near {} {
       lappend held $net
     }
   }
-  set masters [dict create]
   foreach inst [$block getInsts] {
-    dict set masters $inst [[$inst getMaster] getName]
     if {[dict exists $near_cells $inst] || [is_filler $inst] || [$inst isDoNotTouch]} continue
     $inst setDoNotTouch 1
     lappend held $inst
   }
   puts "repair: [dict size $near_cells] cells and [dict size $near_nets] nets near the change"
 
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  # The patch's cells come from synthesis at small drive, and some take over nets with large
+  # loads, so they are sized up first; buffers then go only where sizing falls short.
+  # Start cells are swapped only within their footprint, so that none of them has to move.
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -skip_buffer_removal -skip_last_gasp -match_cell_footprint {*}$::env(ECO_SETUP_REPAIR_ARGS)
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -skip_last_gasp \
-    -skip_pin_swap {*}$::env(ECO_SETUP_REPAIR_ARGS)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(ECO_HOLD_REPAIR_ARGS)
+    -skip_pin_swap -match_cell_footprint {*}$::env(ECO_SETUP_REPAIR_ARGS)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -match_cell_footprint {*}$::env(ECO_HOLD_REPAIR_ARGS)
   foreach object $held {
     $object setDoNotTouch 0
   }
@@ -777,14 +803,19 @@ proc route_round {round} {
   return $violations
 }
 
-# Rounds of repair and route. The first works on the base's extracted wires, the later ones on the
-# ECO's own, and a round follows only while setup, hold or a slew, load or fanout limit fails.
+# Rounds of route and repair. The first round only routes, because the touched nets carry
+# placement estimates until then, and a base net that gains one new load is estimated across its
+# whole span (796 fF on the core reset's buffer tree), which sent repair after paths that are not
+# there. Each later round repairs on the ECO's own extracted wires, and a round follows only while
+# setup, hold or a slew, load or fanout limit fails.
 set repair_added {}
 set repair_resized {}
 set rerouted [dict create]
 set round_touched $touched
 for {set round 1} {1} {incr round} {
-  repair_near
+  if {$round > 1} {
+    repair_near
+  }
   foreach name $locked {
     set inst [$block findInst $name]
     if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }

@@ -176,6 +176,8 @@ class Rectifier:
         self.level = {}
         self.used = set()
         self.accepted = []
+        self.wide_cover = 8
+        self.wide_trials = 40
         self.point_nets = defaultdict(list)
         for key, pin in points.items():
             self.point_nets[endpoint_net(final, pin)].append(key)
@@ -350,8 +352,9 @@ class Rectifier:
                     found.append((cover, cost, ("gate", net, index, operation)))
         return found
 
-    def pin_candidates(self, keys, reach, differences):
-        """One input of a gate moved to a signal, a tie or a signal's complement."""
+    def pin_candidates(self, keys, reach, differences, wide=False):
+        """One input of a gate moved to a signal, a tie or a signal's complement. A wide move
+        may also change the net where no endpoint below it differs; re-simulation judges it."""
         choices = [(index, value, self.supports[net]) for index, (net, value, _) in enumerate(self.signals)]
         choices += [("1'b0", 0, 0), ("1'b1", self.mask, 0)]
         found = []
@@ -381,7 +384,7 @@ class Rectifier:
                     trial = dict(known)
                     trial[name] = signal
                     change = (function(trial, self.mask) & self.mask) ^ value
-                    if not change or change & ~region:
+                    if not change or (change & ~region and not wide):
                         continue
                     cover = sum(1 for position in bit_positions(below) if differences[keys[position]] & ~change == 0)
                     if cover:
@@ -523,8 +526,20 @@ class Rectifier:
             candidates += self.pin_candidates(keys, reach, differences)
             candidates += self.substitution_candidates(keys, reach, differences)
             candidates.sort(key=lambda item: (-item[0], item[1], item[2][1]))
+            # Wide pin moves of one cell at most come first, on a budget of their own: the lane
+            # start reads the loaded flag where the base read hold, and one such move mends
+            # dozens of endpoints that would otherwise take a small cone each.
+            wide = [item for item in self.pin_candidates(keys, reach, differences, wide=True)
+                    if item[1] <= 1 and item[0] >= self.wide_cover]
+            wide.sort(key=lambda item: (-item[0], item[1], item[2][1]))
             chosen = None
-            for cover, cost, candidate in candidates[:trials]:
+            for cover, cost, candidate in wide[:self.wide_trials]:
+                changed = self.propagate({candidate[1]: self.trial_value(candidate)})
+                mended, broken, distance = self.judge(changed)
+                if len(mended) >= self.wide_cover and not broken:
+                    chosen = (cover, cost, candidate, mended)
+                    break
+            for cover, cost, candidate in ([] if chosen else candidates[:trials]):
                 changed = self.propagate({candidate[1]: self.trial_value(candidate)})
                 mended, broken, distance = self.judge(changed)
                 if mended and not broken and distance <= 0:
