@@ -356,7 +356,8 @@ class Rectifier:
         """One input of a gate moved to a signal, a tie or a signal's complement. A wide move
         may also change the net where no endpoint below it differs; re-simulation judges it."""
         choices = [(index, value, self.supports[net]) for index, (net, value, _) in enumerate(self.signals)]
-        choices += [("1'b0", 0, 0), ("1'b1", self.mask, 0)]
+        # No input moves to a tie: an enable that is rarely high (a table half's clock gate)
+        # matched the constant 0 on every random vector, and the tie cut its registers off.
         found = []
         for net, below in reach.items():
             inst = self.logic_driver(net)
