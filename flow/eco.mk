@@ -10,8 +10,10 @@ ECO_SIGNOFF_CONFIG ?= signoff/dcmp_eco.toml
 
 # Cone comparison: random vectors a net, and the time given to the search for the nets where
 # the change enters
-ECO_VECTORS ?= 2048
-ECO_SEARCH_SECONDS ?= 600
+# 2,048 vectors let 526 changed endpoints through as unchanged, and sign-off's proof found
+# 1,119 registers wrong; 16,384 found them and left 401 (runs/eco.rst).
+ECO_VECTORS ?= 16384
+ECO_SEARCH_SECONDS ?= 1200
 
 # Patch that the layout stage applies
 export ECO_PATCH_FILE ?= $(ECO_BUILD)/eco_patch.txt

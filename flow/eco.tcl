@@ -741,14 +741,19 @@ proc repair_near {} {
   # free sites nearest to where the repair put it.
   foreach inst $resized {
     if {[dict exists $base_places [$inst getName]]} {
-      lassign [dict get $base_places [$inst getName]] x y - master
+      lassign [dict get $base_places [$inst getName]] x y orient master
     } else {
       lassign [$inst getLocation] x y
+      set orient ""
       set master [dict get $masters $inst]
     }
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
     free_add $y $x [expr {$x + [[$db findMaster $master] getWidth]}]
     place_in_free $inst $x $y
+    # Placing takes the row's orientation, so a start cell that kept its place gets its own back.
+    if {$orient ne "" && [$inst getLocation] eq [list $x $y]} {
+      $inst setOrient $orient
+    }
   }
   foreach inst $added {
     lassign [$inst getLocation] x y

@@ -182,6 +182,9 @@ class Rectifier:
         for key, pin in points.items():
             self.point_nets[endpoint_net(final, pin)].append(key)
         self.signal_nets = {net for net, _, _ in signals}
+        self.role_support = 0
+        for net, _, _ in signals:
+            self.role_support |= self.supports.get(net, 0)
         # Loads left on a removed register's output read an undriven net, whatever the values say.
         self.blocked = 0
         for net in list(final.loads):
@@ -377,6 +380,13 @@ class Rectifier:
                 region |= differences[keys[position]]
             value = self.values[net]
             for name in names:
+                # Only an input that carries a signal whose role the change alters (a table
+                # port's hold, which the lane start no longer reads) may move. Moving any other
+                # input drops its term, and on lane 1 such a move at the advance gate matched
+                # every random vector while dropping a term that sign-off's proof found.
+                item = pins[name]
+                if item in CONSTANTS or not self.supports[item] or self.supports[item] & ~self.role_support:
+                    continue
                 for choice, signal, support in choices:
                     if support and not support & self.reads[net]:
                         continue
