@@ -118,6 +118,12 @@ C3  The APB master always dropped psel between minor    back-to-back groups of l
     on psel alone rests, was never run                  APB reset; no failure found
 C4  ``LANES = 3`` had no simulation run        minor    the testbench builds at three lanes with         ``make bench-lanes3``, in
                                                         ``BENCH_LANES``; three more three-lane vectors   ``make ci``: ten runs pass
+C5  The freeze layout went into detailed       minor    global placement keeps a 3.24 um band beyond     ``runs/route_overflow.rst``
+    routing with 20 gcells of global-route              each ST0 halo at 50% density, where M6 over the  (20 gcells to 0)
+    overflow, all at the ST0 pin faces                  table columns was full
+C6  The sign-off record gave slacks but no     minor    the release record quotes the worst setup path   ``runs/release_signoff.rst``
+    path, so the hold margin could not be               at SS and the worst hold paths at FF in both
+    placed on an SRAM pin or a flop                     modes; none ends on an SRAM pin
 === ========================================== ======== ================================================ ==========================
 
 ECO revision
