@@ -235,8 +235,8 @@ signoff: gds eco-gds
 	  > build/signoff/dcmp_eco.log 2>&1 & eco=$$!; \
 	wait $$base || status=1; wait $$eco || status=1; \
 	tail -n 2 build/signoff/dcmp.log build/signoff/dcmp_eco.log; \
-	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory checks BUILD=$(ECO_BUILD) CHECKS=$(ECO_CHECKS) DESIGN_JSON=$(ECO_DESIGN_JSON) \
+	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory -k checks BUILD=$(ECO_BUILD) CHECKS=$(ECO_CHECKS) DESIGN_JSON=$(ECO_DESIGN_JSON) \
 	  CHECK_STAGE=final || status=1; \
 	exit $$status
 
