@@ -19,4 +19,10 @@ route, S = 191.16 um             6541b43    route     49.3     0      8.5      2
 full sign-off, S = 191.16 um     6541b43    sign-off  56.9     0      7.9      20        0     9,044      ``signoff_pass.rst``
 ECO RTL, directed simulation     d931949    RTL                                                           ``eco_rtl.rst``
 ECO layout, stand-in patch       a3a78ab    ECO route 29.9     0      5.2                0     9,010      ``eco.rst``
+route, face bands                66d9675    route     29.9     0      8.0      0         0     9,149      ``route_overflow.rst``
+sign-off, face bands, no record  66d9675    sign-off  37.8     0      7.0      0         0     9,008      ``release_signoff.rst``
+ECO layout, 2,048 vectors        6ce0e0c    ECO       14.2     0      7.0                0     9,008      ``eco.rst``
+final make signoff, base         6ce0e0c    sign-off  37.8     0      7.0      0         0     9,008      ``release_signoff.rst``
+final make signoff, ECO          6ce0e0c    sign-off  14.2     0      7.0                0     9,008      ``release_signoff.rst``
+ECO layout, 16,384 vectors       8e15429    ECO       -2.4     -14.8  8.0                0                ``eco.rst``
 ================================ ========== ========= ======== ====== ======== ========= ===== ========== ======================

@@ -5,7 +5,7 @@ The ECO revision (``dcmp_eco``) is built as a script on the base's routed databa
 patched RTL (``make eco-rtl``) is synthesized with the base's script and settings into
 ``build/dcmp_eco/1_synth.v``. ``flow/eco_patch.py`` then compares every endpoint (register
 input, clock-gate enable, macro input and output port) of that netlist with the same endpoint
-of the base's final netlist, by simulating both on 2,048 random vectors whose leaf values are
+of the base's final netlist, by simulating both on random vectors (16,384 now) whose leaf values are
 keyed by register, port and macro pin names. It finds rectification points in the layout
 netlist, rebuilds the few cones that are still wrong from the new netlist's gates, sweeps the
 gates left without loads and simulates the patched netlist against the new one, endpoint by
@@ -14,7 +14,10 @@ cells beside their neighbours with every other cell locked, joins new flops to t
 ungated ``clk`` leaf and to the nearest scan chain, repairs at SS and FF, reroutes the touched
 nets incrementally, fills, and writes the final views and ``build/dcmp_eco/eco_counts.txt``.
 
-The layout script has not run to its end on the current patch.
+The stage runs to its end on the real patch and keeps within the cell limit, but its patch
+is not functionally right: sign-off's equivalence check finds registers whose next state
+differs from the patched RTL. The ECO revision is therefore not signed off. The sections
+*Real patch* and *What is open* below give the runs and the cause.
 
 Cone comparison
 ---------------
@@ -298,12 +301,66 @@ Not run on the stand-in: equivalence (``make equiv-eco``), the four-state reset 
 the sign-off groups other than those above. The router can stop on an ECO at a pin without access
 point, on nets that were not touched. That did not occur, so the stage has no retry for it.
 
+Real patch
+----------
+
+The real patch went through the stage and sign-off four times. Each row is one patch: its
+search, the stage at 8 threads, and ``signoff run --only equiv`` (or the whole sign-off).
+
+============================================ ====== ===== ========= ========= ===============
+patch                                        added  moved setup SS  hold FF   registers wrong
+============================================ ====== ===== ========= ========= ===============
+2,048 vectors, first stage (repair on the    472    0     -5.5 ps   +8.0 ps   not run
+placement estimates)
+2,048 vectors, route first, footprint swaps  334    9     +0.4 ps   +8.0 ps   1,119 (one enable
+(commit 722bd10 to 6ce0e0c)                                                    tied to 0)
+same, no tie moves (6ce0e0c, the final run)  332    12    +14.2 ps  +7.0 ps   1,119
+16,384 vectors                               393    0     -25.9 ps  +8.0 ps   401
+16,384 vectors, pin moves only on hold       350    19    -2.4 ps   +8.0 ps   214
+inputs (8e15429)
+============================================ ====== ===== ========= ========= ===============
+
+Setup and hold above are the flow's, except the final run's, which are sign-off's. The first
+stage repaired on the placement estimates of the touched nets, in which a base net with one
+new load (the core reset's buffer tree) read 796 fF, so repair added 102 cells for paths that
+were not there. The stage now routes before its first repair, lets setup repair swap any cell
+within its footprint (a new load on a base net slowed the table port's ``active`` path by
+40 ps), and pads no hold endpoint that already meets the margin.
+
+The search judges each point on random vectors, and that is where it fails. A condition that
+needs many inputs at once is almost never met by a random vector, so a point can match the new
+netlist on every vector and still be wrong:
+
+* A table half's clock-gate enable was rarely high, so the search tied one of its inputs to 0;
+  the tie matched every vector and cut the half's length flops off. Ties are no longer tried.
+* At 2,048 vectors, 526 changed endpoints read as unchanged. At 16,384 the proof found 401
+  wrong registers instead of 1,119.
+* A pin move at lane 1's advance gate replaced an input whose term a random vector almost
+  never needs. Pin moves are now allowed only on inputs that carry a table port's ``hold``,
+  which is the one signal whose role the change alters, and 214 registers were left wrong,
+  in lane 2's expander and two loader flops, far from the change.
+
+The next step is to prove each point before it is taken (a SAT check of the net's new function
+against the new netlist's over their common leaves), or to reject any point whose fan-out
+reaches an endpoint that the change leaves as it was. A try of the second was stopped unfinished
+because its search had not converged within the time of this run.
+
+The frozen check of the final run also failed: the ``except`` list of
+``signoff/dcmp_eco.toml`` names the removed loader flops but not the 332 gates that the patch
+sweeps (the stage lists them in ``build/dcmp_eco/eco_joins.txt``), and resized cells were set
+to the row's orientation. Commit 8e15429 keeps their orientation; the list of swept gates
+changes with every patch and is not yet written into the configuration.
+
 What is open
 ------------
 
-* The patch (370 cells created, 364 removed) must come well under 400 cells so that the layout
-  repair has room. The masked pin moves at each lane's start are the next step.
-* ``make eco`` has not been run to its end, so there is no ECO DEF, GDS, netlist or SPEF, no
-  counts file and no equivalence run (``make equiv-eco``).
-* ``signoff/dcmp_eco.toml`` passes ``signoff validate``. The runs with ``--only
-  frozen,equiv,structure`` and ``--only slack,electrical,routing,drc`` have not been made.
+* The patch must be proved point by point, so that sign-off's ``equiv`` and ``rtl`` checks pass
+  and the testbench passes on the ECO netlist (``gatesim``, and with it ``power`` and ``ir``).
+* ``signoff/dcmp_eco.toml`` must list the swept gates under ``[frozen] except``, written from
+  the stage's own list.
+* The own utilization check misses as on the base (51.47%). The other own checks pass on the
+  final run's ECO layout (scan shift, four-state reset of the ECO RTL, SLVT share, clock tree);
+  on the layout with the tied enable the clock-tree check had stopped at a table flop with no
+  propagated clock.
+* ``make equiv-eco`` (the team's equivalence tool on the ECO netlist) gave no answer within
+  its budget, with 4,317 registers unpaired.
