@@ -10,11 +10,12 @@ is placed. This note is what the chip team needs to place, power, clock
 and time the block. What the block does at its ports is specified in the
 *dcmp interface specification*.
 
-Figures marked *sign-off* come from the base revision's sign-off run
-recorded in ``runs/signoff_pass.rst`` (commit 6541b43, report read from
-that run's ``report.json``). Figures marked *hand-off* come from ``make
-handoff`` on the same layout (the final DEF has the same SHA-256 as the
-one that run read).
+Figures marked *sign-off* come from the base revision's sign-off run in
+``make signoff`` on commit 6ce0e0c, recorded in ``runs/release_signoff.rst``
+(report read from that run's ``report.json``). Figures marked *hand-off*
+come from ``make handoff`` on the layout of commit 6541b43, which has the
+same outline and pins and a clock tree built with the same settings; they
+were not read again on the final layout.
 
 Outline and pins
 ----------------
@@ -58,8 +59,8 @@ one pin and drives its own tree inside the block.
 ========= ====================== ======== ================= ====================== =========
 clock     entry pin              period   latency SS/TT/FF  skew at SS             domain
 ========= ====================== ======== ================= ====================== =========
-clk       west, y = 95.57, M6    1.25 ns  262 / 189 / 149   33.2 ps                core
-apb_pclk  north, x = 28.76, M5   10 ns    98 / 70 / 54      7.5 ps (own checks)    APB slave
+clk       west, y = 95.57, M6    1.25 ns  285 / 206 / 162   33.4 ps                core
+apb_pclk  north, x = 28.76, M5   10 ns    84 / 60 / 48      2.9 ps (own checks)    APB slave
 ========= ====================== ======== ================= ====================== =========
 
 The latency is the mean arrival of the clock at the block's registers,
@@ -67,12 +68,12 @@ from the pin, in ps (*sign-off*, ``clock_arrival_*`` figures). When the
 chip balances its own registers that talk to dcmp against the block, it
 should take the register latency above, because the port budgets below
 count from that mean arrival. The registers on port paths lie within
-17.0 ps of the mean at every corner (*sign-off*, ``port_skew``), so the
+12.2 ps of the mean at every corner (*sign-off*, ``port_skew``), so the
 mean stands for all of them. The timing views carry the same tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on the clock
 pins (for ``clk`` at the slow corner, 215 to 245 ps early and 275 to
 305 ps late over the input slew range, *hand-off*). The clock-pin slew
-inside the block is 26.9 ps at TT (*sign-off*).
+inside the block is 25.0 ps (*sign-off*, ``clock_slew``).
 
 In scan shift both clocks run at 100 MHz.
 
@@ -150,11 +151,11 @@ layers. The block carries no signal on M8 or M9.
 
 The static drop limit of the specification is 3% of the supply per rail
 at the typical corner (21 mV at 0.7 V), shared between the block and the
-chip grid because their drops add. The block measures 1.26% (8.9 mV) on
+chip grid because their drops add. The block measures 1.26% (8.8 mV) on
 VDD and 0.67% (4.7 mV) on VSS with every M9 strap held ideal and each SRAM
 counted at 1.8 mW (*sign-off*). We propose a split of 1.5% (10.5 mV) to
 the block and 1.5% to the chip, measured from the bumps to the block's M9
-straps. The block draws about 103 mW at TT in the workload run
+straps. The block draws about 103 mW (102.9) at TT in the workload run
 (*sign-off*), about 147 mA, of which 90 mW is the SRAMs' estimate.
 
 The notch
@@ -226,20 +227,23 @@ next tensor's tables load during decode and tensors follow each other with
 a shorter gap. The ECO changes about 100 gates and four flops beside the
 symbol tables, and adds or moves at most 400 cells.
 
-The ECO revision's figures come from its own sign-off run, which has not
-been read here. Each row below is to be filled from that run.
+The ECO revision's figures below come from its own sign-off run in the
+same ``make signoff``. That run failed: the ECO layout's logic differs from
+its RTL in 1,119 registers (``runs/eco.rst``), so the ECO revision is not
+signed off, and its views must not be integrated yet. Power and IR drop
+could not run on it, because the workload fails on its netlist.
 
 ==================================== ======================= ==========================
-figure                               base, sign-off          ECO
+figure                               base, sign-off          ECO, failed sign-off
 ==================================== ======================= ==========================
-setup slack, func, SS                +56.9 ps                to be filled from sign-off
-hold slack, FF                       +7.9 ps                 to be filled from sign-off
-clock latency clk, SS                262 ps                  to be filled from sign-off
-port registers from the mean         17.0 ps                 to be filled from sign-off
-static IR drop, VDD                  1.26%                   to be filled from sign-off
-power at TT, workload                103.1 mW                to be filled from sign-off
-cells placed                         57,115                  to be filled from sign-off
-cycles between tensors               not measured            to be filled from sign-off
+setup slack, func, SS                +37.8 ps                +14.2 ps
+hold slack, FF                       +7.0 ps                 +7.0 ps
+clock latency clk, SS                285 ps                  285 ps
+port registers from the mean         12.2 ps                 12.4 ps
+static IR drop, VDD                  1.26%                   not run
+power at TT, workload                102.9 mW                not run
+cells placed                         56,746                  56,746
+cycles between tensors, 320 symbols  347 (bench)             6 (bench, on the RTL)
 ==================================== ======================= ==========================
 
 Hand-off files
