@@ -229,6 +229,7 @@ ECO_CHECKS ?= build/checks_eco
 
 signoff: gds eco-gds
 	@status=0; mkdir -p build/signoff; \
+	$(PYTHON) flow/frozen_except.py $(ECO_BUILD)/eco_joins.txt $(ECO_SIGNOFF_CONFIG) --check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dcmp \
 	  > build/signoff/dcmp.log 2>&1 & base=$$!; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dcmp_eco \

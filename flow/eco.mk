@@ -8,12 +8,14 @@ ECO_DESIGN_JSON ?= design_eco.json
 ECO_RTL_FILES = $(shell $(PYTHON) flow/design_files.py $(ECO_DESIGN_JSON))
 ECO_SIGNOFF_CONFIG ?= signoff/dcmp_eco.toml
 
-# Cone comparison: random vectors a net, and the time given to the search for the nets where
-# the change enters
-# 2,048 vectors let 526 changed endpoints through as unchanged, and sign-off's proof found
-# 1,119 registers wrong; 16,384 found them and left 401 (runs/eco.rst).
-ECO_VECTORS ?= 16384
+# Cone comparison: random vectors a net, the time given to the search for the nets where the
+# change enters, and the searches started again with the exact comparison's counterexamples.
+# Random vectors alone let rare differences through: 2,048 left 526 changed endpoints unseen, and
+# sign-off's proof found 1,119 registers wrong; 16,384 still left 401 (runs/eco.rst). Every patch
+# is now compared exactly, endpoint by endpoint, and each difference found comes back as a vector.
+ECO_VECTORS ?= 4096
 ECO_SEARCH_SECONDS ?= 1200
+ECO_EXACT_ROUNDS ?= 8
 
 # Patch that the layout stage applies
 export ECO_PATCH_FILE ?= $(ECO_BUILD)/eco_patch.txt
@@ -51,12 +53,15 @@ eco-synth: $(ECO_BUILD)/1_synth.v
 
 $(ECO_BUILD)/patch.key: FORCE $(ECO_BUILD)/1_synth.v
 	@$(PYTHON) flow/stamp.py $@ $(BASE_BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(BASE_BUILD)/6_final.v \
-	  flow/eco_patch.py flow/eco_netlist.py -- "ECO_VECTORS=$(ECO_VECTORS)"
+	  flow/eco_patch.py flow/eco_netlist.py flow/eco_sat.py requirements.txt \
+	  -- "ECO_VECTORS=$(ECO_VECTORS)" "ECO_SEARCH_SECONDS=$(ECO_SEARCH_SECONDS)" "ECO_EXACT_ROUNDS=$(ECO_EXACT_ROUNDS)"
 
 $(ECO_BUILD)/eco_patch.txt: $(ECO_BUILD)/patch.key
+	$(PYTHON) -c 'import pycosat' 2> /dev/null || $(PYTHON) -m pip install -q -r requirements.txt
 	$(PYTHON) flow/eco_patch.py --base-synth $(BASE_BUILD)/1_synth.v --new-synth $(ECO_BUILD)/1_synth.v \
 	  --layout $(BASE_BUILD)/6_final.v --top $(TOP) --liberty $(SYNTH_LIBERTY) $(MACRO_LIBERTY) \
-	  --width $(ECO_VECTORS) --search-seconds $(ECO_SEARCH_SECONDS) --patch $@ --report $(ECO_BUILD)/eco_cones.txt \
+	  --width $(ECO_VECTORS) --search-seconds $(ECO_SEARCH_SECONDS) --jobs $(THREADS) \
+	  --exact-rounds $(ECO_EXACT_ROUNDS) --patch $@ --report $(ECO_BUILD)/eco_cones.txt \
   --netlist $(ECO_BUILD)/eco_patched.v
 
 eco-patch: $(ECO_BUILD)/eco_patch.txt
@@ -80,6 +85,12 @@ $(ECO_BUILD)/6_final.def: $(ECO_BUILD)/eco.key
 
 eco: $(ECO_BUILD)/6_final.def
 
+# The sign-off configuration's frozen except list names every start cell that the stage removed
+# or moved; this writes it from the stage's log (commit the result), and make signoff checks it.
+.PHONY: eco-except
+eco-except: $(ECO_BUILD)/6_final.def
+	$(PYTHON) flow/frozen_except.py $(ECO_BUILD)/eco_joins.txt $(ECO_SIGNOFF_CONFIG) --write
+
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def flow/gds_merge.py
 	klayout -zz -r flow/gds_merge.py -rd in_def=$< -rd out_gds=$@ -rd tech=$(KLAYOUT_TECH) \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(GDS_CELLS)" \
@@ -95,6 +106,12 @@ eco-gds: $(ECO_BUILD)/6_final.gds
 .PHONY: equiv-eco equiv-eco-patch
 
 equiv-eco: $(ECO_BUILD)/6_final.def
+
+# The sign-off configuration's frozen except list names every start cell that the stage removed
+# or moved; this writes it from the stage's log (commit the result), and make signoff checks it.
+.PHONY: eco-except
+eco-except: $(ECO_BUILD)/6_final.def
+	$(PYTHON) flow/frozen_except.py $(ECO_BUILD)/eco_joins.txt $(ECO_SIGNOFF_CONFIG) --write
 	$(MAKE) --no-print-directory equiv EQUIV_DIR=build/equiv_eco EQUIV_NETLIST=$(ECO_BUILD)/6_final.v \
 	  DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_HINTS_DIR=$(ECO_BUILD)/synth_hints
 

@@ -339,9 +339,23 @@ class Design:
 # ---------------------------------------------------------------------------
 # Simulation
 
+# Counterexamples of the exact comparison, appended to the random vectors as their last bits: a
+# dict of leaf key to value each. A leaf that a counterexample leaves out keeps a random bit there.
+EXTRA_VECTORS = []
+
+
 def leaf_value(key, width):
     seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
-    return random.Random(seed).getrandbits(width)
+    generator = random.Random(seed)
+    extra = len(EXTRA_VECTORS)
+    value = generator.getrandbits(width - extra)
+    if extra:
+        tail = generator.getrandbits(extra)
+        for index, vector in enumerate(EXTRA_VECTORS):
+            if key in vector:
+                tail = tail & ~(1 << index) | vector[key] << index
+        value |= tail << (width - extra)
+    return value
 
 
 class Simulation:

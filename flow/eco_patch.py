@@ -8,7 +8,9 @@ gates, reusing every existing net that computes the same function of the same le
 """
 
 import argparse
+import hashlib
 import heapq
+import multiprocessing
 import re
 import sys
 import time
@@ -16,7 +18,9 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import eco_netlist  # noqa: E402
 from eco_netlist import CONSTANTS, Design, Simulation, read_liberty, structure_hashes, write_verilog  # noqa: E402
+from eco_sat import Cones, Encoder, compare  # noqa: E402
 
 BUFFER_FUNCTIONS = {"A", "(A)"}
 
@@ -146,6 +150,65 @@ def bit_positions(word):
 
 def popcount(word):
     return bin(word).count("1")
+
+
+def exact_slice(left, right, left_points, right_points, keys, width, held, limit, skip_changed, samples):
+    leaf_index = {}
+    left_sim = Simulation(left, width, leaf_index)
+    right_sim = Simulation(right, width, leaf_index)
+    encoder = Encoder(held=held)
+    left_cones = Cones(encoder, left_sim)
+    right_cones = Cones(encoder, right_sim)
+    differ = {}
+    undecided = []
+    for key in keys:
+        left_net = endpoint_net(left, left_points[key])
+        right_net = endpoint_net(right, right_points[key])
+        if skip_changed and left_sim.net(left_net)[0] != right_sim.net(right_net)[0]:
+            continue
+        verdict, models = compare(left_cones, left_net, right_cones, right_net, limit, samples, key)
+        if verdict == "differ":
+            differ[key] = [{**model, **held} for model in models]
+        elif verdict == "undecided":
+            undecided.append(key)
+    return differ, undecided, encoder.merged
+
+
+EXACT_JOB = {}
+
+
+def exact_job(keys):
+    job = EXACT_JOB
+    return exact_slice(job["left"], job["right"], job["left_points"], job["right_points"], keys,
+                       job["width"], job["held"], job["limit"], job["skip_changed"], job["samples"])
+
+
+def exact_differences(left, right, left_points, right_points, keys, width, held, limit, jobs, skip_changed=False,
+                      samples=0):
+    """Endpoints of two netlists compared exactly: a SAT miter each, over leaves shared by name.
+
+    Returns the endpoints that differ with a counterexample each, those left undecided, and the
+    nets merged by the sweep. With skip_changed, endpoints that the random vectors tell apart
+    already are not solved. Endpoints go to forked workers in runs of neighbouring names, so that
+    each worker encodes the cones of one module or so.
+    """
+    keys = sorted(keys)
+    if jobs <= 1:
+        return exact_slice(left, right, left_points, right_points, keys, width, held, limit, skip_changed, samples)
+    EXACT_JOB.update(left=left, right=right, left_points=left_points, right_points=right_points,
+                     width=width, held=held, limit=limit, skip_changed=skip_changed, samples=samples)
+    count = jobs * 4
+    slices = [keys[len(keys) * index // count:len(keys) * (index + 1) // count] for index in range(count)]
+    differ = {}
+    undecided = []
+    merged = 0
+    with multiprocessing.get_context("fork").Pool(jobs) as pool:
+        for part_differ, part_undecided, part_merged in pool.imap_unordered(exact_job, slices):
+            differ.update(part_differ)
+            undecided += part_undecided
+            merged += part_merged
+    EXACT_JOB.clear()
+    return differ, sorted(undecided), merged
 
 
 class Rectifier:
@@ -761,12 +824,46 @@ def main() -> int:
     parser.add_argument("--search-seconds", type=float, default=300, help="time for the search of rectification points")
     parser.add_argument("--leaves", type=int, default=12, help="entering leaves tried, those that most endpoints gain first")
     parser.add_argument("--trials", type=int, default=400, help="candidates re-simulated in each round of the search")
+    parser.add_argument("--held", nargs="+", default=["scan_en", "test_mode"],
+                        help="input ports held at 0 in the comparison, as sign-off holds them")
+    parser.add_argument("--exact-rounds", type=int, default=6,
+                        help="searches started again with the exact comparison's counterexamples")
+    parser.add_argument("--jobs", type=int, default=1, help="processes for the exact comparison")
+    parser.add_argument("--exact-samples", type=int, default=15,
+                        help="further counterexamples drawn for an endpoint that differs after the patch")
+    parser.add_argument("--exact-limit", type=int, default=1000000, help="solver propagations an endpoint")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--netlist", help="the patched layout netlist, written for the equivalence check")
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
+    held = {f"port:{name}": 0 for name in args.held}
+    vectors = []
+    started = time.monotonic()
+    for attempt_index in range(args.exact_rounds + 1):
+        eco_netlist.EXTRA_VECTORS[:] = vectors
+        status, result = attempt(args, cells, held, len(vectors), attempt_index == 0)
+        if status == "done":
+            print(f"exact rounds {attempt_index}, counterexample vectors {len(vectors)}, "
+                  f"{time.monotonic() - started:.0f} s in all", flush=True)
+            return result
+        known = {tuple(sorted(vector.items())) for vector in vectors}
+        fresh = [vector for vector in result if tuple(sorted(vector.items())) not in known]
+        print(f"round {attempt_index}: {len(result)} endpoints differ in the exact comparison, "
+              f"{len(fresh)} new counterexample vectors", flush=True)
+        if not fresh:
+            print("FAIL: the exact comparison gives no new counterexample, so the search cannot go on")
+            return 1
+        vectors += fresh
+    print(f"FAIL: endpoints still differ after {args.exact_rounds} rounds of counterexamples")
+    return 1
+
+
+def attempt(args, cells, held, extra, first):
+    """One search on the random vectors and the counterexamples so far. On the first call only the
+    unpatched layout is compared exactly, for differences that the random vectors miss."""
+    width = args.width + extra
     base = Design(args.base_synth, args.top, cells)
     new = Design(args.new_synth, args.top, cells)
     final = Design(args.layout, args.top, cells)
@@ -799,12 +896,12 @@ def main() -> int:
     if faults:
         for fault in faults:
             print(f"FAIL: {fault}")
-        return 1
+        return "done", 1
 
     # Endpoints whose function changed
     leaf_index = {}
-    new_sim = Simulation(new, args.width, leaf_index)
-    final_sim = Simulation(final, args.width, leaf_index)
+    new_sim = Simulation(new, width, leaf_index)
+    final_sim = Simulation(final, width, leaf_index)
     base_shape = structure_hashes(base)
     new_shape = structure_hashes(new)
     new_points = endpoints(new, args.scan_pins, args.scan_outputs, gate_names)
@@ -824,7 +921,19 @@ def main() -> int:
     for key in added:
         if not key.startswith("register:") or key.split(":")[1] not in new_registers:
             print(f"FAIL: endpoint {key} of the new netlist is missing from the layout")
-            return 1
+            return "done", 1
+
+    # Differences that the random vectors miss: each gives a counterexample vector, and the search
+    # starts again with them.
+    if first:
+        differ, undecided, merged = exact_differences(final, new, final_points, new_points, common, width,
+                                                      held, args.exact_limit, args.jobs, skip_changed=True)
+        print(f"exact comparison of the unpatched layout: {len(differ)} endpoints differ where the random "
+              f"vectors agree, {len(undecided)} undecided ({merged} nets merged)", flush=True)
+        for key in undecided[:20]:
+            print(f"  undecided {key}")
+        if differ:
+            return "retry", [vector for vectors in differ.values() for vector in vectors]
 
     # New registers, as scan flops, so that their outputs can be reused at once
     patch = Patch(new, final, new_sim, final_sim)
@@ -902,7 +1011,7 @@ def main() -> int:
             continue
         if inst == "port":
             print(f"FAIL: output port {pin} is driven by changed logic without a buffer")
-            return 1
+            return "done", 1
         patch.rewire(inst, pin, target)
     for name in new_registers:
         final.connect(name, "D", patch.resolve(new.instances[name][1]["D"]))
@@ -931,17 +1040,34 @@ def main() -> int:
     for net in floating[:20]:
         print(f"FAIL: net {net} has loads and no driver after the patch")
     if floating:
-        return 1
+        return "done", 1
 
     # The patched layout netlist must now compute what the new netlist does, endpoint by endpoint.
-    check = Simulation(final, args.width, leaf_index)
+    check = Simulation(final, width, leaf_index)
     final_points = endpoints(final, args.scan_pins, args.scan_outputs, {})
     misses = [key for key in new_points if key not in final_points
               or check.net(endpoint_net(final, final_points[key]))[0] != new_sim.net(endpoint_net(new, new_points[key]))[0]]
     for key in misses[:20]:
         print(f"FAIL: endpoint {key} differs from the new netlist after the patch")
     if misses:
-        return 1
+        return "done", 1
+
+    # The same, exactly: every endpoint of the patched layout against the new netlist.
+    exact_started = time.monotonic()
+    differ, undecided, merged = exact_differences(final, new, final_points, new_points,
+                                                  sorted(new_points), width, held, args.exact_limit, args.jobs,
+                                                  samples=args.exact_samples)
+    print(f"exact comparison of the patched layout: {len(differ)} endpoints differ, {len(undecided)} undecided, "
+          f"{time.monotonic() - exact_started:.0f} s", flush=True)
+    for key in sorted(differ)[:20]:
+        print(f"  differs {key}")
+    for key in undecided[:20]:
+        print(f"  undecided {key}")
+    if differ:
+        return "retry", [vector for vectors in differ.values() for vector in vectors]
+    if undecided:
+        print("FAIL: endpoints of the patched layout are undecided in the exact comparison")
+        return "done", 1
 
     # The layout step joins new flops to a clock leaf and a scan chain. The netlist for the
     # equivalence check takes the clock and scan input of a flop of the same module instead.
@@ -1002,7 +1128,7 @@ def main() -> int:
     report += [f"changed {key}" for key in changed]
     Path(args.report).write_text("\n".join(report) + "\n")
     print("\n".join(report[:12]))
-    return 0
+    return "done", 0
 
 
 if __name__ == "__main__":

@@ -75,14 +75,19 @@ reason = "word addresses; transfers are taken on psel, so penable is redundant f
 
 # The ECO keeps the base's pins, outline, clock tree and placement. The new loaded flags are new
 # sinks on ungated clk leaves, beside their table ports. The loader's two own_lane flops and the
-# gates that the patch sweeps with them (the removed lines of build/dcmp_eco/eco_joins.txt) are
-# the removed start cells. The patch's gates and the repair's buffers go on free sites, and no
-# start cell moves.
+# gates that the patch sweeps (the removed lines of build/dcmp_eco/eco_joins.txt) are the removed
+# start cells; the moved lines are start cells that the legaliser shifted to make room. The list
+# between the markers is written by make eco-except, and make signoff checks it.
 [frozen]
 start = "build/dcmp/6_final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["g_lane*.u_table_port.loaded*", "u_loader.own_lane*", "_073923_", "_073924_"]
-reason = "the loaded flags are the ECO's new registers, each a new sink on an ungated clk leaf; the own_lane flops and their next-state gates are logic that the ECO removes"
+except = [
+  "g_lane*.u_table_port.loaded*",
+  "u_loader.own_lane*",
+  # begin: start cells that the ECO stage removed or moved (written by flow/frozen_except.py)
+  # end: start cells that the ECO stage removed or moved
+]
+reason = "the loaded flags are the ECO's new registers, each a new sink on an ungated clk leaf; the own_lane flops and the gates that only they or the changed cones read are logic that the ECO removes; a moved cell made room for a new one within the stage's displacement limit"
 
 # At most 400 cells added or moved by the ECO
 [[goal]]
