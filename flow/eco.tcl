@@ -874,8 +874,12 @@ foreach inst [$block getInsts] {
     lappend moved_cells $name
   }
 }
+set gone_cells {}
 dict for {name place} $base_places {
-  if {![dict exists $present $name]} { dict incr counts cells_removed }
+  if {![dict exists $present $name]} {
+    dict incr counts cells_removed
+    lappend gone_cells $name
+  }
 }
 dict set counts nets_rerouted [dict size $rerouted]
 dict set counts repair_rounds $round
@@ -887,6 +891,10 @@ dict set counts antenna_violations $antenna_violations
 set joins [open $build/eco_joins.txt a]
 foreach name $moved_cells {
   puts $joins "moved $name"
+}
+# Every start cell missing from the final layout: the patch's removals and any of the repair's
+foreach name $gone_cells {
+  puts $joins "gone $name"
 }
 close $joins
 

@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 """Write, or check, the ECO sign-off configuration's list of start cells that the ECO may change.
 
-The ECO stage logs every start cell that it removes or moves in eco_joins.txt (lines "removed
-NAME", "unflop NAME ..." and "moved NAME"). The configuration's frozen except list holds the
+The ECO stage logs, in eco_joins.txt, every start cell missing from its final layout ("gone
+NAME", counted against the start) and every one that moved ("moved NAME"). The configuration's frozen except list holds the
 fixed names (the new flops, the removed flops) and, between two marker comments, one name a
 line for each removed or moved gate. --write puts the stage's names there; --check fails when
 the configuration lists other names than the stage logged.
 """
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -17,13 +18,16 @@ BEGIN = "  # begin: start cells that the ECO stage removed or moved (written by 
 END = "  # end: start cells that the ECO stage removed or moved"
 
 
-def stage_names(joins):
-    names = []
+def stage_names(joins, fixed):
+    names = {}
     for line in Path(joins).read_text().splitlines():
         words = line.split()
-        if len(words) >= 2 and words[0] in ("removed", "moved"):
-            names.append((words[0], words[1].replace("\\", "")))
-    return names
+        if len(words) >= 2 and words[0] in ("gone", "moved"):
+            name = words[1].replace("\\", "")
+            # The fixed patterns (new and removed flops) stand in the list already.
+            if not any(fnmatch.fnmatchcase(name, pattern) for pattern in fixed):
+                names[name] = "removed" if words[0] == "gone" else "moved"
+    return sorted((kind, name) for name, kind in names.items())
 
 
 def listed_names(text):
@@ -42,11 +46,12 @@ def main() -> int:
     action.add_argument("--check", action="store_true")
     args = parser.parse_args()
 
-    names = stage_names(args.joins)
+    text = Path(args.config).read_text()
+    fixed = re.findall(r'^\s*"([^"]+)",\s*$', text[:text.index(BEGIN)], re.M) if BEGIN in text else []
+    names = stage_names(args.joins, fixed)
     if not names:
         print(f"FAIL: {args.joins} names no removed or moved cell")
         return 1
-    text = Path(args.config).read_text()
     if args.check:
         listed = listed_names(text)
         wanted = sorted(name for _, name in names)
