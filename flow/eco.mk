@@ -54,7 +54,7 @@ eco-synth: $(ECO_BUILD)/1_synth.v
 $(ECO_BUILD)/patch.key: FORCE $(ECO_BUILD)/1_synth.v
 	@$(PYTHON) flow/stamp.py $@ $(BASE_BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(BASE_BUILD)/6_final.v \
 	  flow/eco_patch.py flow/eco_netlist.py flow/eco_sat.py requirements.txt \
-	  -- "ECO_VECTORS=$(ECO_VECTORS)" "ECO_SEARCH_SECONDS=$(ECO_SEARCH_SECONDS)" "ECO_EXACT_ROUNDS=$(ECO_EXACT_ROUNDS)"
+	  -- "ECO_VECTORS=$(ECO_VECTORS)" "ECO_SEARCH_SECONDS=$(ECO_SEARCH_SECONDS)" "ECO_EXACT_ROUNDS=$(ECO_EXACT_ROUNDS)" "THREADS=$(THREADS)"
 
 $(ECO_BUILD)/eco_patch.txt: $(ECO_BUILD)/patch.key
 	$(PYTHON) -c 'import pycosat' 2> /dev/null || $(PYTHON) -m pip install -q -r requirements.txt
@@ -106,12 +106,6 @@ eco-gds: $(ECO_BUILD)/6_final.gds
 .PHONY: equiv-eco equiv-eco-patch
 
 equiv-eco: $(ECO_BUILD)/6_final.def
-
-# The sign-off configuration's frozen except list names every start cell that the stage removed
-# or moved; this writes it from the stage's log (commit the result), and make signoff checks it.
-.PHONY: eco-except
-eco-except: $(ECO_BUILD)/6_final.def
-	$(PYTHON) flow/frozen_except.py $(ECO_BUILD)/eco_joins.txt $(ECO_SIGNOFF_CONFIG) --write
 	$(MAKE) --no-print-directory equiv EQUIV_DIR=build/equiv_eco EQUIV_NETLIST=$(ECO_BUILD)/6_final.v \
 	  DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_HINTS_DIR=$(ECO_BUILD)/synth_hints
 

@@ -208,7 +208,8 @@ def exact_differences(left, right, left_points, right_points, keys, width, held,
             undecided += part_undecided
             merged += part_merged
     EXACT_JOB.clear()
-    return differ, sorted(undecided), merged
+    # Workers finish in any order; the counterexamples go back in the order of the endpoints.
+    return {key: differ[key] for key in sorted(differ)}, sorted(undecided), merged
 
 
 class Rectifier:

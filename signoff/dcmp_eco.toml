@@ -85,6 +85,323 @@ except = [
   "g_lane*.u_table_port.loaded*",
   "u_loader.own_lane*",
   # begin: start cells that the ECO stage removed or moved (written by flow/frozen_except.py)
+  "_051120_",  # removed
+  "_052263_",  # removed
+  "_052264_",  # removed
+  "_052273_",  # removed
+  "_052274_",  # removed
+  "_052283_",  # removed
+  "_052289_",  # removed
+  "_052290_",  # removed
+  "_052292_",  # removed
+  "_052293_",  # removed
+  "_052297_",  # removed
+  "_052840_",  # removed
+  "_052841_",  # removed
+  "_052842_",  # removed
+  "_053212_",  # removed
+  "_053214_",  # removed
+  "_053215_",  # removed
+  "_053250_",  # removed
+  "_053251_",  # removed
+  "_053252_",  # removed
+  "_053253_",  # removed
+  "_053288_",  # removed
+  "_053289_",  # removed
+  "_053290_",  # removed
+  "_054613_",  # removed
+  "_054614_",  # removed
+  "_054615_",  # removed
+  "_054616_",  # removed
+  "_054617_",  # removed
+  "_054618_",  # removed
+  "_054619_",  # removed
+  "_054620_",  # removed
+  "_054621_",  # removed
+  "_054622_",  # removed
+  "_054623_",  # removed
+  "_054624_",  # removed
+  "_054625_",  # removed
+  "_054626_",  # removed
+  "_054627_",  # removed
+  "_054628_",  # removed
+  "_054629_",  # removed
+  "_058527_",  # removed
+  "_058528_",  # removed
+  "_058529_",  # removed
+  "_058530_",  # removed
+  "_058543_",  # removed
+  "_058555_",  # removed
+  "_058761_",  # removed
+  "_058762_",  # removed
+  "_058763_",  # removed
+  "_058767_",  # removed
+  "_058792_",  # removed
+  "_058799_",  # removed
+  "_058800_",  # removed
+  "_058825_",  # removed
+  "_058826_",  # removed
+  "_058828_",  # removed
+  "_058829_",  # removed
+  "_058831_",  # removed
+  "_058834_",  # removed
+  "_058835_",  # removed
+  "_058836_",  # removed
+  "_058837_",  # removed
+  "_058838_",  # removed
+  "_059939_",  # removed
+  "_059940_",  # removed
+  "_059941_",  # removed
+  "_059942_",  # removed
+  "_059943_",  # removed
+  "_064117_",  # removed
+  "_064118_",  # removed
+  "_064119_",  # removed
+  "_064120_",  # removed
+  "_064121_",  # removed
+  "_064122_",  # removed
+  "_064123_",  # removed
+  "_064124_",  # removed
+  "_064125_",  # removed
+  "_064126_",  # removed
+  "_064127_",  # removed
+  "_064128_",  # removed
+  "_064130_",  # removed
+  "_064131_",  # removed
+  "_064132_",  # removed
+  "_064134_",  # removed
+  "_064135_",  # removed
+  "_064136_",  # removed
+  "_064138_",  # removed
+  "_066079_",  # removed
+  "_066080_",  # removed
+  "_066101_",  # removed
+  "_066380_",  # removed
+  "_066381_",  # removed
+  "_066382_",  # removed
+  "_066383_",  # removed
+  "_073297_",  # removed
+  "_073298_",  # removed
+  "_073301_",  # removed
+  "_073303_",  # removed
+  "_073304_",  # removed
+  "_073306_",  # removed
+  "_073307_",  # removed
+  "_073310_",  # removed
+  "_073311_",  # removed
+  "_073312_",  # removed
+  "_073313_",  # removed
+  "_073314_",  # removed
+  "_073315_",  # removed
+  "_073316_",  # removed
+  "_073317_",  # removed
+  "_073319_",  # removed
+  "_073320_",  # removed
+  "_073321_",  # removed
+  "_073322_",  # removed
+  "_073324_",  # removed
+  "_073326_",  # removed
+  "_073327_",  # removed
+  "_073328_",  # removed
+  "_073330_",  # removed
+  "_073331_",  # removed
+  "_073332_",  # removed
+  "_073337_",  # removed
+  "_073338_",  # removed
+  "_073342_",  # removed
+  "_073344_",  # removed
+  "_073345_",  # removed
+  "_073347_",  # removed
+  "_073348_",  # removed
+  "_073349_",  # removed
+  "_073350_",  # removed
+  "_073351_",  # removed
+  "_073352_",  # removed
+  "_073353_",  # removed
+  "_073356_",  # removed
+  "_073357_",  # removed
+  "_073358_",  # removed
+  "_073359_",  # removed
+  "_073360_",  # removed
+  "_073361_",  # removed
+  "_073362_",  # removed
+  "_073363_",  # removed
+  "_073364_",  # removed
+  "_073365_",  # removed
+  "_073366_",  # removed
+  "_073367_",  # removed
+  "_073368_",  # removed
+  "_073369_",  # removed
+  "_073370_",  # removed
+  "_073371_",  # removed
+  "_073374_",  # removed
+  "_073375_",  # removed
+  "_073378_",  # removed
+  "_073379_",  # removed
+  "_073383_",  # removed
+  "_073384_",  # removed
+  "_073386_",  # removed
+  "_073387_",  # removed
+  "_073388_",  # removed
+  "_073389_",  # removed
+  "_073390_",  # removed
+  "_073391_",  # removed
+  "_073392_",  # removed
+  "_073393_",  # removed
+  "_073394_",  # removed
+  "_073395_",  # removed
+  "_073396_",  # removed
+  "_073397_",  # removed
+  "_073398_",  # removed
+  "_073399_",  # removed
+  "_073400_",  # removed
+  "_073401_",  # removed
+  "_073402_",  # removed
+  "_073403_",  # removed
+  "_073404_",  # removed
+  "_073405_",  # removed
+  "_073406_",  # removed
+  "_073407_",  # removed
+  "_073408_",  # removed
+  "_073409_",  # removed
+  "_073410_",  # removed
+  "_073411_",  # removed
+  "_073412_",  # removed
+  "_073414_",  # removed
+  "_073415_",  # removed
+  "_073417_",  # removed
+  "_073418_",  # removed
+  "_073422_",  # removed
+  "_073423_",  # removed
+  "_073425_",  # removed
+  "_073427_",  # removed
+  "_073428_",  # removed
+  "_073429_",  # removed
+  "_073430_",  # removed
+  "_073431_",  # removed
+  "_073432_",  # removed
+  "_073433_",  # removed
+  "_073434_",  # removed
+  "_073437_",  # removed
+  "_073438_",  # removed
+  "_073439_",  # removed
+  "_073441_",  # removed
+  "_073442_",  # removed
+  "_073443_",  # removed
+  "_073444_",  # removed
+  "_073445_",  # removed
+  "_073446_",  # removed
+  "_073447_",  # removed
+  "_073448_",  # removed
+  "_073449_",  # removed
+  "_073450_",  # removed
+  "_073451_",  # removed
+  "_073455_",  # removed
+  "_073921_",  # removed
+  "_073922_",  # removed
+  "_073923_",  # removed
+  "_073924_",  # removed
+  "_075091_",  # removed
+  "_075092_",  # removed
+  "_075093_",  # removed
+  "_075094_",  # removed
+  "_075095_",  # removed
+  "_075096_",  # removed
+  "_075097_",  # removed
+  "_075329_",  # removed
+  "_075331_",  # removed
+  "_075333_",  # removed
+  "_075335_",  # removed
+  "_075337_",  # removed
+  "_075341_",  # removed
+  "_075342_",  # removed
+  "_075350_",  # removed
+  "_075351_",  # removed
+  "_075353_",  # removed
+  "_075354_",  # removed
+  "_075355_",  # removed
+  "_075357_",  # removed
+  "_075358_",  # removed
+  "_075373_",  # removed
+  "_075378_",  # removed
+  "_075379_",  # removed
+  "_075380_",  # removed
+  "_075389_",  # removed
+  "_075393_",  # removed
+  "_075402_",  # removed
+  "_075403_",  # removed
+  "_075404_",  # removed
+  "_075405_",  # removed
+  "_075413_",  # removed
+  "_075414_",  # removed
+  "_075415_",  # removed
+  "_075417_",  # removed
+  "_075418_",  # removed
+  "_075419_",  # removed
+  "_075422_",  # removed
+  "_075424_",  # removed
+  "_075427_",  # removed
+  "_075428_",  # removed
+  "_075429_",  # removed
+  "_075430_",  # removed
+  "_075744_",  # removed
+  "_075745_",  # removed
+  "_075746_",  # removed
+  "_075747_",  # removed
+  "_075748_",  # removed
+  "_075819_",  # removed
+  "_075821_",  # removed
+  "_075822_",  # removed
+  "_075823_",  # removed
+  "_075824_",  # removed
+  "_075825_",  # removed
+  "_075826_",  # removed
+  "_075827_",  # removed
+  "_075828_",  # removed
+  "_075829_",  # removed
+  "_075830_",  # removed
+  "_075844_",  # removed
+  "_075846_",  # removed
+  "_075847_",  # removed
+  "_075848_",  # removed
+  "_075849_",  # removed
+  "_075850_",  # removed
+  "_075851_",  # removed
+  "_075852_",  # removed
+  "_075853_",  # removed
+  "_075865_",  # removed
+  "_075866_",  # removed
+  "_075867_",  # removed
+  "_075868_",  # removed
+  "_075869_",  # removed
+  "_075870_",  # removed
+  "_075871_",  # removed
+  "_075872_",  # removed
+  "_075873_",  # removed
+  "_075886_",  # removed
+  "_075887_",  # removed
+  "_075888_",  # removed
+  "_075889_",  # removed
+  "_075890_",  # removed
+  "_075891_",  # removed
+  "_075892_",  # removed
+  "_075893_",  # removed
+  "_075894_",  # removed
+  "rebuffer2182",  # removed
+  "rebuffer2687",  # removed
+  "rebuffer2738",  # removed
+  "rebuffer3437",  # removed
+  "rebuffer5565",  # removed
+  "remap4981",  # removed
+  "remap5900",  # removed
+  "remap5901",  # removed
+  "remap5991",  # removed
+  "remap6558",  # removed
+  "remap6559",  # removed
+  "remap6660",  # removed
+  "remap6661",  # removed
+  "remap6665",  # removed
+  "remap6667",  # removed
   # end: start cells that the ECO stage removed or moved
 ]
 reason = "the loaded flags are the ECO's new registers, each a new sink on an ungated clk leaf; the own_lane flops and the gates that only they or the changed cones read are logic that the ECO removes; a moved cell made room for a new one within the stage's displacement limit"
