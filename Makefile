@@ -184,9 +184,9 @@ bench-lanes3:
 # ---------------------------------------------------------------------------
 # Continuous integration: the README's test command
 
-CI_STEPS ?= ci-model ci-cases ci-signoff ci-signoff-eco bench-lanes3 ci-flow ci-pins early equiv
+CI_STEPS ?= ci-model ci-eco-sat ci-cases ci-signoff ci-signoff-eco bench-lanes3 ci-flow ci-pins early equiv
 
-.PHONY: ci ci-model ci-cases ci-signoff ci-signoff-eco
+.PHONY: ci ci-model ci-eco-sat ci-cases ci-signoff ci-signoff-eco
 
 ci:
 	@passed=0; failed=0; \
@@ -200,6 +200,10 @@ ci:
 
 ci-model:
 	$(PYTHON) -m pytest model -q
+
+# The ECO's exact comparison on small netlists, a wrong one among them
+ci-eco-sat:
+	$(PYTHON) -m pytest tests/eco -q
 
 # The committed vectors must be what the generator writes now.
 ci-cases:
