@@ -17,6 +17,11 @@ ECO_VECTORS ?= 4096
 ECO_SEARCH_SECONDS ?= 1200
 ECO_EXACT_ROUNDS ?= 8
 
+# Python's string hash seed for the patch step: sets of net names iterate in hash order, which
+# picks among points of equal cost. Three runs without it gave three patches of the same size and
+# the same removed gates; two runs with it gave the same patch (runs/eco.rst).
+ECO_HASH_SEED ?= 0
+
 # Patch that the layout stage applies
 export ECO_PATCH_FILE ?= $(ECO_BUILD)/eco_patch.txt
 
@@ -54,11 +59,12 @@ eco-synth: $(ECO_BUILD)/1_synth.v
 $(ECO_BUILD)/patch.key: FORCE $(ECO_BUILD)/1_synth.v
 	@$(PYTHON) flow/stamp.py $@ $(BASE_BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(BASE_BUILD)/6_final.v \
 	  flow/eco_patch.py flow/eco_netlist.py flow/eco_sat.py requirements.txt \
-	  -- "ECO_VECTORS=$(ECO_VECTORS)" "ECO_SEARCH_SECONDS=$(ECO_SEARCH_SECONDS)" "ECO_EXACT_ROUNDS=$(ECO_EXACT_ROUNDS)" "THREADS=$(THREADS)"
+	  -- "ECO_VECTORS=$(ECO_VECTORS)" "ECO_SEARCH_SECONDS=$(ECO_SEARCH_SECONDS)" "ECO_EXACT_ROUNDS=$(ECO_EXACT_ROUNDS)" "THREADS=$(THREADS)" \
+	  "ECO_HASH_SEED=$(ECO_HASH_SEED)"
 
 $(ECO_BUILD)/eco_patch.txt: $(ECO_BUILD)/patch.key
 	$(PYTHON) -c 'import pycosat' 2> /dev/null || $(PYTHON) -m pip install -q -r requirements.txt
-	$(PYTHON) flow/eco_patch.py --base-synth $(BASE_BUILD)/1_synth.v --new-synth $(ECO_BUILD)/1_synth.v \
+	PYTHONHASHSEED=$(ECO_HASH_SEED) $(PYTHON) flow/eco_patch.py --base-synth $(BASE_BUILD)/1_synth.v --new-synth $(ECO_BUILD)/1_synth.v \
 	  --layout $(BASE_BUILD)/6_final.v --top $(TOP) --liberty $(SYNTH_LIBERTY) $(MACRO_LIBERTY) \
 	  --width $(ECO_VECTORS) --search-seconds $(ECO_SEARCH_SECONDS) --jobs $(THREADS) \
 	  --exact-rounds $(ECO_EXACT_ROUNDS) --patch $@ --report $(ECO_BUILD)/eco_cones.txt \

@@ -26,16 +26,17 @@ dcmp_eco,bench_symbols_per_cycle_loading,7.8355
 dcmp_eco,bench_symbols_per_cycle_loading_16_symbols,7.9805
 dcmp_eco,bench_tensor_gap_cycles,6
 dcmp_eco,bench_tensor_gap_cycles_16_symbols,6
-dcmp_eco,cell_area_um2,9007.76
+dcmp_eco,cell_area_um2,9014.03
 dcmp_eco,core_area_um2,35517.2
 dcmp_eco,die_area_um2,36542.1
-dcmp_eco,eco_cells_changed,344
+dcmp_eco,eco_cells_changed,369
 dcmp_eco,excepted_endpoints,900
 dcmp_eco,exceptions,12
-dcmp_eco,hold_slack_ns,0.006988
+dcmp_eco,hold_slack_ns,0.006985
 dcmp_eco,max_delays_ns,11.25
 dcmp_eco,period_ns,1.25
-dcmp_eco,setup_slack_ns,0.014202
+dcmp_eco,power_mw,102.945
+dcmp_eco,setup_slack_ns,0.019454
 dcmp_eco,synth_cells,47496
 dcmp_eco,timed_endpoints,50242
-dcmp_eco,wire_length_um,405718
+dcmp_eco,wire_length_um,404381
