@@ -157,7 +157,7 @@ E3  tlast on lane 1's counts beat while lane   serious  the tensor start, which 
     walk marks its half, its flag stays set             lane 3 will use                                  good tensor)
     and the next load is refused forever
 E4  The base netlist folded the constant       minor    the term stays a register output (``hold``); the ECO run's timing at
-    stall out of each lane's advance enable,            patch lists the base nets that the ECO reaches   SS (not yet built)
+    stall out of each lane's advance enable,            patch lists the base nets that the ECO reaches   SS: loop 97.7 to 149.6 ps
     so the ECO reaches the decode loop's                (plan, ECO)
     enable fan-out, not only the table port
 E5  A loaded flag on a half's or the lane's    minor    the flags are on the ungated ``clk`` with the    bench ``eco_overlap``

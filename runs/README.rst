@@ -25,4 +25,8 @@ ECO layout, 2,048 vectors        6ce0e0c    ECO       14.2     0      7.0       
 final make signoff, base         6ce0e0c    sign-off  37.8     0      7.0      0         0     9,008      ``release_signoff.rst``
 final make signoff, ECO          6ce0e0c    sign-off  14.2     0      7.0                0     9,008      ``release_signoff.rst``
 ECO layout, 16,384 vectors       8e15429    ECO       -2.4     -14.8  8.0                0                ``eco.rst``
+ECO layout, exact comparison     2cad6f6    ECO       3.1      0      8.0                0                ``eco.rst``
+sign-off of that ECO, no record  2cad6f6    sign-off  19.4     0      7.0                0     9,014      ``eco.rst``
+final make signoff, base         7188066    sign-off  37.8     0      7.0      0         0     9,008      ``release_signoff.rst``
+final make signoff, ECO          7188066    sign-off  19.5     0      7.0                0     9,014      ``release_signoff.rst``
 ================================ ========== ========= ======== ====== ======== ========= ===== ========== ======================

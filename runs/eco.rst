@@ -351,8 +351,124 @@ sweeps (the stage lists them in ``build/dcmp_eco/eco_joins.txt``), and resized c
 to the row's orientation. Commit 8e15429 keeps their orientation; the list of swept gates
 changes with every patch and is not yet written into the configuration.
 
+Exact comparison
+----------------
+
+The search's points are still found on simulation signatures, but no patch is taken on them
+alone any more. ``flow/eco_sat.py`` compares two netlists endpoint by endpoint with a SAT
+miter (the ``pycosat`` package, ``requirements.txt``). Every gate becomes clauses from an
+irredundant cover of its Liberty function and of its complement. Register outputs, ports and
+macro outputs are variables shared by name, and ``scan_en`` and ``test_mode`` are held at 0
+as sign-off holds them. Gates are hashed by function and input literals (like pins sorted), and
+a gate whose signature matches an earlier net is merged with it once a miter of the two proves
+them equal, first within 12 gates of cone, then in the whole cone (SAT sweeping). An endpoint
+is equal when its miter has no model. A model is a counterexample, and up to 15 more are drawn
+for it with a random half of its leaves fixed at random values. A miter that runs out of its
+budget is undecided, and the step fails on it. The cones are shared out over ``THREADS``
+forked workers, in runs of neighbouring endpoint names.
+
+``flow/eco_patch.py`` uses the comparison twice. Before the search, the unpatched layout is
+compared with the new netlist on every endpoint whose random values agree, and each that
+differs gives a vector, which is appended to the random vectors as its last bit. After the
+search and the rebuild of the endpoints that are left, every endpoint of the patched layout
+is compared. Each difference sends its counterexamples back, and the search starts again from
+the unpatched layout, at most ``ECO_EXACT_ROUNDS`` (8) times. The patch is written only when
+every endpoint is proved equal.
+
+Two runs of the comparison alone show what it decides. The base's final netlist against the
+base's own synthesized netlist gave all 14,297 endpoints equal, with none undecided, in 143 s
+on one core. The unpatched layout against the ECO's netlist, at 4,096 vectors, found 484
+endpoints that differ although all 4,096 random vectors agree on them, which is the failure
+on a bad input; the random vectors had told 1,674 others apart.
+
+Runs of ``flow/eco_patch.py`` at 4,096 vectors, on the base layout of commit 6ce0e0c (the same
+layout as the final run's), were as follows. The first ran before the counterexamples were
+sampled, with one each.
+
+================================= ====== ========= =========== ======== ============ =======
+run                               rounds vectors   endpoints   points   cells        time
+                                         added     differing                         (s)
+                                                   by round
+================================= ====== ========= =========== ======== ============ =======
+one counterexample an endpoint    5      497       9, 2, 1,    101      367          1,595
+(jobs 10)                                          1, 0
+16 an endpoint (jobs 8)           2      500       484, 0      101      367          644
+16, in endpoint order (commit     2      499       484, 0      101      367          718
+300f3b5, jobs 8)
+================================= ====== ========= =========== ======== ============ =======
+
+The first round of each also counts the 484 of the unpatched layout. In the one-vector run the
+rounds after the first mended ``words_left`` of lanes 1 and 2 and the loader's ``over`` and
+``sum_bad``, the registers that sign-off had found wrong. The patch of the last row has 101
+points and rebuilds 4 endpoints: 367 cells created (4 of them flops), 267 pins rewired and 317
+gates swept. The first 12 points are the lanes' advance gates and starts, as before.
+
+The stage then placed and routed that patch (``make eco-gds``, 8 threads):
+
+============================= ================== ======================
+figure                        flow (last round)  sign-off (eco_sat run)
+============================= ================== ======================
+SS func setup WNS (ps)        +3.1               +19.4
+FF func hold WNS (ps)         +8.0               +7.0
+SS shift setup WNS (ps)       +4,924.7
+FF shift hold WNS (ps)        +7.6
+decode loop at SS (ps)        97.7, 111.6,
+                              78.6, 133.7
+cells added, moved            369, 0             369 (eco_cells_changed)
+cells removed, resized        319, 15
+nets rerouted                 860
+repair                        2 rounds, 2 cells
+                              added, 18 resized
+============================= ================== ======================
+
+The flow's worst setup path runs from lane 2's ``u_table_port.active`` flop into the lane's
+``bits`` registers through the new advance gate. The decode loop figures are the worst path
+from each lane's ``pointer`` registers back to them, lanes 0 to 3, as before the ECO.
+
+``signoff run signoff/dcmp_eco.toml -j 12`` on the patch of the middle row (run eco_sat, not
+recorded) passed equiv, rtl, gatesim, power, ir and frozen, each reported as failing only
+because a pending row still stood for it, and every other check but record (no --record).
+The six ECO rows were then taken out of ``signoff/pending``.
+
+The frozen check's ``except`` list now holds the start cells that the stage removed or moved,
+written from the stage's log (``gone`` and ``moved`` lines of ``eco_joins.txt``) by ``make
+eco-except``, and ``make signoff`` checks it with ``flow/frozen_except.py --check``. The check
+failed on the list of the previous patch, as it must (``FAIL: signoff/dcmp_eco.toml lists 0
+changed start cells, the stage logged 338``).
+
+Final run
+---------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 7188066
+(``release_signoff.rst``) built the ECO with the patch step as above (2
+rounds, 499 counterexample vectors, 689 s, 101 points, 367 cells
+created) and gave SIGNOFF PASS for ``dcmp_eco``: 369 cells added, 0 moved,
+319 removed, 15 resized, setup +19.5 ps at SS, hold +7.0 ps at FF, and
+equiv, rtl, gatesim, power, ir and frozen all passing.
+
+Three runs of the patch step at that commit (the final run, and two in the
+working build) gave three patches of the same size and the same 317 swept
+gates, differing in which of equally cheap new-netlist nets a point takes,
+because sets of net names iterate in Python's per-process hash order.
+Commit e17fc07 fixes the hash seed (``ECO_HASH_SEED``); two runs with it
+gave the same patch, byte for byte. Its layout stage gave 369 added, 319
+removed, 0 moved and +3.1 ps flow setup at SS; its sign-off run was
+started and not finished in this session.
+
 What is open
 ------------
+
+* The sign-off of the seed-0 patch that HEAD builds (see above).
+* The base's own utilization check (51.47%); the ECO layout passes it at
+  51.50%.
+* ``make equiv-eco`` (the team's equivalence tool on the ECO netlist) gave
+  no answer within its budget on an earlier patch, with 4,317 registers
+  unpaired; it was not run again. Sign-off's equivalence check and the
+  patch step's own exact comparison both pass.
+
+Earlier list
+~~~~~~~~~~~~
+
 
 * The patch must be proved point by point, so that sign-off's ``equiv`` and ``rtl`` checks pass
   and the testbench passes on the ECO netlist (``gatesim``, and with it ``power`` and ``ir``).
