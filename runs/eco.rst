@@ -452,8 +452,12 @@ gates, differing in which of equally cheap new-netlist nets a point takes,
 because sets of net names iterate in Python's per-process hash order.
 Commit e17fc07 fixes the hash seed (``ECO_HASH_SEED``); two runs with it
 gave the same patch, byte for byte. Its layout stage gave 369 added, 319
-removed, 0 moved and +3.1 ps flow setup at SS; its sign-off run was
-started and not finished in this session.
+removed, 0 moved and +3.1 ps flow setup at SS. Its sign-off run passed
+frozen and design and was then killed when the machine ran out of memory
+(three sign-off runs and CI at once), so it is not signed off.
+
+``signoff run signoff/dcmp_eco.toml --release`` on the final run's ECO
+layout (commit 7188066) gave ``SIGNOFF PASS dcmp_eco: 30 passed``.
 
 What is open
 ------------
