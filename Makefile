@@ -82,7 +82,7 @@ $(BUILD)/pin_order.txt: flow/pin_order.py $(BUILD)/1_synth.v $(BUILD)/outline.tc
 
 $(BUILD)/floorplan.key: FORCE $(BUILD)/1_synth.v $(BUILD)/outline.tcl $(BUILD)/pin_order.txt
 	@$(PYTHON) flow/stamp.py $@ $(BUILD)/1_synth.v $(BUILD)/outline.tcl $(BUILD)/pin_order.txt \
-	  flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/settings.mk $(SDC_FILES) \
+	  flow/common.tcl flow/macro_derate.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/settings.mk $(SDC_FILES) \
 	  $(MACRO_LEFS)
 
 $(BUILD)/2_floorplan.def: $(BUILD)/floorplan.key
@@ -95,7 +95,7 @@ floorplan: $(BUILD)/2_floorplan.def
 # Global placement, scan stitching and repair
 
 $(BUILD)/place.key: FORCE $(BUILD)/2_floorplan.def
-	@$(PYTHON) flow/stamp.py $@ $(BUILD)/2_floorplan.def flow/common.tcl flow/place.tcl \
+	@$(PYTHON) flow/stamp.py $@ $(BUILD)/2_floorplan.def flow/common.tcl flow/macro_derate.tcl flow/place.tcl \
 	  flow/scan_stitch.tcl flow/settings.mk $(SDC_FILES)
 
 $(BUILD)/3_place.def: $(BUILD)/place.key

@@ -26,13 +26,17 @@ proc write_stage {name} {
   write_def $build/$name.def
 }
 
+source flow/macro_derate.tcl
+
 # Reads an SDC and stops where a name matches nothing or a command is dropped.
+# The macros' margin (flow/macro_derate.tcl) follows every read.
 proc read_constraints {sdc} {
   with_output_to_variable messages {read_sdc $sdc}
   puts -nonewline $messages
   if {[regexp -line {^.*(not found|does nothing|matches nothing|Error).*$} $messages line]} {
     stage_fail "constraints $sdc: $line"
   }
+  macro_view_derate
 }
 
 # Wire values, cell choice and layers of the three stages

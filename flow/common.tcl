@@ -15,6 +15,8 @@ proc stage_fail {message} {
   exit 1
 }
 
+source flow/macro_derate.tcl
+
 proc write_stage {name} {
   global build
   write_db $build/$name.odb
@@ -135,12 +137,14 @@ proc check_supplies {} {
 }
 
 # Reads an SDC and stops where a name matches nothing or a command is dropped.
+# The macros' margin (flow/macro_derate.tcl) follows every read.
 proc read_constraints {sdc} {
   with_output_to_variable messages {read_sdc $sdc}
   puts -nonewline $messages
   if {[regexp -line {^.*(not found|does nothing|matches nothing|Error).*$} $messages line]} {
     stage_fail "constraints $sdc: $line"
   }
+  macro_view_derate
 }
 
 # Every endpoint must be timed in this mode.

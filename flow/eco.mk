@@ -81,7 +81,7 @@ eco_settings = $(final_settings) TAP_CELL=$(TAP_CELL) \
 
 $(ECO_BUILD)/eco.key: FORCE $(ECO_PATCH_FILE)
 	@$(PYTHON) flow/stamp.py $@ $(ECO_PATCH_FILE) $(BASE_BUILD)/6_final.odb \
-	  $(BASE_BUILD)/6_final_slow.spef $(BASE_BUILD)/6_final_fast.spef flow/backend.tcl flow/eco.tcl \
+	  $(BASE_BUILD)/6_final_slow.spef $(BASE_BUILD)/6_final_fast.spef flow/backend.tcl flow/macro_derate.tcl flow/eco.tcl \
 	  flow/settings.mk $(SDC_FILES) -- $(eco_settings)
 
 $(ECO_BUILD)/6_final.def: $(ECO_BUILD)/eco.key

@@ -30,6 +30,10 @@ export SYNTH_LIBERTY ?= $(call vt_libraries,LVT) $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_
   $(call vt_libraries,SLVT)
 export SLOW_LIBERTY ?= $(SYNTH_LIBERTY) $(MACRO_LIBERTY)
 export SLVT_LIMIT_PCT ?= 25
+# Margin on the macros' typical-only views in the layout stages (flow/macro_derate.tcl), from the
+# kit's RVT flops' clock-to-output delay at the slow and the fast corner against typical.
+export MACRO_LATE_DERATE ?= 1.47
+export MACRO_EARLY_DERATE ?= 0.72
 
 # Floorplan
 # Side fixed at RTL freeze from the routed cell area, for 52% of the free area (runs/rtl_freeze.rst)
