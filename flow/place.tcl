@@ -9,20 +9,54 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Symbol-table pin faces
-# Every signal pin of an ST0 faces the decode channel, and wires to them climb to M6 to cross
-# the table columns, so global placement keeps a band beyond each halo at part density. The
-# bands go before legalisation, since taps and end caps stand in them.
+# Every signal pin of a symbol table faces a channel: ST0's the decode channel to the west, ST1's,
+# mirrored, the back channel to the east. Wires to them climb to M6 to cross the table columns,
+# so global placement keeps a band beyond each halo at part density. The bands go before
+# legalisation, since taps and end caps stand in them.
 set face_bands {}
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach inst [macro_instances] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x64" || [$inst getOrient] ne "R0"} continue
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
   set box [$inst getBBox]
-  set face [expr {[$box xMin] / double($dbu) - $::env(MACRO_PIN_HALO)}]
-  lappend face_bands [create_blockage -region [list [expr {$face - $::env(TABLE_FACE_BAND)}] \
-    [expr {[$box yMin] / double($dbu)}] $face [expr {[$box yMax] / double($dbu)}]] \
-    -max_density $::env(TABLE_FACE_DENSITY)]
+  switch [$inst getOrient] {
+    R0 {
+      set face [expr {[$box xMin] / double($dbu) - $::env(MACRO_PIN_HALO)}]
+      set x0 [expr {$face - $::env(TABLE_FACE_BAND)}]
+      set x1 $face
+    }
+    MY {
+      set face [expr {[$box xMax] / double($dbu) + $::env(MACRO_PIN_HALO)}]
+      set x0 $face
+      set x1 [expr {$face + $::env(TABLE_FACE_BAND)}]
+    }
+    default {
+      stage_fail "symbol table [$inst getName] has orientation [$inst getOrient], not R0 or MY"
+    }
+  }
+  lappend face_bands [create_blockage -region [list $x0 [expr {[$box yMin] / double($dbu)}] \
+    $x1 [expr {[$box yMax] / double($dbu)}]] -max_density $::env(TABLE_FACE_DENSITY)]
 }
 puts "symbol-table face bands: [llength $face_bands]"
+
+# Gaps between the table rows
+# Between two rows of the symbol-table columns lies the only stretch where M2 and M4 cross a
+# column. Global placement keeps those gaps at TABLE_ROW_GAP_DENSITY, so that their wires stay
+# low and do not climb to M6 at the table edges. Removed with the bands.
+set tables {}
+foreach inst [macro_instances] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lappend tables [$inst getBBox]
+  }
+}
+set column_x0 [expr {[tcl::mathfunc::min {*}[lmap box $tables {$box xMin}]] / double($dbu) - $::env(MACRO_PIN_HALO)}]
+set column_x1 [expr {[tcl::mathfunc::max {*}[lmap box $tables {$box xMax}]] / double($dbu) + $::env(MACRO_PIN_HALO)}]
+set row_edges [lsort -unique -real [lmap box $tables {expr {[$box yMin] / double($dbu)}}]]
+set row_tops [lsort -unique -real [lmap box $tables {expr {[$box yMax] / double($dbu)}}]]
+foreach top [lrange $row_tops 0 end-1] bottom [lrange $row_edges 1 end] {
+  lappend face_bands [create_blockage -region [list $column_x0 $top $column_x1 $bottom] \
+    -max_density $::env(TABLE_ROW_GAP_DENSITY)]
+}
+puts "symbol-table bands and gaps: [llength $face_bands]"
 
 # First placement, then scan chains by location
 global_placement -density $::env(PLACE_DENSITY)
