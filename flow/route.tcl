@@ -10,6 +10,8 @@ set_thread_count $::env(THREADS)
 # Global route on the signal layers, below the M8 and M9 supply mesh
 set layers $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
 set_global_routing_layer_adjustment $layers $::env(ROUTE_LAYER_ADJUSTMENT)
+# The router writes its congestion report only where there is congestion, so an old one goes first.
+file delete -force $build/5_route_congestion.rpt
 global_route -congestion_report_file $build/5_route_congestion.rpt -verbose
 
 # Usage and capacity by gcell, summed over the routing layers, for the congestion picture.
