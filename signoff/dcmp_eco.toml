@@ -85,6 +85,9 @@ except = [
   "g_lane*.u_table_port.loaded*",
   "u_loader.own_lane*",
   # begin: start cells that the ECO stage removed or moved (written by flow/frozen_except.py)
+  "_052284_",  # moved
+  "rebuffer1452",  # moved
+  "rebuffer1457",  # moved
   "_051120_",  # removed
   "_052263_",  # removed
   "_052264_",  # removed
@@ -93,15 +96,17 @@ except = [
   "_052283_",  # removed
   "_052289_",  # removed
   "_052290_",  # removed
+  "_052291_",  # removed
   "_052292_",  # removed
   "_052293_",  # removed
-  "_052297_",  # removed
   "_052840_",  # removed
   "_052841_",  # removed
   "_052842_",  # removed
+  "_052843_",  # removed
   "_053212_",  # removed
   "_053214_",  # removed
   "_053215_",  # removed
+  "_053216_",  # removed
   "_053250_",  # removed
   "_053251_",  # removed
   "_053252_",  # removed
@@ -109,7 +114,6 @@ except = [
   "_053288_",  # removed
   "_053289_",  # removed
   "_053290_",  # removed
-  "_054613_",  # removed
   "_054614_",  # removed
   "_054615_",  # removed
   "_054616_",  # removed
@@ -130,8 +134,7 @@ except = [
   "_058528_",  # removed
   "_058529_",  # removed
   "_058530_",  # removed
-  "_058543_",  # removed
-  "_058555_",  # removed
+  "_058736_",  # removed
   "_058761_",  # removed
   "_058762_",  # removed
   "_058763_",  # removed
@@ -139,16 +142,6 @@ except = [
   "_058792_",  # removed
   "_058799_",  # removed
   "_058800_",  # removed
-  "_058825_",  # removed
-  "_058826_",  # removed
-  "_058828_",  # removed
-  "_058829_",  # removed
-  "_058831_",  # removed
-  "_058834_",  # removed
-  "_058835_",  # removed
-  "_058836_",  # removed
-  "_058837_",  # removed
-  "_058838_",  # removed
   "_059939_",  # removed
   "_059940_",  # removed
   "_059941_",  # removed
@@ -173,13 +166,6 @@ except = [
   "_064135_",  # removed
   "_064136_",  # removed
   "_064138_",  # removed
-  "_066079_",  # removed
-  "_066080_",  # removed
-  "_066101_",  # removed
-  "_066380_",  # removed
-  "_066381_",  # removed
-  "_066382_",  # removed
-  "_066383_",  # removed
   "_073297_",  # removed
   "_073298_",  # removed
   "_073301_",  # removed
@@ -313,44 +299,13 @@ except = [
   "_075333_",  # removed
   "_075335_",  # removed
   "_075337_",  # removed
-  "_075341_",  # removed
-  "_075342_",  # removed
-  "_075350_",  # removed
-  "_075351_",  # removed
-  "_075353_",  # removed
-  "_075354_",  # removed
-  "_075355_",  # removed
-  "_075357_",  # removed
-  "_075358_",  # removed
-  "_075373_",  # removed
-  "_075378_",  # removed
-  "_075379_",  # removed
-  "_075380_",  # removed
-  "_075389_",  # removed
-  "_075393_",  # removed
-  "_075402_",  # removed
-  "_075403_",  # removed
-  "_075404_",  # removed
-  "_075405_",  # removed
-  "_075413_",  # removed
-  "_075414_",  # removed
-  "_075415_",  # removed
-  "_075417_",  # removed
-  "_075418_",  # removed
-  "_075419_",  # removed
-  "_075422_",  # removed
-  "_075424_",  # removed
-  "_075427_",  # removed
-  "_075428_",  # removed
-  "_075429_",  # removed
-  "_075430_",  # removed
   "_075744_",  # removed
   "_075745_",  # removed
   "_075746_",  # removed
   "_075747_",  # removed
   "_075748_",  # removed
+  "_075772_",  # removed
   "_075819_",  # removed
-  "_075821_",  # removed
   "_075822_",  # removed
   "_075823_",  # removed
   "_075824_",  # removed
@@ -387,21 +342,16 @@ except = [
   "_075892_",  # removed
   "_075893_",  # removed
   "_075894_",  # removed
-  "rebuffer2182",  # removed
-  "rebuffer2687",  # removed
-  "rebuffer2738",  # removed
-  "rebuffer3437",  # removed
-  "rebuffer5565",  # removed
-  "remap4981",  # removed
-  "remap5900",  # removed
-  "remap5901",  # removed
-  "remap5991",  # removed
-  "remap6558",  # removed
-  "remap6559",  # removed
-  "remap6660",  # removed
-  "remap6661",  # removed
-  "remap6665",  # removed
-  "remap6667",  # removed
+  "rebuffer2292",  # removed
+  "rebuffer2818",  # removed
+  "rebuffer2861",  # removed
+  "rebuffer3568",  # removed
+  "rebuffer4013",  # removed
+  "remap5210",  # removed
+  "remap5249",  # removed
+  "remap5250",  # removed
+  "remap5276",  # removed
+  "remap5309",  # removed
   # end: start cells that the ECO stage removed or moved
 ]
 reason = "the loaded flags are the ECO's new registers, each a new sink on an ungated clk leaf; the own_lane flops and the gates that only they or the changed cones read are logic that the ECO removes; a moved cell made room for a new one within the stage's displacement limit"
