@@ -97,8 +97,9 @@ V10 How long the ready outputs stay low after  minor    specified: up to four cy
 Closure findings
 ----------------
 
-A reading of the landed project before closure gave the findings of this group. The
-last column names the run that now covers each.
+A reading of the landed project before closure gave the findings C1 to C6 of this group,
+and timing the final layout with the kit's corner spread gave C7. The last column names the
+run that now covers each.
 
 === ========================================== ======== ================================================ ==========================
 id  failing case                               severity fix                                              covered by
@@ -119,11 +120,20 @@ C3  The APB master always dropped psel between minor    back-to-back groups of l
 C4  ``LANES = 3`` had no simulation run        minor    the testbench builds at three lanes with         ``make bench-lanes3``, in
                                                         ``BENCH_LANES``; three more three-lane vectors   ``make ci``: ten runs pass
 C5  The freeze layout went into detailed       minor    global placement keeps a 3.24 um band beyond     ``runs/route_overflow.rst``
-    routing with 20 gcells of global-route              each ST0 halo at 50% density, where M6 over the  (20 gcells to 0)
-    overflow, all at the ST0 pin faces                  table columns was full
+    routing with 20 gcells of global-route              each ST0 halo at 50% density, where M6 over the  (20 gcells to 0);
+    overflow, all at the ST0 pin faces                  table columns was full; since commit 7656d0e     ``runs/macro_derate.rst``
+                                                        beyond each ST1 halo too, and the gaps between   (7 gcells with the SRAM
+                                                        the table rows stay empty during global          margin, 0 with these)
+                                                        placement
 C6  The sign-off record gave slacks but no     minor    the release record quotes the worst setup path   ``runs/release_signoff.rst``
     path, so the hold margin could not be               at SS and the worst hold paths at FF in both
     placed on an SRAM pin or a flop                     modes; none ends on an SRAM pin
+C7  Paths into and out of the SRAMs were       minor    every layout stage times the macros' arcs with   ``runs/macro_derate.rst``
+    closed with the constraints' 10% on the             1.47 late and 0.72 early, the kit's RVT flop's   (-11.6 ps before, closed
+    typical-only views, while the kit's flops           ratios, in place of the 10%; sign-off keeps the  in the layout of 4922438)
+    spread 42 to 53% from typical to SS; with           10%
+    that spread two ST0 read paths of the
+    final layout failed by 11.6 ps
 === ========================================== ======== ================================================ ==========================
 
 ECO revision

@@ -171,8 +171,11 @@ the signal pins, closer than the M4 spacing rule, so the flow reads a copy
 written at build time with the rails pulled in to 0.1 um, where the
 abstract's own M4 obstruction starts. The platform ships typical-only Liberty
 for them and models that don't match every pin, so the project has its
-own models in ``sim/macros``, and their timing carries a 10% derate.
-Figures that rest on these views are estimates.
+own models in ``sim/macros``, and their timing carries a 10% derate. The
+layout stages time the macros' arcs with the kit's flops' spread from
+typical to the corners instead (1.47 late, 0.72 early), so that the layout
+keeps a margin beyond the 10% that sign-off judges. Figures that rest on
+these views are estimates.
 
 An input buffer holds 128 words. A segment is at most 96 words plus its
 descriptor, and every lane holds its whole segment of chunk ``n`` before
