@@ -11,11 +11,9 @@ and time the block. What the block does at its ports is specified in the
 *dcmp interface specification*.
 
 Figures marked *sign-off* come from the base revision's sign-off run in
-``make signoff`` on commit 6ce0e0c, recorded in ``runs/release_signoff.rst``
+``make signoff`` on commit 2028f0f, recorded in ``runs/final_signoff.rst``
 (report read from that run's ``report.json``). Figures marked *hand-off*
-come from ``make handoff`` on the layout of commit 6541b43, which has the
-same outline and pins and a clock tree built with the same settings; they
-were not read again on the final layout.
+come from ``make handoff`` on the layouts of that run, in the same clone.
 
 Outline and pins
 ----------------
@@ -59,8 +57,8 @@ one pin and drives its own tree inside the block.
 ========= ====================== ======== ================= ====================== =========
 clock     entry pin              period   latency SS/TT/FF  skew at SS             domain
 ========= ====================== ======== ================= ====================== =========
-clk       west, y = 95.57, M6    1.25 ns  285 / 206 / 162   33.4 ps                core
-apb_pclk  north, x = 28.76, M5   10 ns    84 / 60 / 48      2.9 ps (own checks)    APB slave
+clk       west, y = 95.57, M6    1.25 ns  261 / 189 / 150   36.5 ps                core
+apb_pclk  north, x = 28.76, M5   10 ns    86 / 61 / 48      2.6 ps (own checks)    APB slave
 ========= ====================== ======== ================= ====================== =========
 
 The latency is the mean arrival of the clock at the block's registers,
@@ -68,12 +66,12 @@ from the pin, in ps (*sign-off*, ``clock_arrival_*`` figures). When the
 chip balances its own registers that talk to dcmp against the block, it
 should take the register latency above, because the port budgets below
 count from that mean arrival. The registers on port paths lie within
-12.2 ps of the mean at every corner (*sign-off*, ``port_skew``), so the
+12.1 ps of the mean at every corner (*sign-off*, ``port_skew``), so the
 mean stands for all of them. The timing views carry the same tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on the clock
-pins (for ``clk`` at the slow corner, 215 to 245 ps early and 275 to
-305 ps late over the input slew range, *hand-off*). The clock-pin slew
-inside the block is 25.0 ps (*sign-off*, ``clock_slew``).
+pins (for ``clk`` at the slow corner, 217 to 248 ps early and 269 to
+300 ps late over the input slew range, rising, *hand-off*). The clock-pin
+slew inside the block is 26.4 ps (*sign-off*, ``clock_slew``).
 
 In scan shift both clocks run at 100 MHz.
 
@@ -124,8 +122,8 @@ The timing views are written without the input driver, because the model
 would otherwise count the clock pin's driver into every arc. They keep the
 block's 5% OCV derates (10% on the SRAMs), so the chip should not derate
 the block's arcs again. Clock to output of ``m_axis_tvalid``, at the
-least input slew and load of its table, is 497.6 ps at slow, 365.8 ps at
-typical and 290.2 ps at fast (*hand-off*).
+least input slew and load of its table, is 400.7 ps at slow, 287.7 ps at
+typical and 223.2 ps at fast, rising (*hand-off*).
 
 Power
 -----
@@ -151,11 +149,11 @@ layers. The block carries no signal on M8 or M9.
 
 The static drop limit of the specification is 3% of the supply per rail
 at the typical corner (21 mV at 0.7 V), shared between the block and the
-chip grid because their drops add. The block measures 1.26% (8.8 mV) on
+chip grid because their drops add. The block measures 1.27% (8.9 mV) on
 VDD and 0.67% (4.7 mV) on VSS with every M9 strap held ideal and each SRAM
 counted at 1.8 mW (*sign-off*). We propose a split of 1.5% (10.5 mV) to
 the block and 1.5% to the chip, measured from the bumps to the block's M9
-straps. The block draws about 103 mW (102.9) at TT in the workload run
+straps. The block draws about 103 mW (103.1) at TT in the workload run
 (*sign-off*), about 147 mA, of which 90 mW is the SRAMs' estimate.
 
 The notch
@@ -164,9 +162,11 @@ The notch
 Nothing of dcmp lies in the notch on any layer: no cell, pin, wire, via,
 strap or obstruction, and the two notch edges carry no pin. The chip can
 place the descriptor queue's SRAM cluster there and route over it on any
-layer. The block's own shapes come as close as 0.24 um to the notch (M6
-and M7 wires, *hand-off*), so the cluster keeps at least the spacing rule
-of each layer from the notch edge, and its halo should allow for that.
+layer. The block's own shapes come as close as 0.049 um to the notch
+(M2 wires; M3 0.054 um, M4 to M6 0.073 um, M7 0.124 um, the M8 and M9
+straps 0.5 and 1.0 um, *hand-off*), so the cluster keeps at least the
+spacing rule of each layer from the notch edge, and its halo should allow
+for that.
 
 The abstract (``dcmp.lef``) shows the L in two ways. Every layer that the
 block uses is blocked over the L alone, as a polygon, and the L is given
@@ -177,7 +177,8 @@ obstruction, so the notch still shows free. A chip flow that wants the
 outline itself enables that layer in its run-time copy of the technology
 LEF.
 
-``make handoff`` checked this for the base revision in three ways:
+``make handoff`` checked this for both revisions in three ways (figures
+of the base; the ECO's are the same but for the DEF's instance count):
 
 * ``scripts/check_views.py`` read the abstract and found its size,
   outline and all 640 pins equal to the final DEF, M1 to M7 blocked over
@@ -224,22 +225,23 @@ lane is idle, so a tensor's tables load after the previous tensor has left
 the lane. The ECO revision (``dcmp_eco``) lets the loader fill the idle
 half while the lane decodes, stalling the lane on each write cycle, so the
 next tensor's tables load during decode and tensors follow each other with
-a shorter gap. The ECO changes about 100 gates and four flops beside the
-symbol tables, and adds or moves at most 400 cells.
+a shorter gap. The ECO's patch has 92 points and 311 new cells, four of
+them flops, beside the symbol tables; the layout step added 317 cells and
+moved 3, within the limit of 400 added or moved.
 
 The figures below come from the two sign-off runs of one ``make signoff``
-in a clean clone of commit 7188066; both passed.
+in a clean clone of commit 2028f0f; both passed.
 
 ==================================== ======================= ==========================
 figure                               base, sign-off          ECO, sign-off
 ==================================== ======================= ==========================
-setup slack, func, SS                +37.8 ps                +19.5 ps
-hold slack, FF                       +7.0 ps                 +7.0 ps
-clock latency clk, SS                285 ps                  285 ps
-port registers from the mean         12.2 ps                 12.4 ps
-static IR drop, VDD                  1.26%                   1.26%
-power at TT, workload                102.9 mW                102.9 mW
-cells placed                         56,746                  56,796
+setup slack, func, SS                +68.3 ps                +11.6 ps
+hold slack, FF                       +3.2 ps (SRAM pin)      +3.2 ps (SRAM pin)
+clock latency clk, SS                261 ps                  261 ps
+port registers from the mean         12.1 ps                 12.1 ps
+static IR drop, VDD                  1.27%                   1.27%
+power at TT, workload                103.1 mW                103.1 mW
+cells placed                         57,902                  57,953
 cycles between tensors, 320 symbols  347 (bench)             6 (bench, on the RTL)
 ==================================== ======================= ==========================
 
@@ -278,8 +280,12 @@ Estimates
 ---------
 
 The kit ships only typical Liberty views of the SRAMs, so every corner
-reads them with a 10% derate. Every figure that rests on a path into or
-out of a macro is therefore an estimate. This covers the block's internal
+reads them with a 10% derate. The layout stages close those paths with a
+larger margin, the spread of the kit's own flops from typical to the
+corners (the SRAMs' late delays and setup checks times 1.47, early delays
+times 0.72; ``runs/macro_derate.rst``), while sign-off and the views here
+keep the 10%. Every figure that rests on a path into or out of a macro is
+still an estimate. This covers the block's internal
 slack on those paths, the SRAMs' 90 mW of the power, and the IR drop,
 which counts each SRAM at the specification's 1.8 mW. The timing views'
 port arcs start and end at registers and the clock tree, not at a macro,

@@ -29,4 +29,14 @@ ECO layout, exact comparison     2cad6f6    ECO       3.1      0      8.0       
 sign-off of that ECO, no record  2cad6f6    sign-off  19.4     0      7.0                0     9,014      ``eco.rst``
 final make signoff, base         7188066    sign-off  37.8     0      7.0      0         0     9,008      ``release_signoff.rst``
 final make signoff, ECO          7188066    sign-off  19.5     0      7.0                0     9,014      ``release_signoff.rst``
+SRAM margin, timing of 7188066   7188066    timing    -11.6    -22.5                                          ``macro_derate.rst``
+A: SRAM margin                   4922438    route     33.8     0      2.6      7         0     9,168      ``macro_derate.rst``
+B: A, ST1 face bands             7656d0e    route     26.6     0      6.3      4         0     9,191      ``macro_derate.rst``
+C: B, M6 over tables at 0.10     none       route     26.4     0      6.9      197       0                ``macro_derate.rst``
+D: B, row gaps at 50%            none       route     21.4     0      9.2      2         0     9,183      ``macro_derate.rst``
+E: B, row gaps empty             7656d0e    route     49.8     0      5.7      0         0     9,225      ``macro_derate.rst``
+ECO layout on the new base       2028f0f    ECO       0.1      0      5.6                0     9,230      ``eco.rst``
+seed-0 ECO sign-off, no record   65589da    sign-off  19.4     0      7.0                0     9,014      ``eco.rst``
+final make signoff, base         2028f0f    sign-off  68.3     0      3.2      0         0     9,084      ``final_signoff.rst``
+final make signoff, ECO          2028f0f    sign-off  11.6     0      3.2                0     9,089      ``final_signoff.rst``
 ================================ ========== ========= ======== ====== ======== ========= ===== ========== ======================

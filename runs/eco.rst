@@ -14,10 +14,10 @@ cells beside their neighbours with every other cell locked, joins new flops to t
 ungated ``clk`` leaf and to the nearest scan chain, repairs at SS and FF, reroutes the touched
 nets incrementally, fills, and writes the final views and ``build/dcmp_eco/eco_counts.txt``.
 
-The stage runs to its end on the real patch and keeps within the cell limit, but its patch
-is not functionally right: sign-off's equivalence check finds registers whose next state
-differs from the patched RTL. The ECO revision is therefore not signed off. The sections
-*Real patch* and *What is open* below give the runs and the cause.
+The sections below keep the runs in order. The first patches kept within the cell limit
+but were not functionally right (*Real patch*); the exact comparison (*Exact comparison*)
+made every endpoint equal before layout, and the runs of *Final run* and *On the new base*
+gave SIGNOFF PASS.
 
 Cone comparison
 ---------------
@@ -459,12 +459,38 @@ frozen and design and was then killed when the machine ran out of memory
 ``signoff run signoff/dcmp_eco.toml --release`` on the final run's ECO
 layout (commit 7188066) gave ``SIGNOFF PASS dcmp_eco: 30 passed``.
 
+Seed-0 patch
+------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 65589da,
+which builds the seed-0 patch, gave ``SIGNOFF PASS dcmp_eco: 29 passed``
+(the lock check among them): the same 369 added, 0 moved, 319 removed and
+15 resized as the layout stage's run in the working build, setup +19.4 ps
+at SS, hold +7.0 ps at FF, ``eco_cells_changed`` 369. Its base passed too
+(``SIGNOFF PASS dcmp: 28 passed``), with the utilization miss as before.
+That run was not recorded in ``runs/signoff.csv``, since the base changed
+next.
+
+On the new base
+---------------
+
+The base layout changed with the margin on the SRAMs' views and the
+table-column placement (``runs/macro_derate.rst``), so the ECO was built
+again on it. The layout stage now times with the same margin. In the
+working build at 8 threads (commit 7656d0e's flow), the patch step took
+3 rounds (524 counterexample vectors, 1,397 s): 484 endpoints of the
+unpatched layout differ where the random vectors agree, as before, then
+20, 9 and 0 after each round. The patch has 92 points and 311 new cells;
+the layout stage added 317 cells, moved 3, removed 266 and resized 14, and
+rerouted 723 nets, with flow setup +0.1 ps at SS with the margin (lane 2's
+``table_port.active`` into ``u_lane.pointer[2]``) and hold +5.6 ps at FF.
+``make eco-except`` wrote the 267 removed or moved start cells into
+``signoff/dcmp_eco.toml`` (commit 2028f0f). The sign-off run of that
+commit is ``runs/final_signoff.rst``.
+
 What is open
 ------------
 
-* The sign-off of the seed-0 patch that HEAD builds (see above).
-* The base's own utilization check (51.47%); the ECO layout passes it at
-  51.50%.
 * ``make equiv-eco`` (the team's equivalence tool on the ECO netlist) gave
   no answer within its budget on an earlier patch, with 4,317 registers
   unpaired; it was not run again. Sign-off's equivalence check and the
