@@ -167,9 +167,9 @@ E3  tlast on lane 1's counts beat while lane   serious  the tensor start, which 
     walk marks its half, its flag stays set             lane 3 will use                                  good tensor)
     and the next load is refused forever
 E4  The base netlist folded the constant       minor    the term stays a register output (``hold``); the ECO run's timing at
-    stall out of each lane's advance enable,            patch lists the base nets that the ECO reaches   SS: loop 97.7 to 149.6 ps
-    so the ECO reaches the decode loop's                (plan, ECO)
-    enable fan-out, not only the table port
+    stall out of each lane's advance enable,            patch lists the base nets that the ECO reaches   SS: loop 122.8 to 173.3
+    so the ECO reaches the decode loop's                (plan, ECO)                                      ps with the SRAM margin
+    enable fan-out, not only the table port                                                              (2028f0f)
 E5  A loaded flag on a half's or the lane's    minor    the flags are on the ungated ``clk`` with the    bench ``eco_overlap``
     gate misses the done write or the flip,             table port's other control registers
     and a lane waits forever at a boundary
@@ -203,14 +203,16 @@ E11 Equal register values in both revisions    minor    holds: the claim is limi
     reset during the stream (a clear at the             is given under event order                       at 2654); bench ``eco_overlap``
     first irq sees TABLE first in the ECO                                                                (eco_event_order, read at the first irq)
     revision and CODE first in the base)
-E12 The ECO's reach is wider than stated: the  minor    holds: plan lists each module and net that the   ECO layout run (not yet built)
-    loader's request rule, the start waiting            patch changes, the loader's place in the layout,
-    on the flag, the advance enable fan-out             and where the cell count against the 400-cell
+E12 The ECO's reach is wider than stated: the  minor    holds: plan lists each module and net that the   final ECO run of 2028f0f:
+    loader's request rule, the start waiting            patch changes, the loader's place in the layout, 320 of 400 cells added or
+    on the flag, the advance enable fan-out             and where the cell count against the 400-cell    moved
                                                         limit goes
-E13 The new flops' scan chain and reset value  minor    holds: plan states reset to 0 on the core reset  ECO layout run's scan shift and reset
-    were not given                                      (RTL checked), stitching into the clk chain by   simulations (not yet built)
-                                                        the table port, and the scan shift and four-     (the flags' reset only: bench
-                                                        state reset runs on the ECO netlist              ``reset_core``, cut with the flags set)
+E13 The new flops' scan chain and reset value  minor    holds: plan states reset to 0 on the core reset  final run of 2028f0f: scan
+    were not given                                      (RTL checked), stitching into the clk chain by   shift of the ECO netlist
+                                                        the table port, and the scan shift and four-     (16 chains, 0 mismatches),
+                                                        state reset runs on the ECO netlist              four-state reset of the
+                                                                                                         ECO RTL; bench
+                                                                                                         ``reset_core``
 E14 The load-hiding argument rests on an upper minor    holds: specification states the lower bound that eco_throughput_320 (lane 3 flag 345
     bound: 128 words are at most 455 cycles of          hides lane l's load, about l (4 (1 + L) + 3)     cycles after that write, 194 before its
     decode at 9-bit codes (460 stated) and 341          cycles of decode left at lane 0's first counts   last pair); bench ``eco_throughput``
