@@ -26,6 +26,9 @@ export STATIC_INPUTS ?= test_mode scan_en rst_n apb_presetn
 # which was about 1 ps on the first routed trial.
 export SETUP_MARGIN ?= 0
 export HOLD_MARGIN ?= 5
+# Hold checks at the macro pins: 7 ps on the typical 50 ps, the largest gap between the flow's and
+# sign-off's hold slack over the 770 macro pins under 40 ps on the 1.0 layout (runs/sram_hold.rst).
+export MACRO_HOLD_DERATE ?= 1.14
 export HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 # Routing
@@ -45,14 +48,14 @@ export KLAYOUT_LAYERS ?= $(PLATFORM_DIR)/KLayout/asap7.lyp
 
 cts_settings = SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN) CTS_BUFFERS="$(CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) \
   CTS_MACRO_BUFFER=$(CTS_MACRO_BUFFER) CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_WIRE_LAYER=$(CTS_WIRE_LAYER) \
-  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)" \
+  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) MACRO_HOLD_DERATE=$(MACRO_HOLD_DERATE) HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)" \
   FAST_LIBERTY="$(FAST_LIBERTY)" STATIC_INPUTS="$(STATIC_INPUTS)"
 route_settings = $(cts_settings) ROUTE_MIN_LAYER=$(ROUTE_MIN_LAYER) ROUTE_MAX_LAYER=$(ROUTE_MAX_LAYER) \
   ROUTE_CLOCK_MIN_LAYER=$(ROUTE_CLOCK_MIN_LAYER) ROUTE_LAYER_ADJUSTMENT=$(ROUTE_LAYER_ADJUSTMENT) \
   RCX_RULES=$(RCX_RULES)
 final_settings = $(route_settings) FILL_CELLS="$(FILL_CELLS)"
 
-.PHONY: cts route final gds backend-images
+.PHONY: cts route final gds backend-images timing-tables
 
 # ---------------------------------------------------------------------------
 # Clock tree
@@ -119,3 +122,21 @@ backend-images: $(BUILD)/6_final_layout.png $(BUILD)/5_route_congestion.png
 	mkdir -p $(IMAGES)
 	cp $(BUILD)/6_final_layout.png $(IMAGES)/dcmp_layout.png
 	cp $(BUILD)/5_route_congestion.png $(IMAGES)/dcmp_congestion.png
+
+# ---------------------------------------------------------------------------
+# Hold endpoints at FF, the decode loop's paths at SS and every net's setup slack, of a finished
+# layout. The ECO's patch step reads the base's net slack.
+
+TABLE_BUILD ?= $(BUILD)
+
+timing-tables:
+	TABLE_BUILD=$(TABLE_BUILD) $(final_settings) $(call layout_command,flow/timing_tables.tcl,$(TABLE_BUILD)/6_final_tables.log) \
+	  > /dev/null 2>&1 || { tail -30 $(TABLE_BUILD)/6_final_tables.log; exit 1; }
+	head -5 $(TABLE_BUILD)/6_final_loop_paths.txt
+
+$(BUILD)/tables.key: FORCE $(BUILD)/6_final.def
+	@$(PYTHON) flow/stamp.py $@ $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef \
+	  flow/backend.tcl flow/macro_derate.tcl flow/timing_tables.tcl flow/settings.mk $(SDC_FILES) -- $(final_settings)
+
+$(BUILD)/6_final_net_slack.tsv: $(BUILD)/tables.key
+	$(MAKE) --no-print-directory timing-tables TABLE_BUILD=$(BUILD)

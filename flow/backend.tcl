@@ -37,6 +37,20 @@ proc read_constraints {sdc} {
     stage_fail "constraints $sdc: $line"
   }
   macro_view_derate
+  macro_hold_derate
+}
+
+# Hold at the macro pins, once the clock tree is built
+# The kit's flops need less hold at FF than at typical where their hold is large, so the macros'
+# typical 50 ps stands. Their hold checks are scaled to cover the flow's optimism against sign-off
+# at the macro pins, which reached 6.7 ps on the 1.0 layout (runs/sram_hold.rst).
+proc macro_hold_derate {} {
+  set cells {}
+  foreach macro $::env(MACROS) {
+    set cells [concat $cells [get_lib_cells -quiet */$macro]]
+  }
+  set_timing_derate -early -cell_check $::env(MACRO_HOLD_DERATE) $cells
+  puts "macro hold check derate: [llength $cells] library cells, $::env(MACRO_HOLD_DERATE)"
 }
 
 # Wire values, cell choice and layers of the three stages
