@@ -22,6 +22,12 @@ ECO_EXACT_ROUNDS ?= 8
 # the same removed gates; two runs with it gave the same patch (runs/eco.rst).
 ECO_HASH_SEED ?= 0
 
+# The patch reads a critical net of the base (setup slack at SS under this, in ps) through a buffer
+# of its own, never directly. On the 1.0 layout the patch loaded the table ports' active flops,
+# whose paths into the pointer registers then lost 70 to 100 ps (runs/eco_loop.rst). The base's
+# paths into the pointer registers lie between 75 and 133 ps in the flow's view.
+ECO_CRITICAL_SLACK ?= 150
+
 # Patch that the layout stage applies
 export ECO_PATCH_FILE ?= $(ECO_BUILD)/eco_patch.txt
 
@@ -56,18 +62,19 @@ eco-synth: $(ECO_BUILD)/1_synth.v
 # ---------------------------------------------------------------------------
 # Cone comparison and the patch of the database
 
-$(ECO_BUILD)/patch.key: FORCE $(ECO_BUILD)/1_synth.v
+$(ECO_BUILD)/patch.key: FORCE $(ECO_BUILD)/1_synth.v $(BASE_BUILD)/6_final_net_slack.tsv
 	@$(PYTHON) flow/stamp.py $@ $(BASE_BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(BASE_BUILD)/6_final.v \
-	  flow/eco_patch.py flow/eco_netlist.py flow/eco_sat.py requirements.txt \
+	  $(BASE_BUILD)/6_final_net_slack.tsv flow/eco_patch.py flow/eco_netlist.py flow/eco_sat.py requirements.txt \
 	  -- "ECO_VECTORS=$(ECO_VECTORS)" "ECO_SEARCH_SECONDS=$(ECO_SEARCH_SECONDS)" "ECO_EXACT_ROUNDS=$(ECO_EXACT_ROUNDS)" "THREADS=$(THREADS)" \
-	  "ECO_HASH_SEED=$(ECO_HASH_SEED)"
+	  "ECO_HASH_SEED=$(ECO_HASH_SEED)" "ECO_CRITICAL_SLACK=$(ECO_CRITICAL_SLACK)"
 
 $(ECO_BUILD)/eco_patch.txt: $(ECO_BUILD)/patch.key
 	$(PYTHON) -c 'import pycosat' 2> /dev/null || $(PYTHON) -m pip install -q -r requirements.txt
 	PYTHONHASHSEED=$(ECO_HASH_SEED) $(PYTHON) flow/eco_patch.py --base-synth $(BASE_BUILD)/1_synth.v --new-synth $(ECO_BUILD)/1_synth.v \
 	  --layout $(BASE_BUILD)/6_final.v --top $(TOP) --liberty $(SYNTH_LIBERTY) $(MACRO_LIBERTY) \
 	  --width $(ECO_VECTORS) --search-seconds $(ECO_SEARCH_SECONDS) --jobs $(THREADS) \
-	  --exact-rounds $(ECO_EXACT_ROUNDS) --patch $@ --report $(ECO_BUILD)/eco_cones.txt \
+	  --exact-rounds $(ECO_EXACT_ROUNDS) --net-slack $(BASE_BUILD)/6_final_net_slack.tsv --critical-slack $(ECO_CRITICAL_SLACK) \
+	  --patch $@ --report $(ECO_BUILD)/eco_cones.txt \
   --netlist $(ECO_BUILD)/eco_patched.v
 
 eco-patch: $(ECO_BUILD)/eco_patch.txt

@@ -682,17 +682,20 @@ class Rectifier:
 class Patch:
     """Edits of the final netlist, kept in its model so that every step can be simulated."""
 
-    def __init__(self, new, final, new_sim, final_sim):
+    def __init__(self, new, final, new_sim, final_sim, slack=None, critical=0.0):
         self.new = new
         self.final = final
         self.new_sim = new_sim
         self.final_sim = final_sim
+        self.slack = slack or {}
+        self.critical = critical
         self.resolved = {}
         self.cells = []
         self.nets = []
         self.rewires = []
         self.excluded = set()
         self.ties = 0
+        self.isolations = []
         self.by_function = defaultdict(list)
         for net in list(final.driver):
             value, support = final_sim.net(net)
@@ -712,13 +715,38 @@ class Patch:
             name += "_"
         return name
 
+    def is_critical(self, net):
+        return self.slack.get(net, float("inf")) < self.critical
+
     def choose(self, candidates):
-        """Prefer the net that synthesis wrote, then the one with fewest loads."""
+        """Prefer a net off the critical paths, then the net that synthesis wrote, then the one
+        with fewest loads. Where every copy is critical, the new loads get a buffer of their own."""
         def rank(net):
             inst, _ = self.final.driver[net]
             layout_buffer = inst != "port" and not inst.startswith("_") and "$" not in inst
-            return (layout_buffer, len(self.final.loads.get(net, [])), net)
-        return min(candidates, key=rank)
+            return (self.is_critical(net), -min(self.slack.get(net, float("inf")), self.critical),
+                    layout_buffer, len(self.final.loads.get(net, [])), net)
+        best = min(candidates, key=rank)
+        return self.isolated(best) if self.is_critical(best) else best
+
+    def copies(self, net):
+        """Layout nets that carry the same signal as a net."""
+        value, support = self.final_sim.net(net)
+        found = [item for item in self.by_function.get((value, support), [])
+                 if item in self.final.driver and item not in self.excluded]
+        return found if net in found else found + [net]
+
+    def isolated(self, net):
+        """A buffer on a critical net for the patch's loads, so that they leave its paths alone."""
+        if ("isolated", net) in self.resolved and self.resolved[("isolated", net)] not in self.excluded:
+            return self.resolved[("isolated", net)]
+        name = self.new_name(f"isolate_{net}")
+        out = self.new_net(name)
+        self.final.add_instance(name, "BUFx2_ASAP7_75t_R", {"A": net, "Y": out})
+        self.cells.append(name)
+        self.isolations.append((net, self.slack.get(net)))
+        self.resolved[("isolated", net)] = out
+        return out
 
     def resolve(self, net):
         """The layout net that carries a net of the new netlist, built from its gates where none does."""
@@ -739,6 +767,8 @@ class Patch:
                     result = self.final.instances[inst][1].get(pin)
                     if result is None:
                         raise ValueError(f"{inst}/{pin} is unconnected in the layout")
+                    if self.is_critical(result) and kind == "register":
+                        result = self.choose(self.copies(result))
                 else:
                     result = self.new_net(f"{inst}_{pin}")
             else:
@@ -836,6 +866,9 @@ def main() -> int:
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--netlist", help="the patched layout netlist, written for the equivalence check")
+    parser.add_argument("--net-slack", help="worst setup slack of each layout net in ps, from the base's final timing")
+    parser.add_argument("--critical-slack", type=float, default=0.0,
+                        help="nets under this slack in ps get no new load of the patch but a buffer's")
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
@@ -937,7 +970,19 @@ def attempt(args, cells, held, extra, first):
             return "retry", [vector for vectors in differ.values() for vector in vectors]
 
     # New registers, as scan flops, so that their outputs can be reused at once
-    patch = Patch(new, final, new_sim, final_sim)
+    slack = {}
+    if args.net_slack:
+        with open(args.net_slack) as table:
+            header = table.readline().split()
+            if header != ["net", "slack_ps"]:
+                print(f"FAIL: {args.net_slack} does not start with the columns net and slack_ps")
+                return "done", 1
+            for line in table:
+                net, value = line.split()
+                slack[net] = float(value)
+        missing = [net for net in final.driver if net not in slack and net not in CONSTANTS and final.loads.get(net)]
+        print(f"net slack: {len(slack)} nets read, {len(missing)} driven layout nets without a figure", flush=True)
+    patch = Patch(new, final, new_sim, final_sim, slack, args.critical_slack)
     for name in new_registers:
         master, pins = new.instances[name]
         patch.resolved[pins["QN"]] = patch.new_net(f"{name}_QN")
@@ -1117,10 +1162,12 @@ def attempt(args, cells, held, extra, first):
         f"cells_created {len(created) + len(new_registers)}",
         f"pins_rewired {len(patch.rewires)}",
         f"cells_swept {len(dead)}",
+        f"isolation_buffers {len(patch.isolations)} (nets under {args.critical_slack:g} ps)",
         "",
     ]
     report += [f"point {rectifier.describe(candidate)}, {cells} cells, {len(mended)} endpoints, first {mended[0]}"
                for candidate, cells, mended in accepted]
+    report += [f"isolated {net} slack {value} ps" for net, value in patch.isolations]
     report += [f"rebuilt {key}" for key in sorted(wrong)]
     report += [f"new_register {name}" for name in new_registers]
     report += [f"removed_register {name}" for name in old_registers]
