@@ -15,10 +15,14 @@ EQUIV_BUDGET_S ?= 1200
 EQUIV_LIBERTY ?= $(SYNTH_LIBERTY) $(MACRO_LIBERTY)
 SYNTH_HINTS_DIR ?= $(BUILD)/synth_hints
 
+# The proof's own thread count. THREADS is part of the ECO patch key, and a change to it would
+# redo the patch and the ECO layout before the proof.
+EQUIV_THREADS ?= $(THREADS)
+
 equiv_job_words = --top $(TOP) $(foreach lib,$(EQUIV_LIBERTY),--lib $(lib)) \
   $(foreach clock,$(EQUIV_CLOCKS),--clock $(clock)) $(foreach item,$(EQUIV_CONSTANTS),--constant $(item)) \
   $(foreach item,$(EQUIV_RESETS),--reset $(item)) --reset-cycles $(EQUIV_RESET_CYCLES) \
-  --golden-x $(EQUIV_GOLDEN_X) --budget-wall-s $(EQUIV_BUDGET_S) --threads $(THREADS)
+  --golden-x $(EQUIV_GOLDEN_X) --budget-wall-s $(EQUIV_BUDGET_S) --threads $(EQUIV_THREADS)
 
 .PHONY: equiv equiv-bad
 
@@ -103,8 +107,9 @@ equiv: $(EQUIV_DIR)/job.yaml
 	test "$$(cat $(EQUIV_DIR)/exit.txt)" = 0
 	grep -q '^Verdict: EQUIVALENT (exit 0)' $(EQUIV_DIR)/summary.txt
 
-# The same job on a netlist copy with the first XOR2 turned into an XNOR2, which eqcheck must
-# find unequal (exit 1); no answer or a refused input does not count as finding it.
+# The same job on a netlist copy with the cell that drives m_axis_tvalid turned into an inverter,
+# which eqcheck must find unequal (exit 1). No answer or a refused input does not count as finding
+# it. That cell is a buffer in the placed netlist and a hold buffer (HB1xp67) after hold repair.
 EQUIV_BAD_DIR ?= $(EQUIV_DIR)/bad
 
 equiv-bad: $(EQUIV_DIR)/job.yaml
@@ -113,8 +118,8 @@ equiv-bad: $(EQUIV_DIR)/job.yaml
 	cp $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/ref.v.boxes $(EQUIV_BAD_DIR)/in/
 	$(if $(wildcard $(EQUIV_DIR)/in/hints),cp -r $(EQUIV_DIR)/in/hints $(EQUIV_BAD_DIR)/in/hints)
 	$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); \
-	  bad = re.sub(r'BUF(x\d+)_ASAP7_75t_(\w+)( \S+ \(\.A\(\S+\),\s*\.Y\(m_axis_tvalid\)\);)', r'INVx2_ASAP7_75t_\2\3', text, count=1); \
-	  sys.exit('equiv-bad: no buffer drives m_axis_tvalid') if bad == text else open(sys.argv[2], 'w').write(bad)" \
+	  bad = re.sub(r'(?:BUFx\d+f?|HB\dxp67)_ASAP7_75t_(\w+)( \S+ \(\.A\(\S+\),\s*\.Y\(m_axis_tvalid\)\);)', r'INVx2_ASAP7_75t_\1\2', text, count=1); \
+	  sys.exit('equiv-bad: no buffer or hold buffer drives m_axis_tvalid') if bad == text else open(sys.argv[2], 'w').write(bad)" \
 	  $(EQUIV_DIR)/in/net.v $(EQUIV_BAD_DIR)/in/net.v
 	diff $(EQUIV_DIR)/in/net.v $(EQUIV_BAD_DIR)/in/net.v > $(EQUIV_BAD_DIR)/change.diff || test $$? = 1
 	cat $(EQUIV_BAD_DIR)/change.diff
