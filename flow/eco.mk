@@ -116,10 +116,15 @@ eco-gds: $(ECO_BUILD)/6_final.gds
 # ---------------------------------------------------------------------------
 # Equivalence of the ECO's final netlist with the patched RTL, as the base's proof is run
 
-.PHONY: equiv-eco equiv-eco-patch
+.PHONY: equiv-eco equiv-eco-bad equiv-eco-patch
 
 equiv-eco: $(ECO_BUILD)/6_final.def
 	$(MAKE) --no-print-directory equiv EQUIV_DIR=build/equiv_eco EQUIV_NETLIST=$(ECO_BUILD)/6_final.v \
+	  DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_HINTS_DIR=$(ECO_BUILD)/synth_hints
+
+# The same job on a copy of the netlist with one gate changed, which must be found unequal
+equiv-eco-bad: $(ECO_BUILD)/6_final.def
+	$(MAKE) --no-print-directory equiv-bad EQUIV_DIR=build/equiv_eco EQUIV_NETLIST=$(ECO_BUILD)/6_final.v \
 	  DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_HINTS_DIR=$(ECO_BUILD)/synth_hints
 
 # The same proof on the patched base netlist, before placement and routing
