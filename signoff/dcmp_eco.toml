@@ -85,9 +85,7 @@ except = [
   "g_lane*.u_table_port.loaded*",
   "u_loader.own_lane*",
   # begin: start cells that the ECO stage removed or moved (written by flow/frozen_except.py)
-  "_052284_",  # moved
-  "rebuffer1452",  # moved
-  "rebuffer1457",  # moved
+  "_052275_",  # moved
   "_051120_",  # removed
   "_052263_",  # removed
   "_052264_",  # removed
