@@ -382,7 +382,7 @@ class Rectifier:
                     self.reads[item] |= self.reads[net]
         return keys, reach
 
-    def gating_candidates(self, keys, reach, differences):
+    def gating_candidates(self, keys, reach, differences, wide=False):
         # A signal counts for an endpoint only if the new netlist's cone of that endpoint reads it.
         compatible = [[index for index, (net, value, _) in enumerate(self.signals)
                        if differences[key] & ~value == 0 and self.supports[net] & self.wanted_supports[key]]
@@ -414,8 +414,9 @@ class Rectifier:
                 # the leaf net carries that polarity already.
                 cost = 1 if (operation == "and") == inverted else 2
                 # A change that reaches past the differences below the net is left out, because
-                # ranking such candidates by cover filled the trials with failures.
-                if not change & ~region:
+                # ranking such candidates by cover filled the trials with failures. Wide gates
+                # keep it, on a budget of their own, and re-simulation judges them.
+                if not change & ~region or wide:
                     found.append((cover, cost, ("gate", net, index, operation)))
         return found
 
@@ -606,6 +607,11 @@ class Rectifier:
             # dozens of endpoints that would otherwise take a small cone each.
             wide = [item for item in self.pin_candidates(keys, reach, differences, wide=True)
                     if item[1] <= 1 and item[0] >= self.wide_cover]
+            # Wide gates of two cells at most: the lane's stop term (no segment, an error or no
+            # credit) also feeds each words_left bit, whose next state then needs the table
+            # port's hold there, while the nets below it that already read hold see no change.
+            wide += [item for item in self.gating_candidates(keys, reach, differences, wide=True)
+                     if item[1] <= 2 and item[0] >= self.wide_cover]
             wide.sort(key=lambda item: (-item[0], item[1], item[2][1]))
             chosen = None
             for cover, cost, candidate in wide[:self.wide_trials]:
