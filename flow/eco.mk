@@ -37,6 +37,10 @@ export ECO_PLACE_DISPLACEMENT ?= 10
 # Rounds of repair and route, the first on the base's parasitics
 export ECO_REPAIR_ROUNDS ?= 4
 
+# Setup margin in ps of the repair near the change. With none, a table half's clock-gate enable
+# rebuilt by the patch from cells of the smallest drive kept 20 ps in the flow (runs/eco_loop.rst).
+export ECO_SETUP_MARGIN ?= 30
+
 # Cells added and moved, at most
 export ECO_CELL_LIMIT ?= 400
 
@@ -83,7 +87,7 @@ eco-patch: $(ECO_BUILD)/eco_patch.txt
 # The patch on the routed database: placement, clock and scan joins, repair, routing, fill
 
 eco_settings = $(final_settings) TAP_CELL=$(TAP_CELL) \
-  ECO_PLACE_DISPLACEMENT=$(ECO_PLACE_DISPLACEMENT) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) SCAN_BALANCE_PCT=$(SCAN_BALANCE_PCT) \
+  ECO_PLACE_DISPLACEMENT=$(ECO_PLACE_DISPLACEMENT) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) SCAN_BALANCE_PCT=$(SCAN_BALANCE_PCT) \
   "ECO_SETUP_REPAIR_ARGS=$(ECO_SETUP_REPAIR_ARGS)" "ECO_HOLD_REPAIR_ARGS=$(ECO_HOLD_REPAIR_ARGS)"
 
 $(ECO_BUILD)/eco.key: FORCE $(ECO_PATCH_FILE)

@@ -141,6 +141,30 @@ proc chain_successor {net} {
   return [lindex $found 0]
 }
 
+# The pin where a new flop cuts into a chain path that starts at a load pin. The chain can pass
+# through buffers and inverters that also drive logic, so the cut goes after the last of them.
+proc chain_break {iterm} {
+  set path [list $iterm]
+  while {!([[$iterm getMTerm] getName] eq "SI" && [is_scan_flop [$iterm getInst]])} {
+    set net [output_net [$iterm getInst]]
+    set next ""
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [chain_end $load 0] ne ""} { set next $load }
+    }
+    if {$next eq ""} { return [lindex $path 0] }
+    set iterm $next
+    lappend path $iterm
+  }
+  set cut [lindex $path end]
+  for {set index [expr {[llength $path] - 2}]} {$index >= 0} {incr index -1} {
+    set net [output_net [[lindex $path $index] getInst]]
+    set loads [lmap load [$net getITerms] { if {[$load isInputSignal]} { set load } else continue }]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} break
+    set cut [lindex $path $index]
+  }
+  return $cut
+}
+
 proc touch_pins {inst} {
   global touched
   foreach iterm [$inst getITerms] {
@@ -497,11 +521,16 @@ foreach flop $new_flops {
   [find_iterm $flop SI] connect $output
   [find_iterm $flop SE] connect [[find_iterm $best SE] getNet]
   set successor_pin [lindex $successor 0]
+  set reached [lindex $successor 1]
+  if {$successor_pin ne ""} {
+    set successor_pin [chain_break $successor_pin]
+  }
   if {$successor_pin eq ""} {
-    set port [$block findBTerm [lindex $successor 1]]
+    set port [$block findBTerm $reached]
     $port disconnect
     $port connect [[find_iterm $flop QN] getNet]
   } else {
+    dict set touched [[$successor_pin getNet] getName] 1
     $successor_pin disconnect
     $successor_pin connect [[find_iterm $flop QN] getNet]
   }
@@ -703,12 +732,14 @@ proc repair_near {} {
   puts "repair: [dict size $near_cells] cells and [dict size $near_nets] nets near the change"
 
   # The patch's cells come from synthesis at small drive, and some take over nets with large
-  # loads, so they are sized up first; buffers then go only where sizing falls short.
+  # loads, so they are sized up first; buffers then go only where sizing falls short. Paths near
+  # the change are repaired to ECO_SETUP_MARGIN, because the patch's new cones are placed at the
+  # mean place of their nets and would otherwise keep their weakest cells wherever slack is positive.
   # Start cells are swapped only within their footprint, so that none of them has to move.
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
     -skip_pin_swap -skip_buffer_removal -skip_last_gasp -match_cell_footprint {*}$::env(ECO_SETUP_REPAIR_ARGS)
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -skip_last_gasp \
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_last_gasp \
     -skip_pin_swap -match_cell_footprint {*}$::env(ECO_SETUP_REPAIR_ARGS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -match_cell_footprint {*}$::env(ECO_HOLD_REPAIR_ARGS)
   foreach object $held {

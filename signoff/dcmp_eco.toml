@@ -85,7 +85,6 @@ except = [
   "g_lane*.u_table_port.loaded*",
   "u_loader.own_lane*",
   # begin: start cells that the ECO stage removed or moved (written by flow/frozen_except.py)
-  "_052275_",  # moved
   "_051120_",  # removed
   "_052263_",  # removed
   "_052264_",  # removed
@@ -128,16 +127,6 @@ except = [
   "_054627_",  # removed
   "_054628_",  # removed
   "_054629_",  # removed
-  "_058527_",  # removed
-  "_058528_",  # removed
-  "_058529_",  # removed
-  "_058530_",  # removed
-  "_058736_",  # removed
-  "_058761_",  # removed
-  "_058762_",  # removed
-  "_058763_",  # removed
-  "_058767_",  # removed
-  "_058792_",  # removed
   "_058799_",  # removed
   "_058800_",  # removed
   "_059939_",  # removed
@@ -145,6 +134,23 @@ except = [
   "_059941_",  # removed
   "_059942_",  # removed
   "_059943_",  # removed
+  "_063552_",  # removed
+  "_063553_",  # removed
+  "_063559_",  # removed
+  "_063560_",  # removed
+  "_063681_",  # removed
+  "_063683_",  # removed
+  "_063684_",  # removed
+  "_063685_",  # removed
+  "_063690_",  # removed
+  "_063691_",  # removed
+  "_063814_",  # removed
+  "_063816_",  # removed
+  "_063817_",  # removed
+  "_063820_",  # removed
+  "_063823_",  # removed
+  "_063824_",  # removed
+  "_063944_",  # removed
   "_064117_",  # removed
   "_064118_",  # removed
   "_064119_",  # removed
@@ -164,95 +170,6 @@ except = [
   "_064135_",  # removed
   "_064136_",  # removed
   "_064138_",  # removed
-  "_073297_",  # removed
-  "_073298_",  # removed
-  "_073301_",  # removed
-  "_073303_",  # removed
-  "_073304_",  # removed
-  "_073306_",  # removed
-  "_073307_",  # removed
-  "_073310_",  # removed
-  "_073311_",  # removed
-  "_073312_",  # removed
-  "_073313_",  # removed
-  "_073314_",  # removed
-  "_073315_",  # removed
-  "_073316_",  # removed
-  "_073317_",  # removed
-  "_073319_",  # removed
-  "_073320_",  # removed
-  "_073321_",  # removed
-  "_073322_",  # removed
-  "_073324_",  # removed
-  "_073326_",  # removed
-  "_073327_",  # removed
-  "_073328_",  # removed
-  "_073330_",  # removed
-  "_073331_",  # removed
-  "_073332_",  # removed
-  "_073337_",  # removed
-  "_073338_",  # removed
-  "_073342_",  # removed
-  "_073344_",  # removed
-  "_073345_",  # removed
-  "_073347_",  # removed
-  "_073348_",  # removed
-  "_073349_",  # removed
-  "_073350_",  # removed
-  "_073351_",  # removed
-  "_073352_",  # removed
-  "_073353_",  # removed
-  "_073356_",  # removed
-  "_073357_",  # removed
-  "_073358_",  # removed
-  "_073359_",  # removed
-  "_073360_",  # removed
-  "_073361_",  # removed
-  "_073362_",  # removed
-  "_073363_",  # removed
-  "_073364_",  # removed
-  "_073365_",  # removed
-  "_073366_",  # removed
-  "_073367_",  # removed
-  "_073368_",  # removed
-  "_073369_",  # removed
-  "_073370_",  # removed
-  "_073371_",  # removed
-  "_073374_",  # removed
-  "_073375_",  # removed
-  "_073378_",  # removed
-  "_073379_",  # removed
-  "_073383_",  # removed
-  "_073384_",  # removed
-  "_073386_",  # removed
-  "_073387_",  # removed
-  "_073388_",  # removed
-  "_073389_",  # removed
-  "_073390_",  # removed
-  "_073391_",  # removed
-  "_073392_",  # removed
-  "_073393_",  # removed
-  "_073394_",  # removed
-  "_073395_",  # removed
-  "_073396_",  # removed
-  "_073397_",  # removed
-  "_073398_",  # removed
-  "_073399_",  # removed
-  "_073400_",  # removed
-  "_073401_",  # removed
-  "_073402_",  # removed
-  "_073403_",  # removed
-  "_073404_",  # removed
-  "_073405_",  # removed
-  "_073406_",  # removed
-  "_073407_",  # removed
-  "_073408_",  # removed
-  "_073409_",  # removed
-  "_073410_",  # removed
-  "_073411_",  # removed
-  "_073412_",  # removed
-  "_073414_",  # removed
-  "_073415_",  # removed
   "_073417_",  # removed
   "_073418_",  # removed
   "_073422_",  # removed
@@ -292,8 +209,14 @@ except = [
   "_075095_",  # removed
   "_075096_",  # removed
   "_075097_",  # removed
+  "_075189_",  # removed
+  "_075195_",  # removed
+  "_075201_",  # removed
+  "_075328_",  # removed
   "_075329_",  # removed
+  "_075330_",  # removed
   "_075331_",  # removed
+  "_075332_",  # removed
   "_075333_",  # removed
   "_075335_",  # removed
   "_075337_",  # removed
@@ -302,7 +225,6 @@ except = [
   "_075746_",  # removed
   "_075747_",  # removed
   "_075748_",  # removed
-  "_075772_",  # removed
   "_075819_",  # removed
   "_075822_",  # removed
   "_075823_",  # removed
@@ -343,13 +265,12 @@ except = [
   "rebuffer2292",  # removed
   "rebuffer2818",  # removed
   "rebuffer2861",  # removed
+  "rebuffer3134",  # removed
   "rebuffer3568",  # removed
   "rebuffer4013",  # removed
-  "remap5210",  # removed
   "remap5249",  # removed
   "remap5250",  # removed
   "remap5276",  # removed
-  "remap5309",  # removed
   # end: start cells that the ECO stage removed or moved
 ]
 reason = "the loaded flags are the ECO's new registers, each a new sink on an ungated clk leaf; the own_lane flops and the gates that only they or the changed cones read are logic that the ECO removes; a moved cell made room for a new one within the stage's displacement limit"
