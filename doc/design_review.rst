@@ -98,8 +98,8 @@ Closure findings
 ----------------
 
 A reading of the landed project before closure gave the findings C1 to C6 of this group,
-and timing the final layout with the kit's corner spread gave C7. The last column names the
-run that now covers each.
+and timing the final layout with the kit's corner spread gave C7. A reading of release 1.0
+for tapeout gave C8 to C10. The last column names the run that now covers each.
 
 === ========================================== ======== ================================================ ==========================
 id  failing case                               severity fix                                              covered by
@@ -134,6 +134,20 @@ C7  Paths into and out of the SRAMs were       minor    every layout stage times
     spread 42 to 53% from typical to SS; with           10%
     that spread two ST0 read paths of the
     final layout failed by 11.6 ps
+C8  Hold at the SRAM pins had no margin:       minor    the kit's flops need less hold at FF than at     ``runs/sram_hold.rst``;
+    the worst hold path of 1.0 (+3.2 ps)                typical, so the macros' 50 ps stands; the        release 1.1 run
+    ends on lane 3's OB0 ``wd_in[0]``, and              stages after the clock tree scale the macros'    (``runs/release_1_1.rst``):
+    the flow's view was 2.5 ps more                     hold checks by 1.14, the largest flow-to-sign-   worst SRAM pin +12.5 ps
+    optimistic there than sign-off's                    off gap over 770 SRAM pins (6.7 ps) rounded up
+C9  The ECO's worst setup path (+11.6 ps)      minor    the patch reads critical base nets through a     ``runs/eco_loop.rst``;
+    runs from lane 2's ``active`` into its              copy with slack or a buffer of its own; gates    release 1.1 run
+    pointer: the patch loaded the four                  join each lane's advance term once (wide gates); (``runs/release_1_1.rst``)
+    ``active`` flops, taking 70 to 100 ps               the layout stage cuts scan chains after shared
+    from every lane's paths into the pointer            buffers and repairs near the change to 30 ps
+C10 The team's equivalence tool had not        minor    the ECO proof passes with the ECO synthesis'     ``runs/eco.rst``
+    decided on the ECO netlist (4,317                   hints, which keep the final netlist's register   (*Equivalence of the ECO
+    registers unpaired)                                 names; the old failure was a wrong patch; a bad  netlist*); ``make
+                                                        input is found unequal                           equiv-eco``, ``equiv-eco-bad``
 === ========================================== ======== ================================================ ==========================
 
 ECO revision

@@ -39,4 +39,14 @@ ECO layout on the new base       2028f0f    ECO       0.1      0      5.6       
 seed-0 ECO sign-off, no record   65589da    sign-off  19.4     0      7.0                0     9,014      ``eco.rst``
 final make signoff, base         2028f0f    sign-off  68.3     0      3.2      0         0     9,084      ``final_signoff.rst``
 final make signoff, ECO          2028f0f    sign-off  11.6     0      3.2                0     9,089      ``final_signoff.rst``
+make signoff, clone of 7543fd1   7543fd1    sign-off  68.3     0      3.2      0         0     9,084      ``final_signoff.rst``
+timing tables of the 1.0 layouts 2028f0f    timing    0.1      0      5.7                                 ``sram_hold.rst``
+SRAM hold derate 1.14, base      d5b439e    route     45.2     0      7.4      0         0     9,240      ``sram_hold.rst``
+sign-off slack of that base      d5b439e    sign-off  64.1     0      8.7                                 ``sram_hold.rst``
+ECO, isolation buffers           8dd1ef7    ECO       44.5     0      7.4                0                ``eco_loop.rst``
+make signoff, base               21c9886    sign-off  64.1     0      8.7      0         0     9,099      ``release_1_1.rst``
+make signoff, ECO                21c9886    sign-off  63.4     0      8.4                0     9,105      ``release_1_1.rst``
+ECO, wide gates                  16ca30e    ECO       1.5      0      7.3                0                ``eco_loop.rst``
+ECO, chain cut, no repair margin none       ECO       20.1     0      7.4                0                ``eco_loop.rst``
+ECO, 30 ps repair margin         a1e0bc1    ECO       45.7     0      7.3                0                ``eco_loop.rst``
 ================================ ========== ========= ======== ====== ======== ========= ===== ========== ======================

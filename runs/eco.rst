@@ -488,13 +488,63 @@ rerouted 723 nets, with flow setup +0.1 ps at SS with the margin (lane 2's
 ``signoff/dcmp_eco.toml`` (commit 2028f0f). The sign-off run of that
 commit is ``runs/final_signoff.rst``.
 
+Equivalence of the ECO netlist
+------------------------------
+
+``make equiv-eco`` proves the ECO's final netlist, with the scan outputs
+taken off, against a reference written from the patched RTL, with the same
+job as the base's proof (``scan_en`` and ``test_mode`` held at 0, both
+clocks, eight reset cycles) and the hints of the ECO's own synthesis. On
+the build of commit 2028f0f it passed at 4 threads in 41 s, inside its
+1,200 s budget, and the patched netlist before layout (``make
+equiv-eco-patch``) passed in 38 s. The hints fit because the final netlist
+keeps the ECO synthesis' register names: all 11,118 flops and 1,127 clock
+gates match by name. The patch names its four ``loaded`` flops as
+synthesis does, and the two ``own_lane`` flops are gone from both.
+
+The earlier run that gave no answer, with 4,317 registers without a
+partner, was on the patch of commit b22b3e1, which had been checked on
+random vectors only, and patches made that way left 214 to 1,119 registers
+wrong in sign-off's proof (*Real patch*). The same job on the unpatched
+base netlist, which does differ from the patched RTL, ends the same way
+(exit 2 after 1,074 s, 4,321 registers without a partner, no trace), so
+that message is how the equivalence tool reports a deep functional
+difference here, not a naming problem. The b22b3e1 patch is no longer in
+the build and was not run again.
+
+``make equiv-eco-bad`` runs the same job on a copy of the netlist with the
+buffer on ``m_axis_tvalid`` (a hold buffer in the ECO netlist) turned into
+an inverter, and must find it unequal. The proof is run as ``make equiv-eco
+EQUIV_THREADS=4``, because ``THREADS`` is part of the patch step's key and
+changing it redoes the patch and the layout stage (commits a008686 and
+366cd97).
+
+============================================= ============ ====== =========
+run                                           verdict      exit   wall (s)
+============================================= ============ ====== =========
+equiv-eco, 2028f0f layout                     equivalent   0      41
+equiv-eco-patch, 2028f0f layout               equivalent   0      38
+equiv-eco-bad, 2028f0f layout                 unequal      1      79
+unpatched base netlist against patched RTL    no answer    2      1,074
+equiv-eco, working build of 8dd1ef7           equivalent   0      37
+equiv-eco-bad, working build of 8dd1ef7       unequal      1      68
+============================================= ============ ====== =========
+
+Release 1.1
+-----------
+
+The patch step now keeps new loads off the base's critical nets, which in
+1.0 had cost the paths from each table port's ``active`` flop into the
+pointer registers 70 to 100 ps (``eco_loop.rst``), and the layout stages
+scale the SRAMs' hold checks (``sram_hold.rst``). The final figures are in
+``final_signoff.rst``.
+
 What is open
 ------------
 
-* ``make equiv-eco`` (the team's equivalence tool on the ECO netlist) gave
-  no answer within its budget on an earlier patch, with 4,317 registers
-  unpaired; it was not run again. Sign-off's equivalence check and the
-  patch step's own exact comparison both pass.
+* The cell counts of the patch did not fall in 1.1 (333 added, 1 moved,
+  266 removed in the working build): the lanes' ``words_left`` registers
+  and the loader's registers are rebuilt bit by bit (``eco_loop.rst``).
 
 Earlier list
 ~~~~~~~~~~~~

@@ -44,6 +44,13 @@ in the same clone built and checked the views of both revisions in 3.5
 minutes (views, notch and abstract checks passing); ``doc/integration.rst``
 takes its hand-off figures from it.
 
+A later clean clone of commit 7543fd1 (documents only after 2028f0f), with
+the lock beside it, ran ``make signoff`` in 62.5 minutes on 15 cores and
+gave ``SIGNOFF PASS dcmp: 29 passed`` and ``SIGNOFF PASS dcmp_eco: 30
+passed``, lock and record among them, with every own check passing and
+every figure equal to this record's. Release 1.1 (``release_1_1.rst``)
+follows from it.
+
 Base revision
 -------------
 
