@@ -11,7 +11,7 @@ and time the block. What the block does at its ports is specified in the
 *dcmp interface specification*.
 
 Figures marked *sign-off* come from the base revision's sign-off run in
-``make signoff`` on commit 2028f0f, recorded in ``runs/final_signoff.rst``
+``make signoff`` on commit a1e0bc1, recorded in ``runs/release_1_1.rst``
 (report read from that run's ``report.json``). Figures marked *hand-off*
 come from ``make handoff`` on the layouts of that run, in the same clone.
 
@@ -57,8 +57,8 @@ one pin and drives its own tree inside the block.
 ========= ====================== ======== ================= ====================== =========
 clock     entry pin              period   latency SS/TT/FF  skew at SS             domain
 ========= ====================== ======== ================= ====================== =========
-clk       west, y = 95.57, M6    1.25 ns  261 / 189 / 150   36.5 ps                core
-apb_pclk  north, x = 28.76, M5   10 ns    86 / 61 / 48      2.6 ps (own checks)    APB slave
+clk       west, y = 95.57, M6    1.25 ns  261 / 189 / 150   38.8 ps                core
+apb_pclk  north, x = 28.76, M5   10 ns    84 / 61 / 48      3.2 ps (own checks)    APB slave
 ========= ====================== ======== ================= ====================== =========
 
 The latency is the mean arrival of the clock at the block's registers,
@@ -66,11 +66,11 @@ from the pin, in ps (*sign-off*, ``clock_arrival_*`` figures). When the
 chip balances its own registers that talk to dcmp against the block, it
 should take the register latency above, because the port budgets below
 count from that mean arrival. The registers on port paths lie within
-12.1 ps of the mean at every corner (*sign-off*, ``port_skew``), so the
+11.4 ps of the mean at every corner (*sign-off*, ``port_skew``), so the
 mean stands for all of them. The timing views carry the same tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on the clock
-pins (for ``clk`` at the slow corner, 217 to 248 ps early and 269 to
-300 ps late over the input slew range, rising, *hand-off*). The clock-pin
+pins (for ``clk`` at the slow corner, 216 to 247 ps early and 271 to
+302 ps late over the input slew range, rising, *hand-off*). The clock-pin
 slew inside the block is 26.4 ps (*sign-off*, ``clock_slew``).
 
 In scan shift both clocks run at 100 MHz.
@@ -122,8 +122,8 @@ The timing views are written without the input driver, because the model
 would otherwise count the clock pin's driver into every arc. They keep the
 block's 5% OCV derates (10% on the SRAMs), so the chip should not derate
 the block's arcs again. Clock to output of ``m_axis_tvalid``, at the
-least input slew and load of its table, is 400.7 ps at slow, 287.7 ps at
-typical and 223.2 ps at fast, rising (*hand-off*).
+least input slew and load of its table, is 417.6 ps at slow, 298.3 ps at
+typical and 230.3 ps at fast, rising (*hand-off*).
 
 Power
 -----
@@ -162,9 +162,9 @@ The notch
 Nothing of dcmp lies in the notch on any layer: no cell, pin, wire, via,
 strap or obstruction, and the two notch edges carry no pin. The chip can
 place the descriptor queue's SRAM cluster there and route over it on any
-layer. The block's own shapes come as close as 0.049 um to the notch
-(M2 wires; M3 0.054 um, M4 to M6 0.073 um, M7 0.124 um, the M8 and M9
-straps 0.5 and 1.0 um, *hand-off*), so the cluster keeps at least the
+layer. The block's own shapes come as close as 0.031 um to the notch
+(M3 wires; M2 0.036 um, M4 and M5 0.073 um, M6 and M7 0.077 um, the M8
+and M9 straps 0.5 and 1.0 um, *hand-off*), so the cluster keeps at least the
 spacing rule of each layer from the notch edge, and its halo should allow
 for that.
 
@@ -225,23 +225,24 @@ lane is idle, so a tensor's tables load after the previous tensor has left
 the lane. The ECO revision (``dcmp_eco``) lets the loader fill the idle
 half while the lane decodes, stalling the lane on each write cycle, so the
 next tensor's tables load during decode and tensors follow each other with
-a shorter gap. The ECO's patch has 92 points and 311 new cells, four of
-them flops, beside the symbol tables; the layout step added 317 cells and
-moved 3, within the limit of 400 added or moved.
+a shorter gap. The ECO's patch has 75 points and 197 new cells, four of
+them flops, beside the symbol tables; the layout step added 207 cells and
+moved none, within the limit of 400 added or moved.
 
 The figures below come from the two sign-off runs of one ``make signoff``
-in a clean clone of commit 2028f0f; both passed.
+in a clean clone of commit a1e0bc1; both passed.
 
 ==================================== ======================= ==========================
 figure                               base, sign-off          ECO, sign-off
 ==================================== ======================= ==========================
-setup slack, func, SS                +68.3 ps                +11.6 ps
-hold slack, FF                       +3.2 ps (SRAM pin)      +3.2 ps (SRAM pin)
+setup slack, func, SS                +64.1 ps                +63.2 ps
+hold slack, FF                       +8.7 ps (flop)          +8.4 ps (flop)
+hold slack at SRAM pins, FF          +12.5 ps                +12.5 ps
 clock latency clk, SS                261 ps                  261 ps
-port registers from the mean         12.1 ps                 12.1 ps
+port registers from the mean         11.4 ps                 11.4 ps
 static IR drop, VDD                  1.27%                   1.27%
 power at TT, workload                103.1 mW                103.1 mW
-cells placed                         57,902                  57,953
+cells placed                         58,074                  58,093
 cycles between tensors, 320 symbols  347 (bench)             6 (bench, on the RTL)
 ==================================== ======================= ==========================
 

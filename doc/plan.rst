@@ -416,18 +416,18 @@ placed). The ``ld_request`` nets run from there to the four table ports, so
 the loader's part of the ECO is one place in lane 1's channel and the
 table ports' parts are four places beside the symbol tables. The cells
 that the layout ECO adds or moves are counted against the 400-cell limit
-in the ECO revision's layout run record (*ECO revision, layout* in
-``runs/``), which is not yet written.
+in the ECO's run records (``runs/eco.rst`` and ``runs/eco_loop.rst``);
+release 1.1 adds 207 and moves none.
 
 Each loaded flag is reset to 0 by the core reset (``rst``, the synchronized
 ``rst_n``), like ``hold`` and ``active``. The layout ECO swaps it to a
 scan flop and stitches it into the existing ``clk`` chain that passes the
 table port's control flops, and updates the chain lengths that the scan
 check reads. The scan shift simulation and the four-state reset
-simulation must then run on the ECO netlist, as on the base one. Neither
-has run yet, because the ECO layout is not built. The two ``own_lane``
-flops that the patch removes are scan flops in the base layout, so the
-layout ECO either keeps them in their chain with their outputs unloaded
-or re-stitches that chain. The gap between tensors and the throughput of both
+simulation then run on the ECO netlist, as on the base one (both pass in
+``runs/release_1_1.rst``). The two ``own_lane`` flops that the patch
+removes are scan flops in the base layout, and the layout ECO closes
+their chain over them. Where a chain reaches its next flop through a
+buffer or inverter that also drives logic, a new flop cuts in after it. The gap between tensors and the throughput of both
 revisions are derived in the *dcmp interface specification*, under
 Throughput.

@@ -49,4 +49,6 @@ make signoff, ECO                21c9886    sign-off  63.4     0      8.4       
 ECO, wide gates                  16ca30e    ECO       1.5      0      7.3                0                ``eco_loop.rst``
 ECO, chain cut, no repair margin none       ECO       20.1     0      7.4                0                ``eco_loop.rst``
 ECO, 30 ps repair margin         a1e0bc1    ECO       45.7     0      7.3                0                ``eco_loop.rst``
+release 1.1 make signoff, base   a1e0bc1    sign-off  64.1     0      8.7      0         0     9,099      ``release_1_1.rst``
+release 1.1 make signoff, ECO    a1e0bc1    sign-off  63.2     0      8.4                0     9,101      ``release_1_1.rst``
 ================================ ========== ========= ======== ====== ======== ========= ===== ========== ======================

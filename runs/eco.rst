@@ -528,6 +528,8 @@ equiv-eco-bad, 2028f0f layout                 unequal      1      79
 unpatched base netlist against patched RTL    no answer    2      1,074
 equiv-eco, working build of 8dd1ef7           equivalent   0      37
 equiv-eco-bad, working build of 8dd1ef7       unequal      1      68
+equiv-eco, release 1.1 layout (a1e0bc1)       equivalent   0      41
+equiv-eco-bad, release 1.1 layout (a1e0bc1)   unequal      1      82
 ============================================= ============ ====== =========
 
 Release 1.1
@@ -536,15 +538,18 @@ Release 1.1
 The patch step now keeps new loads off the base's critical nets, which in
 1.0 had cost the paths from each table port's ``active`` flop into the
 pointer registers 70 to 100 ps (``eco_loop.rst``), and the layout stages
-scale the SRAMs' hold checks (``sram_hold.rst``). The final figures are in
-``final_signoff.rst``.
+scale the SRAMs' hold checks (``sram_hold.rst``). The release figures are
+in ``release_1_1.rst``: 75 points, 197 new cells, 207 cells added and none
+moved, setup +63.2 ps at SS, and ``make equiv-eco`` passing.
 
 What is open
 ------------
 
-* The cell counts of the patch did not fall in 1.1 (333 added, 1 moved,
-  266 removed in the working build): the lanes' ``words_left`` registers
-  and the loader's registers are rebuilt bit by bit (``eco_loop.rst``).
+* Some cones are still rebuilt bit by bit in 1.1 (207 added, 0 moved,
+  188 removed): the loader's registers, lane 3's ``words_left`` and the
+  table ports' ``bad`` and ``hold`` flags (``eco_loop.rst``).
+* ``make signoff`` does not run ``make equiv-eco``; it was run by hand on
+  the release layout.
 
 Earlier list
 ~~~~~~~~~~~~
