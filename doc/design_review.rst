@@ -142,7 +142,7 @@ C8  Hold at the SRAM pins had no margin:       minor    the kit's flops need les
 C9  The ECO's worst setup path (+11.6 ps)      minor    the patch reads critical base nets through a     ``runs/eco_loop.rst``;
     runs from lane 2's ``active`` into its              copy with slack or a buffer of its own; gates    release 1.1 run
     pointer: the patch loaded the four                  join each lane's advance term once (wide gates); (``runs/release_1_1.rst``)
-    ``active`` flops, taking 70 to 100 ps               the layout stage cuts scan chains after shared
+    ``active`` flops, taking 67 to 98 ps                the layout stage cuts scan chains after shared
     from every lane's paths into the pointer            buffers and repairs near the change to 30 ps
 C10 The team's equivalence tool had not        minor    the ECO proof passes with the ECO synthesis'     ``runs/eco.rst``
     decided on the ECO netlist (4,317                   hints, which keep the final netlist's register   (*Equivalence of the ECO

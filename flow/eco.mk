@@ -24,7 +24,7 @@ ECO_HASH_SEED ?= 0
 
 # The patch reads a critical net of the base (setup slack at SS under this, in ps) through a buffer
 # of its own, never directly. On the 1.0 layout the patch loaded the table ports' active flops,
-# whose paths into the pointer registers then lost 70 to 100 ps (runs/eco_loop.rst). The base's
+# whose paths into the pointer registers then lost 67 to 98 ps (runs/eco_loop.rst). The base's
 # paths into the pointer registers lie between 75 and 133 ps in the flow's view.
 ECO_CRITICAL_SLACK ?= 150
 

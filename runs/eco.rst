@@ -537,7 +537,7 @@ Release 1.1
 
 The patch step now keeps new loads off the base's critical nets, which in
 1.0 had cost the paths from each table port's ``active`` flop into the
-pointer registers 70 to 100 ps (``eco_loop.rst``), and the layout stages
+pointer registers 67 to 98 ps (``eco_loop.rst``), and the layout stages
 scale the SRAMs' hold checks (``sram_hold.rst``). The release figures are
 in ``release_1_1.rst``: 75 points, 197 new cells, 207 cells added and none
 moved, setup +63.2 ps at SS, and ``make equiv-eco`` passing.

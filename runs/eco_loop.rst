@@ -38,14 +38,13 @@ and the ECO's::
          6 10.5  131.7   78.1  491.8 ^ _052268_/Y (INVx1_ASAP7_75t_SL)
 
 The patch had connected three new cells to the flop's output net
-(``_002731_``) and three to its inverter's (``_015964_``): the AND4 gates
-of the table halves' clock-gate enables (``eco_053822``, ``eco_053824``)
+(``_002731_``) and three to its inverter's (``_015964_``): two AND4 gates
+of clock-gate enables in the table port (``eco_053822``, ``eco_053824``)
 and the next-state gates of the ``bad`` flags (``eco_075158`` to
-``eco_075161``). Both are cones that the patched RTL changes through the
-grant, and the patch rebuilt them from the new netlist, whose gates read
-``active`` straight from the flop. The flop's delay rose from 67 to 113 ps,
+``eco_075161``). The patch rebuilt these cones from the new netlist, whose
+gates read ``active`` straight from the flop. The flop's delay rose from 67 to 113 ps,
 and the worst path moved onto the loaded inverter's branch. Lanes 0, 1 and
-3 lost 80 to 100 ps in the same way, through their own ``active`` nets
+3 lost 67 to 98 ps in the same way, through their own ``active`` nets
 (``_002721_``, ``_002726_``, ``_002736_``). Of the 254 base nets that the
 patch read, 27 had less than 150 ps of setup slack.
 
@@ -53,14 +52,14 @@ Fix
 ---
 
 The patch step now reads the base's net slack (``6_final_net_slack.tsv``,
-written by the same script) and never adds a load to a net under
+written by the same script). Where a rebuilt cone reads a register or a
+net of the base, it takes the copy of that signal with the most slack (a
+layout buffer's output, say), and never a net under
 ``ECO_CRITICAL_SLACK`` = 150 ps, which lies above every lane's path into
-its pointer registers (75 to 133 ps in 1.0). Where the new logic reads a
-register or a net of the base, it takes the copy of that signal with the
-most slack (a layout buffer's output, say). Where every copy is critical,
-one ``BUFx2`` on the best copy takes all the patch's loads of that signal
-(``flow/eco_patch.py``, ``flow/eco.mk``). Gate points and pin moves are
-placed as before.
+its pointer registers (75 to 133 ps in 1.0). Where every copy is
+critical, one ``BUFx2`` on the best copy takes all the patch's loads of
+that signal (``flow/eco_patch.py``, ``flow/eco.mk``). Gate points and pin
+moves are placed as before, on the net that they mend.
 
 Result
 ------
@@ -129,10 +128,10 @@ which now stops on ``hold``. Lane 2's words_left cone reads the stop term
 ``_022618_`` (no segment, a lane error or no credit), and a miter of the
 seven bits against the new netlist, with ``_022618_`` ORed with ``hold``
 and nothing else changed, proved all seven equal. The search had not
-tried that gate, because its rule keeps only gates whose change stays
-inside the differences of the endpoints below the net, and the stop term
-also reaches endpoints that already read ``hold`` through an earlier point
-and show no difference there.
+taken that gate. Its rule keeps only gates whose change stays inside the
+differences of the endpoints below the net, and the stop term also reaches
+endpoints that show no difference there; with that rule relaxed (below)
+the search took it.
 
 Gates now also go to the wide tier, which was kept for pin moves: up to 40
 candidates of at most two cells that mend at least 8 endpoints are tried
@@ -156,7 +155,7 @@ inverter that drives anything but the chain (commit a1e0bc1), and
 
 The worst flow path was then a table half's clock-gate enable rebuilt by
 the patch from cells of the smallest drive (``u_loader.abort_busy`` to lane
-1's half 0 gate, +20.1 ps, with stages of 97 to 174 ps). The repair near
+1's half 0 gate, +20.1 ps, with stages of up to 174 ps). The repair near
 the change only mends negative slack, so it had left them. It now works to
 ``ECO_SETUP_MARGIN`` = 30 ps (commit a1e0bc1), and the flow's worst setup
 of the ECO came to +45.7 ps against the base's +45.2 ps.
@@ -188,9 +187,9 @@ What still limits the cell counts
 Of the 197 cells, the loader's registers take 48: they change with the
 loader's request rule, which lost the ``own_lane`` term, and their cones
 are rebuilt at 1 to 11 cells each (``beat``, ``step``, ``abort_lane``,
-``base_index``). Lane 3's ``words_left`` takes 37, the table ports'
-``bad`` and ``hold`` flags 37, which change with the grant. The search
-has no kind of point that reaches a term folded into a register's own
-gates other than rebuilding them, and no gate of two signals, so these
-stay as they are. The sign-off figures of release 1.1 are in
+``base_index``). Lane 3's ``words_left`` takes 37, and the table ports'
+``bad`` and ``hold`` flags 37, whose next state now reads the loaded flag.
+The search has no kind of point that reaches a term folded into a
+register's own gates other than rebuilding them, so these stay as they
+are. The sign-off figures of release 1.1 are in
 ``release_1_1.rst``.
