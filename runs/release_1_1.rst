@@ -103,4 +103,27 @@ macro's typical-only view with the flow's 7 ps margin behind it.
 Release checks and hand-off
 ---------------------------
 
-RELEASE_PARAGRAPH
+``signoff run --release`` on these layouts, in the same clone (``-j 7``,
+each level with its own ``--out``, side by side, 32 minutes), gave
+``SIGNOFF PASS dcmp: 29 passed`` and ``SIGNOFF PASS dcmp_eco: 30 passed``,
+with lock and record (the figures above against ``runs/signoff.csv``)
+passing::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS dcmp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcmp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make handoff`` in the same clone built and checked the views of both
+revisions in 3.2 minutes, beside those runs (views, notch and abstract
+checks passing). ``doc/integration.rst`` takes its hand-off figures from
+it: the clock-to-output of ``m_axis_tvalid`` is 417.6 ps at slow (400.7
+ps in 1.0), and the nearest shape to the notch is an M3 wire at 0.031 um.
+
+Not run
+-------
+
+``make signoff`` does not run the team's equivalence tool on the ECO
+netlist; it was run by hand in the clone (``eco.rst``). ``LANES = 3`` was
+not placed. The hold figures at SRAM pins rest on the macros'
+typical-only views and are estimates.
