@@ -1,8 +1,9 @@
 # Constraints of dcmp common to both modes. Times in ps, loads in fF.
-# The mode file sets sdc_mode (func or shift) and sources this file.
+# The mode file sets sdc_mode (func or shift), and func_period for the functional mode,
+# and sources this file.
 
 if {$sdc_mode eq "func"} {
-  set core_period 1250.0
+  set core_period $func_period
 } else {
   set core_period 10000.0
 }
@@ -62,7 +63,8 @@ if {$sdc_mode eq "func"} {
   set ingress_budget 500.0
   set egress_budget 625.0
   set apb_budget 4500.0
-  set test_budget 625.0
+  # Test ports: half the core period, in whole ps
+  set test_budget [expr {floor($core_period / 2.0)}]
 } else {
   set ingress_budget 4500.0
   set egress_budget 4500.0
