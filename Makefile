@@ -9,6 +9,14 @@ SHELL := /bin/bash
 include flow/settings.mk
 include tools/tools.mk
 
+# Level that the flow builds: the base revision by default, or LEVEL=dcmp_900 for the speed
+# grade, whose settings stand in flow/speed_grade.mk. The ECO revision is built by flow/eco.mk.
+SPEED_LEVEL := dcmp_900
+LEVEL_SETTINGS :=
+ifeq ($(LEVEL),$(SPEED_LEVEL))
+include flow/speed_grade.mk
+endif
+
 PYTHON ?= python3
 DESIGN_JSON ?= design.json
 BUILD ?= build/$(TOP)
@@ -20,7 +28,7 @@ IMAGES ?= doc/images
 
 export BUILD SDC_FUNC SDC_SHIFT
 
-.PHONY: all views synth floorplan place picture images check-floorplan check-floorplan-bad early ci-flow clean eco-rtl FORCE
+.PHONY: all views synth floorplan place picture images check-floorplan check-floorplan-bad early early-eco early-speed ci-flow clean eco-rtl FORCE
 FORCE:
 
 all: place
@@ -43,8 +51,8 @@ $(ECO_BUILD)/rtl/patched: $(ECO_BUILD)/rtl.key
 
 eco-rtl: $(ECO_BUILD)/rtl/patched
 
-# The ECO revision's description names the patched copy.
-RTL_STAGE := $(if $(filter design_eco.json,$(notdir $(DESIGN_JSON))),eco-rtl)
+# The ECO revision's and the speed grade's descriptions name the patched copy.
+RTL_STAGE := $(if $(filter design_eco.json design_900.json,$(notdir $(DESIGN_JSON))),eco-rtl)
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -82,7 +90,7 @@ $(BUILD)/pin_order.txt: flow/pin_order.py $(BUILD)/1_synth.v $(BUILD)/outline.tc
 
 $(BUILD)/floorplan.key: FORCE $(BUILD)/1_synth.v $(BUILD)/outline.tcl $(BUILD)/pin_order.txt
 	@$(PYTHON) flow/stamp.py $@ $(BUILD)/1_synth.v $(BUILD)/outline.tcl $(BUILD)/pin_order.txt \
-	  flow/common.tcl flow/macro_derate.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/settings.mk $(SDC_FILES) \
+	  flow/common.tcl flow/macro_derate.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/settings.mk $(LEVEL_SETTINGS) $(SDC_FILES) \
 	  $(MACRO_LEFS)
 
 $(BUILD)/2_floorplan.def: $(BUILD)/floorplan.key
@@ -96,7 +104,7 @@ floorplan: $(BUILD)/2_floorplan.def
 
 $(BUILD)/place.key: FORCE $(BUILD)/2_floorplan.def
 	@$(PYTHON) flow/stamp.py $@ $(BUILD)/2_floorplan.def flow/common.tcl flow/macro_derate.tcl flow/place.tcl \
-	  flow/scan_stitch.tcl flow/settings.mk $(SDC_FILES)
+	  flow/scan_stitch.tcl flow/settings.mk $(LEVEL_SETTINGS) $(SDC_FILES)
 
 $(BUILD)/3_place.def: $(BUILD)/place.key
 	$(call layout_command,flow/place.tcl,$(BUILD)/3_place.log) > /dev/null 2>&1 \
@@ -149,6 +157,14 @@ SIGNOFF_CONFIG ?= signoff/dcmp.toml
 early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/dcmp.early
 
+# CI places only the base, so the other levels' early runs read their synthesized netlists.
+early-eco: $(ECO_BUILD)/1_synth.v
+	signoff run $(ECO_SIGNOFF_CONFIG) --early $< --out build/signoff/dcmp_eco.early
+
+early-speed:
+	$(MAKE) --no-print-directory synth LEVEL=$(SPEED_LEVEL)
+	signoff run signoff/$(SPEED_LEVEL).toml --early build/$(SPEED_LEVEL)/1_synth.v --out build/signoff/$(SPEED_LEVEL).early
+
 ci-flow: place check-floorplan check-floorplan-bad
 
 # ---------------------------------------------------------------------------
@@ -184,7 +200,7 @@ bench-lanes3:
 # ---------------------------------------------------------------------------
 # Continuous integration: the README's test command
 
-CI_STEPS ?= ci-model ci-eco-sat ci-cases ci-signoff ci-signoff-eco bench-lanes3 ci-flow ci-pins early equiv
+CI_STEPS ?= ci-model ci-eco-sat ci-cases ci-signoff ci-signoff-eco bench-lanes3 ci-flow ci-pins early early-eco early-speed equiv
 
 .PHONY: ci ci-model ci-eco-sat ci-cases ci-signoff ci-signoff-eco
 
@@ -219,19 +235,29 @@ ci-signoff-eco: eco-rtl
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco
 
 # ---------------------------------------------------------------------------
-# Sign-off: both revisions from their sources to GDS (the base, then the ECO on the base's
-# routed database), the sign-off command on each, and the project's own checks on each. The
-# two sign-off runs go side by side on half the cores each. Every run and check goes ahead
+# The speed grade's targets: speed-TARGET is make TARGET LEVEL=dcmp_900, for example
+# make speed-gds or make speed-checks.
+
+speed-%: FORCE
+	$(MAKE) --no-print-directory $* LEVEL=$(SPEED_LEVEL)
+
+# ---------------------------------------------------------------------------
+# Sign-off: every level from its sources to GDS (the base, the ECO on the base's routed
+# database, and the speed grade through its own flow), the sign-off command on each, the team's
+# equivalence proof of the ECO netlist, and the project's own checks on each. The base and the
+# ECO revision are signed off side by side on half the cores each, then the speed grade on all
+# of them, since three runs at once would not fit in memory. Every run and check goes ahead
 # even when another fails, so that every miss is known, and the target fails if any does.
-# SIGNOFF_FLAGS=--record writes the figures of both runs into runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes the figures of every run into runs/signoff.csv.
 
 .PHONY: signoff
 
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 7
+SPEED_SIGNOFF_JOBS ?= 14
 ECO_CHECKS ?= build/checks_eco
 
-signoff: gds eco-gds
+signoff: gds eco-gds speed-gds
 	@status=0; mkdir -p build/signoff; \
 	$(PYTHON) flow/frozen_except.py $(ECO_BUILD)/eco_joins.txt $(ECO_SIGNOFF_CONFIG) --check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dcmp \
@@ -239,10 +265,14 @@ signoff: gds eco-gds
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dcmp_eco \
 	  > build/signoff/dcmp_eco.log 2>&1 & eco=$$!; \
 	wait $$base || status=1; wait $$eco || status=1; \
-	tail -n 2 build/signoff/dcmp.log build/signoff/dcmp_eco.log; \
+	signoff run signoff/$(SPEED_LEVEL).toml -j $(SPEED_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(SPEED_LEVEL) \
+	  > build/signoff/$(SPEED_LEVEL).log 2>&1 || status=1; \
+	tail -n 2 build/signoff/dcmp.log build/signoff/dcmp_eco.log build/signoff/$(SPEED_LEVEL).log; \
+	$(MAKE) --no-print-directory equiv-eco EQUIV_THREADS=4 || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory -k checks BUILD=$(ECO_BUILD) CHECKS=$(ECO_CHECKS) DESIGN_JSON=$(ECO_DESIGN_JSON) \
 	  CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory -k checks check-same_slot LEVEL=$(SPEED_LEVEL) CHECK_STAGE=final || status=1; \
 	exit $$status
 
 clean:
@@ -253,3 +283,4 @@ include flow/eco.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include flow/path_groups.mk

@@ -61,7 +61,7 @@ final_settings = $(route_settings) FILL_CELLS="$(FILL_CELLS)"
 # Clock tree
 
 $(BUILD)/cts.key: FORCE $(BUILD)/3_place.def
-	@$(PYTHON) flow/stamp.py $@ $(BUILD)/3_place.odb flow/backend.tcl flow/macro_derate.tcl flow/cts.tcl flow/settings.mk \
+	@$(PYTHON) flow/stamp.py $@ $(BUILD)/3_place.odb flow/backend.tcl flow/macro_derate.tcl flow/cts.tcl flow/settings.mk $(LEVEL_SETTINGS) \
 	  $(SDC_FILES) -- $(cts_settings)
 
 $(BUILD)/4_cts.def: $(BUILD)/cts.key
@@ -75,7 +75,7 @@ cts: $(BUILD)/4_cts.def
 # Routing
 
 $(BUILD)/route.key: FORCE $(BUILD)/4_cts.def
-	@$(PYTHON) flow/stamp.py $@ $(BUILD)/4_cts.odb flow/backend.tcl flow/macro_derate.tcl flow/route.tcl flow/settings.mk \
+	@$(PYTHON) flow/stamp.py $@ $(BUILD)/4_cts.odb flow/backend.tcl flow/macro_derate.tcl flow/route.tcl flow/settings.mk $(LEVEL_SETTINGS) \
 	  $(SDC_FILES) -- $(route_settings)
 
 $(BUILD)/5_route.def: $(BUILD)/route.key
@@ -92,7 +92,7 @@ route: $(BUILD)/5_route.def $(BUILD)/5_route_congestion.png
 # Fill, final database, netlist and parasitics
 
 $(BUILD)/final.key: FORCE $(BUILD)/5_route.def
-	@$(PYTHON) flow/stamp.py $@ $(BUILD)/5_route.odb flow/backend.tcl flow/macro_derate.tcl flow/finish.tcl flow/settings.mk \
+	@$(PYTHON) flow/stamp.py $@ $(BUILD)/5_route.odb flow/backend.tcl flow/macro_derate.tcl flow/finish.tcl flow/settings.mk $(LEVEL_SETTINGS) \
 	  $(SDC_FILES) -- $(final_settings)
 
 $(BUILD)/6_final.def: $(BUILD)/final.key
