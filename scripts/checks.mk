@@ -1,5 +1,5 @@
 # The project's own checks of what sign-off does not measure: scan shift, reset X propagation,
-# utilization, SLVT share and the clock tree. Outputs go to build/checks.
+# utilization, SLVT share, the clock tree and the speed grade's slot. Outputs go to build/checks.
 
 include tools/checks_tools.mk
 
@@ -55,7 +55,8 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "$(3): the check passe
   else grep -h "FAIL" $(2); echo "$(3): refused, as it must be"; fi
 
 .PHONY: checks checks-bad check-scan_shift check-scan_shift-bad check-xprop_reset check-xprop_reset-bad \
-  check-utilization check-utilization-bad check-slvt_share check-slvt_share-bad check-clock_tree check-clock_tree-bad
+  check-utilization check-utilization-bad check-slvt_share check-slvt_share-bad check-clock_tree check-clock_tree-bad \
+  check-same_slot check-same_slot-bad
 
 checks: check-scan_shift check-xprop_reset check-utilization check-slvt_share check-clock_tree
 
@@ -152,3 +153,36 @@ check-clock_tree: $(CHECKS)/clock/slow.txt $(CHECKS)/clock/fast.txt
 check-clock_tree-bad: $(CHECKS)/clock/slow.txt $(CHECKS)/clock/fast.txt
 	$(clock_tree_judge) --sdc $(wildcard constraints/*.sdc) --make-bad $(CHECKS)/bad/sdc
 	$(call expect_failure,$(clock_tree_judge) --sdc $(addprefix $(CHECKS)/bad/sdc/,$(notdir $(wildcard constraints/*.sdc))),$(CHECKS)/bad/clock_tree.log,clock_tree with a clock-path slew limit)
+
+# ---------------------------------------------------------------------------
+# Same slot as the base revision: outline, macros, supply wiring and scan plan
+
+SLOT_BASE_DEF ?= build/dcmp/6_final.def
+SLOT_BASE_BUILD ?= build/dcmp
+same_slot = $(PYTHON) scripts/same_slot.py --lefs "$(CHECK_LEFS)"
+same_slot_base = --base-def $(SLOT_BASE_DEF) --base-chains $(SLOT_BASE_BUILD)/scan_chains.txt
+
+check-same_slot:
+	$(same_slot) $(same_slot_base) --def $(CHECK_DEF) --chains $(SCAN_REPORT)
+
+# A copy of the base layout with one macro moved one site, another mirrored and one VDD stripe
+# moved one site, held to the base itself. Exactly those three items must fail.
+check-same_slot-bad:
+	$(same_slot) --def $(SLOT_BASE_DEF) --make-bad $(CHECKS)/bad/slot.def
+	$(call expect_failure,$(same_slot) $(same_slot_base) --def $(CHECKS)/bad/slot.def --chains $(SLOT_BASE_BUILD)/scan_chains.txt,$(CHECKS)/bad/same_slot.log,same_slot with two macros and a VDD stripe moved)
+	log=$(CHECKS)/bad/same_slot.log; \
+	  test "$$(grep -c '^FAIL ' $$log) $$(grep -c '^FAIL macro ' $$log) $$(grep -c '^FAIL supply VDD:' $$log)" = "3 2 1" \
+	  || { echo "same_slot: the bad copy must fail on the two macros and VDD alone"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Final files of the 800 MHz revisions against those of an earlier run (SAME_BUILD_REFERENCE, a
+# build folder holding dcmp and dcmp_eco), to show that both rebuild unchanged
+
+SAME_BUILD_LEVELS ?= dcmp dcmp_eco
+
+.PHONY: same-build
+same-build:
+	@test -n "$(SAME_BUILD_REFERENCE)" || { echo "FAIL same-build: SAME_BUILD_REFERENCE is not set"; exit 1; }
+	@status=0; for level in $(SAME_BUILD_LEVELS); do \
+	  $(PYTHON) scripts/same_build.py --build build/$$level --reference $(SAME_BUILD_REFERENCE)/$$level || status=1; \
+	done; exit $$status
