@@ -1,7 +1,7 @@
-# Hand-off views of each revision from its final layout, their checks, and the pin order.
+# Hand-off views of each level from its final layout, their checks, and the pin order.
 
-# Revisions, and the stage whose layout is handed off
-HANDOFF_LEVELS ?= dcmp dcmp_eco
+# Levels, and the stage whose layout is handed off
+HANDOFF_LEVELS ?= dcmp dcmp_eco dcmp_900
 HANDOFF_STAGE ?= 6_final
 HANDOFF_CORNERS := slow typical fast
 
@@ -15,8 +15,8 @@ TYPICAL_LIBERTY ?= $(call typical_libraries,LVT) $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_
   $(call typical_libraries,SLVT) $(MACRO_LIBERTY)
 view_liberty = $(if $(filter slow,$(1)),$(SLOW_LIBERTY),$(if $(filter typical,$(1)),$(TYPICAL_LIBERTY),$(FAST_LIBERTY)))
 
-# The layout files of one revision
-HANDOFF_LEVEL ?= $(TOP)
+# The layout files of one level
+HANDOFF_LEVEL ?= $(or $(LEVEL),$(TOP))
 LAYOUT_DIR = build/$(HANDOFF_LEVEL)
 LAYOUT_ODB = $(LAYOUT_DIR)/$(HANDOFF_STAGE).odb
 LAYOUT_DEF = $(LAYOUT_DIR)/$(HANDOFF_STAGE).def
@@ -34,7 +34,8 @@ NOTCH_LEFS = $(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
 .PHONY: handoff handoff-level handoff-inputs handoff-check handoff-bad pin-order ci-pins ci-pins-bad
 
 # ---------------------------------------------------------------------------
-# Every revision whose layout exists, or the one that LEVEL names
+# Every level whose layout exists, or the one that LEVEL names. Each level's make gets LEVEL too,
+# so that the speed grade reads its own settings (functional constraints and clock period).
 
 handoff_present = $(foreach level,$(HANDOFF_LEVELS),$(if $(wildcard build/$(level)/$(HANDOFF_STAGE).odb),$(level)))
 handoff_wanted = $(or $(LEVEL),$(handoff_present))
@@ -44,7 +45,7 @@ handoff:
 	@$(if $(LEVEL),,$(foreach level,$(filter-out $(handoff_wanted),$(HANDOFF_LEVELS)),echo "handoff: $(level) skipped, build/$(level)/$(HANDOFF_STAGE).odb does not exist";))
 	@for level in $(handoff_wanted); do \
 	  echo "== handoff $$level"; \
-	  $(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=$$level || exit 1; \
+	  $(MAKE) --no-print-directory handoff-level LEVEL=$$level HANDOFF_LEVEL=$$level || exit 1; \
 	done
 
 handoff-level: handoff-inputs $(handoff_files)
@@ -52,10 +53,17 @@ handoff-level: handoff-inputs $(handoff_files)
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(handoff_files)) > MANIFEST.sha256
 	@echo "handoff $(HANDOFF_LEVEL): $(words $(handoff_files)) files in $(HANDOFF_DIR)"
 
+# The layout's last stage key must name the functional constraints that this make reads.
+# A level's make without its LEVEL would otherwise write the speed grade's views at 800 MHz.
+LAYOUT_KEY = $(firstword $(wildcard $(LAYOUT_DIR)/eco.key $(LAYOUT_DIR)/final.key))
+
 handoff-inputs:
 	@for file in $(LAYOUT_ODB) $(LAYOUT_DEF) $(LAYOUT_GDS); do \
-	  test -f $$file || { echo "FAIL handoff: revision $(HANDOFF_LEVEL) has no $$file"; exit 1; }; \
+	  test -f $$file || { echo "FAIL handoff: level $(HANDOFF_LEVEL) has no $$file"; exit 1; }; \
 	done
+	@test -n "$(LAYOUT_KEY)" || { echo "FAIL handoff: level $(HANDOFF_LEVEL) has no eco.key or final.key"; exit 1; }
+	@awk -v sdc=$(SDC_FUNC) '$$2 == sdc {found = 1} END {exit !found}' $(LAYOUT_KEY) \
+	  || { echo "FAIL handoff: $(LAYOUT_KEY) does not name $(SDC_FUNC), so the layout was closed with other constraints"; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Parasitics and timing view of each corner, one session a corner
@@ -104,33 +112,53 @@ $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_DIR)/gds.key
 
 check_views = $(PYTHON) scripts/check_views.py --def $(LAYOUT_DEF) --top $(TOP)
 view_arguments = --lef $(HANDOFF_DIR)/$(TOP).lef --netlist $(HANDOFF_DIR)/$(TOP).v \
-  --liberty $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+  --liberty $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+  --sdc $(HANDOFF_DIR)/$(TOP)_func.sdc
 check_notch = $(PYTHON) scripts/check_notch.py --def $(1) --tech $(KLAYOUT_TECH) --lefs "$(NOTCH_LEFS)" \
   --layers $(KLAYOUT_LAYERS)
 
-handoff-check:
-	$(check_views) $(view_arguments)
-	$(call check_notch,$(LAYOUT_DEF)) --gds $(HANDOFF_DIR)/$(TOP).gds --check-def
+# Every level keeps the released pin order.
+check_pins = { $(PYTHON) flow/pin_table.py --def $(1) --top $(TOP) --out $(2) \
+  && { diff $(PIN_ORDER) $(2) || { echo "FAIL pin order of $(1) differs from $(PIN_ORDER)"; false; }; }; }
 
-# A copy of the abstract with one pin moved, the views with the slow and fast corners swapped,
-# a copy of the GDS with a wire in the notch and a copy of the DEF with a pin in the notch.
+handoff-check:
+	$(check_views) $(view_arguments) --period clk=$(CORE_PERIOD)
+	$(call check_notch,$(LAYOUT_DEF)) --gds $(HANDOFF_DIR)/$(TOP).gds --check-def
+	$(call check_pins,$(LAYOUT_DEF),$(HANDOFF_DIR)/pin_order.csv)
+	@echo "pin order of $(LAYOUT_DEF) matches $(PIN_ORDER)"
+
+# A copy of the abstract with one pin moved, the views with the slow and fast corners swapped, the
+# fast view with its early arcs twice as long, the functional constraints with another clk period,
+# a copy of the GDS with a wire in the notch, a copy of the DEF with a pin in the notch, one with
+# s_axis_tdata[0] moved along the west edge, and this level's make with another level's functional
+# constraints.
 HANDOFF_BAD = $(HANDOFF_DIR)/bad
+bad_liberty = $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_BAD)/$(TOP)_$(corner).lib)
+other_sdc_func = $(firstword $(filter-out $(SDC_FUNC),$(wildcard constraints/func*.sdc)))
+early_liberty = $(foreach corner,$(filter-out fast,$(HANDOFF_CORNERS)),$(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+  fast=$(HANDOFF_BAD)/early_$(TOP)_fast.lib
 
 handoff-bad: handoff-inputs
 	@for file in $(handoff_files); do test -f $$file || { echo "FAIL handoff-bad: $$file is missing, run make handoff first"; exit 1; }; done
 	$(check_views) $(view_arguments) --make-bad $(HANDOFF_BAD)
 	$(call expect_failure,$(check_views) --lef $(HANDOFF_BAD)/$(TOP).lef,$(HANDOFF_BAD)/views_pin.log,abstract with a moved pin)
-	$(call expect_failure,$(check_views) --liberty $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_BAD)/$(TOP)_$(corner).lib),$(HANDOFF_BAD)/views_corners.log,views with the slow and fast corners swapped)
+	$(call expect_failure,$(check_views) --liberty $(bad_liberty),$(HANDOFF_BAD)/views_corners.log,views with the slow and fast corners swapped)
+	$(call expect_failure,$(check_views) --liberty $(early_liberty),$(HANDOFF_BAD)/views_early.log,fast view with early arcs twice as long)
+	$(call expect_failure,$(check_views) --sdc $(HANDOFF_BAD)/$(TOP)_func.sdc --period clk=$(CORE_PERIOD),$(HANDOFF_BAD)/views_period.log,constraints at another clk period)
 	$(call check_notch,$(LAYOUT_DEF)) --gds $(HANDOFF_DIR)/$(TOP).gds --make-bad $(HANDOFF_BAD)
 	$(call expect_failure,$(call check_notch,$(LAYOUT_DEF)) --gds $(HANDOFF_BAD)/$(TOP).gds,$(HANDOFF_BAD)/notch_gds.log,GDS with a wire in the notch)
 	$(call expect_failure,$(call check_notch,$(HANDOFF_BAD)/$(notdir $(LAYOUT_DEF))) --check-def,$(HANDOFF_BAD)/notch_def.log,DEF with a pin in the notch)
+	$(PYTHON) flow/pin_table.py --def $(LAYOUT_DEF) --make-bad $(HANDOFF_BAD)/moved_pin.def
+	$(call expect_failure,$(call check_pins,$(HANDOFF_BAD)/moved_pin.def,$(HANDOFF_BAD)/pin_order.csv),$(HANDOFF_BAD)/pins.log,DEF with a moved pin)
+	@test -n "$(other_sdc_func)" || { echo "FAIL handoff-bad: no functional constraints other than $(SDC_FUNC)"; exit 1; }
+	$(call expect_failure,$(MAKE) --no-print-directory handoff-inputs HANDOFF_LEVEL=$(HANDOFF_LEVEL) SDC_FUNC=$(other_sdc_func),$(HANDOFF_BAD)/inputs.log,layout with $(other_sdc_func))
 
 # ---------------------------------------------------------------------------
 # Pin order: written from the final layout into doc/, and checked in CI against the placed one,
 # whose pins are the same because they are fixed at the floorplan.
 
 PIN_ORDER ?= doc/pin_order.csv
-PIN_CHECK ?= build/pin_order
+PIN_CHECK ?= $(BUILD)/pin_check
 
 pin-order:
 	test -f $(BUILD)/6_final.def || { echo "FAIL pin-order: $(BUILD)/6_final.def is missing"; exit 1; }

@@ -1,5 +1,6 @@
-# Parasitics and timing view of the block at one corner. Each corner runs in a session of its own,
-# because with several corners loaded the model takes the slow clock-to-output for all of them.
+# Parasitics and timing view of the block at one corner. Each corner runs in a session of its own
+# with only its libraries loaded, because with several corners loaded the model can take the slow
+# clock-to-output for all of them.
 
 source flow/handoff_common.tcl
 set corner $::env(VIEW_CORNER)
@@ -12,8 +13,9 @@ read_spef $handoff/${top}_$corner.spef
 
 # Constraints without the port driver
 # The model would count the driver of the clock port into every arc, so the view is written
-# from a run-time copy of the constraints with the set_driving_cell lines taken out.
-set copies $handoff/view_sdc
+# from a run-time copy of the constraints with the set_driving_cell lines taken out. Each corner
+# has its own copy, because the corners' sessions can run side by side.
+set copies $handoff/view_sdc/$corner
 file mkdir $copies
 set channel [open [file join [file dirname $::env(SDC_FUNC)] dcmp.sdc] r]
 set text [read $channel]

@@ -3,8 +3,9 @@
 
 The abstract's size, outline, pins and obstructions must match the DEF and leave the notch
 empty. The netlist and each timing view must carry exactly the DEF's signal pins, and the
-clock-to-output delay of every output must fall from the slow corner to the typical one and
-from the typical one to the fast one.
+clock-to-output delay of every output, late and early, must fall from the slow corner to the
+typical one and from the typical one to the fast one. The written functional constraints must
+clock clk at the level's period.
 """
 
 import argparse
@@ -235,8 +236,9 @@ def liberty_groups(text: str):
 
 
 def clock_to_output(path: Path, top: str):
-    """{(output, clock): ps} of the late rising-edge arcs, the least table entry of rise and fall,
-    and the set of the cell's signal pins."""
+    """{(output, clock, side): ps} of the rising-edge arcs, the least table entry of rise and fall,
+    and the set of the cell's signal pins. The model writes each output's early (hold) arc with
+    sdf_cond and its late arc without."""
     root = liberty_groups(path.read_text())
     libraries = [g for g in root[3] if g[0] == "library"]
     cells = [g for lib in libraries for g in lib[3] if g[0] == "cell" and g[1] == top]
@@ -257,15 +259,19 @@ def clock_to_output(path: Path, top: str):
         pins.add(pin[1])
         for timing in (g for g in pin[3] if g[0] == "timing"):
             attributes = timing[2]
-            if attributes.get("timing_type") != "rising_edge" or "sdf_cond" in attributes:
+            if attributes.get("timing_type") != "rising_edge":
                 continue
+            side = "early" if "sdf_cond" in attributes else "late"
             values = []
             for table in (g for g in timing[3] if g[0] in ("cell_rise", "cell_fall")):
                 values += [float(v) for v in re.findall(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", table[2].get("values", ""))]
             if not values:
                 raise ValueError(f"{path}: arc {attributes.get('related_pin')} to {pin[1]} has no delay table")
-            key = (pin[1], attributes.get("related_pin"))
-            arcs[key] = max(arcs.get(key, 0.0), min(values))
+            key = (pin[1], attributes.get("related_pin"), side)
+            if side == "late":
+                arcs[key] = max(arcs.get(key, 0.0), min(values))
+            else:
+                arcs[key] = min(arcs.get(key, float("inf")), min(values))
     return arcs, pins
 
 
@@ -278,34 +284,85 @@ def check_timing(libraries, top: str, def_pins, findings: Findings) -> None:
             findings.fail(f"{corner} view {path.name}: pins differ from the DEF, missing {sorted(signals - pins)[:5]}, "
                           f"extra {sorted(pins - signals)[:5]}")
         outputs = {name for name in signals if def_pins[name][0] == "output"}
-        untimed = sorted(outputs - {output for output, _ in arcs})
-        if untimed:
-            findings.fail(f"{corner} view {path.name}: {len(untimed)} outputs have no clock-to-output arc, such as {untimed[:5]}")
+        for side in ("late", "early"):
+            untimed = sorted(outputs - {output for output, _, arc_side in arcs if arc_side == side})
+            if untimed:
+                findings.fail(f"{corner} view {path.name}: {len(untimed)} outputs have no {side} clock-to-output arc, "
+                              f"such as {untimed[:5]}")
         tables.append((corner, arcs))
-        worst = max(arcs.items(), key=lambda item: item[1]) if arcs else (("none", "none"), 0.0)
-        print(f"{corner:8s} {path.name}: {len(arcs)} clock-to-output arcs, longest {worst[1]:.1f} ps "
-              f"({worst[0][1]} to {worst[0][0]})")
+        late = {key: value for key, value in arcs.items() if key[2] == "late"}
+        early = {key: value for key, value in arcs.items() if key[2] == "early"}
+        worst = max(late.items(), key=lambda item: item[1]) if late else (("none", "none", "late"), 0.0)
+        least = min(early.items(), key=lambda item: item[1]) if early else (("none", "none", "early"), 0.0)
+        print(f"{corner:8s} {path.name}: {len(late)} late and {len(early)} early clock-to-output arcs, "
+              f"longest {worst[1]:.1f} ps ({worst[0][1]} to {worst[0][0]}), "
+              f"shortest {least[1]:.1f} ps ({least[0][1]} to {least[0][0]})")
 
     faults = 0
     for (slower, slow_arcs), (faster, fast_arcs) in zip(tables, tables[1:]):
         for key in sorted(set(slow_arcs) | set(fast_arcs)):
             if key not in slow_arcs or key not in fast_arcs:
-                findings.fail(f"arc {key[1]} to {key[0]} is in only one of the {slower} and {faster} views")
+                findings.fail(f"{key[2]} arc {key[1]} to {key[0]} is in only one of the {slower} and {faster} views")
                 continue
             if not slow_arcs[key] > fast_arcs[key]:
                 faults += 1
                 if faults <= 5:
-                    findings.fail(f"{key[1]} to {key[0]}: {slower} {slow_arcs[key]:.1f} ps is not above "
+                    findings.fail(f"{key[1]} to {key[0]}, {key[2]}: {slower} {slow_arcs[key]:.1f} ps is not above "
                                   f"{faster} {fast_arcs[key]:.1f} ps")
     if faults > 5:
         findings.fail(f"{faults} arcs in all are out of corner order")
     if not faults:
-        for key in (("m_axis_tvalid", "clk"), ("apb_pready", "apb_pclk")):
-            if all(key in arcs for _, arcs in tables):
-                print(f"{key[1]} to {key[0]}: " + ", ".join(f"{corner} {arcs[key]:.1f} ps" for corner, arcs in tables))
+        for output, clock in (("m_axis_tvalid", "clk"), ("apb_pready", "apb_pclk")):
+            for side in ("late", "early"):
+                key = (output, clock, side)
+                if all(key in arcs for _, arcs in tables):
+                    print(f"{clock} to {output}, {side}: "
+                          + ", ".join(f"{corner} {arcs[key]:.1f} ps" for corner, arcs in tables))
 
 
-# Test inputs: a copy of the abstract with one pin moved, and the views with the slow and fast corners swapped.
+# Constraints
+
+def check_period(sdc: Path, expected: dict, findings: Findings) -> None:
+    text = sdc.read_text()
+    for clock, period in expected.items():
+        found = re.findall(rf"^create_clock\s+-name\s+{re.escape(clock)}\s+-period\s+(\S+)", text, re.M)
+        if len(found) != 1:
+            findings.fail(f"{sdc.name}: {len(found)} create_clock lines for {clock}")
+        elif abs(float(found[0]) - period) > 0.001:
+            findings.fail(f"{sdc.name}: {clock} has a period of {float(found[0]):.1f} ps, the level's is {period:.1f} ps")
+        else:
+            print(f"constraints {sdc.name}: {clock} at {period:.1f} ps")
+
+
+def scale_early_arcs(text: str, factor: float):
+    """The Liberty text with every delay of the early arcs multiplied, and the number of arcs changed."""
+    number = re.compile(r"-?\d+(?:\.\d+)?(?:e-?\d+)?")
+    table = re.compile(r"(cell_(?:rise|fall)\s*\([^)]*\)\s*\{\s*values\s*\()([^)]*)(\))")
+    pieces = []
+    position = 0
+    changed = 0
+    for start in re.finditer(r"timing\s*\(\s*\)\s*\{", text):
+        if start.start() < position:
+            continue
+        depth = 0
+        for end in range(start.end() - 1, len(text)):
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            if depth == 0:
+                break
+        group = text[start.start():end + 1]
+        if "sdf_cond" in group:
+            group = table.sub(lambda values: values.group(1) + number.sub(
+                lambda value: f"{float(value.group(0)) * factor:.2f}", values.group(2)) + values.group(3), group)
+            changed += 1
+        pieces.append(text[position:start.start()] + group)
+        position = end + 1
+    pieces.append(text[position:])
+    return "".join(pieces), changed
+
+
+# Test inputs: a copy of the abstract with one pin moved, the views with the slow and fast corners
+# swapped, the fastest view with its early arcs twice as long, and the functional constraints with
+# the clk period 1 ps longer.
 def make_bad(args) -> None:
     out = args.make_bad
     out.mkdir(parents=True, exist_ok=True)
@@ -322,6 +379,21 @@ def make_bad(args) -> None:
         shutil.copyfile(source, out / Path(corners[corner]).name)
     print(f"{out}: abstract with m_axis_tvalid moved 1 um north, views of {names[0]} and {names[-1]} swapped")
 
+    fastest = Path(corners[names[-1]])
+    text, changed = scale_early_arcs(fastest.read_text(), 2.0)
+    if not changed:
+        raise SystemExit(f"FAIL no early arc in {fastest}")
+    (out / f"early_{fastest.name}").write_text(text)
+    print(f"{out}: early_{fastest.name} with {changed} early arcs twice as long")
+
+    if args.sdc:
+        text, count = re.subn(r"^(create_clock\s+-name\s+clk\s+-period\s+)(\S+)",
+                              lambda line: line.group(1) + f"{float(line.group(2)) + 1.0:.4f}", args.sdc.read_text(), flags=re.M)
+        if count != 1:
+            raise SystemExit(f"FAIL {count} create_clock lines for clk in {args.sdc}")
+        (out / args.sdc.name).write_text(text)
+        print(f"{out}: {args.sdc.name} with the clk period 1 ps longer")
+
 
 def main() -> int:
     parser = argparse.ArgumentParser(description=__doc__)
@@ -330,6 +402,8 @@ def main() -> int:
     parser.add_argument("--lef", type=Path)
     parser.add_argument("--netlist", type=Path)
     parser.add_argument("--liberty", nargs="*", default=[], metavar="CORNER=FILE", help="slowest corner first")
+    parser.add_argument("--sdc", type=Path, help="functional constraints as written for the hand-off")
+    parser.add_argument("--period", nargs="*", default=[], metavar="CLOCK=PS", help="clock periods that --sdc must give")
     parser.add_argument("--make-bad", type=Path, metavar="DIR")
     args = parser.parse_args()
 
@@ -355,7 +429,12 @@ def main() -> int:
             if len(libraries) < 2:
                 findings.fail("corner order needs at least two views")
             check_timing(libraries, args.top, def_pins, findings)
-        if not (args.lef or args.netlist or args.liberty):
+        if args.sdc or args.period:
+            if not (args.sdc and args.period):
+                findings.fail("--sdc and --period go together")
+            else:
+                check_period(args.sdc, {item.split("=", 1)[0]: float(item.split("=", 1)[1]) for item in args.period}, findings)
+        if not (args.lef or args.netlist or args.liberty or args.sdc):
             findings.fail("no view to check")
     except (ValueError, OSError, AttributeError) as error:
         findings.fail(str(error))
