@@ -244,17 +244,15 @@ speed-%: FORCE
 # ---------------------------------------------------------------------------
 # Sign-off: every level from its sources to GDS (the base, the ECO on the base's routed
 # database, and the speed grade through its own flow), the sign-off command on each, the team's
-# equivalence proof of the ECO netlist, and the project's own checks on each. The base and the
-# ECO revision are signed off side by side on half the cores each, then the speed grade on all
-# of them, since three runs at once would not fit in memory. Every run and check goes ahead
-# even when another fails, so that every miss is known, and the target fails if any does.
-# SIGNOFF_FLAGS=--record writes the figures of every run into runs/signoff.csv.
+# equivalence proof of the ECO netlist, and the project's own checks on each. The three sign-off
+# runs go side by side on a third of the cores each (a run peaked at 10 GB). Every run and check
+# goes ahead even when another fails, so that every miss is known, and the target fails if any
+# does. SIGNOFF_FLAGS=--record writes the figures of every run into runs/signoff.csv.
 
 .PHONY: signoff
 
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 7
-SPEED_SIGNOFF_JOBS ?= 14
+SIGNOFF_JOBS ?= 5
 ECO_CHECKS ?= build/checks_eco
 
 signoff: gds eco-gds speed-gds
@@ -264,9 +262,9 @@ signoff: gds eco-gds speed-gds
 	  > build/signoff/dcmp.log 2>&1 & base=$$!; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dcmp_eco \
 	  > build/signoff/dcmp_eco.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; \
-	signoff run signoff/$(SPEED_LEVEL).toml -j $(SPEED_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(SPEED_LEVEL) \
-	  > build/signoff/$(SPEED_LEVEL).log 2>&1 || status=1; \
+	signoff run signoff/$(SPEED_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(SPEED_LEVEL) \
+	  > build/signoff/$(SPEED_LEVEL).log 2>&1 & speed=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; wait $$speed || status=1; \
 	tail -n 2 build/signoff/dcmp.log build/signoff/dcmp_eco.log build/signoff/$(SPEED_LEVEL).log; \
 	$(MAKE) --no-print-directory equiv-eco EQUIV_THREADS=4 || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final || status=1; \

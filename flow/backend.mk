@@ -118,10 +118,12 @@ $(BUILD)/6_final_layout.png: $(BUILD)/6_final.gds flow/gds_picture.py
 
 gds: $(BUILD)/6_final.gds $(BUILD)/6_final_layout.png
 
+IMAGE_NAME ?= dcmp
+
 backend-images: $(BUILD)/6_final_layout.png $(BUILD)/5_route_congestion.png
 	mkdir -p $(IMAGES)
-	cp $(BUILD)/6_final_layout.png $(IMAGES)/dcmp_layout.png
-	cp $(BUILD)/5_route_congestion.png $(IMAGES)/dcmp_congestion.png
+	cp $(BUILD)/6_final_layout.png $(IMAGES)/$(IMAGE_NAME)_layout.png
+	cp $(BUILD)/5_route_congestion.png $(IMAGES)/$(IMAGE_NAME)_congestion.png
 
 # ---------------------------------------------------------------------------
 # Hold endpoints at FF, the decode loop's paths at SS and every net's setup slack, of a finished

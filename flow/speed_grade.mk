@@ -13,3 +13,4 @@ CHECKS := build/checks_900
 # Clock tree, times in ps
 export CORE_PERIOD := 1111
 EQUIV_DIR := build/equiv_900
+IMAGE_NAME := dcmp_900
