@@ -238,3 +238,35 @@ E15 Figures: E6's 87-cycle stall, the 51.7%    minor    stall is 86 (87 is the l
                                                         1,040 ps budget with the 5% late derate
                                                         corrected in the plan
 === ========================================== ======== ================================================ ==========================
+
+Speed grade
+-----------
+
+The plan for the 900 MHz speed grade (``dcmp_900``) and its limits were
+reviewed against the budgets, by reading the requirements, the plan, the
+limits and the released revisions' run records, constraints and flow
+settings. Nothing was run for the review. Each case below was taken into
+the plan before the level was built, and the last column names the run
+that covers it (``runs/speed_grade.rst`` and ``runs/release_1_2.rst``).
+
+=== ========================================== ======== ================================================ ==========================
+id  failing case                               severity fix                                              covered by
+=== ========================================== ======== ================================================ ==========================
+G1  The egress ready path keeps its 625 ps     serious  the plan states the 900 MHz budget (about 400    slack by path group at
+    budget, so at 1.111 ns it keeps about               ps) and lists this fan-out among the levers;     placement, route, final
+    400 ps of the 540 it had, a 26% cut                 its slack is reported at every stage beside the  and sign-off: +205.2,
+    against 11% for internal paths, and no              loop's                                           +39.3, +39.3, +44.6 ps,
+    release record gave its slack                                                                        sign-off's worst path
+G2  Utilization was left out of the speed      serious  the 52% band holds on ``dcmp_900``, about 90     ``scripts/utilization.py``
+    grade's checks, so a layout at 54% would            um2 above the released ECO layout; Vt swaps and  on the final layout:
+    pass, although the table faces have no              placement first, upsizing paid for by area       52.03%, 9,248.6 um2
+    routing to spare                                    recovered elsewhere                              (+6.3 um2)
+G3  The setup gap was taken from sign-off's    minor    the plan gives the gap by group in the flow's    slack by path group in
+    view of the loop alone, while the flow              view: pointer paths about 59 ps, SRAM-launched   both views, 1.1 layout
+    repairs in its own view, where the worst            about 94 ps, close decision and gate enables     at 900 MHz against the
+    paths are the close decision and a                  about 75 ps                                      speed grade (-93.3 to
+    clock-gate enable                                                                                    +27.3 ps in the flow)
+G4  The limits counted each SRAM at its 800    minor    each SRAM counts 2.03 mW in the speed grade's    sign-off ``ir`` on the
+    MHz power, judging the IR check too                 limits                                           ``dcmp_900`` layout:
+    kindly by about 4.5 mW over 20 macros                                                                1.41% (9.9 mV)
+=== ========================================== ======== ================================================ ==========================

@@ -246,13 +246,52 @@ cells placed                         58,074                  58,093
 cycles between tensors, 320 symbols  347 (bench)             6 (bench, on the RTL)
 ==================================== ======================= ==========================
 
+Speed grade
+-----------
+
+``dcmp_900`` is the ECO revision built again for a core clock of 900 MHz.
+It fits the same slot: its outline, pins and pin order, macro places,
+power grid and scan chains are those of the 800 MHz revisions, so the
+pin table, the notch, the supply straps and the scan hook-up above hold
+for it unchanged. The chip must clock it at 1.111 ns or slower. What
+differs is below, from the speed grade's sign-off run
+(``runs/speed_grade.rst``) and its hand-off views. The release figures
+are in ``runs/release_1_2.rst``.
+
+========================================= ======================= =======================
+figure                                    ``dcmp_eco``            ``dcmp_900``
+========================================= ======================= =======================
+``clk`` period, SS                        1.25 ns                 1.111 ns
+test ports in ``func``, budget            625 ps                  555 ps
+setup slack, func, SS                     +63.2 ps                +44.7 ps
+hold slack, FF                            +8.4 ps                 +7.4 ps
+clock latency ``clk``, SS / TT / FF       261 / 189 / 150 ps      259 / 188 / 149 ps
+port registers from the mean              11.4 ps                 9.9 ps
+``clk`` to ``m_axis_tvalid``, late,       626.0 / 454.6 /         511.1 / 371.9 /
+slow / typical / fast                     357.6 ps                293.6 ps
+same, early                               413.7 / 297.0 /         418.2 / 300.9 /
+                                          229.6 ps                234.3 ps
+power at TT, workload                     103.1 mW at 800 MHz     115.8 mW at 900 MHz
+static IR drop, VDD                       1.27% (SRAMs 1.8 mW)    1.41% (SRAMs 2.03 mW)
+========================================= ======================= =======================
+
+The clock-to-output figures are the hand-off check's (``make handoff``):
+the longest late arc and the shortest early arc of the timing view at its
+least input slew and load. The speed grade's late arc is shorter because
+its output path was built for the shorter cycle, so the chip's buffer
+network sees ``m_axis_*`` earlier after each edge. The port budgets are
+those of the 800 MHz revisions, so the neighbours' delays stay as they
+are. The power rises with the clock, and the static drop with it, from
+8.9 to 9.9 mV, which keeps within the block's proposed 1.5% share.
+
 Hand-off files
 --------------
 
-``make handoff`` builds the files of every revision whose final layout
-exists (``LEVEL=dcmp`` or ``LEVEL=dcmp_eco`` asks for one, and fails if
-its layout is missing). They go to ``build/LEVEL/handoff/``, with a
-``MANIFEST.sha256``. The cell is named ``dcmp`` in both revisions.
+``make handoff`` builds the files of every level whose final layout
+exists (``LEVEL=dcmp``, ``LEVEL=dcmp_eco`` or ``LEVEL=dcmp_900`` asks for
+one, and fails if its layout is missing). They go to
+``build/LEVEL/handoff/``, with a ``MANIFEST.sha256``. The cell is named
+``dcmp`` at every level, so a chip takes one of them at a time.
 
 ====================== ==========================================================
 file                   contents

@@ -20,6 +20,12 @@ differences listed there. Where the two differ, the text names
 the revision. The model has no timing, and since no result that it gives
 differs between the revisions, it serves both.
 
+A third level, the speed grade ``dcmp_900``, is the ECO revision built
+again for a core clock of 900 MHz. It has the ECO revision's ports,
+registers and cycle-by-cycle behaviour, so everything below that is said
+of the ECO revision holds for it. Its clock and limits are under Speed
+grade at the end.
+
 Bit and byte order is little-endian throughout. Bit 0 of a bus is its
 least significant bit. Field ``i`` of a beat seen as 16-bit fields is
 bits ``16i+15`` to ``16i``, word ``j`` of a beat seen as 64-bit words is
@@ -532,3 +538,35 @@ in what a clearing write finds. The order is as follows.
 * Between different lanes, and between a lane's events and the HEADER,
   EARLY or LATE event of another tensor, the order is free in both
   revisions.
+
+Speed grade
+-----------
+
+``dcmp_900`` runs ``clk`` at 900 MHz. It is built from the same RTL as
+the ECO revision and behaves the same in every cycle, so a stream gives
+the same egress beats, register values and cycle counts as on
+``dcmp_eco``. Only the clock and the limits below differ. The budgets at
+the ports stay as they are at 800 MHz, because they belong to the
+neighbours, whose delays do not shrink with our clock. The test ports in
+functional mode are held to half the period.
+
+========================================= ================= =================
+item                                      ``dcmp_eco``      ``dcmp_900``
+========================================= ================= =================
+``clk`` period, SS 0.63 V 100 C           1.25 ns           1.111 ns
+``apb_pclk`` period                       10 ns             10 ns
+clock uncertainty, setup and hold         30 ps, 8 ps       30 ps, 8 ps
+scan shift, both clocks                   100 MHz           100 MHz
+``s_axis_*`` budget, in and out           500 ps            500 ps
+``m_axis_*`` budget, in and out           625 ps            625 ps
+``apb_*``, ``irq`` budget                 4.5 ns            4.5 ns
+test ports in ``func``                    625 ps            555 ps
+every port in ``shift``                   4.5 ns            4.5 ns
+symbols a cycle, literal tensor           8                 8
+bytes a cycle, long zero runs             32                32
+========================================= ================= =================
+
+At 900 MHz the four lanes decode up to 7.2 Gsymbols/s, and a tensor of
+long zero runs leaves at up to 28.8 GB/s. The reset lengths are unchanged
+in cycles: 8 cycles of ``clk`` are 8.9 ns, so the 80 ns of 8 ``apb_pclk``
+cycles still set the minimum.

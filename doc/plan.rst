@@ -431,3 +431,43 @@ their chain over them. Where a chain reaches its next flop through a
 buffer or inverter that also drives logic, a new flop cuts in after it. The gap between tensors and the throughput of both
 revisions are derived in the *dcmp interface specification*, under
 Throughput.
+
+Speed grade
+-----------
+
+Some accelerators run their DMA engines' core clock at 900 MHz, so we
+also build ``dcmp_900``: the ECO revision's function, implemented again
+by the whole flow from synthesis with ``clk`` at 1.111 ns, at SS 0.63 V
+100 C with the same OCV and uncertainties. It keeps the ports, pin order,
+outline, macros and their places, power grid and scan plan of the 800 MHz
+revisions, so it drops into the same slot of the chip. Every other target
+stays: hold at FF in both modes, scan shift and APB at 100 MHz, the port
+budgets of 500, 625 and 4,500 ps (the neighbours' delays do not shrink
+with our clock), the 52% utilization band (at most about 9,330 um2 of
+cells, 90 um2 above the released ECO layout), SLVT at most 25%, signal
+routing on M1 to M7 and the throughput in cycles. Test ports in functional
+mode get half the new period (555 ps). The static IR limit stays at 3%,
+with each SRAM counted at 2.03 mW, its 1.8 mW scaled to 900 MHz. The RTL
+is the patched copy that the ECO revision builds, and the 800 MHz levels
+rebuild unchanged.
+
+900 MHz takes 139 ps from every path. The flow repairs in its own view,
+which carries the SRAM margins, so we set the gaps in that view. Timed at
+1.111 ns, the released ECO layout is short by about 59 ps on the paths
+into the pointer registers (lane 2), about 64 ps on SRAM-launched paths
+and 93 ps into the input buffers' address pins, and about 90 ps on the
+expander's close decision and on the table halves' clock-gate enables.
+The egress ready path has least to spare in proportion: ``m_axis_tready``
+arrives 625 ps into the cycle and loads the output register and its skid
+entry in the same cycle, so the 540 ps that it had becomes about 400 ps.
+
+The levers, cheapest first, since the area may grow by about 1% only:
+Vt swaps, which keep the footprint (SLVT is 3.4% of the ECO layout's
+cells); placement, with each lane's loop cells grouped beside its input
+buffer and tables and the egress registers at the east pins; then sizing
+and buffering, paid for by area recovered elsewhere; then copies of
+registers of high fanout, such as the table port's ``active`` flop. An
+RTL change for this level would need a written reason, live beside the
+ECO's patch and keep the decode loop in one cycle. The flow's own
+synthesis and repair at 1.111 ns closed the level with no lever of ours
+(``runs/speed_grade.rst``).
