@@ -11,9 +11,13 @@ and time the block. What the block does at its ports is specified in the
 *dcmp interface specification*.
 
 Figures marked *sign-off* come from the base revision's sign-off run in
-``make signoff`` on commit a1e0bc1, recorded in ``runs/release_1_1.rst``
-(report read from that run's ``report.json``). Figures marked *hand-off*
+``make signoff`` on commit b983e76, recorded in ``runs/release_1_2.rst``
+(report read from that run's ``report.json``). That run rebuilt the 800 MHz
+layouts of release 1.1 (commit a1e0bc1) byte for byte, and its figures for
+them are those of ``runs/release_1_1.rst``. Figures marked *hand-off*
 come from ``make handoff`` on the layouts of that run, in the same clone.
+A 900 MHz speed grade of the ECO revision fits the same slot, and its
+differences are under Speed grade.
 
 Outline and pins
 ----------------
@@ -229,8 +233,9 @@ a shorter gap. The ECO's patch has 75 points and 197 new cells, four of
 them flops, beside the symbol tables; the layout step added 207 cells and
 moved none, within the limit of 400 added or moved.
 
-The figures below come from the two sign-off runs of one ``make signoff``
-in a clean clone of commit a1e0bc1; both passed.
+The figures below come from the sign-off runs of one ``make signoff``
+in a clean clone of commit b983e76, equal to those of commit a1e0bc1; both
+passed.
 
 ==================================== ======================= ==========================
 figure                               base, sign-off          ECO, sign-off

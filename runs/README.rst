@@ -51,4 +51,10 @@ ECO, chain cut, no repair margin none       ECO       20.1     0      7.4       
 ECO, 30 ps repair margin         a1e0bc1    ECO       45.7     0      7.3                0                ``eco_loop.rst``
 release 1.1 make signoff, base   a1e0bc1    sign-off  64.1     0      8.7      0         0     9,099      ``release_1_1.rst``
 release 1.1 make signoff, ECO    a1e0bc1    sign-off  63.2     0      8.4                0     9,101      ``release_1_1.rst``
+1.1 ECO layout timed at 900 MHz  a1e0bc1    timing    -93.3                                               ``speed_grade.rst``
+speed grade, flow                4d0564e    route     27.3     0      6.8      2         0     9,249      ``speed_grade.rst``
+speed grade, sign-off            4d0564e    sign-off  44.6     0      7.4      2         0     9,108      ``speed_grade.rst``
+release 1.2 make signoff, base   b983e76    sign-off  64.1     0      8.7      0         0     9,099      ``release_1_2.rst``
+release 1.2 make signoff, ECO    b983e76    sign-off  63.2     0      8.4                0     9,101      ``release_1_2.rst``
+release 1.2 make signoff, 900    b983e76    sign-off  44.6     0      7.4      2         0     9,108      ``release_1_2.rst``
 ================================ ========== ========= ======== ====== ======== ========= ===== ========== ======================

@@ -19,6 +19,26 @@ dcmp,setup_slack_ns,0.064099
 dcmp,synth_cells,48015
 dcmp,timed_endpoints,50234
 dcmp,wire_length_um,403570
+dcmp_900,bench_cycles,12082
+dcmp_900,bench_output_bytes_per_cycle,31.767
+dcmp_900,bench_symbols_per_cycle,8
+dcmp_900,bench_symbols_per_cycle_loading,7.8355
+dcmp_900,bench_symbols_per_cycle_loading_16_symbols,7.9805
+dcmp_900,bench_tensor_gap_cycles,6
+dcmp_900,bench_tensor_gap_cycles_16_symbols,6
+dcmp_900,cell_area_um2,9107.6
+dcmp_900,core_area_um2,35517.2
+dcmp_900,die_area_um2,36542.1
+dcmp_900,excepted_endpoints,900
+dcmp_900,exceptions,12
+dcmp_900,hold_slack_ns,0.007368
+dcmp_900,max_delays_ns,11.111
+dcmp_900,period_ns,1.111
+dcmp_900,power_mw,115.77
+dcmp_900,setup_slack_ns,0.044652
+dcmp_900,synth_cells,48565
+dcmp_900,timed_endpoints,50242
+dcmp_900,wire_length_um,427194
 dcmp_eco,bench_cycles,11954
 dcmp_eco,bench_output_bytes_per_cycle,31.767
 dcmp_eco,bench_symbols_per_cycle,8
