@@ -61,6 +61,7 @@ grade's stages in the flow's view (``make speed-path-groups STAGE=...``),
 and the last is sign-off's view of the run above (``make
 speed-path-groups-signoff``). The flow's view carries the SRAM margins,
 so it is tighter than sign-off's wherever a path touches an SRAM.
+Sign-off times only the finished layout, so its view has one column.
 
 ================================= ========= ========= ======= ======= ==========
 group (ps)                        1.1 ECO   place     route   final   sign-off
