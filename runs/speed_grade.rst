@@ -26,9 +26,10 @@ The egress ready path keeps 57 ps.
 What the flow did
 -----------------
 
-Synthesis at 1.111 ns mapped more of the logic to LVT and SLVT at almost
-the same cell count, and the placement, clock tree and route stages'
-repair closed the rest with Vt swaps and sizing. It needed no change of
+Synthesis at 1.111 ns gave 48,565 cells against the ECO revision's 47,496
+at 800 MHz, with 12.3% LVT and 9.4% SLVT against 6.5% and 5.0%. The
+placement, clock tree and route stages' repair then sized cells and
+swapped Vt, and left 14.2% LVT and 5.4% SLVT on the final layout. It needed no change of
 placement, no RTL change and no settings of its own. The slack in the
 flow's view was +53.1 ps after placement, +27.4 ps after the tree, +27.3 ps after routing and
 +27.3 ps on the final layout, with no setup miss at any stage. Global
