@@ -139,7 +139,10 @@ CI
 ``.ci/run`` with an empty HOME in a clean clone of commit b983e76, beside
 the release run on the same cores, gave 12 passed and 0 failed in 1,255 s
 (20.9 minutes). The two new steps run sign-off's early checks on the ECO
-revision's and the speed grade's synthesized netlists.
+revision's and the speed grade's synthesized netlists. A second run in a clean clone of
+commit 9d39b72, whose changes after b983e76 are records only, on an
+otherwise idle machine, gave 12 passed and 0 failed in 943 s (15.7
+minutes).
 
 What is open
 ------------
