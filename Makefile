@@ -278,6 +278,7 @@ clean:
 
 include flow/backend.mk
 include flow/eco.mk
+include flow/metal.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include flow/handoff.mk

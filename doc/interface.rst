@@ -26,6 +26,11 @@ registers and cycle-by-cycle behaviour, so everything below that is said
 of the ECO revision holds for it. Its clock and limits are under Speed
 grade at the end.
 
+The metal revision ``dcmp_m1`` is the ECO revision with one more register,
+CONTROL, whose SERIAL_LOAD bit brings back the base revision's table load,
+and with its own ID. With SERIAL_LOAD clear it behaves as the ECO
+revision in every cycle. It is described under Metal revision at the end.
+
 Bit and byte order is little-endian throughout. Bit 0 of a bus is its
 least significant bit. Field ``i`` of a beat seen as 16-bit fields is
 bits ``16i+15`` to ``16i``, word ``j`` of a beat seen as 64-bit words is
@@ -298,7 +303,8 @@ is passed across the clocks and takes a few cycles of each clock (at most
 ======= ================ ====== ====== ===============================================
 address name             domain access use
 ======= ================ ====== ====== ===============================================
-0x000   ID               APB    RO     ``0xDC0D01`` in bits 31:8, ``LANES`` in 7:0
+0x000   ID               APB    RO     ``0xDC0D01`` in bits 31:8 (``0xDC0D02`` in the
+                                       metal revision), ``LANES`` in 7:0
 0x004   IRQ_ENABLE       APB    RW     interrupt enable, one bit for each status bit
 0x008   IRQ_STATUS       APB    RO     ERROR_STATUS, as seen in the APB domain, ANDed
                                        with IRQ_ENABLE
@@ -311,6 +317,8 @@ address name             domain access use
 0x028   PERF_LOAD        core   RO     cycles in which the table loader is busy
 0x02C   PERF_CLEAR       core   WO     writing 1 to bit 0 clears the three counters
 0x030   SCRATCH          core   RW     no function, resets to 0
+0x034   CONTROL          core   RW     metal revision only: bit 0 SERIAL_LOAD, resets
+                                       to 0 (see Metal revision)
 ======= ================ ====== ====== ===============================================
 
 ERROR_STATUS bits: 0 HEADER, 1 TABLE, 2 CHUNK, 3 CODE, 4 OVERRUN, 5 SHORT,
@@ -335,7 +343,8 @@ PERF_CYCLES`` over a literal tensor and the egress bytes per cycle from a
 tensor's first beat to its last over a zero-run tensor.
 
 An address that is not listed completes with ``apb_pslverr`` high, reads
-0, and changes nothing. A write to a read-only register is ignored with no
+0, and changes nothing. In the base and ECO revisions and the speed grade
+this includes 0x034. A write to a read-only register is ignored with no
 error. A core-domain access while the core is in reset completes with
 ``apb_pslverr`` high, reads 0 and changes nothing. An access that is in
 progress when ``rst_n`` falls either completes normally, when the core
@@ -570,3 +579,57 @@ At 900 MHz the four lanes decode up to 7.2 Gsymbols/s, and a tensor of
 long zero runs leaves at up to 28.8 GB/s. The reset lengths are unchanged
 in cycles: 8 cycles of ``clk`` are 8.9 ns, so the 80 ns of 8 ``apb_pclk``
 cycles still set the minimum.
+
+Metal revision
+--------------
+
+``dcmp_m1`` is a change of the ECO revision in metal and vias only, made on
+the base layers of release 1.3, which carry spare cells for it. It gives a
+way back to the base revision's table load, should the overlapped load
+misbehave in a system. It adds CONTROL at 0x034 and reads ``0xDC0D02`` in
+ID bits 31:8. Everything else, ports, other registers, resets, timing and
+the budgets at the ports, is the ECO revision's.
+
+CONTROL lives in the core domain and is accessed as the other core
+registers are. Bits 31:1 read as zero and ignore writes.
+
+=========== ===== ======================================================
+bit         reset use
+=========== ===== ======================================================
+0           0     SERIAL_LOAD. When 1, each lane's next table is loaded
+                  only while the lane is idle, as in the base revision.
+                  When 0, it is loaded while the lane decodes, as in the
+                  ECO revision.
+=========== ===== ======================================================
+
+With SERIAL_LOAD set, the loader writes a lane's table only once that lane
+has finished the previous tensor, and never stops a decoding lane. The
+gap between tensors and the throughput within a tensor are then those of
+the base revision under Throughput (about 347 cycles for 320-symbol
+tables, and 8 symbols a cycle within a tensor), and TABLE events come in
+the base revision's order. With SERIAL_LOAD clear, every figure and rule
+of the ECO revision holds. The decoded data and the register values at
+the end of a stream are the same in both settings.
+
+SERIAL_LOAD changes only while no tensor is in the block. A write to
+CONTROL takes effect when STATUS busy reads 0 in the core cycle in which
+the write reaches the core. A write while busy is 1 completes normally,
+without ``apb_pslverr``, and leaves CONTROL unchanged, so software reads
+CONTROL back when it needs to know the setting. STATUS busy rises one or
+two ``clk`` cycles after the cycle in which a tensor's first beat is
+taken, so a write that reaches the core in that window still takes
+effect. This is safe, because every lane is idle then and the loader has
+not yet written any of the tensor's tables. The new setting applies to
+every table written after it.
+
+A core reset clears SERIAL_LOAD, as it clears every core register. After
+a core reset, software must write CONTROL again, and wait until that
+write has completed (``apb_pready`` high), before it starts the DMA read
+engine that feeds ``s_axis``. The DMA read engine is reset with the core,
+so it does not start on its own. A stream offered before the write has
+completed finds SERIAL_LOAD clear and is loaded as in the ECO revision,
+and the write may then find busy set and leave the bit clear.
+
+In the base and ECO revisions and the speed grade, 0x034 is not mapped
+(see Register map).
+
