@@ -13,7 +13,13 @@ foreach liberty $liberty_files {
 
 # Cells kept out of the netlist: the kit's tiny cells (routing), scan flops (swapped in after
 # the floorplan), the Q-output flop that has no scan twin, and every clock gate but the one we infer.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+
+# The trial synthesis of a metal change maps onto the spare pool's kinds alone.
+if {[info exists ::env(SYNTH_EXTRA_DONT_USE)]} {
+  lappend dont_use {*}$::env(SYNTH_EXTRA_DONT_USE)
+}
+set_dont_use $dont_use
 
 # Sources
 set sources {}
