@@ -104,7 +104,7 @@ floorplan: $(BUILD)/2_floorplan.def
 
 $(BUILD)/place.key: FORCE $(BUILD)/2_floorplan.def
 	@$(PYTHON) flow/stamp.py $@ $(BUILD)/2_floorplan.def flow/common.tcl flow/macro_derate.tcl flow/place.tcl \
-	  flow/scan_stitch.tcl flow/settings.mk $(LEVEL_SETTINGS) $(SDC_FILES)
+	  flow/spare_pool.tcl flow/scan_stitch.tcl flow/settings.mk $(LEVEL_SETTINGS) $(SDC_FILES)
 
 $(BUILD)/3_place.def: $(BUILD)/place.key
 	$(call layout_command,flow/place.tcl,$(BUILD)/3_place.log) > /dev/null 2>&1 \

@@ -58,8 +58,12 @@ foreach top [lrange $row_tops 0 end-1] bottom [lrange $row_edges 1 end] {
 }
 puts "symbol-table bands and gaps: [llength $face_bands]"
 
-# First placement, then scan chains by location
+# First placement, then spare cells and scan chains by location
 global_placement -density $::env(PLACE_DENSITY)
+set spare_cells {}
+if {$::env(SPARE_POOL)} {
+  source flow/spare_pool.tcl
+}
 source flow/scan_stitch.tcl
 
 # A buffer at every port, so that the port's load and drive are the buffer's
@@ -69,6 +73,11 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 foreach band $face_bands {
   odb::dbBlockage_destroy $band
+}
+
+# The spares stood fixed while the rest moved, and are legalised with it.
+foreach inst $spare_cells {
+  $inst setPlacementStatus PLACED
 }
 estimate_parasitics -placement
 

@@ -63,6 +63,20 @@ export SCAN_CHAINS_CORE ?= 15
 export SCAN_BALANCE_PCT ?= 5
 export SCAN_SYNC_FIRST_STAGE ?= *.first$$*
 
+# Spare cells (flow/spare_pool.tcl), placed after the first global placement of the base. The kit
+# has no 2:1 mux, so a cluster's AO22 serves as one with an inverter. The pitch gives about 0.4% of
+# the cell area in uniform clusters. Each dense site holds three spares of every kind for each cell
+# that the trial metal patch puts there (runs/spare_pool.rst).
+export SPARE_POOL ?= 1
+export SPARE_VT ?= R
+export SPARE_CLUSTER ?= NAND2x1 2 NOR2x1 2 INVx1 2 BUFx2 1 AOI21x1 1 OAI21x1 1 AO22x1 1 XOR2x1 1 SDFHx1 1
+export SPARE_PITCH ?= 24
+export SPARE_GROUP_SIZE ?= 16
+export SPARE_TABLE_PORT ?= AOI21x1 6 INVx1 3 NAND2x1 6
+export SPARE_APB ?= AO22x1 51 AOI21x1 12 INVx1 69 NAND2x1 96 NOR2x1 72 OAI21x1 30 SDFHx1 3
+export SPARE_APB_ANCHOR ?= u_apb.read_hold* u_apb.request_address* u_apb.state* u_apb.pready* u_apb.pslverr* u_apb.prdata*
+export SPARE_REACH ?= 25
+
 # Placement
 export PLACE_DENSITY ?= 0.60
 export SLEW_MARGIN ?= 30

@@ -14,3 +14,6 @@ CHECKS := build/checks_900
 export CORE_PERIOD := 1111
 EQUIV_DIR := build/equiv_900
 IMAGE_NAME := dcmp_900
+
+# No spare cells: no metal revision is planned for this grade.
+export SPARE_POOL := 0
