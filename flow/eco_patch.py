@@ -873,6 +873,7 @@ def main() -> int:
     parser.add_argument("--report", required=True)
     parser.add_argument("--netlist", help="the patched layout netlist, written for the equivalence check")
     parser.add_argument("--net-slack", help="worst setup slack of each layout net in ps, from the base's final timing")
+    parser.add_argument("--spares", default="spare_", help="name prefix of the layout's spare cells, left untouched")
     parser.add_argument("--critical-slack", type=float, default=0.0,
                         help="nets under this slack in ps get no new load of the patch but a buffer's")
     args = parser.parse_args()
@@ -929,7 +930,9 @@ def attempt(args, cells, held, extra, first):
             faults.append(f"new register {name} is clocked from {source}, not straight from {args.clocks[0]}")
 
     new_registers = sorted(name for name in new.instances if new.kind(name) == "register" and name not in final.instances)
-    old_registers = sorted(name for name in final.instances if final.kind(name) == "register" and name not in new.instances)
+    # Spare flops of the layout have no twin in either netlist and stay as they are.
+    old_registers = sorted(name for name in final.instances if final.kind(name) == "register" and name not in new.instances
+                           and not name.startswith(args.spares))
     for name in new_registers:
         if not re.match(r"DFFHQNx\d_ASAP7_75t_(L|R|SL)$", new.instances[name][0]):
             faults.append(f"new register {name} is a {new.instances[name][0]}, which has no scan twin")
@@ -948,7 +951,8 @@ def attempt(args, cells, held, extra, first):
     final_points = endpoints(final, args.scan_pins, args.scan_outputs, {})
     base_points = endpoints(base, args.scan_pins, args.scan_outputs, {})
     added = sorted(set(new_points) - set(final_points))
-    removed = sorted(set(final_points) - set(new_points))
+    removed = sorted(key for key in set(final_points) - set(new_points)
+                     if not (key.startswith("register:") and key.split(":")[1].startswith(args.spares)))
     common = sorted(set(new_points) & set(final_points))
     # Endpoints compare by value. A support that differs at equal values is structural (a leaf
     # that the new gates read but that cannot change the result on any vector), and is only counted.
