@@ -54,13 +54,16 @@ APB_PERIOD_PS ?= 10000
 expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "$(3): the check passed, but must fail"; exit 1; \
   else grep -h "FAIL" $(2); echo "$(3): refused, as it must be"; fi
 
+.PHONY: check-spare_pool check-spare_pool-bad
 .PHONY: checks checks-bad check-scan_shift check-scan_shift-bad check-xprop_reset check-xprop_reset-bad \
   check-utilization check-utilization-bad check-slvt_share check-slvt_share-bad check-clock_tree check-clock_tree-bad \
   check-same_slot check-same_slot-bad
 
-checks: check-scan_shift check-xprop_reset check-utilization check-slvt_share check-clock_tree
+checks: check-scan_shift check-xprop_reset check-utilization check-slvt_share check-clock_tree \
+  $(if $(filter 1,$(SPARE_POOL)),check-spare_pool)
 
-checks-bad: check-scan_shift-bad check-xprop_reset-bad check-utilization-bad check-slvt_share-bad check-clock_tree-bad
+checks-bad: check-scan_shift-bad check-xprop_reset-bad check-utilization-bad check-slvt_share-bad check-clock_tree-bad \
+  $(if $(filter 1,$(SPARE_POOL)),check-spare_pool-bad)
 
 # ---------------------------------------------------------------------------
 # Placed netlist, written from the placed DEF with every cell in it
@@ -155,24 +158,44 @@ check-clock_tree-bad: $(CHECKS)/clock/slow.txt $(CHECKS)/clock/fast.txt
 	$(call expect_failure,$(clock_tree_judge) --sdc $(addprefix $(CHECKS)/bad/sdc/,$(notdir $(wildcard constraints/*.sdc))),$(CHECKS)/bad/clock_tree.log,clock_tree with a clock-path slew limit)
 
 # ---------------------------------------------------------------------------
-# Same slot as the base revision: outline, macros, supply wiring and scan plan
+# Spare-cell pool: kinds, area, pitch, the spares within reach of each site of the metal change,
+# and the spare flops' clock, D input and chains; with a picture of the layout, the pool marked
+
+spare_pool = $(PYTHON) scripts/spare_pool.py --lefs "$(CHECK_LEFS)" --lanes $(LANES) --cluster "$(SPARE_CLUSTER)" \
+  --pitch $(SPARE_PITCH) --table-port "$(SPARE_TABLE_PORT)" --apb "$(SPARE_APB)" --apb-anchor "$(SPARE_APB_ANCHOR)" \
+  --reach $(SPARE_REACH)
+
+check-spare_pool:
+	@mkdir -p $(CHECKS)
+	$(spare_pool) --def $(CHECK_DEF) --picture $(CHECKS)/spare_pool.png | tee $(CHECKS)/spare_pool.txt
+
+# A copy of the layout in which the APB block's spare groups lost their spare names.
+check-spare_pool-bad:
+	@mkdir -p $(CHECKS)/bad
+	sed 's/spare_apb_g\([0-9]*\)_/renamed_apb_g\1_/g' $(CHECK_DEF) > $(CHECKS)/bad/spare_pool.def
+	$(call expect_failure,$(spare_pool) --def $(CHECKS)/bad/spare_pool.def,$(CHECKS)/bad/spare_pool.log,spare_pool without the APB block's spares)
+
+# ---------------------------------------------------------------------------
+# Same slot as the base revision: outline, macros, supply wiring and scan plan, with the base's
+# spare cells set aside (the speed grade has none)
 
 SLOT_BASE_DEF ?= build/dcmp/6_final.def
 SLOT_BASE_BUILD ?= build/dcmp
-same_slot = $(PYTHON) scripts/same_slot.py --lefs "$(CHECK_LEFS)"
+same_slot = $(PYTHON) scripts/same_slot.py --lefs "$(CHECK_LEFS)" --pool spare_
 same_slot_base = --base-def $(SLOT_BASE_DEF) --base-chains $(SLOT_BASE_BUILD)/scan_chains.txt
 
 check-same_slot:
 	$(same_slot) $(same_slot_base) --def $(CHECK_DEF) --chains $(SCAN_REPORT)
 
 # A copy of the base layout with one macro moved one site, another mirrored and one VDD stripe
-# moved one site, held to the base itself. Exactly those three items must fail.
+# moved one site, held to the base itself. Exactly those three items must fail, and the pool item,
+# since the copy carries the base's spare cells.
 check-same_slot-bad:
 	$(same_slot) --def $(SLOT_BASE_DEF) --make-bad $(CHECKS)/bad/slot.def
 	$(call expect_failure,$(same_slot) $(same_slot_base) --def $(CHECKS)/bad/slot.def --chains $(SLOT_BASE_BUILD)/scan_chains.txt,$(CHECKS)/bad/same_slot.log,same_slot with two macros and a VDD stripe moved)
 	log=$(CHECKS)/bad/same_slot.log; \
-	  test "$$(grep -c '^FAIL ' $$log) $$(grep -c '^FAIL macro ' $$log) $$(grep -c '^FAIL supply VDD:' $$log)" = "3 2 1" \
-	  || { echo "same_slot: the bad copy must fail on the two macros and VDD alone"; exit 1; }
+	  test "$$(grep -c '^FAIL ' $$log) $$(grep -c '^FAIL macro ' $$log) $$(grep -c '^FAIL supply VDD:' $$log) $$(grep -c '^FAIL pool ' $$log)" = "4 2 1 1" \
+	  || { echo "same_slot: the bad copy must fail on the two macros, VDD and the pool alone"; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Final files of the 800 MHz revisions against those of an earlier run (SAME_BUILD_REFERENCE, a

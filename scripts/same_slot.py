@@ -32,6 +32,7 @@ class Layout:
         self.pins = {}
         self.found = set()
         self.supplies = {}
+        self.pool = 0
         self.ended = False
 
 
@@ -242,8 +243,9 @@ def read_special_net(tokens, name: str, vias: dict) -> SupplyNet:
             path["mask"] = ""
 
 
-def read_layout(path: Path, blocks: set, known: set, wanted: set) -> Layout:
-    """Streams a DEF and keeps the outline, the macros, the pins, the supply nets and the named components."""
+def read_layout(path: Path, blocks: set, known: set, wanted: set, pool: str = "") -> Layout:
+    """Streams a DEF and keeps the outline, the macros, the pins, the supply nets and the named components.
+    Components whose names start with pool are counted and set aside."""
     layout = Layout(path)
     unknown = set()
     with path.open() as handle:
@@ -267,6 +269,9 @@ def read_layout(path: Path, blocks: set, known: set, wanted: set) -> Layout:
             elif head == "COMPONENTS":
                 for statement in statements(handle, "COMPONENTS"):
                     name, master = statement[1], statement[2]
+                    if pool and name.startswith(pool):
+                        layout.pool += 1
+                        continue
                     if master not in known:
                         unknown.add(master)
                     if name in wanted:
@@ -516,6 +521,8 @@ def main() -> int:
     parser.add_argument("--base-chains", type=Path, help="the base revision's scan report")
     parser.add_argument("--lefs", required=True, help="LEF views of every cell and macro")
     parser.add_argument("--make-bad", type=Path, metavar="OUT", help="write a bad copy of --def")
+    parser.add_argument("--pool", default="", metavar="PREFIX",
+                        help="name prefix of the base's spare cells, which are set aside; the level must have none")
     args = parser.parse_args()
 
     inputs = [args.def_file, *map(Path, args.lefs.split())]
@@ -545,7 +552,7 @@ def main() -> int:
             continue
         wanted = {chain[end] for chain in chains[role].values() for end in ("first", "last")}
         try:
-            layouts[role] = read_layout(def_file, blocks, set(masters), wanted)
+            layouts[role] = read_layout(def_file, blocks, set(masters), wanted, args.pool)
         except (ParseError, ValueError, IndexError, StopIteration) as error:
             results.item(False, "file", str(def_file), f"{type(error).__name__} {error}")
     if results.failed:
@@ -564,6 +571,9 @@ def main() -> int:
         for name in SUPPLIES:
             compare_supply(name, level, base, results)
     compare_scan(level, base, chains["level"], chains["base"], results)
+    if args.pool:
+        results.item(level.pool == 0, "pool", args.pool + "*",
+                     f"{base.pool} spare cells of the base set aside, {level.pool} in the level")
 
     macros = len(base.macros)
     if results.failed:
@@ -571,7 +581,8 @@ def main() -> int:
               f"({macros} macros in the base)")
         return 1
     print(f"same_slot: PASS {results.passed} items match the base: outline, {macros} macros, "
-          f"{' and '.join(SUPPLIES)} wiring, {len(chains['level'])} scan chains")
+          f"{' and '.join(SUPPLIES)} wiring, {len(chains['level'])} scan chains"
+          + (f", the base's {base.pool} spare cells set aside" if args.pool else ""))
     return 0
 
 
