@@ -225,6 +225,37 @@ def complete_codes(rng):
     return parts
 
 
+def pair_tokens(rng, symbols, size):
+    """Every ordered pair of the symbols once, each at an even token index so that its two
+    codes are decoded together, in random order, then random pairs up to size literals."""
+    pairs = [(a, b) for a in symbols for b in symbols]
+    rng.shuffle(pairs)
+    while 2 * len(pairs) < size:
+        pairs.append((rng.choice(symbols), rng.choice(symbols)))
+    return [symbol for pair in pairs for symbol in pair]
+
+
+@case("code_pairs", "Two INT8 tensors of literals in which every lane decodes every ordered pair of its symbols as one pair of codes. The first tensor has one code of each length 1 to 12, so that every limit is all ones below its top bit, and the second a complete code (lengths 1 to 11 once and 12 twice).")
+def code_pairs(rng):
+    lanes = 4
+    parts = []
+    for complete in (False, True):
+        count = m.MAX_LENGTH + 1 if complete else m.MAX_LENGTH
+        size = 8 * math.ceil(count * count * 2 / 8)
+        codes = []
+        lane_tokens = []
+        for _ in range(lanes):
+            symbols = rng.sample(range(1, 256), count)
+            codes.append(m.Code.from_lengths({symbol: min(i + 1, m.MAX_LENGTH) for i, symbol in enumerate(symbols)}))
+            lane_tokens.append([pair_tokens(rng, symbols, size)])
+        _, _, limit = m.code_limits(codes[0].counts)
+        assert limit[m.MAX_LENGTH] == (1 << m.MAX_LENGTH) - (0 if complete else 1)
+        tensor = m.build_tensor(m.INT8, lanes, lanes * size // 8, lane_tokens, codes)
+        data = m.merge_lanes([m.token_bytes(tokens[0]) for tokens in lane_tokens])
+        parts.append(part(tensor, data))
+    return parts
+
+
 # Header faults
 
 @case("err_header", "Bad header beats, each dropped with its tensor up to tlast and followed by a good tensor: bad magic, format 3, lane count 3, N of 0, N not a multiple of the unit (INT8, BF16 and FP8), N above 2^24, n[2] of 0, n[1] of 321, and a bad header beat that carries tlast itself.")
@@ -355,6 +386,34 @@ def err_overrun_then_chunk(rng):
     return [part(tensor), follow_up(rng)]
 
 
+def share_end_tensor(rng, granules, lanes=4):
+    """INT8 tensor of literal bytes whose every lane, after the last byte of its share, meets
+    seven more literals, the first of which is the OVERRUN. The last chunk starts with a zero
+    run, of 8 in lanes 0 and 2 and of 9 in lanes 1 and 3, so that the first extra token is the
+    second of a pair in lanes 0 and 2 and the first in lanes 1 and 3."""
+    share = 8 * granules // lanes
+    shares = []
+    for l in range(lanes):
+        zeros = 8 + l % 2
+        shares.append(literal_bytes(rng, share - 512) + bytes(zeros) + literal_bytes(rng, 512 - zeros))
+    count, lane_tokens = tensor_tokens(m.INT8, m.merge_lanes(shares), lanes)
+    codes = huffman_codes(lane_tokens)
+    tensor = m.build_tensor(m.INT8, lanes, count, lane_tokens, codes)
+    for l, segment in enumerate(tensor.chunks[-1].segments):
+        tokens = lane_tokens[l][-1]
+        assert tokens[0] == m.run(8 + l % 2) and len(tokens) % 2 != l % 2
+        book = codes[l].codebook()
+        segment.codes += [book[symbol] for symbol in tokens[-7:]]
+        segment.tokens += 7
+        assert segment.tokens <= m.MAX_TOKENS
+    return tensor
+
+
+@case("err_overrun_share_end", "OVERRUN on seven extra literals after the last byte of every lane's share of literal bytes, so that each lane keeps its whole share and its zero fill is empty. The shares are 128 and then 256 granules, the depth of one and of two output buffers.")
+def err_overrun_share_end(rng):
+    return [part(share_end_tensor(rng, 512)), part(share_end_tensor(rng, 1024)), follow_up(rng)]
+
+
 @case("err_short", "Lane 0 chunk 0 holds 512 literals but its token count is 511, so the segment ends one byte short.")
 def err_short(rng):
     lanes = 4
@@ -467,6 +526,26 @@ def err_chunk_all_empty(rng):
     return parts
 
 
+@case("err_chunk_after_runs", "Four chunks of 64 granules. Every lane decodes two chunks of 64-zero runs and a third of 64-zero runs that ends on two literals, so that its last pairs wait for the expander, and then meets a bad field in chunk 3: granule count 63 in lane 0, granule count 65 in lane 1, token count 0 in lane 2 and segment length 97 in lane 3.")
+def err_chunk_after_runs(rng):
+    lanes = 4
+    shares = []
+    for _ in range(lanes):
+        share = bytes(64 * 8 * 2) + bytes(64 * 7 + 62) + literal_bytes(rng, 2) + literal_bytes(rng, 512)
+        shares.append(share)
+    data = m.merge_lanes(shares)
+    count, lane_tokens = tensor_tokens(m.INT8, data, lanes)
+    for tokens in lane_tokens:
+        assert tokens[2][-3:-2] == [m.run(62)] and all(symbol < 256 for symbol in tokens[2][-2:])
+    tensor = m.build_tensor(m.INT8, lanes, count, lane_tokens, huffman_codes(lane_tokens))
+    segments = tensor.chunks[3].segments
+    segments[0].granules = 63
+    segments[1].granules = 65
+    segments[2].tokens = 0
+    segments[3].length = 97
+    return [part(tensor), follow_up(rng)]
+
+
 # Early and late tlast
 
 @case("early_header", "Early tlast in the tensor header, on the header beat itself, on lane 2's counts beat and on lane 3's last symbol-list beat. Every lane gives zeros.")
@@ -548,6 +627,19 @@ def early_segment(rng):
 def early_tlast_zero_code(rng):
     _, beats, _ = early_segment_tensor(rng, zero_code=True)
     return [Part(beats), follow_up(rng)]
+
+
+@case("early_segment_behind", "Early tlast in mid-segment of chunk 0 of a tensor of literal bytes, on the data beat where every lane has 60% to 75% of its segment's words. Each lane then still has most of those words to decode, and faults with WORDS on the first token that needs a missing word.")
+def early_segment_behind(rng):
+    tensor = m.encode(m.INT8, literal_bytes(rng, 8 * 512))
+    lengths = [segment.word_count() for segment in tensor.chunks[0].segments]
+    beats, labels = m.serialize(tensor)
+    first_data = labels.index(("data", 0, 0))
+    for b in range(math.ceil(sum(lengths) / 4)):
+        arrived = arrivals(lengths, b + 1)
+        if all(0.6 * words <= got <= 0.75 * words for got, words in zip(arrived, lengths)):
+            return [Part(m.cut(beats, first_data + b)), follow_up(rng)]
+    raise AssertionError("no beat fits the early tlast pattern")
 
 
 @case("late_tlast", "No tlast on the expected last beat. Three extra beats, one extra beat, and one extra beat that holds a good header beat follow three tensors, and each is dropped up to its tlast.")
