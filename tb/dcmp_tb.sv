@@ -405,6 +405,8 @@ module dcmp_tb;
   int apb_cycles = 0;
   bit apb_fresh = 1'b0;
   realtime apb_release_time = 0;
+  int apb_edges_after_reset = 0;
+  bit apb_first_cycle = 1'b0;
 
   function automatic bit apb_domain(input logic [11:0] address);
     return address[11:2] == 10'h000 || address[11:2] == 10'h001 || address[11:2] == 10'h002;
@@ -421,6 +423,10 @@ module dcmp_tb;
       if (apb_check != CheckNone) report_error({access, " abandoned by APB reset"});
       return;
     end
+    // The APB logic leaves reset on the second edge, so an access set up in
+    // the first cycle after apb_presetn rises must wait at least once.
+    if (apb_first_cycle && apb_cycles < 3)
+      report_error($sformatf("%s started in the first cycle after the APB reset and did not wait", access));
     if (apb_latency_checks) begin
       if (apb_domain(apb_request_address) && apb_cycles != 2)
         report_error($sformatf("%s answered after %0d cycles, not at once", access, apb_cycles));
@@ -454,9 +460,11 @@ module dcmp_tb;
         apb_done = 1'b1;
       end
       apb_state = 0;
+      apb_edges_after_reset = 0;
       apb_psel <= 1'b0;
       apb_penable <= 1'b0;
     end else begin
+      if (apb_edges_after_reset < 2) apb_edges_after_reset++;
       case (apb_state)
         0: start = apb_steps.size() != 0;
         1: begin
@@ -511,6 +519,7 @@ module dcmp_tb;
         apb_cycles = 1;
         apb_state = 1;
         apb_fresh = $realtime - apb_release_time < 4.0 * ApbPeriod;
+        apb_first_cycle = apb_edges_after_reset == 1;
       end
     end
   end
