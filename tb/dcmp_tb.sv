@@ -977,6 +977,7 @@ module dcmp_tb;
     wait_stream_done("formats stream");
     check_registers("formats stream");
     clear_error_status("formats stream");
+    test_formats_corners();
   endtask
 
   // Egress back-pressure and ingress gaps
@@ -1041,6 +1042,7 @@ module dcmp_tb;
     ready_percent = 60;
     gap_percent = 20;
     run_group(error_cases, "error stream");
+    test_errors_corners();
   endtask
 
   // Throughput figures
@@ -2219,6 +2221,62 @@ module dcmp_tb;
     four_lanes_only("eco_throughput");
     gap_figures("eco_gap_320", 1024, 20, "");
     gap_figures("eco_gap_16", 1024, 1, "_16_symbols");
+  endtask
+
+  // Every pair of codes, and a format change behind a held egress
+  task automatic test_formats_corners();
+    string name;
+    int stalled;
+    longint last_input;
+    ready_mode = ReadyHigh;
+    gap_percent = 0;
+    if (lanes == 4) run_alone("code_pairs");
+    else $display("note: code_pairs is a four-lane case and is not run");
+
+    // The egress is held until the ingress stops, so that the last output
+    // buffer of each tensor waits while the next tensor, of another format,
+    // decodes behind it.
+    name = (lanes == 3) ? "lanes3_basic" : "back_to_back";
+    ready_mode = ReadyLow;
+    queue(name);
+    stalled = 0;
+    last_input = input_beats;
+    while (stalled < 200) begin
+      @(posedge clk);
+      if (input_beats == last_input) stalled++;
+      else stalled = 0;
+      last_input = input_beats;
+    end
+    ready_mode = ReadyHigh;
+    wait_stream_done({name, " behind a held egress"});
+    check_registers({name, " behind a held egress"});
+    clear_error_status({name, " behind a held egress"});
+  endtask
+
+  // Faults at the end of a share, after a stalled segment and behind a cut
+  task automatic test_errors_corners();
+    string names[$];
+    if (lanes != 4) begin
+      $display("note: the four-lane error cases at segment and share ends are not run");
+      return;
+    end
+    names = '{"err_overrun_share_end", "err_chunk_after_runs", "early_segment_behind"};
+    ready_mode = ReadyHigh;
+    gap_percent = 0;
+    write_ok(RegIrqEnable, status_mask(), "errors at segment ends");
+    foreach (names[i]) begin
+      queue(names[i]);
+      wait_stream_done(names[i]);
+      check_registers(names[i]);
+      check_irq(status_mask(), names[i]);
+      clear_error_status(names[i]);
+    end
+    write_ok(RegIrqEnable, 32'h0, "errors at segment ends");
+
+    ready_mode = ReadyRandom;
+    ready_percent = 60;
+    gap_percent = 20;
+    run_group(names, "error stream at segment ends");
   endtask
 
   // Test processes, one each so that each compiles on its own
