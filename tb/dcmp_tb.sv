@@ -405,6 +405,8 @@ module dcmp_tb;
   int apb_cycles = 0;
   bit apb_fresh = 1'b0;
   realtime apb_release_time = 0;
+  int apb_edges_after_reset = 0;
+  bit apb_first_cycle = 1'b0;
 
   function automatic bit apb_domain(input logic [11:0] address);
     return address[11:2] == 10'h000 || address[11:2] == 10'h001 || address[11:2] == 10'h002;
@@ -421,6 +423,10 @@ module dcmp_tb;
       if (apb_check != CheckNone) report_error({access, " abandoned by APB reset"});
       return;
     end
+    // The APB logic leaves reset on the second edge, so an access set up in
+    // the first cycle after apb_presetn rises must wait at least once.
+    if (apb_first_cycle && apb_cycles < 3)
+      report_error($sformatf("%s started in the first cycle after the APB reset and did not wait", access));
     if (apb_latency_checks) begin
       if (apb_domain(apb_request_address) && apb_cycles != 2)
         report_error($sformatf("%s answered after %0d cycles, not at once", access, apb_cycles));
@@ -454,9 +460,11 @@ module dcmp_tb;
         apb_done = 1'b1;
       end
       apb_state = 0;
+      apb_edges_after_reset = 0;
       apb_psel <= 1'b0;
       apb_penable <= 1'b0;
     end else begin
+      if (apb_edges_after_reset < 2) apb_edges_after_reset++;
       case (apb_state)
         0: start = apb_steps.size() != 0;
         1: begin
@@ -511,6 +519,7 @@ module dcmp_tb;
         apb_cycles = 1;
         apb_state = 1;
         apb_fresh = $realtime - apb_release_time < 4.0 * ApbPeriod;
+        apb_first_cycle = apb_edges_after_reset == 1;
       end
     end
   end
@@ -968,6 +977,7 @@ module dcmp_tb;
     wait_stream_done("formats stream");
     check_registers("formats stream");
     clear_error_status("formats stream");
+    test_formats_corners();
   endtask
 
   // Egress back-pressure and ingress gaps
@@ -1032,6 +1042,7 @@ module dcmp_tb;
     ready_percent = 60;
     gap_percent = 20;
     run_group(error_cases, "error stream");
+    test_errors_corners();
   endtask
 
   // Throughput figures
@@ -2210,6 +2221,62 @@ module dcmp_tb;
     four_lanes_only("eco_throughput");
     gap_figures("eco_gap_320", 1024, 20, "");
     gap_figures("eco_gap_16", 1024, 1, "_16_symbols");
+  endtask
+
+  // Every pair of codes, and a format change behind a held egress
+  task automatic test_formats_corners();
+    string name;
+    int stalled;
+    longint last_input;
+    ready_mode = ReadyHigh;
+    gap_percent = 0;
+    if (lanes == 4) run_alone("code_pairs");
+    else $display("note: code_pairs is a four-lane case and is not run");
+
+    // The egress is held until the ingress stops, so that the last output
+    // buffer of each tensor waits while the next tensor, of another format,
+    // decodes behind it.
+    name = (lanes == 3) ? "lanes3_basic" : "back_to_back";
+    ready_mode = ReadyLow;
+    queue(name);
+    stalled = 0;
+    last_input = input_beats;
+    while (stalled < 200) begin
+      @(posedge clk);
+      if (input_beats == last_input) stalled++;
+      else stalled = 0;
+      last_input = input_beats;
+    end
+    ready_mode = ReadyHigh;
+    wait_stream_done({name, " behind a held egress"});
+    check_registers({name, " behind a held egress"});
+    clear_error_status({name, " behind a held egress"});
+  endtask
+
+  // Faults at the end of a share, after a stalled segment and behind a cut
+  task automatic test_errors_corners();
+    string names[$];
+    if (lanes != 4) begin
+      $display("note: the four-lane error cases at segment and share ends are not run");
+      return;
+    end
+    names = '{"err_overrun_share_end", "err_chunk_after_runs", "early_segment_behind"};
+    ready_mode = ReadyHigh;
+    gap_percent = 0;
+    write_ok(RegIrqEnable, status_mask(), "errors at segment ends");
+    foreach (names[i]) begin
+      queue(names[i]);
+      wait_stream_done(names[i]);
+      check_registers(names[i]);
+      check_irq(status_mask(), names[i]);
+      clear_error_status(names[i]);
+    end
+    write_ok(RegIrqEnable, 32'h0, "errors at segment ends");
+
+    ready_mode = ReadyRandom;
+    ready_percent = 60;
+    gap_percent = 20;
+    run_group(names, "error stream at segment ends");
   endtask
 
   // Test processes, one each so that each compiles on its own
