@@ -19,6 +19,22 @@ module dcmp_tb;
   localparam bit EcoRevision = 1'b0;
 `endif
 
+  // The metal revision adds CONTROL and reads its own ID. Its build also
+  // defines DCMP_ECO, since with SERIAL_LOAD clear it is the ECO revision.
+`ifdef DCMP_M1
+  localparam bit MetalRevision = 1'b1;
+`else
+  localparam bit MetalRevision = 1'b0;
+`endif
+  localparam logic [23:0] IdRevision = MetalRevision ? 24'hDC0D02 : 24'hDC0D01;
+
+  // SERIAL_LOAD as last written while idle, cleared by a core reset
+  bit serial_load = 1'b0;
+
+  function automatic bit overlapped_load();
+    return EcoRevision && !serial_load;
+  endfunction
+
   // Register map
   localparam logic [11:0] RegId = 12'h000;
   localparam logic [11:0] RegIrqEnable = 12'h004;
@@ -32,6 +48,12 @@ module dcmp_tb;
   localparam logic [11:0] RegPerfLoad = 12'h028;
   localparam logic [11:0] RegPerfClear = 12'h02C;
   localparam logic [11:0] RegScratch = 12'h030;
+  localparam logic [11:0] RegControl = 12'h034;
+
+  // Unmapped address of the back-to-back group, and an alias of CONTROL
+  // for the list of unmapped addresses in the metal revision
+  localparam logic [11:0] UnmappedProbe = MetalRevision ? 12'h038 : 12'h034;
+  localparam logic [11:0] UnmappedAlias = MetalRevision ? 12'h434 : 12'h034;
 
   // Egress ready patterns
   localparam int ReadyHigh = 0;
@@ -742,7 +764,7 @@ module dcmp_tb;
 
   // Completion and register checks
   function automatic logic [31:0] id_value();
-    return {24'hDC0D01, 8'(lanes)};
+    return {IdRevision, 8'(lanes)};
   endfunction
 
   function automatic logic [31:0] status_mask();
@@ -849,6 +871,7 @@ module dcmp_tb;
     expected_tensors = '0;
     expected_dropped = '0;
     expected_symbols = '0;
+    serial_load = 1'b0;
   endtask
 
   task automatic apb_reset_assert();
@@ -894,6 +917,7 @@ module dcmp_tb;
     read_expect(RegPerfCycles, 32'h0, {what, ": PERF_CYCLES"});
     read_expect(RegPerfLoad, 32'h0, {what, ": PERF_LOAD"});
     read_expect(RegScratch, 32'h0, {what, ": SCRATCH"});
+    if (MetalRevision) read_expect(RegControl, 32'h0, {what, ": CONTROL"});
     if (irq) report_error($sformatf("%s: irq high after reset", what));
   endtask
 
@@ -1130,7 +1154,7 @@ module dcmp_tb;
 
     // Unmapped addresses
     unmapped.push_back(12'h00C);
-    unmapped.push_back(12'h034);
+    unmapped.push_back(UnmappedAlias);
     unmapped.push_back(12'h038);
     unmapped.push_back(12'h03C);
     unmapped.push_back(12'h040);
@@ -1288,6 +1312,7 @@ module dcmp_tb;
     read_expect(RegPerfCycles, 32'h0, {what, ": PERF_CYCLES"});
     read_expect(RegPerfLoad, 32'h0, {what, ": PERF_LOAD"});
     read_expect(RegScratch, 32'h0, {what, ": SCRATCH"});
+    if (MetalRevision) read_expect(RegControl, 32'h0, {what, ": CONTROL"});
   endtask
 
   // Back-to-back APB transfers
@@ -1336,7 +1361,7 @@ module dcmp_tb;
     add_write(steps, RegScratch, 32'h3333_3333, CheckOk);
     add_read(steps, RegIrqEnable, CheckValue, 32'h2);
     add_read(steps, RegScratch, CheckValue, 32'h3333_3333);
-    add_read(steps, 12'h034, CheckError, 32'h0);
+    add_read(steps, UnmappedProbe, CheckError, 32'h0);
     add_write(steps, 12'h100, 32'h4444_4444, CheckError);
     add_read(steps, RegScratch, CheckValue, 32'h3333_3333);
     add_write(steps, RegId, 32'hFFFF_FFFF, CheckOk);
@@ -2079,8 +2104,8 @@ module dcmp_tb;
     logic [31:0] expected_first;
     logic [31:0] expected_rest;
     longint start;
-    expected_first = EcoRevision ? 32'h0002_0002 : 32'h0002_0008;
-    expected_rest = EcoRevision ? 32'h0002_0008 : 32'h0002_0002;
+    expected_first = overlapped_load() ? 32'h0002_0002 : 32'h0002_0008;
+    expected_rest = overlapped_load() ? 32'h0002_0008 : 32'h0002_0002;
     ready_mode = ReadyHigh;
     gap_percent = 0;
     write_ok(RegIrqEnable, 32'hA, what);
@@ -2162,7 +2187,7 @@ module dcmp_tb;
   // loads during it, so the tlast spacing before it less 4 S is the gap. The
   // middle tensor, during which the last one's tables load, then takes its
   // own tlast spacing less that gap.
-  task automatic timing_run(input string name);
+  task automatic timing_arm();
     ready_mode = ReadyHigh;
     gap_percent = 0;
     tensor_first.delete();
@@ -2170,7 +2195,15 @@ module dcmp_tb;
     tensor_beats.delete();
     timing_open = 1'b0;
     timing_armed = 1'b1;
+  endtask
+
+  task automatic timing_run(input string name);
+    timing_arm();
     queue(name);
+    timing_finish(name);
+  endtask
+
+  task automatic timing_finish(input string name);
     wait_stream_done(name);
     timing_armed = 1'b0;
     check_registers(name);
@@ -2179,26 +2212,30 @@ module dcmp_tb;
   endtask
 
   function automatic int expected_gap(input int list_beats);
-    return EcoRevision ? 6 : 16 * (1 + list_beats) + 11;
+    return overlapped_load() ? 6 : 16 * (1 + list_beats) + 11;
   endfunction
 
   function automatic real expected_rate(input int share, input int list_beats);
-    return EcoRevision ? 32.0 * real'(share) / real'(4 * share + 4 * (1 + list_beats) + 2) : 8.0;
+    return overlapped_load() ? 32.0 * real'(share) / real'(4 * share + 4 * (1 + list_beats) + 2) : 8.0;
   endfunction
 
   task automatic gap_figures(input string name, input int share, input int list_beats, input string suffix);
     int gap;
-    int middle;
     real rate;
     timing_run(name);
+    gap_check(name, share, list_beats, gap, rate);
+    $display("FIGURE tensor_gap_cycles%s %0d", suffix, gap);
+    $display("FIGURE symbols_per_cycle_loading%s %0.4f", suffix, rate);
+  endtask
+
+  task automatic gap_check(input string name, input int share, input int list_beats, output int gap, output real rate);
+    int middle;
     if (tensor_last.size() != 3) fail_now($sformatf("%s: expected three tensors", name));
     gap = int'(tensor_last[2] - tensor_last[1]) - 4 * share;
     middle = int'(tensor_last[1] - tensor_last[0]) - gap;
     rate = 32.0 * real'(share) / real'(middle);
     $display("%s: tlast beats at cycles %0d, %0d, %0d; gap %0d cycles, middle tensor %0d cycles", name,
              tensor_last[0], tensor_last[1], tensor_last[2], gap, middle);
-    $display("FIGURE tensor_gap_cycles%s %0d", suffix, gap);
-    $display("FIGURE symbols_per_cycle_loading%s %0.4f", suffix, rate);
     if (gap < expected_gap(list_beats) - 1 || gap > expected_gap(list_beats) + 1)
       report_error($sformatf("%s: gap of %0d cycles, expected %0d", name, gap, expected_gap(list_beats)));
     if (rate < expected_rate(share, list_beats) - 0.005 || rate > expected_rate(share, list_beats) + 0.005)
@@ -2288,6 +2325,8 @@ module dcmp_tb;
   end
 
   // Main sequence
+  string test_names[$];
+
   initial begin : main
     logic [31:0] value;
     int seed;
@@ -2303,7 +2342,9 @@ module dcmp_tb;
     #0.001;
     if (8.0 * clk_period > reset_hold) reset_hold = 8.0 * clk_period;
     if (8.0 * ApbPeriod > reset_hold) reset_hold = 8.0 * ApbPeriod;
-    watchdog_ns = (test_name == "reset_transfer" || test_name == "eco_overlap") ? 1.0e6 : 4.0e5;
+    split_tests(test_name, test_names);
+    watchdog_ns = 0.0;
+    foreach (test_names[i]) watchdog_ns += (test_names[i] == "reset_transfer" || test_names[i] == "eco_overlap") ? 1.0e6 : 4.0e5;
     fork
       begin
         #(watchdog_ns);
@@ -2319,15 +2360,29 @@ module dcmp_tb;
     apb_reset_release();
     repeat (3) @(posedge apb_pclk);
 
+    // A wrong revision is an error but not the end of the run, so that
+    // the tests of one revision can be seen to fail on another.
     read_value(RegId, value, "ID");
-    if (value[31:8] != 24'hDC0D01 || (value[7:0] != 8'd3 && value[7:0] != 8'd4))
-      fail_now($sformatf("ID reads %08h", value));
+    if (value[7:0] != 8'd3 && value[7:0] != 8'd4) fail_now($sformatf("ID reads %08h", value));
+    if (value[31:8] != IdRevision) report_error($sformatf("ID reads %08h, expected %06h in bits 31:8", value, IdRevision));
     lanes = int'(value[7:0]);
     set_case_lists();
-    if (EcoRevision) $display("test %s, %0d lanes, seed %0d, ECO revision", test_name, lanes, seed);
-    else $display("test %s, %0d lanes, seed %0d, base revision", test_name, lanes, seed);
+    $display("test %s, %0d lanes, seed %0d, %s revision", test_name, lanes, seed,
+             MetalRevision ? "metal" : EcoRevision ? "ECO" : "base");
 
-    case (test_name)
+    foreach (test_names[i]) run_test(test_names[i]);
+
+    if (input_queue.size() != 0 || expected_queue.size() != 0)
+      report_error($sformatf("%0d input and %0d egress beats left at the end", input_queue.size(), expected_queue.size()));
+    repeat (50) @(posedge clk);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count != 0) $display("BENCH FAIL: %0d errors", error_count);
+    else $display("BENCH PASS");
+    $finish(0);
+  end
+
+  task automatic run_test(input string name);
+    case (name)
       "formats": test_id = 1;
       "backpressure": test_id = 2;
       "errors": test_id = 3;
@@ -2340,17 +2395,21 @@ module dcmp_tb;
       "random": test_id = 10;
       "eco_overlap": test_id = 11;
       "eco_throughput": test_id = 12;
-      default: fail_now($sformatf("unknown test %s", test_name));
+      default: test_id = 0;
     endcase
+    if (test_id == 0) fail_now($sformatf("unknown test %s", name));
     wait (test_id == 0);
+  endtask
 
-    if (input_queue.size() != 0 || expected_queue.size() != 0)
-      report_error($sformatf("%0d input and %0d egress beats left at the end", input_queue.size(), expected_queue.size()));
-    repeat (50) @(posedge clk);
-    $display("FIGURE cycles %0d", cycle);
-    if (error_count != 0) $display("BENCH FAIL: %0d errors", error_count);
-    else $display("BENCH PASS");
-    $finish(0);
-  end
+  function automatic void split_tests(input string list, ref string names[$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > start) names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
 
 endmodule
