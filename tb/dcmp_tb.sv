@@ -2249,8 +2249,348 @@ module dcmp_tb;
     gap_figures("eco_gap_16", 1024, 1, "_16_symbols");
   endtask
 
+  // Metal revision: CONTROL and SERIAL_LOAD
+  task automatic metal_only(input string what);
+    if (!MetalRevision) fail_now($sformatf("%s: CONTROL is mapped only in the metal revision", what));
+    four_lanes_only(what);
+  endtask
+
+  task automatic set_serial_load(input bit value, input string what);
+    write_ok(RegControl, {31'h0, value}, what);
+    serial_load = value;
+    read_expect(RegControl, {31'h0, value}, {what, ": CONTROL"});
+  endtask
+
+  task automatic stream_defaults();
+    ready_mode = ReadyHigh;
+    gap_percent = 0;
+    pace_idle = 0;
+  endtask
+
+  // ID in every state that the APB side can see
+  task automatic test_revision_id();
+    read_expect(RegId, id_value(), "ID");
+    read_expect(12'h003, id_value(), "ID at 003");
+    write_ok(RegId, 32'h0, "write ID");
+    read_expect(RegId, id_value(), "ID after writing 0");
+    access_error(1'b0, 12'h400, "ID alias at 400");
+
+    @(posedge clk);
+    #(0.4);
+    core_reset_assert();
+    wait_apb_cycles(3);
+    read_expect(RegId, id_value(), "ID in core reset");
+    #(reset_hold);
+    core_reset_release();
+    read_expect(RegId, id_value(), "ID after core reset");
+
+    @(posedge apb_pclk);
+    #(2.2);
+    apb_reset_assert();
+    #(reset_hold);
+    apb_reset_release();
+    apb_latency_checks = 1'b0;
+    read_expect(RegId, id_value(), "ID in the first cycle after APB reset");
+    apb_latency_checks = 1'b1;
+  endtask
+
+  // CONTROL: reset value, bit 0 only, address decode, neighbours, resets
+  task automatic test_control();
+    apb_step_t steps[$];
+    apb_result_t results[$];
+    logic [11:0] aliases[6];
+    logic [31:0] value;
+    metal_only("control");
+    stream_defaults();
+    read_expect(RegControl, 32'h0, "CONTROL after reset");
+
+    // Bits 31:1 read 0 and ignore writes
+    write_ok(RegControl, 32'h1, "CONTROL");
+    read_expect(RegControl, 32'h1, "CONTROL set");
+    write_ok(RegControl, 32'h0, "CONTROL");
+    read_expect(RegControl, 32'h0, "CONTROL clear");
+    for (int b = 1; b < 32; b++) begin
+      write_ok(RegControl, 32'h1 << b, "CONTROL");
+      read_expect(RegControl, 32'h0, $sformatf("CONTROL after writing bit %0d alone", b));
+    end
+    write_ok(RegControl, 32'hFFFF_FFFF, "CONTROL");
+    read_expect(RegControl, 32'h1, "CONTROL after writing ones");
+    write_ok(RegControl, 32'hFFFF_FFFE, "CONTROL");
+    read_expect(RegControl, 32'h0, "CONTROL after writing ones but bit 0");
+    for (int i = 0; i < 8; i++) begin
+      value = random_word();
+      write_ok(RegControl, value, "CONTROL");
+      read_expect(RegControl, {31'h0, value[0]}, $sformatf("CONTROL after writing %08h", value));
+    end
+
+    // Address bits 1 and 0 are ignored, the upper bits are not
+    write_ok(12'h037, 32'h1, "CONTROL at 037");
+    read_expect(12'h035, 32'h1, "CONTROL at 035");
+    read_expect(RegControl, 32'h1, "CONTROL written at 037");
+    aliases = '{12'h074, 12'h0B4, 12'h134, 12'h234, 12'h434, 12'h834};
+    foreach (aliases[i]) begin
+      apb_transfer(1'b1, aliases[i], 32'h0, CheckError, '0, "CONTROL alias write");
+      access_error(1'b0, aliases[i], "CONTROL alias read");
+    end
+    read_expect(RegControl, 32'h1, "CONTROL after writing 0 to its aliases");
+    write_ok(RegControl, 32'h0, "CONTROL");
+    foreach (aliases[i]) apb_transfer(1'b1, aliases[i], 32'hFFFF_FFFF, CheckError, '0, "CONTROL alias write");
+    read_expect(RegControl, 32'h0, "CONTROL after writing ones to its aliases");
+
+    // Writes to the neighbours and the other core registers leave CONTROL alone
+    write_ok(RegScratch, 32'hFFFF_FFFF, "SCRATCH");
+    read_expect(RegControl, 32'h0, "CONTROL after SCRATCH ones");
+    write_ok(RegControl, 32'h1, "CONTROL");
+    read_expect(RegScratch, 32'hFFFF_FFFF, "SCRATCH after CONTROL set");
+    write_ok(RegScratch, 32'h0, "SCRATCH");
+    apb_transfer(1'b1, 12'h038, 32'h0, CheckError, '0, "write 038");
+    write_ok(RegPerfClear, 32'hFFFF_FFFF, "PERF_CLEAR");
+    write_ok(RegErrorStatus, 32'hFFFF_FFFF, "ERROR_STATUS");
+    write_ok(RegStatus, 32'h0, "STATUS");
+    read_expect(RegControl, 32'h1, "CONTROL after writes to other registers");
+    read_expect(RegScratch, 32'h0, "SCRATCH after writes to other registers");
+
+    // Back to back with its neighbours
+    add_write(steps, RegControl, 32'h0, CheckOk);
+    add_write(steps, RegScratch, 32'hFFFF_FFFF, CheckOk);
+    add_read(steps, RegControl, CheckValue, 32'h0);
+    add_write(steps, RegControl, 32'hFFFF_FFFF, CheckOk);
+    add_write(steps, RegScratch, 32'h0, CheckOk);
+    add_read(steps, RegControl, CheckValue, 32'h1);
+    add_read(steps, RegScratch, CheckValue, 32'h0);
+    add_write(steps, RegIrqEnable, 32'h0, CheckOk);
+    add_read(steps, RegControl, CheckValue, 32'h1);
+    add_write(steps, 12'h038, 32'h0, CheckError);
+    add_read(steps, RegControl, CheckValue, 32'h1);
+    add_write(steps, RegControl, 32'h2, CheckOk);
+    add_read(steps, 12'h038, CheckError, 32'h0);
+    add_read(steps, RegControl, CheckValue, 32'h0);
+    add_read(steps, RegId, CheckValue, id_value());
+    back_to_back(steps, "CONTROL back to back", results);
+    if (results.size() != steps.size())
+      report_error($sformatf("CONTROL back to back: %0d of %0d transfers completed", results.size(), steps.size()));
+
+    // An APB reset keeps it
+    write_ok(RegControl, 32'h1, "CONTROL before APB reset");
+    @(posedge apb_pclk);
+    #(4.1);
+    apb_reset_assert();
+    #(reset_hold);
+    apb_reset_release();
+    apb_latency_checks = 1'b0;
+    read_expect(RegControl, 32'h1, "CONTROL in the first cycle after APB reset");
+    apb_latency_checks = 1'b1;
+
+    // A core reset clears it, and it fails while the core is in reset
+    @(posedge clk);
+    #(0.6);
+    core_reset_assert();
+    wait_apb_cycles(4);
+    access_error(1'b0, RegControl, "CONTROL read in core reset");
+    access_error(1'b1, RegControl, "CONTROL write in core reset");
+    core_reset_release();
+    repeat (2) @(posedge clk);
+    read_expect(RegControl, 32'h0, "CONTROL right after core reset");
+    set_serial_load(1'b0, "control");
+  endtask
+
+  // A write while busy completes without an error and changes nothing, in
+  // either setting. STATUS is read on both sides of the write to show that
+  // busy was high throughout.
+  task automatic write_while_busy(input bit setting);
+    string what;
+    logic [31:0] value;
+    what = $sformatf("CONTROL write while busy, SERIAL_LOAD %0d", setting);
+    set_serial_load(setting, what);
+    ready_mode = ReadyLow;
+    queue("workload_literal");
+    while (input_beats == 0) @(posedge clk);
+    repeat (600) @(posedge clk);
+    read_value(RegStatus, value, what);
+    if (!value[0]) report_error($sformatf("%s: STATUS %08h before the write", what, value));
+    write_ok(RegControl, {31'h0, ~setting}, what);
+    read_value(RegStatus, value, what);
+    if (!value[0]) report_error($sformatf("%s: STATUS %08h after the write", what, value));
+    read_expect(RegControl, {31'h0, setting}, {what, ": CONTROL while busy"});
+    ready_mode = ReadyHigh;
+    wait_stream_done(what);
+    check_registers(what);
+    clear_error_status(what);
+    read_expect(RegControl, {31'h0, setting}, {what, ": CONTROL once idle"});
+  endtask
+
+  // The refused write must not change the load either: the gap of a timed
+  // stream stays that of the setting in force.
+  task automatic gap_write_while_busy(input bit setting);
+    string what;
+    longint base;
+    int gap;
+    real rate;
+    what = $sformatf("eco_gap_320, write while busy, SERIAL_LOAD %0d", setting);
+    set_serial_load(setting, what);
+    base = input_beats;
+    timing_arm();
+    queue("eco_gap_320");
+    while (input_beats < base + 100) @(posedge clk);
+    write_ok(RegControl, {31'h0, ~setting}, what);
+    read_expect(RegControl, {31'h0, setting}, {what, ": CONTROL while busy"});
+    timing_finish(what);
+    gap_check(what, 1024, 20, gap, rate);
+  endtask
+
+  task automatic test_control_busy();
+    metal_only("control_busy");
+    stream_defaults();
+    write_while_busy(1'b0);
+    write_while_busy(1'b1);
+    gap_write_while_busy(1'b1);
+    gap_write_while_busy(1'b0);
+    set_serial_load(1'b0, "control_busy");
+  endtask
+
+  // SERIAL_LOAD set and cleared between streams, with the gap and the
+  // throughput of each setting
+  task automatic test_serial_switch();
+    metal_only("serial_switch");
+    stream_defaults();
+    set_serial_load(1'b1, "serial_switch");
+    gap_figures("eco_gap_320", 1024, 20, "_serial");
+    set_serial_load(1'b0, "serial_switch");
+    gap_figures("eco_gap_320", 1024, 20, "_overlapped");
+    set_serial_load(1'b1, "serial_switch");
+    gap_figures("eco_gap_16", 1024, 1, "_16_symbols_serial");
+    set_serial_load(1'b0, "serial_switch");
+    gap_figures("eco_gap_16", 1024, 1, "_16_symbols_overlapped");
+  endtask
+
+  // The ECO streams with SERIAL_LOAD set: three tensors with a short one
+  // between long ones, early tlast in the next header, and the event order
+  task automatic test_serial_streams();
+    metal_only("serial_streams");
+    stream_defaults();
+    set_serial_load(1'b1, "serial_streams");
+    run_case("eco_short_after_long", "eco_short_after_long, serial, ready high");
+    ready_mode = ReadyRandom;
+    ready_percent = 60;
+    gap_percent = 20;
+    run_case("eco_short_after_long", "eco_short_after_long, serial, ready random");
+    stream_defaults();
+    run_case("eco_early_idle", "eco_early_idle, serial");
+    event_order("eco_event_order, serial");
+    ready_mode = ReadyRandom;
+    ready_percent = 50;
+    gap_percent = 30;
+    run_case("eco_overlap", "eco_overlap, serial, ready random");
+    stream_defaults();
+    set_serial_load(1'b0, "serial_streams");
+  endtask
+
+  // SERIAL_LOAD after a core reset. The write is made again and completes
+  // before the stream starts, as software must do, and the load is serial.
+  // Without the write the load is overlapped. A stream offered in the first
+  // cycle after the reset, with the write still in flight, is loaded as
+  // CONTROL then reads.
+  task automatic serial_reset_cut(input string what);
+    longint base;
+    set_serial_load(1'b1, what);
+    ready_mode = ReadyRandom;
+    ready_percent = 70;
+    base = input_beats;
+    queue("eco_load");
+    while (input_beats < base + case_headers[1] + 30) @(posedge clk);
+    #(0.35);
+    core_reset_assert();
+    #(reset_hold);
+  endtask
+
+  task automatic test_serial_reset();
+    logic [31:0] value;
+    int gap;
+    real rate;
+    metal_only("serial_reset");
+    stream_defaults();
+
+    serial_reset_cut("serial_reset, written again");
+    core_reset_release();
+    read_expect(RegControl, 32'h0, "serial_reset: CONTROL after core reset");
+    write_ok(RegControl, 32'h1, "serial_reset: CONTROL written again");
+    serial_load = 1'b1;
+    timing_arm();
+    queue("eco_gap_320");
+    timing_finish("serial_reset, written again");
+    gap_check("serial_reset, written again", 1024, 20, gap, rate);
+    read_expect(RegControl, 32'h1, "serial_reset: CONTROL at the end");
+
+    serial_reset_cut("serial_reset, not written");
+    core_reset_release();
+    read_expect(RegControl, 32'h0, "serial_reset: CONTROL after core reset");
+    timing_run("eco_gap_320");
+    gap_check("serial_reset, not written", 1024, 20, gap, rate);
+
+    serial_reset_cut("serial_reset, stream at once");
+    timing_arm();
+    queue("eco_gap_320");
+    core_reset_release();
+    write_ok(RegControl, 32'h1, "serial_reset: CONTROL written with the stream");
+    read_value(RegControl, value, "serial_reset: CONTROL with the stream");
+    serial_load = value[0];
+    $display("serial_reset: CONTROL reads %0d after a write that met the stream", value[0]);
+    timing_finish("serial_reset, stream at once");
+    gap_check("serial_reset, stream at once", 1024, 20, gap, rate);
+    set_serial_load(1'b0, "serial_reset");
+  endtask
+
   // Test processes, one each so that each compiles on its own
   int test_id = 0;
+
+  // Metal revision's tests
+  function automatic int metal_test_id(input string name);
+    case (name)
+      "id": return 21;
+      "control": return 22;
+      "control_busy": return 23;
+      "serial_switch": return 24;
+      "serial_streams": return 25;
+      "serial_reset": return 26;
+      default: return 0;
+    endcase
+  endfunction
+
+  always begin
+    wait (test_id == 21);
+    test_revision_id();
+    test_id = 0;
+  end
+
+  always begin
+    wait (test_id == 22);
+    test_control();
+    test_id = 0;
+  end
+
+  always begin
+    wait (test_id == 23);
+    test_control_busy();
+    test_id = 0;
+  end
+
+  always begin
+    wait (test_id == 24);
+    test_serial_switch();
+    test_id = 0;
+  end
+
+  always begin
+    wait (test_id == 25);
+    test_serial_streams();
+    test_id = 0;
+  end
+
+  always begin
+    wait (test_id == 26);
+    test_serial_reset();
+    test_id = 0;
+  end
 
   always begin
     wait (test_id == 1);
@@ -2395,7 +2735,7 @@ module dcmp_tb;
       "random": test_id = 10;
       "eco_overlap": test_id = 11;
       "eco_throughput": test_id = 12;
-      default: test_id = 0;
+      default: test_id = metal_test_id(name);
     endcase
     if (test_id == 0) fail_now($sformatf("unknown test %s", name));
     wait (test_id == 0);
