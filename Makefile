@@ -268,7 +268,7 @@ signoff: gds eco-gds speed-gds
 	tail -n 2 build/signoff/dcmp.log build/signoff/dcmp_eco.log build/signoff/$(SPEED_LEVEL).log; \
 	$(MAKE) --no-print-directory equiv-eco EQUIV_THREADS=4 || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory -k checks BUILD=$(ECO_BUILD) CHECKS=$(ECO_CHECKS) DESIGN_JSON=$(ECO_DESIGN_JSON) \
+	$(MAKE) --no-print-directory -k checks CHECK_BUILD=$(ECO_BUILD) CHECKS=$(ECO_CHECKS) DESIGN_JSON=$(ECO_DESIGN_JSON) \
 	  CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory -k checks check-same_slot LEVEL=$(SPEED_LEVEL) CHECK_STAGE=final || status=1; \
 	exit $$status

@@ -13,28 +13,32 @@ CLOCK_STATIC_INPUTS ?= test_mode scan_en rst_n apb_presetn
 XPROP_DESIGN_JSON ?= $(DESIGN_JSON)
 XPROP_BAD_REGISTER ?= irq
 
+# Build folder of the level that the checks read. It is set apart from BUILD, so that the checks
+# of the ECO and metal revisions define no second recipe for the flow's targets in their folders.
+CHECK_BUILD ?= $(BUILD)
+
 # Layout stage that the checks read: final once routing has finished, else the placed layout.
 # The checks take no flow target as a prerequisite, so they never start the flow; a missing
 # input fails them.
-CHECK_STAGE ?= $(if $(wildcard $(BUILD)/6_final.def),final,place)
+CHECK_STAGE ?= $(if $(wildcard $(CHECK_BUILD)/6_final.def),final,place)
 ifeq ($(CHECK_STAGE),final)
-  CHECK_NETLIST ?= $(BUILD)/6_final.v
-  CHECK_DEF ?= $(BUILD)/6_final.def
-  CLOCK_DEF ?= $(BUILD)/6_final.def
-  CLOCK_SPEF_SLOW ?= $(BUILD)/6_final_slow.spef
-  CLOCK_SPEF_FAST ?= $(BUILD)/6_final_fast.spef
+  CHECK_NETLIST ?= $(CHECK_BUILD)/6_final.v
+  CHECK_DEF ?= $(CHECK_BUILD)/6_final.def
+  CLOCK_DEF ?= $(CHECK_BUILD)/6_final.def
+  CLOCK_SPEF_SLOW ?= $(CHECK_BUILD)/6_final_slow.spef
+  CLOCK_SPEF_FAST ?= $(CHECK_BUILD)/6_final_fast.spef
   UTILIZATION_FLAGS ?=
   CLOCK_FLAGS ?= --require-spef
 else
   CHECK_NETLIST ?= $(CHECKS)/3_place.v
-  CHECK_DEF ?= $(BUILD)/3_place.def
-  CLOCK_DEF ?= $(firstword $(wildcard $(BUILD)/5_route.def) $(BUILD)/4_cts.def)
-  CLOCK_SPEF_SLOW ?= $(wildcard $(BUILD)/5_route.spef)
+  CHECK_DEF ?= $(CHECK_BUILD)/3_place.def
+  CLOCK_DEF ?= $(firstword $(wildcard $(CHECK_BUILD)/5_route.def) $(CHECK_BUILD)/4_cts.def)
+  CLOCK_SPEF_SLOW ?= $(wildcard $(CHECK_BUILD)/5_route.spef)
   CLOCK_SPEF_FAST ?= $(CLOCK_SPEF_SLOW)
   UTILIZATION_FLAGS ?= --report-only
   CLOCK_FLAGS ?=
 endif
-SCAN_REPORT ?= $(BUILD)/scan_chains.txt
+SCAN_REPORT ?= $(CHECK_BUILD)/scan_chains.txt
 
 # The clk chains and the one apb_pclk chain
 SCAN_CHAINS ?= 16
