@@ -202,14 +202,20 @@ check-same_slot-bad:
 	  || { echo "same_slot: the bad copy must fail on the two macros, VDD and the pool alone"; exit 1; }
 
 # ---------------------------------------------------------------------------
-# Final files of the 800 MHz revisions against those of an earlier run (SAME_BUILD_REFERENCE, a
-# build folder holding dcmp and dcmp_eco), to show that both rebuild unchanged
+# Final files of each level against those of an earlier run (SAME_BUILD_REFERENCE, a build folder
+# holding the levels' folders) or against a release record's checksums (SAME_BUILD_CHECKSUMS), to
+# show that a level rebuilds unchanged. make checksums prints the lines of such a record.
 
 SAME_BUILD_LEVELS ?= dcmp dcmp_eco
 
-.PHONY: same-build
+.PHONY: same-build checksums
 same-build:
-	@test -n "$(SAME_BUILD_REFERENCE)" || { echo "FAIL same-build: SAME_BUILD_REFERENCE is not set"; exit 1; }
+	@test -n "$(SAME_BUILD_REFERENCE)$(SAME_BUILD_CHECKSUMS)" \
+	  || { echo "FAIL same-build: neither SAME_BUILD_REFERENCE nor SAME_BUILD_CHECKSUMS is set"; exit 1; }
 	@status=0; for level in $(SAME_BUILD_LEVELS); do \
-	  $(PYTHON) scripts/same_build.py --build build/$$level --reference $(SAME_BUILD_REFERENCE)/$$level || status=1; \
+	  $(PYTHON) scripts/same_build.py --build build/$$level \
+	    $(if $(SAME_BUILD_CHECKSUMS),--checksums $(SAME_BUILD_CHECKSUMS),--reference $(SAME_BUILD_REFERENCE)/$$level) || status=1; \
 	done; exit $$status
+
+checksums:
+	@for level in $(SAME_BUILD_LEVELS); do $(PYTHON) scripts/same_build.py --build build/$$level --write || exit 1; done
