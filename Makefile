@@ -200,9 +200,10 @@ bench-lanes3:
 # ---------------------------------------------------------------------------
 # Continuous integration: the README's test command
 
-CI_STEPS ?= ci-model ci-eco-sat ci-cases ci-signoff ci-signoff-eco bench-lanes3 ci-flow ci-pins early early-eco early-speed equiv
+CI_STEPS ?= ci-model ci-eco-sat ci-cases ci-signoff ci-signoff-eco ci-signoff-m1 bench-lanes3 ci-flow ci-pins early early-eco \
+  early-speed early-m1 equiv
 
-.PHONY: ci ci-model ci-eco-sat ci-cases ci-signoff ci-signoff-eco
+.PHONY: ci ci-model ci-eco-sat ci-cases ci-signoff ci-signoff-eco ci-signoff-m1 early-m1
 
 ci:
 	@passed=0; failed=0; \
@@ -233,6 +234,11 @@ ci-signoff:
 # The ECO revision's RTL is the patched copy that make eco-rtl writes.
 ci-signoff-eco: eco-rtl
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco
+
+# The metal revision's RTL shares every file but three with the ECO revision's, whose coverage and
+# mutants CI already runs, so CI runs its bench alone; make signoff runs the rest.
+ci-signoff-m1: m1-rtl
+	signoff run $(M1_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_m1
 
 # ---------------------------------------------------------------------------
 # The speed grade's targets: speed-TARGET is make TARGET LEVEL=dcmp_900, for example

@@ -5,6 +5,7 @@ M1_BUILD ?= build/$(TOP)_m1
 M1_PATCH := eco/dcmp_m1.patch
 M1_DESIGN_JSON ?= design_m1.json
 M1_RTL_FILES = $(shell $(PYTHON) flow/design_files.py $(M1_DESIGN_JSON))
+M1_SIGNOFF_CONFIG ?= signoff/dcmp_m1.toml
 
 .PHONY: m1-rtl m1-synth
 
@@ -38,6 +39,10 @@ $(M1_BUILD)/1_synth.v: $(M1_BUILD)/synth.key
 	  | tee $(M1_BUILD)/synth_summary.txt
 
 m1-synth: $(M1_BUILD)/1_synth.v
+
+# CI's early run of the level, on its synthesized netlist
+early-m1: $(M1_BUILD)/1_synth.v
+	signoff run $(M1_SIGNOFF_CONFIG) --early $< --out build/signoff/dcmp_m1.early
 
 # ---------------------------------------------------------------------------
 # Trial of the metal change, which sizes the spare pool: the metal RTL synthesized onto the pool's
