@@ -85,7 +85,6 @@ except = [
   "g_lane*.u_table_port.loaded*",
   "u_loader.own_lane*",
   # begin: start cells that the ECO stage removed or moved (written by flow/frozen_except.py)
-  "_051120_",  # removed
   "_052263_",  # removed
   "_052264_",  # removed
   "_052273_",  # removed
@@ -96,6 +95,7 @@ except = [
   "_052291_",  # removed
   "_052292_",  # removed
   "_052293_",  # removed
+  "_052297_",  # removed
   "_052840_",  # removed
   "_052841_",  # removed
   "_052842_",  # removed
@@ -107,10 +107,10 @@ except = [
   "_053250_",  # removed
   "_053251_",  # removed
   "_053252_",  # removed
-  "_053253_",  # removed
   "_053288_",  # removed
   "_053289_",  # removed
   "_053290_",  # removed
+  "_054613_",  # removed
   "_054614_",  # removed
   "_054615_",  # removed
   "_054616_",  # removed
@@ -151,6 +151,7 @@ except = [
   "_063823_",  # removed
   "_063824_",  # removed
   "_063944_",  # removed
+  "_063946_",  # removed
   "_064117_",  # removed
   "_064118_",  # removed
   "_064119_",  # removed
@@ -262,15 +263,17 @@ except = [
   "_075892_",  # removed
   "_075893_",  # removed
   "_075894_",  # removed
-  "rebuffer2292",  # removed
-  "rebuffer2818",  # removed
-  "rebuffer2861",  # removed
-  "rebuffer3134",  # removed
-  "rebuffer3568",  # removed
-  "rebuffer4013",  # removed
-  "remap5249",  # removed
-  "remap5250",  # removed
-  "remap5276",  # removed
+  "rebuffer2305",  # removed
+  "rebuffer2819",  # removed
+  "rebuffer2864",  # removed
+  "rebuffer3130",  # removed
+  "rebuffer3581",  # removed
+  "rebuffer3952",  # removed
+  "rebuffer4011",  # removed
+  "rebuffer4969",  # removed
+  "rebuffer4984",  # removed
+  "rebuffer6515",  # removed
+  "remap5161",  # removed
   # end: start cells that the ECO stage removed or moved
 ]
 reason = "the loaded flags are the ECO's new registers, each a new sink on an ungated clk leaf; the own_lane flops and the gates that only they or the changed cones read are logic that the ECO removes; a moved cell made room for a new one within the stage's displacement limit"
