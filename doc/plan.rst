@@ -471,3 +471,78 @@ RTL change for this level would need a written reason, live beside the
 ECO's patch and keep the decode loop in one cycle. The flow's own
 synthesis and repair at 1.111 ns closed the level with no lever of ours
 (``runs/speed_grade.rst``).
+
+Spare cells and the metal revision
+----------------------------------
+
+Once the base layers of the 800 MHz product are released, a change may
+touch only metal and vias. We therefore put a pool of spare cells into
+the base layers (release 1.3) and make the first change on them by metal
+alone (``dcmp_m1``, release 1.4). The pool is created in the base's flow
+after the first global placement (``flow/spare_pool.tcl``), so the ECO
+revision inherits it from the routed base. The speed grade gets none,
+because no metal revision is planned for it, and it rebuilds unchanged.
+
+A cluster holds two NAND2, two NOR2, two inverters, a buffer, an AOI21,
+an OAI21, an AO22, an XOR2 and one scan flop, all RVT. The kit has no
+2:1 mux, so the AO22 and one of the inverters make one. Every gate input
+is tied to a tie-low cell of the cluster, and a tie-high cell is left
+open, so that a metal change can also reach a constant. Gate outputs stay
+open. Gates and tie cells are dont_touch, and the metal stage lifts that
+on each spare that it rewires. The spare flop is left free of dont_touch,
+since the tree builder stops on a dont_touch sink. It hangs on the
+ungated ``clk`` net, so the tree gives it a leaf of its own kind, and it
+joins a scan chain with D tied low. Using it later changes neither the
+tree nor the chains.
+
+The pool is sized from the utilization band, which leaves about 90 um2
+above the released layouts below 52.5%:
+
+* a uniform part of 0.4% of the cell area, 24 clusters at a 24 um pitch
+  over the rows (36.0 um2), points on a macro or a table-face band moved
+  along their column by whole rows;
+* dense groups where the planned change lands, beside each lane's table
+  port (its ``hold`` flop) and beside the APB block's core-side registers.
+  Each holds at least three spares of every kind for each cell that a
+  trial of the metal change puts there, counted within 25 um. The trial
+  synthesizes the metal RTL onto the pool's kinds alone and copies its
+  changed cones into the ECO layout (``make m1-trial``). It gave 111 cells
+  at the APB block (32 NAND2, 24 NOR2, 23 inverters, 17 AO22, 10 OAI21, 4
+  AOI21 and the CONTROL flop) and 5 at each table port (2 NAND2, 2 AOI21
+  and an inverter), so the APB block gets 333 spares and each table port
+  15 (``runs/spare_pool.rst``).
+
+No area is taken back from the hold delay cells, which carry the block's
+thinnest margin. The dense groups take free sites at the table ports that
+the ECO's patch used, so its added and moved cells and the routing at the
+table faces are reported again.
+
+The metal revision adds CONTROL at 0x034 with SERIAL_LOAD in bit 0, and
+reads ``0xDC0D02`` in ID. SERIAL_LOAD brings back the base revision's
+table load. The overlapped load is the newest logic of the block and the
+least exercised (ECO review E1 to E5), and a production block carries a
+way back to the released behaviour should it fail. The RTL change is a
+second patch (``eco/dcmp_m1.patch``), applied after the ECO's patch to a
+copy of the base RTL.
+
+At each lane's table port the change sits on the ``hold`` flop's input,
+which rises only while the lane is idle when SERIAL_LOAD is set. It is
+kept off the grant and the stall term, because those feed the SRAM
+enables and the decode loop's advance enables. The gate point neither
+deadlocks nor loses a write: in serial mode a lane leaves idle only once
+its loaded flag is set, which drops the grant, so the fourth write of a
+beat that the loader has promised is always granted. Aborts, an early
+``tlast`` and three tensors back to back only wait for each lane to
+finish. The rest of the change sits in the APB block's write decode, read
+mux and address check, and on the path from the CONTROL flop to the four
+table ports.
+
+The layout of ``dcmp_m1`` is a scripted stage on the ECO revision's final
+database of release 1.3, whose rebuild is first shown equal to that
+release's recorded checksums. It uses only pool cells, adds, moves and
+resizes none, and routes the changed nets in a scratch session in which
+every other net, clock nets first, is held as special wiring, before the
+new wiring is spliced into the patched DEF. The router otherwise moves
+neighbouring wires and clock trunks whatever their wire type, and with no
+new cell allowed, a hold miss could be mended only by a spare buffer or a
+detour.
