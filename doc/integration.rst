@@ -289,6 +289,27 @@ those of the 800 MHz revisions, so the neighbours' delays stay as they
 are. The power rises with the clock, and the static drop with it, from
 8.9 to 9.9 mV, which keeps within the block's proposed 1.5% share.
 
+Base layers and the metal revision
+----------------------------------
+
+From release 1.3 the base layers of ``dcmp`` and ``dcmp_eco`` carry a
+pool of spare cells, so that a later change can be made in metal and vias
+alone. The pool changes neither the ports, the pins nor the slot, and the
+function of both revisions is unchanged. The speed grade has no pool.
+
+The metal revision ``dcmp_m1`` is such a change of the ECO revision. It
+adds CONTROL at 0x034, whose SERIAL_LOAD bit brings back the base
+revision's table load between tensors, and its ID reads ``0xDC0D02`` in
+bits 31:8, so that software can tell it apart. With SERIAL_LOAD clear it
+behaves as the ECO revision in every cycle. After a core reset, software
+writes CONTROL again, and waits for the write to complete, before it
+starts the DMA read engine (doc/interface.rst, Metal revision).
+
+A metal change fits only wafers of the base layers that it was made on.
+``dcmp_m1`` applies to wafers of the release 1.3 base layers, whose final
+DEF, netlist and GDS checksums stand in ``runs/release_1_3_checksums.txt``,
+and not to wafers of release 1.2 or earlier, which have no spare cells.
+
 Hand-off files
 --------------
 

@@ -173,6 +173,11 @@ check-spare_pool:
 	@mkdir -p $(CHECKS)
 	$(spare_pool) --def $(CHECK_DEF) --picture $(CHECKS)/spare_pool.png | tee $(CHECKS)/spare_pool.txt
 
+# The documents' picture of the pool, from the base's final layout
+.PHONY: pool-image
+pool-image:
+	$(spare_pool) --def $(CHECK_BUILD)/6_final.def --picture doc/images/dcmp_spare_pool.png > /dev/null
+
 # A copy of the layout in which the APB block's spare groups lost their spare names.
 check-spare_pool-bad:
 	@mkdir -p $(CHECKS)/bad
