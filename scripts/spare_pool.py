@@ -62,7 +62,9 @@ def main():
         sys.exit(f"FAIL: no spare cells in {args.def_file}")
 
     macros = {c.master for c in plain.values() if c.master.startswith("fake")}
-    cell_area = sum(sizes[c.master][0] * sizes[c.master][1] for c in plain.values() if c.master not in macros)
+    # Cell area as the utilization counts it: taps in, fill and decap out
+    cell_area = sum(sizes[c.master][0] * sizes[c.master][1] for c in plain.values()
+                    if c.master not in macros and not c.master.startswith(("FILLER", "DECAP")))
     by_kind = collections.Counter()
     area_by_kind = collections.Counter()
     for group, label, component in spares.values():
