@@ -185,6 +185,25 @@ check-spare_pool-bad:
 	$(call expect_failure,$(spare_pool) --def $(CHECKS)/bad/spare_pool.def,$(CHECKS)/bad/spare_pool.log,spare_pool without the APB block's spares)
 
 # ---------------------------------------------------------------------------
+# Wiring of a metal change: every net outside HELD_CHANGED keeps its connections and its wiring
+# from the start layout HELD_START
+
+HELD_START ?=
+HELD_CHANGED ?=
+held_wiring = $(PYTHON) scripts/held_wiring.py --start $(HELD_START) $(if $(HELD_CHANGED),--changed $(HELD_CHANGED))
+
+.PHONY: check-held_wiring check-held_wiring-bad
+check-held_wiring:
+	@test -n "$(HELD_START)" || { echo "FAIL held_wiring: HELD_START is not set"; exit 1; }
+	$(held_wiring) --def $(CHECK_DEF)
+
+# A copy of the layout with one segment of a clock net moved by one track
+check-held_wiring-bad:
+	@test -n "$(HELD_START)" || { echo "FAIL held_wiring: HELD_START is not set"; exit 1; }
+	$(PYTHON) scripts/held_wiring.py --start $(HELD_START) --def $(CHECK_DEF) --make-bad $(CHECKS)/bad/held_wiring.def
+	$(call expect_failure,$(held_wiring) --def $(CHECKS)/bad/held_wiring.def,$(CHECKS)/bad/held_wiring.log,held_wiring with a clock wire moved)
+
+# ---------------------------------------------------------------------------
 # Same slot as the base revision: outline, macros, supply wiring and scan plan, with the base's
 # spare cells set aside (the speed grade has none)
 
