@@ -604,10 +604,12 @@ bit         reset use
 
 With SERIAL_LOAD set, the loader writes a lane's table only once that lane
 has finished the previous tensor, and never stops a decoding lane. The
-gap between tensors and the throughput within a tensor are then those of
-the base revision under Throughput (about 347 cycles for 320-symbol
-tables, and 8 symbols a cycle within a tensor), and TABLE events come in
-the base revision's order. With SERIAL_LOAD clear, every figure and rule
+throughput within a tensor is then the base revision's (8 symbols a
+cycle), and TABLE events come in the base revision's order. The gap
+between tensors, under the conditions of Gap between tensors, is
+``16 (1 + L) + 12`` cycles, one more than the base revision's, because
+the table port sees the lane idle one cycle later: 348 cycles for
+320-symbol tables and 44 for 16-symbol tables. With SERIAL_LOAD clear, every figure and rule
 of the ECO revision holds. The decoded data and the register values at
 the end of a stream are the same in both settings.
 

@@ -6,19 +6,19 @@ dcmp,bench_symbols_per_cycle_loading,8
 dcmp,bench_symbols_per_cycle_loading_16_symbols,8
 dcmp,bench_tensor_gap_cycles,347
 dcmp,bench_tensor_gap_cycles_16_symbols,43
-dcmp,cell_area_um2,9099.17
+dcmp,cell_area_um2,9159.75
 dcmp,core_area_um2,35517.2
 dcmp,die_area_um2,36542.1
 dcmp,excepted_endpoints,900
 dcmp,exceptions,12
-dcmp,hold_slack_ns,0.008652
+dcmp,hold_slack_ns,0.006726
 dcmp,max_delays_ns,11.25
 dcmp,period_ns,1.25
-dcmp,power_mw,103.085
-dcmp,setup_slack_ns,0.064099
+dcmp,power_mw,103.102
+dcmp,setup_slack_ns,0.043398
 dcmp,synth_cells,48015
-dcmp,timed_endpoints,50234
-dcmp,wire_length_um,403570
+dcmp,timed_endpoints,50288
+dcmp,wire_length_um,407186
 dcmp_900,bench_cycles,12082
 dcmp_900,bench_output_bytes_per_cycle,31.767
 dcmp_900,bench_symbols_per_cycle,8
@@ -46,17 +46,17 @@ dcmp_eco,bench_symbols_per_cycle_loading,7.8355
 dcmp_eco,bench_symbols_per_cycle_loading_16_symbols,7.9805
 dcmp_eco,bench_tensor_gap_cycles,6
 dcmp_eco,bench_tensor_gap_cycles_16_symbols,6
-dcmp_eco,cell_area_um2,9101.32
+dcmp_eco,cell_area_um2,9162.67
 dcmp_eco,core_area_um2,35517.2
 dcmp_eco,die_area_um2,36542.1
-dcmp_eco,eco_cells_changed,207
+dcmp_eco,eco_cells_changed,216
 dcmp_eco,excepted_endpoints,900
 dcmp_eco,exceptions,12
-dcmp_eco,hold_slack_ns,0.008422
+dcmp_eco,hold_slack_ns,0.006853
 dcmp_eco,max_delays_ns,11.25
 dcmp_eco,period_ns,1.25
-dcmp_eco,power_mw,103.096
-dcmp_eco,setup_slack_ns,0.063208
+dcmp_eco,power_mw,103.109
+dcmp_eco,setup_slack_ns,0.047984
 dcmp_eco,synth_cells,47496
-dcmp_eco,timed_endpoints,50242
-dcmp_eco,wire_length_um,412682
+dcmp_eco,timed_endpoints,50296
+dcmp_eco,wire_length_um,411041

@@ -2222,8 +2222,9 @@ module dcmp_tb;
     if (tensor_last.size() != case_headers.size()) fail_now($sformatf("%s: %0d tensors timed", name, tensor_last.size()));
   endtask
 
+  // The metal revision's serial load sees the lane idle a cycle later than the base revision.
   function automatic int expected_gap(input int list_beats);
-    return overlapped_load() ? 6 : 16 * (1 + list_beats) + 11;
+    return overlapped_load() ? 6 : 16 * (1 + list_beats) + (MetalRevision ? 12 : 11);
   endfunction
 
   function automatic real expected_rate(input int share, input int list_beats);
