@@ -11,11 +11,11 @@ and time the block. What the block does at its ports is specified in the
 *dcmp interface specification*.
 
 Figures marked *sign-off* come from the base revision's sign-off run in
-``make signoff`` on commit b983e76, recorded in ``runs/release_1_2.rst``
-(report read from that run's ``report.json``). That run rebuilt the 800 MHz
-layouts of release 1.1 (commit a1e0bc1) byte for byte, and its figures for
-them are those of ``runs/release_1_1.rst``. Figures marked *hand-off*
+``make signoff`` on commit 0992156, recorded in ``runs/release_1_3.rst``
+(report read from that run's ``report.json``). Figures marked *hand-off*
 come from ``make handoff`` on the layouts of that run, in the same clone.
+Release 1.3 carries spare cells in the base layers, so its layouts differ
+from release 1.2's, while the pins, outline and slot are the same.
 A 900 MHz speed grade of the ECO revision fits the same slot, and its
 differences are under Speed grade.
 
@@ -61,8 +61,8 @@ one pin and drives its own tree inside the block.
 ========= ====================== ======== ================= ====================== =========
 clock     entry pin              period   latency SS/TT/FF  skew at SS             domain
 ========= ====================== ======== ================= ====================== =========
-clk       west, y = 95.57, M6    1.25 ns  261 / 189 / 150   38.8 ps                core
-apb_pclk  north, x = 28.76, M5   10 ns    84 / 61 / 48      3.2 ps (own checks)    APB slave
+clk       west, y = 95.57, M6    1.25 ns  274 / 199 / 158   30.2 ps                core
+apb_pclk  north, x = 28.76, M5   10 ns    85 / 62 / 49      3.2 ps (own checks)    APB slave
 ========= ====================== ======== ================= ====================== =========
 
 The latency is the mean arrival of the clock at the block's registers,
@@ -70,12 +70,12 @@ from the pin, in ps (*sign-off*, ``clock_arrival_*`` figures). When the
 chip balances its own registers that talk to dcmp against the block, it
 should take the register latency above, because the port budgets below
 count from that mean arrival. The registers on port paths lie within
-11.4 ps of the mean at every corner (*sign-off*, ``port_skew``), so the
+17.7 ps of the mean at every corner (*sign-off*, ``port_skew``), so the
 mean stands for all of them. The timing views carry the same tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on the clock
-pins (for ``clk`` at the slow corner, 216 to 247 ps early and 271 to
-302 ps late over the input slew range, rising, *hand-off*). The clock-pin
-slew inside the block is 26.4 ps (*sign-off*, ``clock_slew``).
+pins (for ``clk`` at the slow corner, 229 to 258 ps early and 283 to
+314 ps late over the input slew range, rising, *hand-off*). The clock-pin
+slew inside the block is 32.2 ps (*sign-off*, ``clock_slew``).
 
 In scan shift both clocks run at 100 MHz.
 
@@ -153,7 +153,7 @@ layers. The block carries no signal on M8 or M9.
 
 The static drop limit of the specification is 3% of the supply per rail
 at the typical corner (21 mV at 0.7 V), shared between the block and the
-chip grid because their drops add. The block measures 1.27% (8.9 mV) on
+chip grid because their drops add. The block measures 1.26% (8.8 mV) on
 VDD and 0.67% (4.7 mV) on VSS with every M9 strap held ideal and each SRAM
 counted at 1.8 mW (*sign-off*). We propose a split of 1.5% (10.5 mV) to
 the block and 1.5% to the chip, measured from the bumps to the block's M9
@@ -229,27 +229,32 @@ lane is idle, so a tensor's tables load after the previous tensor has left
 the lane. The ECO revision (``dcmp_eco``) lets the loader fill the idle
 half while the lane decodes, stalling the lane on each write cycle, so the
 next tensor's tables load during decode and tensors follow each other with
-a shorter gap. The ECO's patch has 75 points and 197 new cells, four of
-them flops, beside the symbol tables; the layout step added 207 cells and
+a shorter gap. The ECO's patch has 75 points and 209 new cells, four of
+them flops, beside the symbol tables; the layout step added 216 cells and
 moved none, within the limit of 400 added or moved.
 
 The figures below come from the sign-off runs of one ``make signoff``
-in a clean clone of commit b983e76, equal to those of commit a1e0bc1; both
-passed.
+in a clean clone of commit 0992156 (release 1.3, with the spare pool in
+the base layers); both passed.
 
 ==================================== ======================= ==========================
 figure                               base, sign-off          ECO, sign-off
 ==================================== ======================= ==========================
-setup slack, func, SS                +64.1 ps                +63.2 ps
-hold slack, FF                       +8.7 ps (flop)          +8.4 ps (flop)
-hold slack at SRAM pins, FF          +12.5 ps                +12.5 ps
-clock latency clk, SS                261 ps                  261 ps
-port registers from the mean         11.4 ps                 11.4 ps
-static IR drop, VDD                  1.27%                   1.27%
+setup slack, func, SS                +43.4 ps                +48.0 ps
+hold slack, FF                       +6.7 ps (flop)          +6.9 ps (flop)
+clock latency clk, SS                274 ps                  274 ps
+port registers from the mean         17.7 ps                 17.8 ps
+static IR drop, VDD                  1.26%                   1.26%
 power at TT, workload                103.1 mW                103.1 mW
-cells placed                         58,074                  58,093
+cells placed                         58,324                  58,349
+spare cells                          779 (74.1 um2)          779, from the base
 cycles between tensors, 320 symbols  347 (bench)             6 (bench, on the RTL)
 ==================================== ======================= ==========================
+
+The worst hold path on both is flop to flop, so it rests on no SRAM view.
+The clock latency rose by 13 ps from release 1.2, since the tree was built
+again over the new placement. The port budgets count from the mean
+arrival, so the chip sees the same budgets.
 
 Speed grade
 -----------
@@ -268,16 +273,16 @@ figure                                    ``dcmp_eco``            ``dcmp_900``
 ========================================= ======================= =======================
 ``clk`` period, SS                        1.25 ns                 1.111 ns
 test ports in ``func``, budget            625 ps                  555 ps
-setup slack, func, SS                     +63.2 ps                +44.7 ps
-hold slack, FF                            +8.4 ps                 +7.4 ps
-clock latency ``clk``, SS / TT / FF       261 / 189 / 150 ps      259 / 188 / 149 ps
-port registers from the mean              11.4 ps                 9.9 ps
-``clk`` to ``m_axis_tvalid``, late,       626.0 / 454.6 /         511.1 / 371.9 /
-slow / typical / fast                     357.6 ps                293.6 ps
-same, early                               413.7 / 297.0 /         418.2 / 300.9 /
-                                          229.6 ps                234.3 ps
+setup slack, func, SS                     +48.0 ps                +44.7 ps
+hold slack, FF                            +6.9 ps                 +7.4 ps
+clock latency ``clk``, SS / TT / FF       274 / 199 / 158 ps      259 / 188 / 149 ps
+port registers from the mean              17.8 ps                 9.9 ps
+``clk`` to ``m_axis_tvalid``, late,       548.6 / 399.1 /         511.1 / 371.9 /
+slow / typical / fast                     314.9 ps                293.6 ps
+same, early                               410.4 / 297.9 /         418.2 / 300.9 /
+                                          235.1 ps                234.3 ps
 power at TT, workload                     103.1 mW at 800 MHz     115.8 mW at 900 MHz
-static IR drop, VDD                       1.27% (SRAMs 1.8 mW)    1.41% (SRAMs 2.03 mW)
+static IR drop, VDD                       1.26% (SRAMs 1.8 mW)    1.41% (SRAMs 2.03 mW)
 ========================================= ======================= =======================
 
 The clock-to-output figures are the hand-off check's (``make handoff``):
@@ -287,7 +292,7 @@ its output path was built for the shorter cycle, so the chip's buffer
 network sees ``m_axis_*`` earlier after each edge. The port budgets are
 those of the 800 MHz revisions, so the neighbours' delays stay as they
 are. The power rises with the clock, and the static drop with it, from
-8.9 to 9.9 mV, which keeps within the block's proposed 1.5% share.
+8.8 to 9.9 mV, which keeps within the block's proposed 1.5% share.
 
 Base layers and the metal revision
 ----------------------------------

@@ -57,4 +57,9 @@ speed grade, sign-off            4d0564e    sign-off  44.6     0      7.4      2
 release 1.2 make signoff, base   b983e76    sign-off  64.1     0      8.7      0         0     9,099      ``release_1_2.rst``
 release 1.2 make signoff, ECO    b983e76    sign-off  63.2     0      8.4                0     9,101      ``release_1_2.rst``
 release 1.2 make signoff, 900    b983e76    sign-off  44.6     0      7.4      2         0     9,108      ``release_1_2.rst``
+spare pool, base, flow           0992156    route     21.3     0      3.3      0         0     9,301      ``spare_pool.rst``
+spare pool, ECO, flow            0992156    ECO       19.7     0      6.6                0     9,304      ``spare_pool.rst``
+release 1.3 make signoff, base   0992156    sign-off  43.4     0      6.7      0         0     9,160      ``release_1_3.rst``
+release 1.3 make signoff, ECO    0992156    sign-off  48.0     0      6.9                0     9,163      ``release_1_3.rst``
+release 1.3 make signoff, 900    0992156    sign-off  44.6     0      7.4      2         0     9,108      ``release_1_3.rst``
 ================================ ========== ========= ======== ====== ======== ========= ===== ========== ======================
