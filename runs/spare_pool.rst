@@ -31,7 +31,10 @@ sites. The APB block's share is large because the copied cones are whole:
 the read mux bit of ``read_hold[0]`` alone came with 33 cells, and the
 address check that now admits 0x034 with 18. We took the count as it
 came, and three spares of each kind for each cell gave the dense groups:
-333 cells at the APB block and 15 at each table port.
+333 cells at the APB block and 15 at each table port. ``make m1-trial``
+run again (4 threads) against the pooled ECO layout of commit 0992156 gave
+the same 127 cells at 15 points and the same table, so the pool does not
+change what the metal change needs.
 
 What the pool holds
 -------------------
