@@ -84,7 +84,8 @@ hold slack, func and shift, FF       +8.7 ps     +6.7 ps     +8.4 ps     +6.9 ps
 setup slack, shift, SS               +4.92 ns    +4.92 ns    +4.92 ns    +4.92 ns
 into the pointer registers, lanes    126.1,      142.9,      126.7,      143.3,
 0 to 3 (ps)                          157.3,      140.0,      154.5,      141.5,
-                                     87.5, 114.8 137.8, 119.5 86.4, 115.4 60.9, 118.0
+                                     87.5,       137.8,      86.4,       60.9,
+                                     114.8       119.5       115.4       118.0
 SRAM-launched / into the SRAMs (ps)  +156.7 /    +140.9 /    +156.0 /    +141.1 /
                                      +89.5       +57.5       +90.0       +56.6
 expander close decision              +64.1 ps    +109.6 ps   +63.2 ps    +109.5 ps
