@@ -163,7 +163,10 @@ CI
 ``.ci/run`` with an empty HOME in a clean clone of commit 0992156, beside
 the release run's layout stages, gave 14 passed and 0 failed in 1,301 s
 (21.7 minutes). The two new steps run the metal revision's bench and
-sign-off's early checks on its synthesized netlist.
+sign-off's early checks on its synthesized netlist. A second run in a
+clean clone of commit e036bde, whose changes after 0992156 are records and
+own-check scripts, beside the ECO revision's release run, gave 14 passed
+and 0 failed in 1,258 s (21.0 minutes).
 
 What is open
 ------------
