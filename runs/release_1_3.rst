@@ -166,7 +166,11 @@ the release run's layout stages, gave 14 passed and 0 failed in 1,301 s
 sign-off's early checks on its synthesized netlist. A second run in a
 clean clone of commit e036bde, whose changes after 0992156 are records and
 own-check scripts, beside the ECO revision's release run, gave 14 passed
-and 0 failed in 1,258 s (21.0 minutes).
+and 0 failed in 1,258 s (21.0 minutes). A third, in a clean clone of
+commit 2419f89 (records only after e036bde) on an otherwise idle machine,
+gave 14 passed and 0 failed in 1,197 s (20.0 minutes), against 15.7
+minutes for release 1.2's twelve steps. The metal revision's two steps and
+the longer bench (the new mutant and metal tests) make the difference.
 
 What is open
 ------------
