@@ -61,11 +61,111 @@ $(M1_TRIAL)/1_synth.v: $(M1_BUILD)/synth.key flow/pool_demand.py flow/settings.m
 	SYNTH_EXTRA_DONT_USE="$$($(PYTHON) flow/pool_demand.py --dont-use $(SYNTH_LIBERTY) --kinds "$(SPARE_KINDS)")" \
 	  $(call synth_command,$(M1_TRIAL)) > $(M1_TRIAL)/1_synth.log 2>&1 || { tail -20 $(M1_TRIAL)/1_synth.log; exit 1; }
 
-m1-trial: $(M1_TRIAL)/1_synth.v $(ECO_BUILD)/1_synth.v
-	test -f $(TRIAL_LAYOUT) || { echo "missing file $(TRIAL_LAYOUT)"; exit 1; }
+$(M1_TRIAL)/patch.txt: $(M1_TRIAL)/1_synth.v $(ECO_BUILD)/1_synth.v $(TRIAL_LAYOUT) flow/eco_patch.py flow/eco_netlist.py flow/eco_sat.py
+	$(PYTHON) -c 'import pycosat' 2> /dev/null || $(PYTHON) -m pip install -q -r requirements.txt
 	PYTHONHASHSEED=$(ECO_HASH_SEED) $(PYTHON) flow/eco_patch.py --base-synth $(ECO_BUILD)/1_synth.v --new-synth $(M1_TRIAL)/1_synth.v \
 	  --layout $(TRIAL_LAYOUT) --top $(TOP) --liberty $(SYNTH_LIBERTY) $(MACRO_LIBERTY) \
 	  --width $(ECO_VECTORS) --search-seconds $(ECO_SEARCH_SECONDS) --jobs $(THREADS) --exact-rounds $(ECO_EXACT_ROUNDS) \
-	  --patch $(M1_TRIAL)/patch.txt --report $(M1_TRIAL)/cones.txt --netlist $(M1_TRIAL)/patched.v > $(M1_TRIAL)/patch.log 2>&1 \
+	  --patch $@.part --report $(M1_TRIAL)/cones.txt --netlist $(M1_TRIAL)/patched.v > $(M1_TRIAL)/patch.log 2>&1 \
 	  || { grep -v '^point' $(M1_TRIAL)/patch.log | tail -20; exit 1; }
+	mv $@.part $@
+
+m1-trial: $(M1_TRIAL)/patch.txt
 	$(PYTHON) flow/pool_demand.py $(M1_TRIAL)/patch.txt $(M1_TRIAL)/cones.txt | tee $(M1_TRIAL)/demand.txt
+
+# ---------------------------------------------------------------------------
+# Metal stage on the ECO revision's final layout of release 1.3. The trial's patch, in the pool's
+# kinds, is mapped onto the spares (flow/spare_map.py) and applied to the database; the changed nets
+# are routed in a scratch session with every other net held, and their wiring is spliced into the
+# patched DEF. The start must equal the release's recorded checksums.
+
+METAL_RELEASE_CHECKSUMS ?= runs/release_1_3_checksums.txt
+export METAL_START ?= $(ECO_BUILD)/6_final
+export SPARE_PREFIX ?= spare_
+export METAL_ROUTE_CALLS ?= 4
+
+# Spares that the patch must not use. The B1 and B2 pins of spare_apb_g0_ao22_1 lie between held
+# M2 wires (clknet_leaf_110_clk above, net2895 below) with room for one way in, and two changed nets
+# on them left three end-of-line violations after four router calls (runs/metal_revision.rst).
+METAL_AVOID_SPARES ?= spare_apb_g0_ao22_1
+metal_settings = $(final_settings) TAP_CELL=$(TAP_CELL) METAL_PATCH_FILE=$(M1_BUILD)/metal_patch.txt METAL_ROUTE_CALLS=$(METAL_ROUTE_CALLS)
+
+.PHONY: m1 m1-gds m1-start
+
+$(M1_BUILD)/start_check.txt: $(METAL_START).def $(METAL_START).v $(METAL_START).gds $(METAL_RELEASE_CHECKSUMS)
+	mkdir -p $(M1_BUILD)
+	$(PYTHON) scripts/same_build.py --build $(ECO_BUILD) --checksums $(METAL_RELEASE_CHECKSUMS) > $@.part \
+	  || { cat $@.part; exit 1; }
+	mv $@.part $@
+	tail -1 $@
+
+m1-start: $(M1_BUILD)/start_check.txt
+
+$(M1_BUILD)/metal_patch.key: FORCE
+	@mkdir -p $(M1_BUILD)
+	@$(PYTHON) flow/stamp.py $@ $(METAL_START).odb -- $(metal_settings) "METAL_AVOID_SPARES=$(METAL_AVOID_SPARES)" "SPARE_PREFIX=$(SPARE_PREFIX)"
+
+$(M1_BUILD)/metal_patch.txt: $(M1_TRIAL)/patch.txt $(M1_BUILD)/start_check.txt $(M1_BUILD)/metal_patch.key flow/spare_map.py
+	$(PYTHON) flow/spare_map.py $(M1_TRIAL)/patch.txt $(METAL_START).def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --spares $(SPARE_PREFIX) --avoid "$(METAL_AVOID_SPARES)" --output $@ --report $(M1_BUILD)/metal_map.txt
+
+$(M1_BUILD)/metal_patched.def: $(M1_BUILD)/metal_patch.txt flow/metal_patch.tcl
+	BUILD=$(M1_BUILD) $(metal_settings) $(call layout_command,flow/metal_patch.tcl,$(M1_BUILD)/metal_patch.log) > /dev/null 2>&1 \
+	  || { tail -30 $(M1_BUILD)/metal_patch.log; exit 1; }
+	tail -1 $(M1_BUILD)/metal_patch.log
+
+$(M1_BUILD)/metal_routed.def: $(M1_BUILD)/metal_patched.def flow/metal_route.tcl
+	BUILD=$(M1_BUILD) $(metal_settings) $(call layout_command,flow/metal_route.tcl,$(M1_BUILD)/metal_route.log) > /dev/null 2>&1 \
+	  || { tail -30 $(M1_BUILD)/metal_route.log; exit 1; }
+	grep -E '^held:|^route call' $(M1_BUILD)/metal_route.log
+
+# The hand-off reads this key for the constraints that the level was timed with.
+$(M1_BUILD)/final.key: FORCE
+	@mkdir -p $(M1_BUILD)
+	@$(PYTHON) flow/stamp.py $@ $(SDC_FILES) flow/backend.tcl flow/macro_derate.tcl flow/metal_final.tcl -- $(metal_settings)
+
+$(M1_BUILD)/6_final.def: $(M1_BUILD)/metal_routed.def $(M1_BUILD)/final.key flow/def_splice.py
+	$(PYTHON) flow/def_splice.py $(M1_BUILD)/metal_patched.def $< $(M1_BUILD)/metal_changed.txt $@
+	cp $(ECO_BUILD)/scan_chains.txt $(M1_BUILD)/scan_chains.txt
+	BUILD=$(M1_BUILD) $(metal_settings) $(call layout_command,flow/metal_final.tcl,$(M1_BUILD)/6_final.log) > /dev/null 2>&1 \
+	  || { rm -f $@; tail -30 $(M1_BUILD)/6_final.log; exit 1; }
+	cat $(M1_BUILD)/6_final_summary.txt
+
+m1: $(M1_BUILD)/6_final.def
+
+$(M1_BUILD)/6_final.gds: $(M1_BUILD)/6_final.def flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd in_def=$< -rd out_gds=$@ -rd tech=$(KLAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(GDS_CELLS)" \
+	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" > $(M1_BUILD)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(M1_BUILD)/6_final_gds.log; exit 1; }
+	tail -3 $(M1_BUILD)/6_final_gds.log
+
+m1-gds: $(M1_BUILD)/6_final.gds
+
+# ---------------------------------------------------------------------------
+# Equivalence of the metal revision's final netlist with its synthesized RTL, as the ECO's is run
+
+.PHONY: equiv-m1 equiv-m1-bad
+
+equiv-m1: $(M1_BUILD)/6_final.def
+	$(MAKE) --no-print-directory equiv EQUIV_DIR=build/equiv_m1 EQUIV_NETLIST=$(M1_BUILD)/6_final.v \
+	  DESIGN_JSON=$(M1_DESIGN_JSON) SYNTH_HINTS_DIR=$(M1_BUILD)/synth_hints
+
+equiv-m1-bad: $(M1_BUILD)/6_final.def
+	$(MAKE) --no-print-directory equiv-bad EQUIV_DIR=build/equiv_m1 EQUIV_NETLIST=$(M1_BUILD)/6_final.v \
+	  DESIGN_JSON=$(M1_DESIGN_JSON) SYNTH_HINTS_DIR=$(M1_BUILD)/synth_hints
+
+# ---------------------------------------------------------------------------
+# The project's own checks on the metal revision, with its wiring held to the start
+
+M1_CHECKS ?= build/checks_m1
+m1_check_args = CHECK_BUILD=$(M1_BUILD) CHECKS=$(M1_CHECKS) DESIGN_JSON=$(M1_DESIGN_JSON) CHECK_STAGE=final \
+  CHECK_POOL=0 CHECK_HELD=1 HELD_START=$(METAL_START).def HELD_CHANGED=$(M1_BUILD)/metal_changed.txt
+
+.PHONY: m1-checks m1-checks-bad
+
+m1-checks:
+	$(MAKE) --no-print-directory -k checks $(m1_check_args)
+
+m1-checks-bad:
+	$(MAKE) --no-print-directory -k checks-bad $(m1_check_args)
