@@ -63,11 +63,16 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "$(3): the check passe
   check-utilization check-utilization-bad check-slvt_share check-slvt_share-bad check-clock_tree check-clock_tree-bad \
   check-same_slot check-same_slot-bad
 
+# The pool is checked on the base layers. The metal revision has used some of it, and is held to
+# its start wiring instead (CHECK_HELD).
+CHECK_POOL ?= $(SPARE_POOL)
+CHECK_HELD ?= 0
+
 checks: check-scan_shift check-xprop_reset check-utilization check-slvt_share check-clock_tree \
-  $(if $(filter 1,$(SPARE_POOL)),check-spare_pool)
+  $(if $(filter 1,$(CHECK_POOL)),check-spare_pool) $(if $(filter 1,$(CHECK_HELD)),check-held_wiring)
 
 checks-bad: check-scan_shift-bad check-xprop_reset-bad check-utilization-bad check-slvt_share-bad check-clock_tree-bad \
-  $(if $(filter 1,$(SPARE_POOL)),check-spare_pool-bad)
+  $(if $(filter 1,$(CHECK_POOL)),check-spare_pool-bad) $(if $(filter 1,$(CHECK_HELD)),check-held_wiring-bad)
 
 # ---------------------------------------------------------------------------
 # Placed netlist, written from the placed DEF with every cell in it

@@ -5,6 +5,8 @@ design = "design_m1.json"
 
 [files]
 synth = "build/dcmp_m1/1_synth.v"
+def = "build/dcmp_m1/6_final.def"
+gds = "build/dcmp_m1/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -70,4 +72,13 @@ reason = "held words of the four-phase handshake, taken only under the synchroni
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "word addresses; transfers are taken on psel, so penable is redundant for this slave"
+
+# The metal stage starts from the ECO revision's final layout of release 1.3, whose rebuild is
+# checked against the release's checksums first. Cells, places, fill, the clock tree, pins and
+# outline stay as they were, and so does the supply wiring on M8 and M9.
+[frozen]
+start = "build/dcmp_eco/6_final.def"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M8", "M9"]
+reason = "a metal-only revision on released base layers"
 
