@@ -249,34 +249,42 @@ speed-%: FORCE
 
 # ---------------------------------------------------------------------------
 # Sign-off: every level from its sources to GDS (the base, the ECO on the base's routed
-# database, and the speed grade through its own flow), the sign-off command on each, the team's
-# equivalence proof of the ECO netlist, and the project's own checks on each. The three sign-off
-# runs go side by side on a third of the cores each (a run peaked at 10 GB). Every run and check
-# goes ahead even when another fails, so that every miss is known, and the target fails if any
-# does. SIGNOFF_FLAGS=--record writes the figures of every run into runs/signoff.csv.
+# database, the speed grade through its own flow, and the metal revision on the ECO's final
+# layout), the sign-off command on each, the team's equivalence proofs of the ECO and metal
+# netlists, and the project's own checks on each. Three sign-off runs go side by side on a third
+# of the cores each (a run peaked at 10 GB), and the metal revision's starts when the first of them
+# ends. Every run and check goes ahead even when another fails, so that every miss is known, and
+# the target fails if any does. SIGNOFF_FLAGS=--record writes the figures of every run into
+# runs/signoff.csv.
 
 .PHONY: signoff
 
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 5
 ECO_CHECKS ?= build/checks_eco
+signoff_run = signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1; \
+  echo $$? > build/signoff/$(2).rc
 
-signoff: gds eco-gds speed-gds
-	@status=0; mkdir -p build/signoff; \
+signoff: gds eco-gds speed-gds m1-gds
+	@status=0; mkdir -p build/signoff; rm -f build/signoff/*.rc; \
 	$(PYTHON) flow/frozen_except.py $(ECO_BUILD)/eco_joins.txt $(ECO_SIGNOFF_CONFIG) --check || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dcmp \
-	  > build/signoff/dcmp.log 2>&1 & base=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dcmp_eco \
-	  > build/signoff/dcmp_eco.log 2>&1 & eco=$$!; \
-	signoff run signoff/$(SPEED_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(SPEED_LEVEL) \
-	  > build/signoff/$(SPEED_LEVEL).log 2>&1 & speed=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; wait $$speed || status=1; \
-	tail -n 2 build/signoff/dcmp.log build/signoff/dcmp_eco.log build/signoff/$(SPEED_LEVEL).log; \
+	( $(call signoff_run,$(SIGNOFF_CONFIG),dcmp) ) & \
+	( $(call signoff_run,$(ECO_SIGNOFF_CONFIG),dcmp_eco) ) & \
+	( $(call signoff_run,signoff/$(SPEED_LEVEL).toml,$(SPEED_LEVEL)) ) & \
+	wait -n; \
+	( $(call signoff_run,$(M1_SIGNOFF_CONFIG),dcmp_m1) ) & \
+	wait; \
+	for level in dcmp dcmp_eco $(SPEED_LEVEL) dcmp_m1; do \
+	  tail -n 2 build/signoff/$$level.log; \
+	  test "$$(cat build/signoff/$$level.rc 2> /dev/null)" = 0 || { echo "FAIL sign-off run of $$level"; status=1; }; \
+	done; \
 	$(MAKE) --no-print-directory equiv-eco EQUIV_THREADS=4 || status=1; \
+	$(MAKE) --no-print-directory equiv-m1 EQUIV_THREADS=4 || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_BUILD=$(ECO_BUILD) CHECKS=$(ECO_CHECKS) DESIGN_JSON=$(ECO_DESIGN_JSON) \
 	  CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory -k checks check-same_slot LEVEL=$(SPEED_LEVEL) CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory m1-checks || status=1; \
 	exit $$status
 
 clean:
