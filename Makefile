@@ -265,7 +265,7 @@ ECO_CHECKS ?= build/checks_eco
 signoff_run = signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1; \
   echo $$? > build/signoff/$(2).rc
 
-signoff: gds eco-gds speed-gds m1-gds
+signoff: gds eco-gds speed-gds m1-synth m1-gds
 	@status=0; mkdir -p build/signoff; rm -f build/signoff/*.rc; \
 	$(PYTHON) flow/frozen_except.py $(ECO_BUILD)/eco_joins.txt $(ECO_SIGNOFF_CONFIG) --check || status=1; \
 	( $(call signoff_run,$(SIGNOFF_CONFIG),dcmp) ) & \
