@@ -12,6 +12,12 @@ EQUIV_SCAN_OUTPUTS ?= scan_out
 EQUIV_PHYSICAL_CELLS ?= TAPCELL* FILLER* DECAP*
 EQUIV_GOLDEN_X ?= free
 EQUIV_BUDGET_S ?= 1200
+
+# A file of instances that the copy of the netlist takes the RTL's names for, one "OLD NEW" a
+# line. eqcheck starts from registers of like names: the metal revision's CONTROL flop, a spare
+# named as such, left it without an answer after 1,063 s, and with the RTL's name it proved the
+# netlist in 37 s.
+EQUIV_RENAME_FILE ?=
 EQUIV_LIBERTY ?= $(SYNTH_LIBERTY) $(MACRO_LIBERTY)
 SYNTH_HINTS_DIR ?= $(BUILD)/synth_hints
 
@@ -72,17 +78,31 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 if {!$$removed} { puts "FAIL: no scan outputs {$(EQUIV_SCAN_OUTPUTS)} in $(EQUIV_NETLIST)"; exit 1 }
 puts "removed $$removed scan output bits"
+set renames {}
+if {$$::env(EQUIV_RENAME_FILE) ne ""} {
+  set file [open $$::env(EQUIV_RENAME_FILE) r]
+  set renames [split [string trim [read $$file]] \n]
+  close $$file
+}
+foreach line $$renames {
+  lassign [split $$line " "] old new
+  set inst [[ord::get_db_block] findInst $$old]
+  if {$$inst eq "NULL"} { puts "FAIL: no instance $$old to rename"; exit 1 }
+  $$inst rename $$new
+  puts "renamed $$old to $$new"
+}
 write_verilog $(EQUIV_DIR)/in/net.v
 endef
 export scan_outputs_script
 
 $(EQUIV_DIR)/net.key: FORCE $(EQUIV_NETLIST)
-	@$(PYTHON) flow/stamp.py $@ $(EQUIV_NETLIST) tools/equiv.mk -- "EQUIV_SCAN_OUTPUTS=$(EQUIV_SCAN_OUTPUTS)"
+	@$(PYTHON) flow/stamp.py $@ $(EQUIV_NETLIST) tools/equiv.mk $(EQUIV_RENAME_FILE) \
+	  -- "EQUIV_SCAN_OUTPUTS=$(EQUIV_SCAN_OUTPUTS)"
 
 $(EQUIV_DIR)/in/net.v: $(EQUIV_DIR)/net.key
 	@mkdir -p $(@D)
 	printf '%s\n' "$$scan_outputs_script" > $(EQUIV_DIR)/scan_outputs.tcl
-	$(call layout_command,$(EQUIV_DIR)/scan_outputs.tcl,$(EQUIV_DIR)/scan_outputs.log) > /dev/null 2>&1 \
+	EQUIV_RENAME_FILE=$(EQUIV_RENAME_FILE) $(call layout_command,$(EQUIV_DIR)/scan_outputs.tcl,$(EQUIV_DIR)/scan_outputs.log) > /dev/null 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/scan_outputs.log; exit 1; }
 	test -s $@
 
