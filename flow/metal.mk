@@ -88,6 +88,12 @@ export METAL_ROUTE_CALLS ?= 4
 # M2 wires (clknet_leaf_110_clk above, net2895 below) with room for one way in, and two changed nets
 # on them left three end-of-line violations after four router calls (runs/metal_revision.rst).
 METAL_AVOID_SPARES ?= spare_apb_g0_ao22_1
+
+# Wire in um that a patch cell drives at most; longer nets get spare buffers. The CONTROL net,
+# about 250 um from one INVx1 to four table ports and the read mux, reached a slew of 0.56 ns
+# at SS against the limit of 0.32 (runs/metal_revision.rst).
+METAL_BUFFER_SPAN ?= 60
+METAL_BUFFER ?= BUFx2_ASAP7_75t_$(SPARE_VT)
 metal_settings = $(final_settings) TAP_CELL=$(TAP_CELL) METAL_PATCH_FILE=$(M1_BUILD)/metal_patch.txt METAL_ROUTE_CALLS=$(METAL_ROUTE_CALLS)
 
 .PHONY: m1 m1-gds m1-start
@@ -103,11 +109,13 @@ m1-start: $(M1_BUILD)/start_check.txt
 
 $(M1_BUILD)/metal_patch.key: FORCE
 	@mkdir -p $(M1_BUILD)
-	@$(PYTHON) flow/stamp.py $@ $(METAL_START).odb -- $(metal_settings) "METAL_AVOID_SPARES=$(METAL_AVOID_SPARES)" "SPARE_PREFIX=$(SPARE_PREFIX)"
+	@$(PYTHON) flow/stamp.py $@ $(METAL_START).odb -- $(metal_settings) "METAL_AVOID_SPARES=$(METAL_AVOID_SPARES)" "SPARE_PREFIX=$(SPARE_PREFIX)" \
+	  "METAL_BUFFER_SPAN=$(METAL_BUFFER_SPAN)" "METAL_BUFFER=$(METAL_BUFFER)"
 
 $(M1_BUILD)/metal_patch.txt: $(M1_TRIAL)/patch.txt $(M1_BUILD)/start_check.txt $(M1_BUILD)/metal_patch.key flow/spare_map.py
 	$(PYTHON) flow/spare_map.py $(M1_TRIAL)/patch.txt $(METAL_START).def --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	  --spares $(SPARE_PREFIX) --avoid "$(METAL_AVOID_SPARES)" --output $@ --report $(M1_BUILD)/metal_map.txt
+	  --spares $(SPARE_PREFIX) --avoid "$(METAL_AVOID_SPARES)" \
+	  --buffer $(METAL_BUFFER) --buffer-span $(METAL_BUFFER_SPAN) --output $@ --report $(M1_BUILD)/metal_map.txt
 
 $(M1_BUILD)/metal_patched.def: $(M1_BUILD)/metal_patch.txt flow/metal_patch.tcl
 	BUILD=$(M1_BUILD) $(metal_settings) $(call layout_command,flow/metal_patch.tcl,$(M1_BUILD)/metal_patch.log) > /dev/null 2>&1 \
@@ -127,6 +135,7 @@ $(M1_BUILD)/final.key: FORCE
 $(M1_BUILD)/6_final.def: $(M1_BUILD)/metal_routed.def $(M1_BUILD)/final.key flow/def_splice.py
 	$(PYTHON) flow/def_splice.py $(M1_BUILD)/metal_patched.def $< $(M1_BUILD)/metal_changed.txt $@
 	cp $(ECO_BUILD)/scan_chains.txt $(M1_BUILD)/scan_chains.txt
+	awk '$$2 ~ /^SDFH/ {print $$1, $$3}' $(M1_BUILD)/metal_spares.txt > $(M1_BUILD)/register_names.txt
 	BUILD=$(M1_BUILD) $(metal_settings) $(call layout_command,flow/metal_final.tcl,$(M1_BUILD)/6_final.log) > /dev/null 2>&1 \
 	  || { rm -f $@; tail -30 $(M1_BUILD)/6_final.log; exit 1; }
 	cat $(M1_BUILD)/6_final_summary.txt
@@ -143,17 +152,18 @@ $(M1_BUILD)/6_final.gds: $(M1_BUILD)/6_final.def flow/gds_merge.py
 m1-gds: $(M1_BUILD)/6_final.gds
 
 # ---------------------------------------------------------------------------
-# Equivalence of the metal revision's final netlist with its synthesized RTL, as the ECO's is run
+# Equivalence of the metal revision's final netlist with its synthesized RTL, as the ECO's is run.
+# The proof's copy of the netlist gives each spare flop that the patch used its register's name.
 
 .PHONY: equiv-m1 equiv-m1-bad
 
 equiv-m1: $(M1_BUILD)/6_final.def
 	$(MAKE) --no-print-directory equiv EQUIV_DIR=build/equiv_m1 EQUIV_NETLIST=$(M1_BUILD)/6_final.v \
-	  DESIGN_JSON=$(M1_DESIGN_JSON) SYNTH_HINTS_DIR=$(M1_BUILD)/synth_hints
+	  DESIGN_JSON=$(M1_DESIGN_JSON) SYNTH_HINTS_DIR=$(M1_BUILD)/synth_hints EQUIV_RENAME_FILE=$(M1_BUILD)/register_names.txt
 
 equiv-m1-bad: $(M1_BUILD)/6_final.def
 	$(MAKE) --no-print-directory equiv-bad EQUIV_DIR=build/equiv_m1 EQUIV_NETLIST=$(M1_BUILD)/6_final.v \
-	  DESIGN_JSON=$(M1_DESIGN_JSON) SYNTH_HINTS_DIR=$(M1_BUILD)/synth_hints
+	  DESIGN_JSON=$(M1_DESIGN_JSON) SYNTH_HINTS_DIR=$(M1_BUILD)/synth_hints EQUIV_RENAME_FILE=$(M1_BUILD)/register_names.txt
 
 # ---------------------------------------------------------------------------
 # The project's own checks on the metal revision, with its wiring held to the start
@@ -169,3 +179,11 @@ m1-checks:
 
 m1-checks-bad:
 	$(MAKE) --no-print-directory -k checks-bad $(m1_check_args)
+
+# ---------------------------------------------------------------------------
+# Sign-off's path groups of the metal revision, with the CONTROL flop's own, beside no flow stage
+
+.PHONY: m1-path-groups
+m1-path-groups:
+	$(MAKE) --no-print-directory path-groups-signoff SIGNOFF_OUT=build/signoff/dcmp_m1 GROUP_OUT=$(M1_BUILD) GROUP_STAGES= \
+	  GROUP_CONTROL=$$(awk '$$2 ~ /^SDFH/ {print $$1}' $(M1_BUILD)/metal_spares.txt)

@@ -108,6 +108,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files, for cell sizes")
     parser.add_argument("--spares", default="spare_", help="name prefix of the spare cells")
     parser.add_argument("--avoid", default="", help="spares that the router could not reach, left unused")
+    parser.add_argument("--buffer", default="BUFx2_ASAP7_75t_R", help="the pool's buffer")
+    parser.add_argument("--buffer-span", type=float, default=60.0, help="wire in um that a patch cell drives at most")
     parser.add_argument("--output", required=True, help="metal patch to write")
     parser.add_argument("--report", required=True, help="spares used by kind and each cell's place")
     args = parser.parse_args()
@@ -135,6 +137,23 @@ def main():
             sys.exit(f"connect on {name}, which the patch does not create")
         pins[name][pin] = net
     new_nets = {words[0] for words in patch["net"]}
+
+    # Each input port drives only its own buffer, so the patch reads the buffer's output instead.
+    pin_net = {member: net for net, members in def_nets.items() for member in members}
+    port_buffered = {}
+    for net, members in def_nets.items():
+        loads = [(instance, pin) for instance, pin in members if instance != "PIN"]
+        if len(loads) == len(members) or len(loads) != 1:
+            continue
+        instance = loads[0][0]
+        if re.match(r"(BUF|HB)", components.get(instance, ("",))[0]) and (instance, "Y") in pin_net:
+            port_buffered[net] = pin_net[(instance, "Y")]
+    moved_from_ports = 0
+    for name in pins:
+        for pin, net in pins[name].items():
+            if net in port_buffered:
+                pins[name][pin] = port_buffered[net]
+                moved_from_ports += 1
 
     # Spares by master, with their own output nets (a spare flop's QN carries its scan chain on)
     spares = collections.defaultdict(list)
@@ -261,6 +280,106 @@ def main():
         if not gained:
             break
 
+    # Long nets that patch cells drive get spare buffers, so that no cell of the smallest drive
+    # drives more than about --buffer-span um of wire. Loads are joined in a minimum spanning
+    # tree from the driver; where a subtree's wire passes the span, a spare buffer near its root
+    # drives it, and long edges get further buffers along them.
+    rewires = [list(words) for words in patch["rewire"]]
+    buffer_master = args.buffer
+    free_buffers = [spare for spare in spares[buffer_master] if spare not in used]
+    buffered = []
+
+    def take_buffer(point):
+        if not free_buffers:
+            sys.exit(f"no free spare {buffer_master} left to buffer a long net")
+        spare = min(free_buffers, key=lambda name: distance(spare_place[name], point))
+        free_buffers.remove(spare)
+        name = f"metal_buffer_{len(buffered)}"
+        net = f"metal_buffered_{len(buffered)}"
+        buffered.append(name)
+        masters[name] = buffer_master
+        assigned[name] = spare
+        used.add(spare)
+        new_nets.add(net)
+        pins[name]["Y"] = net
+        return name, net
+
+    def move_loads(items, net):
+        for kind, owner, pin in items:
+            if kind == "cell":
+                pins[owner][pin] = net
+            else:
+                owner[3] = net
+
+    def step_towards(start, end, length):
+        dx, dy = end[0] - start[0], end[1] - start[1]
+        run = min(length, abs(dx))
+        x = start[0] + (run if dx >= 0 else -run)
+        rest = length - run
+        y = start[1] + (min(rest, abs(dy)) if dy >= 0 else -min(rest, abs(dy)))
+        return (x, y)
+
+    span = args.buffer_span
+    for name in list(masters):
+        net = pins[name].get("Y")
+        if not net or masters[name] == buffer_master and name in buffered:
+            continue
+        points = [spare_place[assigned[name]]]
+        loads = [None]
+        for other in masters:
+            for pin, value in pins[other].items():
+                if value == net and pin != "Y" and other != name:
+                    points.append(spare_place[assigned[other]])
+                    loads.append(("cell", other, pin))
+        for words in rewires:
+            if words[3] == net:
+                points.append(components[words[0]][1:])
+                loads.append(("rewire", words, words[1]))
+        if len(points) < 2:
+            continue
+
+        # Minimum spanning tree from the driver
+        parent = {0: None}
+        best = {index: (distance(points[0], points[index]), 0) for index in range(1, len(points))}
+        while best:
+            index = min(best, key=lambda key: best[key][0])
+            parent[index] = best.pop(index)[1]
+            for other in best:
+                if distance(points[index], points[other]) < best[other][0]:
+                    best[other] = (distance(points[index], points[other]), index)
+        children = collections.defaultdict(list)
+        for index, up in parent.items():
+            if up is not None:
+                children[up].append(index)
+
+        def visit(node):
+            parts = []
+            for child in children[node]:
+                length, items = visit(child)
+                parts.append([length + distance(points[node], points[child]), items, points[child]])
+            while sum(part[0] for part in parts) > span:
+                part = max(parts, key=lambda item: item[0])
+                if len(part[1]) == 1 and part[1][0][1] in buffered and distance(points[node], part[2]) <= span:
+                    break
+                buffer, buffer_net = take_buffer(part[2])
+                move_loads(part[1], buffer_net)
+                where = spare_place[assigned[buffer]]
+                items = [("cell", buffer, "A")]
+                while distance(points[node], where) > span:
+                    repeater, repeater_net = take_buffer(step_towards(where, points[node], span))
+                    move_loads(items, repeater_net)
+                    where = spare_place[assigned[repeater]]
+                    items = [("cell", repeater, "A")]
+                part[:] = [distance(points[node], where), items, where]
+            own = [loads[node]] if loads[node] else []
+            return sum(part[0] for part in parts), own + [item for part in parts for item in part[1]]
+
+        before = len(buffered)
+        length, items = visit(0)
+        move_loads(items, net)
+        if len(buffered) > before:
+            print(f"net {net}: {len(buffered) - before} spare buffers, {len(points) - 1} loads")
+
     # A flop's QN net is the spare flop's own, which carries the scan chain on.
     # New nets take the stage's own prefix, apart from the first ECO's nets.
     rename = {net: re.sub(r"^eco_", "metal_", net) for net in new_nets}
@@ -280,7 +399,7 @@ def main():
         for name in masters:
             for pin, net in sorted(pins[name].items()):
                 out.write(f"connect {assigned[name]} {pin} {rename.get(net, net)}\n")
-        for instance, pin, old, new in patch["rewire"]:
+        for instance, pin, old, new in rewires:
             out.write(f"rewire {instance} {pin} {rename.get(old, old)} {rename.get(new, new)}\n")
 
     with open(args.report, "w") as out:
@@ -292,9 +411,14 @@ def main():
         total = sum(net_length(net) for net in net_cells)
         out.write(f"half-perimeter of the patch's nets: {total:.1f} um\n")
         out.write(f"cells left in place unloaded (the patch's removals): {len(patch['remove'])}\n")
+        out.write(f"spare buffers on long nets: {len(buffered)}\n")
+        out.write(f"inputs moved from a port to its buffer's output: {moved_from_ports}\n")
         out.write("cell spare distance_um_from_mean_place\n")
         for name in masters:
-            out.write(f"{name} {assigned[name]} {distance(place[name], spare_place[assigned[name]]):.1f}\n")
+            if name in place:
+                out.write(f"{name} {assigned[name]} {distance(place[name], spare_place[assigned[name]]):.1f}\n")
+            else:
+                out.write(f"{name} {assigned[name]} buffer\n")
     print(open(args.report).read().split("cell spare")[0], end="")
 
 
