@@ -546,3 +546,34 @@ new wiring is spliced into the patched DEF. The router otherwise moves
 neighbouring wires and clock trunks whatever their wire type, and with no
 new cell allowed, a hold miss could be mended only by a spare buffer or a
 detour.
+
+The stage runs in four steps (``make m1``, ``flow/metal.mk``):
+
+#. The start check compares the ECO revision's final DEF, netlist and GDS
+   with the release record's checksums, and stops the stage on any
+   difference.
+#. The trial's patch, in the pool's kinds, is mapped onto the spares
+   (``flow/spare_map.py``). Each cell first gets the mean place of the pins
+   that it connects, then the nearest free spare of its master, and swaps
+   and moves between spares of one master shorten the nets. A patch input
+   that would read an input port reads the port's buffer instead, so that
+   every port still drives one buffer. A net that a patch cell drives over
+   more than 60 um of wire gets spare buffers (BUFx2) along a spanning tree
+   of its loads. Cells that the patch removes stay in place with their
+   wiring, unloaded.
+#. The patch session reads the ECO's final database, lifts dont_touch on
+   each spare used and on its tie net, takes the spare's inputs off the
+   tie net, connects it, and removes the wire of every changed net. It
+   fails if a cell was added, moved or resized.
+#. The route session reads that DEF, turns every other net into special
+   wiring (clock nets first, each wire shape an unchanged special box),
+   routes the changed nets on M2 to M7, and writes its DEF. The changed
+   nets' entries are copied from it into the patched DEF
+   (``flow/def_splice.py``), and the last session reads the result, puts
+   dont_touch back on the unused spares, and writes the final database,
+   netlist, parasitics and timing.
+
+``scripts/held_wiring.py`` then holds every net outside the change list to
+its start wiring, segment for segment, and sign-off's frozen check holds
+the cells, their places, the fill, the clock tree, pins, outline and the
+M8 and M9 supply wiring to the start DEF.
