@@ -18,9 +18,13 @@ SIGNOFF_OUT ?= build/signoff/$(notdir $(BUILD))
 GROUP_STAGES ?= 3_place 5_route 6_final
 GROUP_FLOW ?= $(foreach stage,$(GROUP_STAGES),$(stage)=$(GROUP_OUT)/$(stage)_path_groups.tsv)
 
+# The metal revision's CONTROL flop, which adds its groups to sign-off's table (make m1-path-groups)
+GROUP_CONTROL ?=
+
 path-groups-signoff:
 	mkdir -p $(GROUP_OUT)
-	$(PYTHON) flow/path_groups.py signoff --signoff $(SIGNOFF_OUT) --out $(GROUP_OUT)/signoff_path_groups.tsv
+	$(PYTHON) flow/path_groups.py signoff --signoff $(SIGNOFF_OUT) --out $(GROUP_OUT)/signoff_path_groups.tsv \
+	  $(if $(GROUP_CONTROL),--control $(GROUP_CONTROL))
 	status=0; $(PYTHON) flow/path_groups.py table --level $(notdir $(SIGNOFF_OUT)) $(addprefix --flow ,$(GROUP_FLOW)) \
 	  --signoff $(GROUP_OUT)/signoff_path_groups.tsv --out $(GROUP_OUT)/path_groups.rst || status=1; \
 	test ! -f $(GROUP_OUT)/path_groups.rst || cat $(GROUP_OUT)/path_groups.rst; exit $$status

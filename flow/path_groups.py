@@ -180,7 +180,7 @@ class Netlist:
 
 
 # Groups, each as (name, endpoints, startpoint test or None)
-def signoff_groups(facts, netlist):
+def signoff_groups(facts, netlist, control=None):
     ends = facts.ends
     lanes = sorted({int(m.group(1)) for end in ends
                     for m in [re.match(r"g_lane\[(\d+)\]\.u_lane\.pointer[^/]*/D$", end)] if m})
@@ -225,6 +225,15 @@ def signoff_groups(facts, netlist):
     tready = {"m_axis_tready"}
     groups.append(("tready_fanout", (data_pins(egress) | {f"{name}/ENA" for name in egress_gates}) & netlist.reach(tready),
                    starts_in(tready)))
+
+    # The metal revision's CONTROL flop is a spare, named as the metal stage chose it.
+    if control:
+        if control not in netlist.cells:
+            raise Unreadable(f"CONTROL flop {control} is not in the netlist")
+        holds = registers(r"g_lane\[\d+\]\.u_table_port\.hold.*")
+        groups.append(("control_to_table_port", data_pins(holds) & netlist.reach(netlist.launch_nets({control})),
+                       starts_in({control})))
+        groups.append(("apb_registers", data_pins(registers(r"u_apb\..*") | {control}), None))
 
     for interface, prefixes in INTERFACES.items():
         for direction in ("input", "output"):
@@ -275,7 +284,7 @@ def signoff_table(args):
         netlist = Netlist(args.signoff / "layout" / "final.v", setup)
         print(f"sign-off endpoints: setup {len(setup.ends)}, hold {len(hold.ends)}, ports {len(setup.ports)}, "
               f"macros {len(setup.macros)}, instances {len(netlist.cells)}")
-        groups = signoff_groups(setup, netlist)
+        groups = signoff_groups(setup, netlist, args.control)
     except Unreadable as error:
         print(f"path_groups: {error}", file=sys.stderr)
         return 1
@@ -382,6 +391,7 @@ def main() -> int:
     signoff = commands.add_parser("signoff", help="classify sign-off's endpoint facts into the groups")
     signoff.add_argument("--signoff", type=Path, required=True, help="sign-off's output folder of one level")
     signoff.add_argument("--out", type=Path, required=True)
+    signoff.add_argument("--control", help="the metal revision's CONTROL flop, for its own groups")
     table = commands.add_parser("table", help="join the stages' tables and sign-off's into one")
     table.add_argument("--level", required=True)
     table.add_argument("--flow", action="append", default=[], help="LABEL=FILE, a stage's table, in column order")
