@@ -280,8 +280,6 @@ against the budgets, by reading the requirements, the plan, the released
 RTL of the table port, loader, APB block and decode lane, the ECO patch,
 the specification and the release records. Nothing was run for the
 review. The last column names the test or run that covers each case.
-Rows M4 and the metal stage's part of M2 belong to the metal stage of
-release 1.4, which has not been run yet.
 
 === ========================================== ======== ================================================ ==========================
 id  failing case                               severity fix                                              covered by
@@ -294,8 +292,8 @@ M1  The released testbench stops on the metal  serious  the testbench takes the 
 M2  Release 1.2's layouts have no spares, so   serious  two releases: 1.3 is the pooled base layers,     checksums in the release
     the pool is new base layers, and a metal            signed off with checksums of each final DEF,     1.3 record; ``make
     change built on a rebuilt start is tied to          netlist and GDS; 1.4 starts from the 1.3 ECO     same-build`` against them
-    nothing released                                    layout, whose rebuild is first shown equal to    before the metal stage
-                                                        them; the speed grade stays unpooled             (release 1.4)
+    nothing released                                    layout, whose rebuild is first shown equal to    as the metal stage's
+                                                        them; the speed grade stays unpooled             first step (release 1.4)
 M3  A core reset clears CONTROL, so after a    serious  the specification makes software write CONTROL   ``serial_reset``: CONTROL
     recovery reset a tensor offered at once             again after a core reset, and wait for that      reads 0 after the reset,
     finds SERIAL_LOAD clear, and the rewrite            write to complete, before it starts the DMA      rewritten, stream at once,
@@ -304,8 +302,9 @@ M3  A core reset clears CONTROL, so after a    serious  the specification makes 
 M4  Incremental routing of the changed nets    serious  route them in a scratch session with every       the own wiring check on
     moves neighbouring wires and clock trunks,          other net, clock nets first, held as special     the ``dcmp_m1`` DEF and a
     and the frozen clock_tree item compares             wiring, and splice their wiring in; a check of   bad copy, skew and hold
-    only cells, places and sinks, against a             the project's own holds every other net to its   at FF (release 1.4, not
-    hold margin of +8.4 ps at FF                        start wiring                                     yet run)
+    only cells, places and sinks, against a             the project's own holds every other net to its   at FF against the ECO
+    hold margin of +8.4 ps at FF                        start wiring                                     revision's (release 1.4,
+                                                                                                         ``runs/metal_revision.rst``)
 M5  A pool of 1% of the cell area with dense   serious  0.4% uniform, dense groups only at the table     ``scripts/utilization.py``
     clusters exceeds the headroom to 52.5% on           ports and the APB block, no area from the hold   and hold at FF on the
     every level, and its named source of                cells, no pool on the speed grade                pooled levels
@@ -318,8 +317,9 @@ M6  Where the change gates the table port      minor    it goes on the ``hold`` 
 M7  STATUS busy rises a cycle or two after a   minor    the specification states the window and why a    not aimed at: the cycle
     tensor's first beat, so a CONTROL write             write in it is safe (every lane idle)            is not visible at the
     in that window still takes effect                                                                    ports (``tb/README.rst``)
-M8  Spare gates are dont_touch, so a metal     minor    the metal stage lifts dont_touch on each spare   the metal stage (release
-    stage cannot rewire them as they stand              that it rewires                                  1.4)
+M8  Spare gates are dont_touch, so a metal     minor    the metal stage lifts dont_touch on each spare   the metal stage's patch
+    stage cannot rewire them as they stand              that it rewires                                  session (release 1.4,
+                                                                                                         ``runs/metal_revision.rst``)
 M9  The dense groups take free sites at the    minor    the ECO patch's added and moved cells and the    ``runs/spare_pool.rst``
     table ports that the ECO's patch used               overflow at the table faces are reported again
 === ========================================== ======== ================================================ ==========================
