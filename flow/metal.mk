@@ -187,3 +187,9 @@ m1-checks-bad:
 m1-path-groups:
 	$(MAKE) --no-print-directory path-groups-signoff SIGNOFF_OUT=build/signoff/dcmp_m1 GROUP_OUT=$(M1_BUILD) GROUP_STAGES= \
 	  GROUP_CONTROL=$$(awk '$$2 ~ /^SDFH/ {print $$1}' $(M1_BUILD)/metal_spares.txt)
+
+# The documents' picture of the pool on the metal revision, the spares that it used in green
+.PHONY: m1-pool-image
+m1-pool-image:
+	$(spare_pool) --def $(M1_BUILD)/6_final.def --used $(M1_BUILD)/metal_spares.txt \
+	  --picture doc/images/dcmp_m1_spares.png

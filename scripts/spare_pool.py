@@ -40,6 +40,7 @@ def main():
     parser.add_argument("--apb-anchor", required=True, help="instance patterns whose mean place is the APB site")
     parser.add_argument("--reach", type=float, required=True, help="reach from a site, Manhattan, in um")
     parser.add_argument("--picture", type=Path)
+    parser.add_argument("--used", type=Path, help="spares that a metal revision used, one a line first")
     parser.add_argument("--scale", type=float, default=0.25, help="um a pixel")
     args = parser.parse_args()
 
@@ -148,7 +149,19 @@ def main():
             net = pin_nets.get((instance, "A"))
         return "clock path deeper than 64 cells"
 
-    flops = [(name, group) for name, (group, label, _) in spares.items() if label == "sdfh"]
+    used = set()
+    if args.used:
+        used = {line.split()[0] for line in args.used.read_text().splitlines() if line.strip()}
+        missing = sorted(used - set(spares))
+        if missing:
+            failures.append(f"used spares not in the layout: {' '.join(missing[:5])}")
+        by_label = collections.Counter(spares[name][1] for name in used if name in spares)
+        print()
+        print(f"spares used by the metal revision: {len(used)} (" +
+              ", ".join(f"{label} {count}" for label, count in sorted(by_label.items())) + ")")
+
+    # A spare flop that a metal revision used has its D on the change's logic.
+    flops = [(name, group) for name, (group, label, _) in spares.items() if label == "sdfh" and name not in used]
     for name, group in flops:
         if pin_nets.get((name, "D")) != f"spare_{group}_low":
             failures.append(f"spare flop {name} has D on {pin_nets.get((name, 'D'))}, not its group's tie-low net")
@@ -162,7 +175,7 @@ def main():
     print(f"spare flops {len(flops)}: D tied low, clocked from clk through buffers only, in scan chains")
 
     if args.picture:
-        draw(layout, plain, sizes, macros, spares, args.picture, args.scale)
+        draw(layout, plain, sizes, macros, spares, args.picture, args.scale, used)
         print(f"picture {args.picture}")
 
     for failure in failures:
@@ -173,7 +186,7 @@ def main():
     return 0
 
 
-def draw(layout, plain, sizes, macros, spares, path, scale):
+def draw(layout, plain, sizes, macros, spares, path, scale, used):
     x1 = max(x for x, _ in layout.die)
     y1 = max(y for _, y in layout.die)
     width = int(x1 / scale) + 1
@@ -195,12 +208,13 @@ def draw(layout, plain, sizes, macros, spares, path, scale):
         elif not name.startswith("spare_"):
             fill(box_of(component, sizes), (200, 205, 215))
     colours = {"u": (220, 30, 30), "t": (20, 90, 220), "a": (240, 140, 0)}
-    for group, _, component in spares.values():
+    for name, (group, _, component) in sorted(spares.items(), key=lambda item: item[0] in used):
         bx0, by0, bx1, by1 = box_of(component, sizes)
         # Each spare is drawn at least three pixels across, so that the pool shows at this scale.
         cx, cy = (bx0 + bx1) / 2, (by0 + by1) / 2
         half = max((bx1 - bx0) / 2, 1.5 * scale)
-        fill((cx - half, cy - 1.5 * scale, cx + half, cy + 1.5 * scale), colours[group[0]])
+        colour = (20, 160, 60) if name in used else colours[group[0]]
+        fill((cx - half, cy - 1.5 * scale, cx + half, cy + 1.5 * scale), colour)
     write_png(path, width, height, [[value for pixel in line for value in pixel] for line in pixels])
 
 
