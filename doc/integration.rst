@@ -315,12 +315,22 @@ A metal change fits only wafers of the base layers that it was made on.
 DEF, netlist and GDS checksums stand in ``runs/release_1_3_checksums.txt``,
 and not to wafers of release 1.2 or earlier, which have no spare cells.
 
+Its layout (release 1.4) changes metal and vias only. Every cell, place
+and fill cell, the clock tree, the pins, the outline and the M8 and M9
+supply wiring are those of the release 1.3 ECO layout, and every net
+outside the change's 264 nets keeps its wiring. It uses 130 of the
+pool's spares, which leaves the pool for a later change with fewer cells
+of each kind within reach of the APB block than the trial asked for
+(``runs/metal_revision.rst``). Its hand-off files take the same form as
+the other levels', under ``build/dcmp_m1/handoff``, with the same pin
+order and slot.
+
 Hand-off files
 --------------
 
 ``make handoff`` builds the files of every level whose final layout
-exists (``LEVEL=dcmp``, ``LEVEL=dcmp_eco`` or ``LEVEL=dcmp_900`` asks for
-one, and fails if its layout is missing). They go to
+exists (``LEVEL=dcmp``, ``LEVEL=dcmp_eco``, ``LEVEL=dcmp_900`` or
+``LEVEL=dcmp_m1`` asks for one, and fails if its layout is missing). They go to
 ``build/LEVEL/handoff/``, with a ``MANIFEST.sha256``. The cell is named
 ``dcmp`` at every level, so a chip takes one of them at a time.
 

@@ -62,4 +62,9 @@ spare pool, ECO, flow            0992156    ECO       19.7     0      6.6       
 release 1.3 make signoff, base   0992156    sign-off  43.4     0      6.7      0         0     9,160      ``release_1_3.rst``
 release 1.3 make signoff, ECO    0992156    sign-off  48.0     0      6.9                0     9,163      ``release_1_3.rst``
 release 1.3 make signoff, 900    0992156    sign-off  44.6     0      7.4      2         0     9,108      ``release_1_3.rst``
+metal stage, first route         c6805d1    metal                                        3                ``metal_revision.rst``
+metal stage, spare avoided       c6805d1    metal     22.1     0      8.0                0     9,304      ``metal_revision.rst``
+sign-off of that layout          c6805d1    sign-off                                                      ``metal_revision.rst``
+metal stage, spare buffers       0ce1474    metal     22.9     0      7.4                0     9,304      ``metal_revision.rst``
+sign-off of that layout          0ce1474    sign-off  44.1     0      7.9                0     9,163      ``metal_revision.rst``
 ================================ ========== ========= ======== ====== ======== ========= ===== ========== ======================
