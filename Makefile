@@ -262,8 +262,9 @@ speed-%: FORCE
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 5
 ECO_CHECKS ?= build/checks_eco
-signoff_run = signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1; \
-  echo $$? > build/signoff/$(2).rc
+# The recipe's shell stops at a failing command, so each run's status is caught and written down.
+signoff_run = signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1 \
+  && echo 0 > build/signoff/$(2).rc || echo $$? > build/signoff/$(2).rc
 
 signoff: gds eco-gds speed-gds m1-synth m1-gds
 	@status=0; mkdir -p build/signoff; rm -f build/signoff/*.rc; \
@@ -271,11 +272,11 @@ signoff: gds eco-gds speed-gds m1-synth m1-gds
 	( $(call signoff_run,$(SIGNOFF_CONFIG),dcmp) ) & \
 	( $(call signoff_run,$(ECO_SIGNOFF_CONFIG),dcmp_eco) ) & \
 	( $(call signoff_run,signoff/$(SPEED_LEVEL).toml,$(SPEED_LEVEL)) ) & \
-	wait -n; \
+	wait -n || true; \
 	( $(call signoff_run,$(M1_SIGNOFF_CONFIG),dcmp_m1) ) & \
-	wait; \
+	wait || true; \
 	for level in dcmp dcmp_eco $(SPEED_LEVEL) dcmp_m1; do \
-	  tail -n 2 build/signoff/$$level.log; \
+	  tail -n 2 build/signoff/$$level.log || true; \
 	  test "$$(cat build/signoff/$$level.rc 2> /dev/null)" = 0 || { echo "FAIL sign-off run of $$level"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory equiv-eco EQUIV_THREADS=4 || status=1; \
