@@ -99,7 +99,8 @@ Closure findings
 
 A reading of the landed project before closure gave the findings C1 to C6 of this group,
 and timing the final layout with the kit's corner spread gave C7. A reading of release 1.0
-for tapeout gave C8 to C10. The last column names the run that now covers each.
+for tapeout gave C8 to C10, and a reading of release 1.2 gave C11 to C13. The last column
+names the run that now covers each.
 
 === ========================================== ======== ================================================ ==========================
 id  failing case                               severity fix                                              covered by
@@ -148,6 +149,13 @@ C10 The team's equivalence tool had not        minor    the ECO proof passes wit
     decided on the ECO netlist (4,317                   hints, which keep the final netlist's register   (*Equivalence of the ECO
     registers unpaired)                                 names; the old failure was a wrong patch; a bad  netlist*); ``make
                                                         input is found unequal                           equiv-eco``, ``equiv-eco-bad``
+C11 The README listed the default mutant      minor    each survivor gets a better test or a written    sign-off ``mutants`` on
+    draw's survivors but not the second draw's          argument; the README lists every survivor of     the ECO RTL, ``--seed 2``:
+    on the ECO RTL, six of them unanalysed              both draws                                       29 of 30 (``tb/README.rst``)
+C12 CI took 20.9 minutes beside other runs,    minor    the fourth level's CI steps are its bench and    the release 1.4 record's
+    and a fourth level adds steps                       its early checks only                            CI runs
+C13 ``make signoff`` printed overriding-       minor    the checks take ``CHECK_BUILD``, so each target  the release 1.3 and 1.4
+    recipe warnings for the ECO level                   has one recipe                                   runs, no such warning
 === ========================================== ======== ================================================ ==========================
 
 ECO revision
