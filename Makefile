@@ -251,16 +251,17 @@ speed-%: FORCE
 # Sign-off: every level from its sources to GDS (the base, the ECO on the base's routed
 # database, the speed grade through its own flow, and the metal revision on the ECO's final
 # layout), the sign-off command on each, the team's equivalence proofs of the ECO and metal
-# netlists, and the project's own checks on each. Three sign-off runs go side by side on a third
-# of the cores each (a run peaked at 10 GB), and the metal revision's starts when the first of them
-# ends. Every run and check goes ahead even when another fails, so that every miss is known, and
-# the target fails if any does. SIGNOFF_FLAGS=--record writes the figures of every run into
+# netlists, and the project's own checks on each. Two sign-off runs go side by side on half the
+# cores each, and the next starts as one ends: with three side by side the kernel killed one for
+# memory twice in release 1.4's runs, once beside a CI run and once with nothing else running
+# (runs/release_1_4.rst). Every run and check goes ahead even when another fails, so that every
+# miss is known, and the target fails if any does. SIGNOFF_FLAGS=--record writes the figures of every run into
 # runs/signoff.csv.
 
 .PHONY: signoff
 
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 7
 ECO_CHECKS ?= build/checks_eco
 # The recipe's shell stops at a failing command, so each run's status is caught and written down.
 signoff_run = signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1 \
@@ -271,6 +272,7 @@ signoff: gds eco-gds speed-gds m1-synth m1-gds
 	$(PYTHON) flow/frozen_except.py $(ECO_BUILD)/eco_joins.txt $(ECO_SIGNOFF_CONFIG) --check || status=1; \
 	( $(call signoff_run,$(SIGNOFF_CONFIG),dcmp) ) & \
 	( $(call signoff_run,$(ECO_SIGNOFF_CONFIG),dcmp_eco) ) & \
+	wait -n || true; \
 	( $(call signoff_run,signoff/$(SPEED_LEVEL).toml,$(SPEED_LEVEL)) ) & \
 	wait -n || true; \
 	( $(call signoff_run,$(M1_SIGNOFF_CONFIG),dcmp_m1) ) & \
