@@ -67,4 +67,9 @@ metal stage, spare avoided       c6805d1    metal     22.1     0      8.0       
 sign-off of that layout          c6805d1    sign-off                                                      ``metal_revision.rst``
 metal stage, spare buffers       0ce1474    metal     22.9     0      7.4                0     9,304      ``metal_revision.rst``
 sign-off of that layout          0ce1474    sign-off  44.1     0      7.9                0     9,163      ``metal_revision.rst``
+release 1.4 attempt, killed      5971766    sign-off                                                      ``release_1_4.rst``
+release 1.4 make signoff, base   5c354fd    sign-off  43.4     0      6.7      0         0     9,160      ``release_1_4.rst``
+release 1.4 make signoff, ECO    5c354fd    sign-off  48.0     0      6.9                0     9,163      ``release_1_4.rst``
+release 1.4, 900, run again      5c354fd    sign-off  44.6     0      7.4      2         0     9,108      ``release_1_4.rst``
+release 1.4 make signoff, metal  5c354fd    sign-off  44.1     0      7.9                0     9,163      ``release_1_4.rst``
 ================================ ========== ========= ======== ====== ======== ========= ===== ========== ======================

@@ -60,3 +60,31 @@ dcmp_eco,setup_slack_ns,0.047984
 dcmp_eco,synth_cells,47496
 dcmp_eco,timed_endpoints,50296
 dcmp_eco,wire_length_um,411041
+dcmp_m1,bench_cycles,11954
+dcmp_m1,bench_output_bytes_per_cycle,31.767
+dcmp_m1,bench_symbols_per_cycle,8
+dcmp_m1,bench_symbols_per_cycle_loading,7.8355
+dcmp_m1,bench_symbols_per_cycle_loading_16_symbols,7.9805
+dcmp_m1,bench_symbols_per_cycle_loading_16_symbols_overlapped,7.9805
+dcmp_m1,bench_symbols_per_cycle_loading_16_symbols_serial,8
+dcmp_m1,bench_symbols_per_cycle_loading_overlapped,7.8355
+dcmp_m1,bench_symbols_per_cycle_loading_serial,8
+dcmp_m1,bench_tensor_gap_cycles,6
+dcmp_m1,bench_tensor_gap_cycles_16_symbols,6
+dcmp_m1,bench_tensor_gap_cycles_16_symbols_overlapped,6
+dcmp_m1,bench_tensor_gap_cycles_16_symbols_serial,44
+dcmp_m1,bench_tensor_gap_cycles_overlapped,6
+dcmp_m1,bench_tensor_gap_cycles_serial,348
+dcmp_m1,cell_area_um2,9162.67
+dcmp_m1,core_area_um2,35517.2
+dcmp_m1,die_area_um2,36542.1
+dcmp_m1,excepted_endpoints,904
+dcmp_m1,exceptions,12
+dcmp_m1,hold_slack_ns,0.00785
+dcmp_m1,max_delays_ns,11.25
+dcmp_m1,period_ns,1.25
+dcmp_m1,power_mw,103.118
+dcmp_m1,setup_slack_ns,0.044062
+dcmp_m1,synth_cells,48647
+dcmp_m1,timed_endpoints,50298
+dcmp_m1,wire_length_um,413362
