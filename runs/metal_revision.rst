@@ -101,6 +101,11 @@ flow setup at SS / hold at FF             +22.9 ps / +7.4 ps (ECO: +19.7 /
 own wiring check                          PASS, 59,668 nets held, 0 differ
 ========================================= ==================================
 
+``make m1-pool-image`` draws the layout with the pool marked and the used
+spares in green (``doc/images/dcmp_m1_spares.png``): 107 of them in the APB
+block's dense groups, 12 at the table ports and 11 in four uniform
+clusters between them, the CONTROL flop and its three buffers among those.
+
 The flow's worst hold path moved from the ECO's to ``apb_pwdata[13]`` into
 ``u_apb.request_data[13]`` (+8.0 ps on the first layout, +7.4 ps with the
 buffers). The held wiring check shows that no held wire moved; which of

@@ -114,14 +114,30 @@ release run below, and every check passed, the pin order against
 
 ``signoff run signoff/dcmp_m1.toml --release`` ran in the clone with the
 record that the release run wrote (6 jobs): ``SIGNOFF PASS dcmp_m1: 30 passed``,
-lock, frozen and record (30 of 30 figures) among them, in 41 minutes. The other three
+lock, frozen and record (30 of 30 figures) among them, in 41 minutes::
+
+    PASS  frozen       7 of 7 items passed, 388 s
+    PASS  lvs          7 of 7 items passed, 643 s
+    PASS  electrical   13 of 13 items passed, 687 s
+    PASS  slack        42 of 42 items passed, 693 s
+    PASS  equiv        6 of 6 items passed, 887 s
+    PASS  drc          3 of 3 items passed, 2374 s
+    PASS  record       30 of 30 items passed, 0 s
+    SIGNOFF PASS dcmp_m1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+ The other three
 levels' layouts are byte for byte those of release 1.3, whose release runs
 passed (``release_1_3.rst``), and were not run with ``--release`` again.
 
 CI
 --
 
-CI_LINE
+``.ci/run`` with an empty HOME in a clean copy of commit 3bc1d4b, on an
+otherwise idle machine, gave 14 passed and 0 failed in 1,161 s (19.4
+minutes), against 1,197 s for release 1.3's run of the same steps. The
+metal revision adds no CI step of its own beyond its bench and early
+checks, which release 1.3 already ran. An earlier run on commit 4aa4f34,
+at the lowest priority beside the release run's layout stages, gave 14
+passed and 0 failed in 1,901 s.
 
 What is open
 ------------
