@@ -135,7 +135,7 @@ CI
 otherwise idle machine, gave 14 passed and 0 failed in 1,161 s (19.4
 minutes), against 1,197 s for release 1.3's run of the same steps. The
 metal revision adds no CI step of its own beyond its bench and early
-checks, which release 1.3 already ran. An earlier run on commit 4aa4f34,
+checks, which release 1.3 already ran. An earlier run on commit 549e5b1,
 at the lowest priority beside the release run's layout stages, gave 14
 passed and 0 failed in 1,901 s.
 
