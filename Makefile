@@ -9,12 +9,17 @@ SHELL := /bin/bash
 include flow/settings.mk
 include tools/tools.mk
 
-# Level that the flow builds: the base revision by default, or LEVEL=dcmp_900 for the speed
-# grade, whose settings stand in flow/speed_grade.mk. The ECO revision is built by flow/eco.mk.
+# Level that the flow builds: the base revision by default, LEVEL=dcmp_900 for the speed grade
+# or LEVEL=dcmp_l3 for the three-lane derivative, whose settings stand in flow/speed_grade.mk and
+# flow/three_lane.mk. The ECO revision is built by flow/eco.mk, the metal revision by flow/metal.mk.
 SPEED_LEVEL := dcmp_900
+L3_LEVEL := dcmp_l3
 LEVEL_SETTINGS :=
 ifeq ($(LEVEL),$(SPEED_LEVEL))
 include flow/speed_grade.mk
+endif
+ifeq ($(LEVEL),$(L3_LEVEL))
+include flow/three_lane.mk
 endif
 
 PYTHON ?= python3
@@ -51,8 +56,27 @@ $(ECO_BUILD)/rtl/patched: $(ECO_BUILD)/rtl.key
 
 eco-rtl: $(ECO_BUILD)/rtl/patched
 
-# The ECO revision's and the speed grade's descriptions name the patched copy.
-RTL_STAGE := $(if $(filter design_eco.json design_900.json,$(notdir $(DESIGN_JSON))),eco-rtl)
+# The three-lane derivative's RTL: the ECO's, the metal revision's and its own patch, in order
+L3_BUILD ?= build/$(L3_LEVEL)
+L3_PATCHES := eco/dcmp_eco.patch eco/dcmp_m1.patch eco/dcmp_l3.patch
+
+$(L3_BUILD)/rtl.key: FORCE
+	@mkdir -p $(L3_BUILD)
+	@$(PYTHON) flow/stamp.py $@ $(L3_PATCHES) $(sort $(wildcard rtl/*.sv))
+
+$(L3_BUILD)/rtl/patched: $(L3_BUILD)/rtl.key
+	rm -rf $(L3_BUILD)/rtl
+	mkdir -p $(L3_BUILD)/rtl
+	cp rtl/*.sv $(L3_BUILD)/rtl/
+	for patch in $(L3_PATCHES); do patch -s -p2 -d $(L3_BUILD)/rtl -i $(abspath .)/$$patch; done
+	touch $@
+
+.PHONY: l3-rtl
+l3-rtl: $(L3_BUILD)/rtl/patched
+
+# The ECO revision's, the speed grade's and the derivative's descriptions name a patched copy.
+RTL_STAGE := $(if $(filter design_eco.json design_900.json,$(notdir $(DESIGN_JSON))),eco-rtl) \
+  $(if $(filter design_l3.json,$(notdir $(DESIGN_JSON))),l3-rtl)
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -68,7 +92,23 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.key
 	$(PYTHON) flow/cell_summary.py $@ --top $(TOP) --macros "$(MACROS)" --slvt-limit $(SLVT_LIMIT_PCT) \
 	  | tee $(BUILD)/synth_summary.txt
 
-synth: $(BUILD)/1_synth.v
+# The netlist must hold five macros a lane, and the RTL top's default must be the level's lane
+# count, so that no level goes on with another level's lanes.
+RTL_TOP = $(filter %/$(TOP).sv,$(RTL_FILES))
+lane_check = $(PYTHON) flow/lane_check.py $(1) --top $(TOP) --lanes $(LANES) --rtl-top $(2) --macros "$(MACROS)"
+
+$(BUILD)/lane_check.txt: $(BUILD)/1_synth.v flow/lane_check.py
+	$(call lane_check,$<,$(RTL_TOP)) > $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
+	tail -1 $@
+
+synth: $(BUILD)/1_synth.v $(BUILD)/lane_check.txt
+
+# The check must refuse a four-lane build for a three-lane level: the base's netlist and RTL
+.PHONY: lane-check-bad
+lane-check-bad: build/$(TOP)/1_synth.v
+	mkdir -p $(BUILD)/bad
+	$(call expect_failure,$(call lane_check,build/$(TOP)/1_synth.v,rtl/$(TOP).sv),$(BUILD)/bad/lane_check.log,a four-lane build)
 
 # ---------------------------------------------------------------------------
 # Floorplan: outline, macros, pins, taps, power grid and scan flops
@@ -88,7 +128,7 @@ $(BUILD)/pin_order.txt: flow/pin_order.py $(BUILD)/1_synth.v $(BUILD)/outline.tc
 	$(PYTHON) flow/pin_order.py --netlist $(BUILD)/1_synth.v --top $(TOP) --outline $(BUILD)/outline.tcl \
 	  --west-layers "$(WEST_PIN_LAYERS)" --east-layers "$(EAST_PIN_LAYERS)" --north-layers "$(NORTH_PIN_LAYERS)" --out $@
 
-$(BUILD)/floorplan.key: FORCE $(BUILD)/1_synth.v $(BUILD)/outline.tcl $(BUILD)/pin_order.txt
+$(BUILD)/floorplan.key: FORCE $(BUILD)/1_synth.v $(BUILD)/lane_check.txt $(BUILD)/outline.tcl $(BUILD)/pin_order.txt
 	@$(PYTHON) flow/stamp.py $@ $(BUILD)/1_synth.v $(BUILD)/outline.tcl $(BUILD)/pin_order.txt \
 	  flow/common.tcl flow/macro_derate.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/settings.mk $(LEVEL_SETTINGS) $(SDC_FILES) \
 	  $(MACRO_LEFS)
@@ -168,42 +208,18 @@ early-speed:
 ci-flow: place check-floorplan check-floorplan-bad
 
 # ---------------------------------------------------------------------------
-# Testbench at three lanes, a build that sign-off does not make. Each run must
-# end with BENCH PASS and report three lanes from ID.
+# Testbench targets outside sign-off
 
-LANES3_BUILD ?= build/lanes3
-LANES3_RUNS ?= formats backpressure errors workload registers reset_core reset_apb reset_both reset_transfer random
 BENCH_MODELS = $(wildcard sim/macros/*.sv) $(wildcard sim/cells/*.sv)
-
-.PHONY: bench-lanes3
-
-bench-lanes3:
-	rm -rf $(LANES3_BUILD)
-	mkdir -p $(LANES3_BUILD)
-	$(call bench_build_command,$(LANES3_BUILD)/obj,-DBENCH_LANES=3,tb/dcmp_tb.sv $(RTL_FILES) $(BENCH_MODELS)) \
-	  > $(LANES3_BUILD)/build.log 2>&1 || { tail -20 $(LANES3_BUILD)/build.log; exit 1; }
-	@failed=0; \
-	for run in $(LANES3_RUNS); do \
-	  log=$(LANES3_BUILD)/$$run.log; \
-	  start=$$(date +%s.%N); \
-	  timeout 300 $(LANES3_BUILD)/obj/dcmp_tb +test=$$run +seed=1 +period_ns=1.25 > $$log 2>&1; status=$$?; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if [ $$status -eq 0 ] && grep -q "^test $$run, 3 lanes" $$log && grep -q "^BENCH PASS" $$log \
-	     && ! grep -q "BENCH FAIL\|%Error" $$log; then \
-	    printf "%-16s pass %6.2f s\n" $$run $$seconds; \
-	  else \
-	    printf "%-16s FAIL (exit %s), see %s\n" $$run $$status $$log; failed=$$((failed + 1)); \
-	  fi; \
-	done; \
-	test $$failed -eq 0
+include tb/bench.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration: the README's test command
 
-CI_STEPS ?= ci-model ci-eco-sat ci-cases ci-signoff ci-signoff-eco ci-signoff-m1 bench-lanes3 ci-flow ci-pins early early-eco \
-  early-speed early-m1 equiv
+CI_STEPS ?= ci-model ci-eco-sat ci-cases ci-signoff ci-signoff-eco ci-signoff-m1 ci-signoff-l3 ci-flow ci-pins early early-eco \
+  early-speed early-m1 early-l3 equiv
 
-.PHONY: ci ci-model ci-eco-sat ci-cases ci-signoff ci-signoff-eco ci-signoff-m1 early-m1
+.PHONY: ci ci-model ci-eco-sat ci-cases ci-signoff ci-signoff-eco ci-signoff-m1 ci-signoff-l3 early-m1 early-l3
 
 ci:
 	@passed=0; failed=0; \
@@ -240,12 +256,28 @@ ci-signoff-eco: eco-rtl
 ci-signoff-m1: m1-rtl
 	signoff run $(M1_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_m1
 
+# The three-lane derivative's bench runs every test at three lanes, in place of the three-lane
+# bench build that CI ran before. Its coverage and mutant draws take longer than CI's 20 minutes
+# leave with five levels (release 1.4's CI took 19.4 minutes with four), so make signoff runs
+# them; its elaborated logic differs from the four-lane levels' (the header's divider and the
+# egress queues), so the four-lane draws do not stand in for them.
+ci-signoff-l3: l3-rtl
+	signoff run signoff/$(L3_LEVEL).toml --only lock,design,bench --out build/signoff/ci_l3
+
+early-l3:
+	$(MAKE) --no-print-directory synth LEVEL=$(L3_LEVEL)
+	signoff run signoff/$(L3_LEVEL).toml --early build/$(L3_LEVEL)/1_synth.v --out build/signoff/$(L3_LEVEL).early
+
 # ---------------------------------------------------------------------------
 # The speed grade's targets: speed-TARGET is make TARGET LEVEL=dcmp_900, for example
 # make speed-gds or make speed-checks.
 
 speed-%: FORCE
 	$(MAKE) --no-print-directory $* LEVEL=$(SPEED_LEVEL)
+
+# The derivative's targets: l3-TARGET is make TARGET LEVEL=dcmp_l3, for example make l3-gds.
+l3-%: FORCE
+	$(MAKE) --no-print-directory $* LEVEL=$(L3_LEVEL)
 
 # ---------------------------------------------------------------------------
 # Sign-off: every level from its sources to GDS (the base, the ECO on the base's routed

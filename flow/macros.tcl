@@ -89,11 +89,14 @@ foreach {lane copies} [dict get $placed input_buffer] {
   set input_buffer_right [expr {$core_left + $width}]
 }
 
-# Symbol tables: ST0 faces the decode channel (R0), ST1 the back channel (MY), back to back
+# Symbol tables: ST0 faces the decode channel (R0), ST1 the back channel (MY), back to back.
+# A level whose bands are taller than a table row can stand its rows on the band floors, which
+# gathers the column's free space above each row, the last one under the north edge.
+set table_align [expr {[info exists ::env(TABLE_ROW_ALIGN)] ? $::env(TABLE_ROW_ALIGN) : "centre"}]
 set table_left [expr {$input_buffer_right + $::env(DECODE_CHANNEL)}]
 foreach {lane copies} [dict get $placed symbol_table] {
   lassign [size_of [dict get $copies 0]] width height
-  set y [expr {$core_bottom + $lane * $band + ($band - $height) / 2}]
+  set y [expr {$core_bottom + $lane * $band + ($table_align eq "bottom" ? 0 : ($band - $height) / 2)}]
   place_at [dict get $copies 0] $table_left $y R0
   # The two tables stand a few sites apart: abutted at 20 nm their own M4 broke the spacing rule.
   set table_pitch [expr {ceil($width / $site_width - 1e-6) * $site_width + $::env(TABLE_GAP)}]
@@ -107,11 +110,26 @@ puts [format "decode channel %.2f um, back channel %.2f um" $::env(DECODE_CHANNE
 
 # Output buffers: two rows of lane pairs in the east arm, row 0 on the south edge and row 1
 # under the notch; each pair is MY, channel, R0, so that both pin faces open onto the channel.
+# Lane pairs fill the rows in lane order unless OB_SLOTS maps each lane to a row and slot
+# ("lane:row:slot ...", slot 0 to the west).
 set half_arm [expr {($core_right - $outline_half) / 2}]
+set ob_slots {}
+if {[info exists ::env(OB_SLOTS)]} {
+  foreach item $::env(OB_SLOTS) {
+    lassign [split $item :] lane row slot
+    dict set ob_slots $lane [list $row $slot]
+  }
+}
 foreach {lane copies} [dict get $placed output_buffer] {
   lassign [size_of [dict get $copies 0]] width height
-  set row [expr {$lane / 2}]
-  set slot [expr {$lane % 2}]
+  if {[dict exists $ob_slots $lane]} {
+    lassign [dict get $ob_slots $lane] row slot
+  } elseif {[dict size $ob_slots]} {
+    stage_fail "OB_SLOTS gives no row for lane $lane"
+  } else {
+    set row [expr {$lane / 2}]
+    set slot [expr {$lane % 2}]
+  }
   set pair_width [expr {2 * $width + $::env(OB_CHANNEL)}]
   if {$pair_width > $half_arm} {
     stage_fail "an output buffer pair needs [format %.2f $pair_width] um, the half arm has [format %.2f $half_arm]"

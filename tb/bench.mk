@@ -1,0 +1,2 @@
+# Testbench builds outside sign-off
+
