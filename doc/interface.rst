@@ -3,11 +3,12 @@ dcmp interface specification
 
 dcmp expands compressed tensors. It takes a 256-bit AXI4-Stream of
 compressed data, decodes canonical Huffman codes in ``LANES`` parallel
-lanes (4 in this build, 3 is also supported), expands zero runs, regroups
-BF16 and FP8 blocks and sends the decompressed tensor on a 256-bit
-AXI4-Stream. A 32-bit APB port on its own clock gives status, error bits
-and counters. This document says what is seen at the ports and registers,
-and is the reference for the model in ``model/`` and for the testbench.
+lanes (4 in the released levels, 3 in the three-lane derivative), expands
+zero runs, regroups BF16 and FP8 blocks and sends the decompressed tensor
+on a 256-bit AXI4-Stream. A 32-bit APB port on its own clock gives
+status, error bits and counters. This document says what is seen at the
+ports and registers, and is the reference for the model in ``model/`` and
+for the testbench.
 
 Two revisions are built. The base revision (design level ``dcmp``) loads a
 lane's next table only after the lane has finished the previous tensor.
@@ -30,6 +31,11 @@ The metal revision ``dcmp_m1`` is the ECO revision with one more register,
 CONTROL, whose SERIAL_LOAD bit brings back the base revision's table load,
 and with its own ID. With SERIAL_LOAD clear it behaves as the ECO
 revision in every cycle. It is described under Metal revision at the end.
+
+The three-lane derivative ``dcmp_l3`` is the metal revision's function
+with ``LANES`` = 3, for DMA read engines that need six symbols a cycle. It
+has the same ports and registers. Where its figures differ from the
+four-lane levels', they are given under Three-lane derivative at the end.
 
 Bit and byte order is little-endian throughout. Bit 0 of a bus is its
 least significant bit. Field ``i`` of a beat seen as 16-bit fields is
@@ -304,7 +310,8 @@ is passed across the clocks and takes a few cycles of each clock (at most
 address name             domain access use
 ======= ================ ====== ====== ===============================================
 0x000   ID               APB    RO     ``0xDC0D01`` in bits 31:8 (``0xDC0D02`` in the
-                                       metal revision), ``LANES`` in 7:0
+                                       metal revision and the three-lane derivative),
+                                       ``LANES`` in 7:0
 0x004   IRQ_ENABLE       APB    RW     interrupt enable, one bit for each status bit
 0x008   IRQ_STATUS       APB    RO     ERROR_STATUS, as seen in the APB domain, ANDed
                                        with IRQ_ENABLE
@@ -317,8 +324,9 @@ address name             domain access use
 0x028   PERF_LOAD        core   RO     cycles in which the table loader is busy
 0x02C   PERF_CLEAR       core   WO     writing 1 to bit 0 clears the three counters
 0x030   SCRATCH          core   RW     no function, resets to 0
-0x034   CONTROL          core   RW     metal revision only: bit 0 SERIAL_LOAD, resets
-                                       to 0 (see Metal revision)
+0x034   CONTROL          core   RW     metal revision and three-lane derivative only:
+                                       bit 0 SERIAL_LOAD, resets to 0 (see Metal
+                                       revision)
 ======= ================ ====== ====== ===============================================
 
 ERROR_STATUS bits: 0 HEADER, 1 TABLE, 2 CHUNK, 3 CODE, 4 OVERRUN, 5 SHORT,
@@ -635,3 +643,129 @@ and the write may then find busy set and leave the bit clear.
 In the base and ECO revisions and the speed grade, 0x034 is not mapped
 (see Register map).
 
+Three-lane derivative
+---------------------
+
+``dcmp_l3`` is the metal revision with three decode lanes. Its ports,
+registers, CONTROL, resets, clocks and port budgets are the metal
+revision's, and every rule above that is written for ``LANES`` holds with
+``LANES`` = 3. ID reads ``0xDC0D0203``. A stream for this level carries 3
+in the header's lane count, symbol counts in fields 4 to 6 of the header
+beat and three tables, and each chunk header describes the lanes in words
+0 to 2. Header field 7 and chunk header word 3 are ignored. A header beat
+made for four lanes is not valid here and its tensor is dropped, and a
+three-lane header beat is dropped by the four-lane levels.
+
+The tensor length ``N`` must be a multiple of the unit below. Since
+2\ :sup:`24` is not a multiple of three, the largest tensor is the
+largest multiple of the unit below 2\ :sup:`24`.
+
+========== =========== ======================
+format     unit ``U``  largest ``N``
+========== =========== ======================
+INT8       12          16,777,212
+BF16       48          16,777,200
+FP8        24          16,777,200
+========== =========== ======================
+
+Each lane produces ``N / 3`` granules, and the egress merge still puts
+four granules in a beat, so the lanes take turns across the words of a
+beat. For ``N`` = 12 the three beats carry granules of lanes 0, 1, 2, 0,
+then 1, 2, 0, 1, then 2, 0, 1, 2, from word 0 to word 3.
+
+Header beat
+~~~~~~~~~~~
+
+The ingress divides ``N`` by three to find each lane's share, one quotient
+bit a cycle, in 25 cycles after it takes the header beat. During the
+divide it holds the next two beats in its skid buffer and takes no more.
+With the stream offered back to back, ``s_axis_tready`` is therefore low
+for 26 cycles after the header beat, where at four lanes it is low for
+one. The divide runs for every header beat, also for one that is then
+dropped. In a stream of long tensors the divide falls while the lanes
+still decode the tensor before, and it costs nothing. It shows in a
+stream of short tensors (see Stream of tensors below).
+
+Throughput
+~~~~~~~~~~
+
+Each lane keeps its rate of two tokens and 8 bytes a cycle, so the
+block's rate within a tensor is three quarters of the four-lane figure.
+The workload run measures it on three-lane tensors as long as the
+four-lane ones, 2,048 granules a lane (``N`` = 6,144), and holds the
+bounds below, which keep the four-lane shares of 98.75% and 96.9%.
+
+================================= ============ =============== =============
+figure                            four lanes   three lanes     bench bound
+================================= ============ =============== =============
+symbols a cycle, literal tensor   8            6               5.925
+bytes a cycle, long zero runs     32           24              23.25
+================================= ============ =============== =============
+
+The table load and the gap between tensors follow the rules of Table
+loading and Gap between tensors with three lanes. The figures below come
+from a simulation of the derivative's RTL with ``s_axis_tvalid`` and
+``m_axis_tready`` high, on literal tensors of 2,048 granules a lane with
+320-symbol tables (``L`` = 20, 64 codes of 8 bits and 256 of 9 bits) and
+with 16-symbol tables (``L`` = 1, 4-bit codes).
+
+=================================== ======================= ======== =======
+figure                              cycles                  ``L`` =  ``L`` =
+                                                            20       1
+=================================== ======================= ======== =======
+gap, SERIAL_LOAD clear              6                       6        6
+gap, SERIAL_LOAD set                ``12 (1 + L) + 11``     263      35
+lane stop for one table load,       ``4 (1 + L) + 2``       86       10
+SERIAL_LOAD clear
+=================================== ======================= ======== =======
+
+With SERIAL_LOAD set, the loader starts once every lane has finished and
+writes the three tables one after the other, and the gap is ``4 (1 + L) +
+1`` cycles for each table and 8 cycles more, as at four lanes, where ``16
+(1 + L) + 12`` is ``4 (4 (1 + L) + 1) + 8``. With SERIAL_LOAD clear, each
+lane stops while its own table is written and the next tensor follows 6
+cycles after the last pair. Lane 2's load is hidden when, at the first
+write of lane 0's counts beat, lane 2 still has about ``2 (4 (1 + L) +
+3)`` cycles of decode left, which is 174 cycles for 320-symbol tables.
+
+Stream of tensors
+~~~~~~~~~~~~~~~~~
+
+Over a stream with SERIAL_LOAD clear, every tensor costs each lane its
+table stop and the gap on top of its decode. A literal tensor of ``S``
+granules a lane then takes ``4 S + 4 (1 + L) + 8`` cycles, and the stream
+runs at ``24 S / (4 S + 4 (1 + L) + 8)``, or ``6 S / (S + L + 3)``,
+symbols a cycle. For 320-symbol tables (a stop of 86 cycles) that is 5.93
+symbols a cycle at ``S`` = 2,048, 5.74 at 512 and 5.09 at 128, so a stream
+of short tensors falls well below the rate within a tensor. The formula
+holds while each tensor is long enough to hide the next tensor's loads.
+For shorter tensors the ingress and the loader set the pace, because for
+every tensor the ingress divides ``N`` and passes the three tables to the
+loader at a beat every four cycles before it deals the chunks, so the rate
+falls faster. The table gives the measured tensor period (the spacing of
+the egress tlast beats once the stream has settled, over eight tensors, or
+five for ``S`` of 1,024 and more) and the rate, for the codes described
+under Throughput.
+
+======= ======= ================= ============= ================= =============
+``S``   ``N``   cycles a tensor,  symbols a     cycles a tensor,  symbols a
+                ``L`` = 20        cycle         ``L`` = 1         cycle
+======= ======= ================= ============= ================= =============
+4       12      288               0.33          56                1.71
+16      48      310               1.24          80                4.80
+32      96      336.2             2.28          144               5.33
+64      192     390.8             3.93          272               5.65
+96      288     476               4.84          400               5.76
+128     384     604               5.09          528               5.82
+256     768     1,116             5.51          1,040             5.91
+512     1,536   2,140             5.74          2,064             5.95
+1,024   3,072   4,188             5.87          4,112             5.98
+2,048   6,144   8,284             5.93          8,208             5.99
+======= ======= ================= ============= ================= =============
+
+The formula gives every period from ``S`` = 96 on for ``L`` = 20 and
+from ``S`` = 16 on for ``L`` = 1. Below that the period depends on the
+code lengths, because the data beats pass through the ingress, so the
+first rows hold only for codes of these lengths. With SERIAL_LOAD set no
+lane stops, and a stream of long tensors takes ``4 S + 12 (1 + L) + 11``
+cycles a tensor (8,455 at ``S`` = 2,048 and ``L`` = 20).

@@ -36,9 +36,27 @@ EARLY = 1 << 7
 LATE = 1 << 8
 LANE_ERROR_SHIFT = 16
 
+# Lane count and ID bits 31:8 of each level
+LEVELS = {
+    "dcmp": (4, 0xDC0D01),
+    "dcmp_eco": (4, 0xDC0D01),
+    "dcmp_900": (4, 0xDC0D01),
+    "dcmp_m1": (4, 0xDC0D02),
+    "dcmp_l3": (3, 0xDC0D02),
+}
+
 
 def lane_error(lane):
     return 1 << (LANE_ERROR_SHIFT + lane)
+
+
+def level_lanes(level):
+    return LEVELS[level][0]
+
+
+def id_value(level):
+    lanes, revision = LEVELS[level]
+    return (revision << 8) | lanes
 
 
 class Beat(NamedTuple):
@@ -285,6 +303,11 @@ def tensor_bytes(fmt, elements):
 
 def unit(fmt, lanes):
     return math.lcm(4, lanes * BLOCK_GRANULES[fmt])
+
+
+def largest_tensor(fmt, lanes):
+    """Largest N in granules. At three lanes 2^24 is not a multiple of the unit."""
+    return MAX_GRANULES - MAX_GRANULES % unit(fmt, lanes)
 
 
 def chunk_granules(granules, lanes):

@@ -612,3 +612,230 @@ def test_late_tlast(extra):
     result = m.decode_stream(beats)
     assert result.outputs == [data, good_data]
     assert (result.error_status, result.tensors, result.dropped) == (m.LATE, 2, 0)
+
+
+# Three lanes
+
+def test_level_ids():
+    assert m.id_value("dcmp") == 0xDC0D0104
+    assert m.id_value("dcmp_eco") == m.id_value("dcmp_900") == 0xDC0D0104
+    assert m.id_value("dcmp_m1") == 0xDC0D0204
+    assert m.id_value("dcmp_l3") == 0xDC0D0203
+    assert [m.level_lanes(level) for level in m.LEVELS] == [4, 4, 4, 4, 3]
+
+
+def test_largest_tensor():
+    assert [m.largest_tensor(fmt, 4) for fmt in (m.INT8, m.BF16, m.FP8)] == [1 << 24] * 3
+    assert [m.largest_tensor(fmt, 3) for fmt in (m.INT8, m.BF16, m.FP8)] == [(1 << 24) - 4, (1 << 24) - 16, (1 << 24) - 16]
+
+
+THREE_LANE_LENGTHS = [
+    (m.INT8, 12, True), (m.INT8, 36, True), (m.INT8, 6, False), (m.INT8, 8, False), (m.INT8, 16, False),
+    (m.BF16, 48, True), (m.BF16, 96, True), (m.BF16, 24, False), (m.BF16, 64, False),
+    (m.FP8, 24, True), (m.FP8, 48, True), (m.FP8, 12, False), (m.FP8, 32, False),
+    (m.INT8, (1 << 24) - 4, True), (m.INT8, 1 << 24, False), (m.INT8, (1 << 24) + 12, False), (m.INT8, 0, False),
+]
+
+
+@pytest.mark.parametrize("fmt, granules, good", THREE_LANE_LENGTHS)
+def test_three_lane_lengths(fmt, granules, good):
+    header = {"magic": m.MAGIC, "format": fmt, "lanes": 3, "granules": granules, "symbols": [16, 320, 1]}
+    assert m.header_good(header, 3) == good
+
+
+def three_lane_tensor(rng, granules=12 * 48, fmt=m.INT8, junk=None):
+    """Three-lane tensor of random activations (INT8) or values, three chunks a lane by default."""
+    if fmt == m.INT8:
+        data = activations(rng, 8 * granules)
+    elif fmt == m.BF16:
+        data = m.tensor_bytes(fmt, [m.bf16_from_float(rng.gauss(0, 0.5)) for _ in range(4 * granules)])
+    else:
+        data = m.tensor_bytes(fmt, [m.fp8_from_float(rng.gauss(0, 1)) for _ in range(8 * granules)])
+    return m.encode(fmt, data, 3, junk=junk), data
+
+
+def test_three_lane_hand_made_stream():
+    # 12 granules, lane l holding granules l, l + 3, l + 6 and l + 9
+    lane_tokens = [[[0x10] * 8 + [m.run(8)] + [0x11] * 8 + [m.run(8)]], [[0x20] * 32], [[0x30, 0x31] * 16]]
+    codes = [m.Code([2] + [0] * 11, pair) for pair in ([0x10, 0x107], [0x20, 0x21], [0x30, 0x31])]
+    codes[0] = m.Code([1, 2] + [0] * 10, [0x10, 0x11, 0x107])
+    tensor = m.build_tensor(m.INT8, 3, 12, lane_tokens, codes)
+    beats, labels = m.serialize(tensor)
+    assert beats[0].data == 0x0002_0002_0003_0000_000C_0300_DC5A
+    assert labels == [("header",), ("counts", 0), ("list", 0, 0), ("counts", 1), ("list", 1, 0),
+                      ("counts", 2), ("list", 2, 0), ("chunk", 0), ("data", 0, 0)]
+    # one word a lane, dealt to words 0 to 2, and word 3 is padding
+    assert beats[7].data == 0x0000_0004_0020_0001_0000_0004_0020_0001_0000_0004_0012_0001
+    assert m.fields(beats[8].data, 64, 4) == [0x00EA_AAB0_0000_0000, 0, 0x5555_5555_0000_0000, 0]
+
+    result = m.decode_stream(beats, 3)
+    granule_bytes = [word & 0xFF for beat in result.beats for word in m.fields(beat.data, 64, 4)]
+    assert granule_bytes == [0x10, 0x20, 0x30, 0x00, 0x20, 0x30, 0x11, 0x20, 0x30, 0x00, 0x20, 0x30]
+    assert (result.error_status, result.tensors, result.symbols) == (0, 1, 18 + 32 + 32)
+    assert [beat.last for beat in result.beats] == [False, False, True]
+
+
+@pytest.mark.parametrize("fmt, granules", [(m.INT8, 12), (m.BF16, 48), (m.FP8, 24), (m.INT8, 12 * 65),
+                                           (m.BF16, 48 * 5), (m.FP8, 24 * 9)])
+def test_three_lane_round_trip_at_units(fmt, granules):
+    rng = random.Random(granules + fmt)
+    tensor, data = three_lane_tensor(rng, granules, fmt, junk=rng)
+    assert len(tensor.chunks) == math.ceil(granules / 3 / 64)
+    assert tensor.chunks[-1].segments[0].granules == granules // 3 - 64 * (len(tensor.chunks) - 1)
+    result = decode(tensor, 3)
+    assert result.outputs == [data] and result.error_status == 0
+    assert len(result.beats) == granules // 4
+
+
+def test_three_lane_ignored_fields():
+    # header field 7 and chunk header word 3 belong to no lane at three lanes
+    rng = random.Random(30)
+    tensor, data = three_lane_tensor(rng)
+    beats, labels = m.serialize(tensor)
+    changed = [beat._replace(data=beat.data | (0xFFFF << 112)) if label == ("header",) else
+               beat._replace(data=beat.data | (rng.getrandbits(64) << 192)) if label[0] == "chunk" else beat
+               for beat, label in zip(beats, labels)]
+    assert changed != beats
+    result = m.decode_stream(changed, 3)
+    assert result.outputs == [data] and result.error_status == 0
+
+    tensor.header_spare = (1 << 256) - 1
+    header = m.fields(tensor.header())
+    assert header[4:7] == [len(table.entries) for table in tensor.tables]
+    assert header[7:] == [0xFFFF] * 9
+
+
+def test_three_lane_header_lane_count():
+    rng = random.Random(32)
+    bad, _ = three_lane_tensor(rng, 48)
+    bad.lane_field = 4
+    bad.header_spare = 5 << 112
+    assert m.parse_header(bad.header(), 4)["symbols"][3] == 5
+    good, data = three_lane_tensor(rng, 24)
+    result = m.decode_stream(m.serialize(bad)[0] + m.serialize(good)[0], 3)
+    assert (result.error_status, result.tensors, result.dropped) == (m.HEADER, 1, 1)
+    assert result.outputs == [data]
+
+
+def test_three_lane_stream_needs_three_lanes():
+    rng = random.Random(31)
+    three, three_data = three_lane_tensor(rng, 48)
+    four, four_data = good_follow_up(rng)
+    beats = m.serialize(three)[0] + m.serialize(four)[0]
+    result = m.decode_stream(beats, 3)
+    assert (result.error_status, result.tensors, result.dropped) == (m.HEADER, 1, 1)
+    assert result.outputs == [three_data]
+    result = m.decode_stream(beats, 4)
+    assert (result.error_status, result.dropped, result.outputs) == (m.HEADER, 1, [four_data])
+
+
+@pytest.mark.parametrize("lane", range(3))
+def test_three_lane_table_fault(lane):
+    rng = random.Random(40 + lane)
+    tensor, data = three_lane_tensor(rng)
+    tensor.tables[lane].entries[0] = 320
+    follow, follow_data = three_lane_tensor(rng, 24)
+    result = m.decode_stream(m.serialize(tensor)[0] + m.serialize(follow)[0], 3)
+    source = m.lane_shares(data, 3)
+    output = m.lane_shares(result.outputs[0], 3)
+    assert output[lane] == bytes(len(source[lane]))
+    assert all(output[l] == source[l] for l in range(3) if l != lane)
+    assert result.error_status == m.TABLE | m.lane_error(lane)
+    kept = sum(segment.tokens for chunk in tensor.chunks for l, segment in enumerate(chunk.segments) if l != lane)
+    assert result.symbols == kept + m.token_count(follow)
+    assert result.outputs[1] == follow_data
+
+
+def check_three_lane_fault(tensor, data, lane, kept_bytes, kept_tokens, bit):
+    result = decode(tensor, 3)
+    source = m.lane_shares(data, 3)
+    output = m.lane_shares(result.outputs[0], 3)
+    assert output[lane] == kept_bytes.ljust(len(source[lane]), b"\0")
+    assert all(output[l] == source[l] for l in range(3) if l != lane)
+    assert result.error_status == bit | m.lane_error(lane)
+    others = sum(segment.tokens for chunk in tensor.chunks for l, segment in enumerate(chunk.segments) if l != lane)
+    assert result.symbols == others + kept_tokens
+    assert len(result.beats) == tensor.granules // 4 and result.beats[-1].last
+
+
+def lane_tokens_of(tensor, lane, chunk):
+    book = {code: symbol for symbol, code in book_of(tensor, lane).items()}
+    return [book[code] for code in tensor.chunks[chunk].segments[lane].codes]
+
+
+def test_three_lane_code_fault():
+    rng = random.Random(50)
+    tensor, data = three_lane_tensor(rng)
+    tokens = lane_tokens_of(tensor, 2, 1)
+    before = m.token_bytes(lane_tokens_of(tensor, 2, 0))
+    segment = tensor.chunks[1].segments[2]
+
+    # a complete Huffman code has no free window, so make lane 2's table one code short
+    table = tensor.tables[2]
+    longest = max(length for length in range(m.MAX_LENGTH) if table.counts[length])
+    table.counts[longest] -= 1
+    dropped = table.entries.pop()
+    assert dropped not in tokens[:5] + lane_tokens_of(tensor, 2, 0)
+    segment.codes[5] = "1" * (longest + 1)
+    tensor.symbol_counts = [len(t.entries) for t in tensor.tables]
+    kept = len(tensor.chunks[0].segments[2].codes) + 5
+    check_three_lane_fault(tensor, data, 2, before + m.token_bytes(tokens[:5]), kept, m.CODE)
+
+
+def test_three_lane_short_and_overrun():
+    rng = random.Random(51)
+    tensor, data = three_lane_tensor(rng)
+    tokens = lane_tokens_of(tensor, 1, 0)
+    tensor.chunks[0].segments[1].tokens -= 1
+    kept = m.token_bytes(tokens[:-1])
+    assert len(kept) < 512
+    check_three_lane_fault(tensor, data, 1, kept, len(tokens) - 1, m.SHORT)
+
+    tensor, data = three_lane_tensor(rng)
+    tokens = lane_tokens_of(tensor, 0, 1)
+    first = lane_tokens_of(tensor, 0, 0)
+    segment = tensor.chunks[1].segments[0]
+    segment.codes.append(segment.codes[0])
+    segment.tokens += 1
+    kept = m.token_bytes(first) + m.token_bytes(tokens)
+    check_three_lane_fault(tensor, data, 0, kept, len(first) + len(tokens), m.OVERRUN)
+
+
+@pytest.mark.parametrize("field", ["length", "tokens", "granules"])
+def test_three_lane_chunk_fault(field):
+    rng = random.Random(field)
+    tensor, data = three_lane_tensor(rng)
+    setattr(tensor.chunks[1].segments[2], field, {"length": 97, "tokens": 0, "granules": 63}[field])
+    first = lane_tokens_of(tensor, 2, 0)
+    check_three_lane_fault(tensor, data, 2, m.token_bytes(first), len(first), m.CHUNK)
+
+
+def test_three_lane_early_tlast_on_chunk_header():
+    rng = random.Random(52)
+    tensor, data = three_lane_tensor(rng)
+    beats, labels = m.serialize(tensor)
+    follow, follow_data = three_lane_tensor(rng, 12)
+    result = m.decode_stream(m.cut(beats, labels.index(("chunk", 1))) + m.serialize(follow)[0], 3)
+    share = 8 * tensor.granules // 3
+    assert m.lane_shares(result.outputs[0], 3) == [s[:512].ljust(share, b"\0") for s in m.lane_shares(data, 3)]
+    assert result.error_status == m.EARLY | m.WORDS | sum(m.lane_error(l) for l in range(3))
+    assert result.outputs[1] == follow_data
+
+
+def test_three_lane_early_tlast_in_lane_2_table():
+    rng = random.Random(53)
+    tensor, _ = three_lane_tensor(rng)
+    beats, labels = m.serialize(tensor)
+    result = m.decode_stream(m.cut(beats, labels.index(("counts", 2))), 3)
+    assert result.outputs == [bytes(8 * tensor.granules)]
+    assert result.error_status == m.EARLY and result.symbols == 0
+
+
+def test_three_lane_late_tlast():
+    rng = random.Random(54)
+    tensor, data = three_lane_tensor(rng, 96)
+    follow, follow_data = three_lane_tensor(rng, 12)
+    beats = m.extend(m.serialize(tensor)[0], [follow.header()] * 2) + m.serialize(follow)[0]
+    result = m.decode_stream(beats, 3)
+    assert result.outputs == [data, follow_data]
+    assert (result.error_status, result.tensors, result.dropped) == (m.LATE, 2, 0)
