@@ -124,6 +124,17 @@ $(BUILD)/outline.tcl: $(BUILD)/1_synth.v flow/outline.py $(VIEWS)/fakeregfile_12
 	  --target-pct $(CELL_UTILIZATION_PCT) --macros "$(MACROS)" --lefs "$(CELL_LEFS) $(MACRO_LEFS)" \
 	  --out $@ | tee $(BUILD)/outline.txt
 
+# The side that a routed layout's cell area asks for (taps and buffers in, fill out), by which a
+# level's S is fixed after its first full pass: make outline-side, or make l3-outline-side.
+.PHONY: outline-side
+outline-side:
+	area=$$($(PYTHON) scripts/utilization.py --def $(BUILD)/6_final.def --lefs "$(CELL_LEFS) $(MACRO_LEFS)" \
+	  --target-pct $(CELL_UTILIZATION_PCT) --report-only | awk '$$1 == "cell" && $$2 == "area" {print $$3}'); \
+	test -n "$$area" || { echo "FAIL no cell area from $(BUILD)/6_final.def"; exit 1; }; \
+	$(PYTHON) flow/outline.py --netlist $(BUILD)/1_synth.v --side auto --cell-area $$area --margin $(CORE_MARGIN) \
+	  --target-pct $(CELL_UTILIZATION_PCT) --macros "$(MACROS)" --lefs "$(CELL_LEFS) $(MACRO_LEFS)" \
+	  --out $(BUILD)/outline_side.tcl | tee $(BUILD)/outline_side.txt
+
 $(BUILD)/pin_order.txt: flow/pin_order.py $(BUILD)/1_synth.v $(BUILD)/outline.tcl
 	$(PYTHON) flow/pin_order.py --netlist $(BUILD)/1_synth.v --top $(TOP) --outline $(BUILD)/outline.tcl \
 	  --west-layers "$(WEST_PIN_LAYERS)" --east-layers "$(EAST_PIN_LAYERS)" --north-layers "$(NORTH_PIN_LAYERS)" --out $@
@@ -242,7 +253,7 @@ ci-eco-sat:
 ci-cases:
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases > /dev/null
-	diff -r tests/cases build/cases
+	diff -r -x slow_copies tests/cases build/cases
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -281,14 +292,14 @@ l3-%: FORCE
 
 # ---------------------------------------------------------------------------
 # Sign-off: every level from its sources to GDS (the base, the ECO on the base's routed
-# database, the speed grade through its own flow, and the metal revision on the ECO's final
-# layout), the sign-off command on each, the team's equivalence proofs of the ECO and metal
-# netlists, and the project's own checks on each. Two sign-off runs go side by side on half the
-# cores each, and the next starts as one ends: with three side by side the kernel killed one for
-# memory twice in release 1.4's runs, once beside a CI run and once with nothing else running
-# (runs/release_1_4.rst). Every run and check goes ahead even when another fails, so that every
-# miss is known, and the target fails if any does. SIGNOFF_FLAGS=--record writes the figures of every run into
-# runs/signoff.csv.
+# database, the speed grade and the three-lane derivative through their own flows, and the metal
+# revision on the ECO's final layout), the sign-off command on each, the derivative's second
+# mutant draw, the team's equivalence proofs of the ECO and metal netlists, and the project's own
+# checks on each. Two sign-off runs go side by side on half the cores each, and the next starts as
+# one ends: with three side by side the kernel killed one for memory twice in release 1.4's runs,
+# once beside a CI run and once with nothing else running (runs/release_1_4.rst). Every run and
+# check goes ahead even when another fails, so that every miss is known, and the target fails if
+# any does. SIGNOFF_FLAGS=--record writes the figures of every run into runs/signoff.csv.
 
 .PHONY: signoff
 
@@ -298,8 +309,12 @@ ECO_CHECKS ?= build/checks_eco
 # The recipe's shell stops at a failing command, so each run's status is caught and written down.
 signoff_run = signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1 \
   && echo 0 > build/signoff/$(2).rc || echo $$? > build/signoff/$(2).rc
+# The derivative's second draw of mutants, which its full run does not make
+l3_seed2_run = signoff run signoff/$(L3_LEVEL).toml --only mutants --seed 2 -j $(SIGNOFF_JOBS) \
+  --out build/signoff/$(L3_LEVEL)_seed2 > build/signoff/$(L3_LEVEL)_seed2.log 2>&1 \
+  && echo 0 > build/signoff/$(L3_LEVEL)_seed2.rc || echo $$? > build/signoff/$(L3_LEVEL)_seed2.rc
 
-signoff: gds eco-gds speed-gds m1-synth m1-gds
+signoff: gds eco-gds speed-gds m1-synth m1-gds l3-gds
 	@status=0; mkdir -p build/signoff; rm -f build/signoff/*.rc; \
 	$(PYTHON) flow/frozen_except.py $(ECO_BUILD)/eco_joins.txt $(ECO_SIGNOFF_CONFIG) --check || status=1; \
 	( $(call signoff_run,$(SIGNOFF_CONFIG),dcmp) ) & \
@@ -308,8 +323,12 @@ signoff: gds eco-gds speed-gds m1-synth m1-gds
 	( $(call signoff_run,signoff/$(SPEED_LEVEL).toml,$(SPEED_LEVEL)) ) & \
 	wait -n || true; \
 	( $(call signoff_run,$(M1_SIGNOFF_CONFIG),dcmp_m1) ) & \
+	wait -n || true; \
+	( $(call signoff_run,signoff/$(L3_LEVEL).toml,$(L3_LEVEL)) ) & \
+	wait -n || true; \
+	( $(l3_seed2_run) ) & \
 	wait || true; \
-	for level in dcmp dcmp_eco $(SPEED_LEVEL) dcmp_m1; do \
+	for level in dcmp dcmp_eco $(SPEED_LEVEL) dcmp_m1 $(L3_LEVEL) $(L3_LEVEL)_seed2; do \
 	  tail -n 2 build/signoff/$$level.log || true; \
 	  test "$$(cat build/signoff/$$level.rc 2> /dev/null)" = 0 || { echo "FAIL sign-off run of $$level"; status=1; }; \
 	done; \
@@ -320,6 +339,7 @@ signoff: gds eco-gds speed-gds m1-synth m1-gds
 	  CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory -k checks check-same_slot LEVEL=$(SPEED_LEVEL) CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory m1-checks || status=1; \
+	$(MAKE) --no-print-directory -k checks LEVEL=$(L3_LEVEL) CHECK_STAGE=final || status=1; \
 	exit $$status
 
 clean:

@@ -577,3 +577,117 @@ The stage runs in four steps (``make m1``, ``flow/metal.mk``):
 its start wiring, segment for segment, and sign-off's frozen check holds
 the cells, their places, the fill, the clock tree, pins, outline and the
 M8 and M9 supply wiring to the start DEF.
+
+Three-lane derivative
+---------------------
+
+``dcmp_l3`` serves DMA engines that need six symbols a cycle. It is the
+metal revision's function with ``LANES`` = 3: three decode lanes and 15
+SRAM macros (three input buffers, six symbol tables and six output
+buffers, 7,223 um2), built by the whole flow at 800 MHz in a slot of its
+own. Every target of the base holds, with a cell setting of 76,000 and
+throughput goals of 5.925 symbols and 23.25 bytes a cycle. The level's
+settings are in ``flow/three_lane.mk`` (``make l3-TARGET`` is ``make
+TARGET LEVEL=dcmp_l3``). The lane count reaches the RTL copy's top default
+through the derivative's own patch (``eco/dcmp_l3.patch``, applied after
+the ECO's and the metal revision's), and synthesis, the equivalence proof
+and sign-off through the level's settings and ``design_l3.json``. A check
+after synthesis (``flow/lane_check.py``) requires 5 x ``LANES`` macros and
+the RTL default equal to the level's ``LANES``, and refuses a four-lane
+build (``make l3-lane-check-bad``).
+
+Outline
+~~~~~~~
+
+The outline is the base's L at a smaller side. With the routed standard
+cells at about 7,380 um2, 52% of the free area asks for
+
+.. math:: S = \sqrt{\tfrac{4}{3}\,(7380 / 0.52 + 7223)} = 169.0\ \mathrm{um}
+
+which the outline script puts on the row and site grid at 169.02 um. The
+first routed layout at that side held 7,389.2 um2 of standard cells, 52.03%
+of the 14,202.8 um2 free area, and the outline script, given that area
+(``make l3-outline-side``), keeps 169.02 um, since the next grid step
+(169.56 um) gives 51.53%. So ``S`` is fixed at 169.02 um and the bounding
+box at 28,567.8 um2 (``runs/three_lane.rst``). Sign-off's configuration
+holds a goal on ``die_area_um2`` at 28,568 um2 until the specification's
+limits take it.
+
+Floorplan at three lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released widths do not fit this side. The west arm holds three lane
+bands of 55.44 um. With the released 38.1 um decode channel the table
+column ends 3 um short of the notch, which leaves no back channel. An
+output-buffer pair with the released 8.64 um channel is 42.08 um wide,
+more than half the east arm (41.58 um). And the place that global placement
+gave the APB block in the released layouts, near (87.2, 169.7) um, lies
+inside the notch here.
+
+We set the widths from a density budget taken from the base's first
+placement (``build/dcmp/3_place_density.txt``): 3,967 um2 of placed cells
+in the decode channel, 1,251 in the back channel and 3,188 in the output
+section. The lane logic scales by three quarters and the shared units
+(ingress and loader west, the APB block, the egress east) stay, which gives
+about 3,100, 990 and 2,490 um2.
+
+=================== ========== ============= ============= ============ =============
+region              width (um) free (um2)    budget (um2)  planned      first placement
+=================== ========== ============= ============= ============ =============
+decode channel      31.32      5,286         3,100         59%          54.1%
+table column        33.68      1,479         part of both  at most 50%  31.4%
+back channel        9.85       1,665         990           59%          41.5%
+output section      84.51      4,975         2,490         50%          51.6%
+=================== ========== ============= ============= ============ =============
+
+The decode channel is 580 sites (31.32 um) wide, a little under the
+33 um that the plan first named, so that the back channel keeps 9.85 um
+for ST1's address and write registers and the token links. Each lane's
+table row stands on its band's floor (``TABLE_ROW_ALIGN``), so that the
+band's free height of 13.44 um lies in one piece above the row. Global
+placement fills those pockets at half density at most
+(``TABLE_ROW_GAP_DENSITY``), and the last pocket, under the north edge,
+holds the APB block next to its pins: its 522 cells were placed between
+x = 43 and 81 um and y = 156 and 166 um (10th to 90th percentile) at the
+first placement.
+
+The output-buffer channel is 140 sites (7.56 um), so that a pair of
+41.02 um fits half the east arm, with 5.4 um between the pin halos for the
+packer's hold buffers. Lane pairs go to the rows by the band nearest each
+row, for the shortest token links (``OB_SLOTS``): lane 0 alone on the south
+row, lanes 1 and 2 under the notch, with lane 2, whose band is farthest,
+at the west slot. The south row's east slot is left to the merge and the
+egress registers by the east pins.
+
+::
+
+  y=S    +--------------------------------+
+         | IB | decode | APB pocket  | b  |
+         |    |        | ST0 | ST1   |    |  lane 2
+         | IB | decode | pocket      | b  |
+         |    |        | ST0 | ST1   |    |  lane 1
+  y=S/2  | IB | decode | pocket      | b  +-------------------------------+
+         |    |        |             |    | OB lane 2   OB lane 1 (row 1) |
+         |    |        | ST0 | ST1   |    | merge, egress, expanders      | egress
+         |    |        |             |    | OB lane 0             (row 0) |
+  y=0    +--------------------------------+-------------------------------+
+
+The pins keep the released order (``doc/pin_order.csv``) on the same edges
+and layers, and the notch edges stay empty. At 169.02 um they stand 0.63 um
+apart on the west edge (0.58 um at least), 0.31 um on the short east edge
+(0.26 um between neighbours on M4 and M6, 0.58 um on one layer) and 0.68 um
+on the north edge.
+
+Spare cells
+~~~~~~~~~~~
+
+The level carries the uniform part of the pool by the released rule
+(24 um pitch), 19 clusters, and no dense groups, because the metal
+revision's change is already in this RTL. A pin-access trial
+(``make spare-access``, ``flow/spare_access.tcl``) gives every signal pin
+of every spare gate a net of its own to a spare of the same kind in the
+nearest other group, holds every other net as special wiring, and routes
+the trial nets, so that each pin needs a way out of its own, as in a
+metal change. On the ECO revision's layout it finds
+``spare_apb_g0_ao22_1`` alone, with the three end-of-line violations that
+the metal stage met there (``runs/three_lane.rst``).

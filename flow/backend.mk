@@ -142,3 +142,34 @@ $(BUILD)/tables.key: FORCE $(BUILD)/6_final.def
 
 $(BUILD)/6_final_net_slack.tsv: $(BUILD)/tables.key
 	$(MAKE) --no-print-directory timing-tables TABLE_BUILD=$(BUILD)
+
+# ---------------------------------------------------------------------------
+# Pin-access trial of the spare pool on a finished layout (flow/spare_access.tcl). The spares
+# that it cannot reach go on the level's list of spares that a metal change must avoid. A session
+# that the router stops for pins without access points ends with status 3, and the next one
+# leaves out the spares that its log names.
+
+# The trial reads the layout and never starts the flow, so that it can read the ECO revision's too:
+# make spare-access SPARE_ACCESS_DEF=build/dcmp_eco/6_final.def SPARE_ACCESS_OUT=build/dcmp_eco/spare_access
+SPARE_ACCESS_DEF ?= $(BUILD)/6_final.def
+SPARE_ACCESS_OUT ?= $(dir $(SPARE_ACCESS_DEF))spare_access
+SPARE_ACCESS_ROUNDS ?= 4
+spare_access_settings = $(route_settings) SPARE_ACCESS_OUT=$(SPARE_ACCESS_OUT) SPARE_ACCESS_DEF=$(SPARE_ACCESS_DEF) \
+  SPARE_PREFIX=spare_ METAL_ROUTE_CALLS=4
+
+.PHONY: spare-access
+spare-access:
+	test -f $(SPARE_ACCESS_DEF) || { echo "FAIL no layout $(SPARE_ACCESS_DEF)"; exit 1; }
+	rm -rf $(SPARE_ACCESS_OUT)
+	mkdir -p $(SPARE_ACCESS_OUT)
+	touch $(SPARE_ACCESS_OUT)/no_access.txt
+	for round in $$(seq $(SPARE_ACCESS_ROUNDS)); do \
+	  log=$(SPARE_ACCESS_OUT)/spare_access_$$round.log; \
+	  status=0; $(spare_access_settings) $(call layout_command,flow/spare_access.tcl,$$log) > /dev/null 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ] || [ $$round -eq $(SPARE_ACCESS_ROUNDS) ]; then tail -20 $$log; exit 1; fi; \
+	  grep -o 'No access point for [^/ ]*' $$log | awk '{print $$5}' | sort -u >> $(SPARE_ACCESS_OUT)/no_access.txt; \
+	  echo "round $$round: the router stopped at $$(sort -u $(SPARE_ACCESS_OUT)/no_access.txt | wc -l) spares without access points"; \
+	done; \
+	tail -1 $$log
+	awk '!/^#/ && $$5 != "reached"' $(SPARE_ACCESS_OUT)/spare_access.txt

@@ -1,7 +1,7 @@
 # Hand-off views of each level from its final layout, their checks, and the pin order.
 
 # Levels, and the stage whose layout is handed off
-HANDOFF_LEVELS ?= dcmp dcmp_eco dcmp_900 dcmp_m1
+HANDOFF_LEVELS ?= dcmp dcmp_eco dcmp_900 dcmp_m1 dcmp_l3
 HANDOFF_STAGE ?= 6_final
 HANDOFF_CORNERS := slow typical fast
 

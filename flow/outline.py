@@ -30,6 +30,8 @@ def main() -> int:
     parser.add_argument("--target-pct", type=float, required=True)
     parser.add_argument("--macros", required=True)
     parser.add_argument("--lefs", required=True)
+    parser.add_argument("--cell-area", type=float,
+                        help="routed standard-cell area in um2 (taps and buffers in, fill out), in place of the netlist's")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
@@ -41,6 +43,8 @@ def main() -> int:
         print(f"FAIL no LEF size for {', '.join(missing)}")
         return 1
     cell_area = sum(n * sizes[c][0] * sizes[c][1] for c, n in counts.items() if c not in macros)
+    if args.cell_area is not None:
+        cell_area = args.cell_area
     macro_area = sum(n * sizes[c][0] * sizes[c][1] for c, n in counts.items() if c in macros)
 
     # The L is three quarters of the square; cells fill the target share of what macros leave.
@@ -50,6 +54,14 @@ def main() -> int:
     # Half the side goes onto the row and site grids, so that the notch edges fall on row and site edges.
     half = snap_up(side / 2.0, ROW_HEIGHT)
     half = snap_up(half, SITE_WIDTH) if abs(round(half / SITE_WIDTH) * SITE_WIDTH - half) > 1e-6 else half
+    # From a routed layout's area the grid step below can land nearer the target than the one above.
+    if args.side == "auto" and args.cell_area is not None:
+        lower = half - ROW_HEIGHT
+        for candidate in (lower, half):
+            free = 0.75 * (2.0 * candidate) ** 2 - macro_area
+            print(f"side_candidate_um    {2.0 * candidate:10.2f}  utilization {100.0 * cell_area / free:5.2f}%")
+        utilization = lambda h: 100.0 * cell_area / (0.75 * (2.0 * h) ** 2 - macro_area)  # noqa: E731
+        half = min((lower, half), key=lambda h: abs(utilization(h) - args.target_pct))
     side = 2.0 * half
     margin = snap_up(args.margin, ROW_HEIGHT)
 
@@ -61,7 +73,8 @@ def main() -> int:
     print(f"side_um              {side:10.2f}")
     print(f"l_area_um2           {l_area:10.1f}")
     print(f"free_area_um2        {free_area:10.1f}")
-    print(f"synth_utilization    {100.0 * cell_area / free_area:10.1f}%")
+    label = "synth_utilization" if args.cell_area is None else "utilization"
+    print(f"{label:<20} {100.0 * cell_area / free_area:10.1f}%")
 
     die = [(0, 0), (side, 0), (side, half), (half, half), (half, side), (0, side)]
     core = [
