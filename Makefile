@@ -352,3 +352,4 @@ include tools/equiv.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include flow/path_groups.mk
+include scripts/clock_arrival.mk
