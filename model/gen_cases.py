@@ -21,6 +21,9 @@ class Part:
     dropped: bool = False
 
 
+THREE_LANES = "three_lanes"
+
+
 @dataclass
 class Case:
     name: str
@@ -28,15 +31,29 @@ class Case:
     summary: str
     builder: object
 
+    @property
+    def folder(self):
+        return self.name if self.lanes == 4 else f"{THREE_LANES}/{self.name}"
+
 
 CASES = []
 
 
-def case(name, summary, lanes=4):
+def case(name, summary, three_lanes=None):
+    """A case at four lanes, and its variant for LANES = 3 under three_lanes/ with the same
+    aim. The variant's summary is the same unless given."""
     def register(builder):
-        CASES.append(Case(name, lanes, summary, builder))
+        CASES.append(Case(name, 4, summary, builder))
+        CASES.append(Case(name, 3, three_lanes or summary, builder))
         return builder
     return register
+
+
+def scaled(granules, lanes, fmt=m.INT8):
+    """Size of a tensor at lanes whose lanes get the share of a four-lane tensor of granules,
+    rounded down to the format's unit and at least one unit."""
+    size_unit = m.unit(fmt, lanes)
+    return max(size_unit, granules * lanes // 4 // size_unit * size_unit)
 
 
 # Data
@@ -95,14 +112,14 @@ def good_int8(rng, granules, lanes=4, junk=False):
 
 def follow_up(rng, lanes=4):
     """Small good tensor after a fault, which must decode cleanly."""
-    tensor, data = good_int8(rng, 16, lanes)
+    tensor, data = good_int8(rng, scaled(16, lanes), lanes)
     return part(tensor, data)
 
 
 def error_tensor(rng, fixed_lanes=(), granules=288, lanes=4):
     """Two-chunk INT8 tensor. The fixed lanes get a 9-bit code over every symbol their tokens use
     plus literal 0x01 and a run of 2."""
-    data = activations(rng, 8 * granules)
+    data = activations(rng, 8 * scaled(granules, lanes))
     count, lane_tokens = tensor_tokens(m.INT8, data, lanes)
     codes = huffman_codes(lane_tokens)
     for l in fixed_lanes:
@@ -113,44 +130,47 @@ def error_tensor(rng, fixed_lanes=(), granules=288, lanes=4):
 
 # Good streams
 
-@case("int8_basic", "Two INT8 tensors of activations (literals and zero runs) with Huffman tables. The second has chunks of 64 and 16 granules and random bits in every ignored field.")
-def int8_basic(rng):
-    first, first_data = good_int8(rng, 512)
-    second, second_data = good_int8(rng, 320, junk=True)
+@case("int8_basic", "Two INT8 tensors of activations (literals and zero runs) with Huffman tables. The second has chunks of 64 and 16 granules and random bits in every ignored field.",
+      "Two INT8 tensors of activations of 384 and 240 granules, the second with chunks of 64 and 16 granules and random bits in every ignored field.")
+def int8_basic(rng, lanes):
+    first, first_data = good_int8(rng, scaled(512, lanes), lanes)
+    second, second_data = good_int8(rng, scaled(320, lanes), lanes, junk=True)
     return [part(first, first_data), part(second, second_data)]
 
 
-@case("bf16", "One BF16 tensor of 1,536 normally distributed weights in two chunks, with exponents clustered near 0x7A.")
-def bf16(rng):
-    elements = bf16_weights(rng, 1536)
-    tensor = m.encode(m.BF16, elements)
+@case("bf16", "One BF16 tensor of 1,536 normally distributed weights in two chunks, with exponents clustered near 0x7A.",
+      "One BF16 tensor of 1,152 normally distributed weights in two chunks, with exponents clustered near 0x7A.")
+def bf16(rng, lanes):
+    elements = bf16_weights(rng, 4 * scaled(384, lanes, m.BF16))
+    tensor = m.encode(m.BF16, elements, lanes)
     return [part(tensor, m.tensor_bytes(m.BF16, elements))]
 
 
-@case("fp8", "One FP8 E4M3 tensor of 3,072 normally distributed values in two chunks.")
-def fp8(rng):
-    elements = fp8_values(rng, 3072)
-    tensor = m.encode(m.FP8, elements)
+@case("fp8", "One FP8 E4M3 tensor of 3,072 normally distributed values in two chunks.",
+      "One FP8 E4M3 tensor of 2,304 normally distributed values in two chunks.")
+def fp8(rng, lanes):
+    elements = fp8_values(rng, 8 * scaled(384, lanes, m.FP8))
+    tensor = m.encode(m.FP8, elements, lanes)
     return [part(tensor, m.tensor_bytes(m.FP8, elements))]
 
 
-@case("back_to_back", "INT8, BF16, FP8 and INT8 tensors back to back with no gap, each with its own tables. The BF16 tensor has random bits in the ignored fields.")
-def back_to_back(rng):
+@case("back_to_back", "INT8, BF16, FP8 and INT8 tensors back to back with no gap, each with its own tables. The BF16 tensor has random bits in the ignored fields.",
+      "INT8, BF16, FP8 and INT8 tensors of 96, 192, 96 and 48 granules back to back with no gap, each with its own tables and ending on a granule of lane 2. The BF16 tensor has random bits in the ignored fields.")
+def back_to_back(rng, lanes):
     parts = []
-    data = activations(rng, 8 * 128, 0.3)
-    parts.append(part(m.encode(m.INT8, data), data))
-    elements = bf16_weights(rng, 1024, 0.5)
-    parts.append(part(m.encode(m.BF16, elements, junk=rng), m.tensor_bytes(m.BF16, elements)))
-    elements = fp8_values(rng, 1024, 0.02)
-    parts.append(part(m.encode(m.FP8, elements), m.tensor_bytes(m.FP8, elements)))
-    data = activations(rng, 8 * 64, 0.7)
-    parts.append(part(m.encode(m.INT8, data), data))
+    data = activations(rng, 8 * scaled(128, lanes), 0.3)
+    parts.append(part(m.encode(m.INT8, data, lanes), data))
+    elements = bf16_weights(rng, 4 * scaled(256, lanes, m.BF16), 0.5)
+    parts.append(part(m.encode(m.BF16, elements, lanes, junk=rng), m.tensor_bytes(m.BF16, elements)))
+    elements = fp8_values(rng, 8 * scaled(128, lanes, m.FP8), 0.02)
+    parts.append(part(m.encode(m.FP8, elements, lanes), m.tensor_bytes(m.FP8, elements)))
+    data = activations(rng, 8 * scaled(64, lanes), 0.7)
+    parts.append(part(m.encode(m.INT8, data, lanes), data))
     return parts
 
 
 @case("worst_case", "Every code is 12 bits long (all 320 symbols at length 12), over three chunks. Chunks 0 and 1 carry 512 literals a lane in segments of 96 words.")
-def worst_case(rng):
-    lanes = 4
+def worst_case(rng, lanes):
     shares = []
     for _ in range(lanes):
         share = literal_bytes(rng, 1024) + activations(rng, 512)
@@ -164,8 +184,7 @@ def worst_case(rng):
 
 
 @case("zero_runs", "Zero runs of every length from 1 to 64, each after a literal, then sixteen 64-zero runs back to back, in every lane over seven chunks.")
-def zero_runs(rng):
-    lanes = 4
+def zero_runs(rng, lanes):
     shares = []
     for l in range(lanes):
         lengths = list(range(1, 65))
@@ -201,9 +220,8 @@ def complete_tokens(rng, code, size):
 
 
 @case("complete_codes", "Twelve INT8 tensors, one for each longest code length L from 1 to 12. Every lane has a complete code (lengths 1 to L-1 once and L twice) whose last limit is 4096, and uses every code.")
-def complete_codes(rng):
-    lanes = 4
-    granules = 128
+def complete_codes(rng, lanes):
+    granules = scaled(128, lanes)
     parts = []
     for max_length in range(1, m.MAX_LENGTH + 1):
         codes = []
@@ -236,12 +254,13 @@ def pair_tokens(rng, symbols, size):
 
 
 @case("code_pairs", "Two INT8 tensors of literals in which every lane decodes every ordered pair of its symbols as one pair of codes. The first tensor has one code of each length 1 to 12, so that every limit is all ones below its top bit, and the second a complete code (lengths 1 to 11 once and 12 twice).")
-def code_pairs(rng):
-    lanes = 4
+def code_pairs(rng, lanes):
+    # A lane's share is a whole number of the unit's granules a lane (4 at three lanes)
+    share_unit = 8 * m.unit(m.INT8, lanes) // lanes
     parts = []
     for complete in (False, True):
         count = m.MAX_LENGTH + 1 if complete else m.MAX_LENGTH
-        size = 8 * math.ceil(count * count * 2 / 8)
+        size = share_unit * math.ceil(count * count * 2 / share_unit)
         codes = []
         lane_tokens = []
         for _ in range(lanes):
@@ -258,19 +277,22 @@ def code_pairs(rng):
 
 # Header faults
 
-@case("err_header", "Bad header beats, each dropped with its tensor up to tlast and followed by a good tensor: bad magic, format 3, lane count 3, N of 0, N not a multiple of the unit (INT8, BF16 and FP8), N above 2^24, n[2] of 0, n[1] of 321, and a bad header beat that carries tlast itself.")
-def err_header(rng):
+@case("err_header", "Bad header beats, each dropped with its tensor up to tlast and followed by a good tensor: bad magic, format 3, lane count 3, N of 0, N not a multiple of the unit (INT8, BF16 and FP8), N above 2^24, n[2] of 0, n[1] of 321, and a bad header beat that carries tlast itself.",
+      "Bad header beats, each dropped with its tensor up to tlast and followed by a good tensor: bad magic, format 3, lane count 4, N of 0, N a multiple of the four-lane unit but not of the three-lane one (16, 64 and 32 for INT8, BF16 and FP8), N of 18, 72 (BF16) and 36 (FP8), N a multiple of 4 and not of 12 near the top of the range (0x555554 and 2^24 - 8), N of 2^24 + 8, n[2] of 0, n[1] of 321, and a bad header beat that carries tlast itself.")
+def err_header(rng, lanes):
     parts = []
 
-    def bad(change, fmt=m.INT8, granules=16):
+    def bad(change, fmt=m.INT8, granules=None):
+        granules = granules or scaled(16, lanes)
         if fmt == m.INT8:
-            tensor, _ = good_int8(rng, granules)
+            tensor, _ = good_int8(rng, granules, lanes)
         else:
-            tensor = m.encode(fmt, bf16_weights(rng, 4 * granules) if fmt == m.BF16 else fp8_values(rng, 8 * granules))
+            elements = bf16_weights(rng, 4 * granules) if fmt == m.BF16 else fp8_values(rng, 8 * granules)
+            tensor = m.encode(fmt, elements, lanes)
         change(tensor)
         beats, _ = m.serialize(tensor)
         parts.append(Part(beats, dropped=True))
-        parts.append(follow_up(rng))
+        parts.append(follow_up(rng, lanes))
 
     def set_field(name, value):
         return lambda tensor: setattr(tensor, name, value)
@@ -283,114 +305,127 @@ def err_header(rng):
 
     bad(set_field("magic", 0xDC5B))
     bad(set_field("format_field", 3))
-    bad(set_field("lane_field", 3))
+    bad(set_field("lane_field", 3 if lanes == 4 else 4))
     bad(set_field("granules", 0))
-    bad(set_field("granules", 18))
-    bad(set_field("granules", 96), m.BF16, 128)
-    bad(set_field("granules", 48), m.FP8, 64)
-    bad(set_field("granules", (1 << 24) + 4))
+    if lanes == 4:
+        bad(set_field("granules", 18))
+        bad(set_field("granules", 96), m.BF16, 128)
+        bad(set_field("granules", 48), m.FP8, 64)
+        bad(set_field("granules", (1 << 24) + 4))
+    else:
+        # The header's divide by three must find each remainder, also with high bits set.
+        bad(set_field("granules", 16))
+        bad(set_field("granules", 64), m.BF16, 48)
+        bad(set_field("granules", 32), m.FP8, 24)
+        bad(set_field("granules", 18))
+        bad(set_field("granules", 72), m.BF16, 48)
+        bad(set_field("granules", 36), m.FP8, 24)
+        bad(set_field("granules", 0x555554))
+        bad(set_field("granules", (1 << 24) - 8))
+        bad(set_field("granules", (1 << 24) + 8))
     bad(set_symbols(2, 0))
     bad(set_symbols(1, 321))
 
-    tensor, _ = good_int8(rng, 16)
+    tensor, _ = good_int8(rng, scaled(16, lanes), lanes)
     tensor.magic = 0x5ADC
     parts.append(Part([m.Beat(True, tensor.header())], dropped=True))
-    parts.append(follow_up(rng))
+    parts.append(follow_up(rng, lanes))
     return parts
 
 
 # Table faults
 
-@case("err_table_oversubscribed", "Only lane 3 has over-subscribed counts (two codes of length 1 and the rest at length 2, adding up to n[3]), after lanes 0 to 2 loaded good tables.")
-def err_table_oversubscribed(rng):
-    tensor, _, _ = error_tensor(rng)
-    table = tensor.tables[3]
+@case("err_table_oversubscribed", "Only lane 3 has over-subscribed counts (two codes of length 1 and the rest at length 2, adding up to n[3]), after lanes 0 to 2 loaded good tables.",
+      "Only lane 2 has over-subscribed counts (two codes of length 1 and the rest at length 2, adding up to n[2]), after lanes 0 and 1 loaded good tables.")
+def err_table_oversubscribed(rng, lanes):
+    tensor, _, _ = error_tensor(rng, lanes=lanes)
+    table = tensor.tables[lanes - 1]
     count = len(table.entries)
     table.counts = [2, count - 2] + [0] * 10
     assert m.kraft_sum(table.counts) > 4096
-    return [part(tensor), follow_up(rng)]
+    return [part(tensor), follow_up(rng, lanes)]
 
 
 @case("err_table_count", "A count of 400 in lane 0, once with a sum of n[0] + 400 and once with a sum of n[0] + 512 (equal to n[0] in the low 9 bits).")
-def err_table_count(rng):
+def err_table_count(rng, lanes):
     parts = []
     for extra in (0, 112):
-        tensor, _, _ = error_tensor(rng, fixed_lanes=(0,))
+        tensor, _, _ = error_tensor(rng, fixed_lanes=(0,), lanes=lanes)
         table = tensor.tables[0]
         table.counts[11] += 400
         table.counts[10] += extra
         assert m.kraft_sum(table.counts) <= 4096
-        parts += [part(tensor), follow_up(rng)]
+        parts += [part(tensor), follow_up(rng, lanes)]
     return parts
 
 
 @case("err_table_sum", "Lane 1 counts that add up to n[1] + 1 and to n[1] - 1, in a code that is not over-subscribed.")
-def err_table_sum(rng):
+def err_table_sum(rng, lanes):
     parts = []
     for change in (1, -1):
-        tensor, _, _ = error_tensor(rng, fixed_lanes=(1,))
+        tensor, _, _ = error_tensor(rng, fixed_lanes=(1,), lanes=lanes)
         tensor.tables[1].counts[8] += change
-        parts += [part(tensor), follow_up(rng)]
+        parts += [part(tensor), follow_up(rng, lanes)]
     return parts
 
 
 @case("err_table_entry", "Entry 3 of lane 2's symbol list is 320, and 0x8041 (bit 15 set) in a second tensor.")
-def err_table_entry(rng):
+def err_table_entry(rng, lanes):
     parts = []
     for value in (320, 0x8041):
-        tensor, _, _ = error_tensor(rng)
+        tensor, _, _ = error_tensor(rng, lanes=lanes)
         tensor.tables[2].entries[3] = value
-        parts += [part(tensor), follow_up(rng)]
+        parts += [part(tensor), follow_up(rng, lanes)]
     return parts
 
 
 # Chunk and segment faults
 
 @case("err_code", "Lane 1 has an incomplete code (9-bit codes only) and meets a window of ones, beyond the last limit, at token 10 of chunk 0. In a second tensor lane 2 meets it at token 11, the second of a pair.")
-def err_code(rng):
+def err_code(rng, lanes):
     parts = []
     for lane, index in ((1, 10), (2, 11)):
-        tensor, _, _ = error_tensor(rng, fixed_lanes=(lane,))
+        tensor, _, _ = error_tensor(rng, fixed_lanes=(lane,), lanes=lanes)
         segment = tensor.chunks[0].segments[lane]
         segment.codes[index] = "1" * 9
-        parts += [part(tensor), follow_up(rng)]
+        parts += [part(tensor), follow_up(rng, lanes)]
     return parts
 
 
 @case("err_overrun", "Tokens past the chunk end. An extra literal follows the 8 x g bytes of lane 2 chunk 0 (T one higher), and in a second tensor the last literal of lane 0 chunk 1 becomes a run of 2.")
-def err_overrun(rng):
-    tensor, _, _ = error_tensor(rng, fixed_lanes=(2,))
+def err_overrun(rng, lanes):
+    tensor, _, _ = error_tensor(rng, fixed_lanes=(2,), lanes=lanes)
     book = m.Code(tensor.tables[2].counts, tensor.tables[2].entries).codebook()
     segment = tensor.chunks[0].segments[2]
     segment.codes.append(book[0x01])
     segment.tokens += 1
-    parts = [part(tensor), follow_up(rng)]
+    parts = [part(tensor), follow_up(rng, lanes)]
 
-    tensor, _, lane_tokens = error_tensor(rng, fixed_lanes=(0,))
+    tensor, _, lane_tokens = error_tensor(rng, fixed_lanes=(0,), lanes=lanes)
     tokens = lane_tokens[0][1]
     index = max(i for i, symbol in enumerate(tokens) if symbol < 256)
     book = m.Code(tensor.tables[0].counts, tensor.tables[0].entries).codebook()
     tensor.chunks[1].segments[0].codes[index] = book[m.run(2)]
-    parts += [part(tensor), follow_up(rng)]
+    parts += [part(tensor), follow_up(rng, lanes)]
     return parts
 
 
 @case("err_overrun_then_chunk", "Two faults in lane 2 of one tensor: an extra literal past the end of chunk 0 (OVERRUN) and a granule count of 65 in chunk 1, whose header the ingress takes while lane 2 is still decoding chunk 0. Only the first fault is reported.")
-def err_overrun_then_chunk(rng):
-    tensor, _, _ = error_tensor(rng, fixed_lanes=(2,))
+def err_overrun_then_chunk(rng, lanes):
+    tensor, _, _ = error_tensor(rng, fixed_lanes=(2,), lanes=lanes)
     book = m.Code(tensor.tables[2].counts, tensor.tables[2].entries).codebook()
     segment = tensor.chunks[0].segments[2]
     segment.codes.append(book[0x01])
     segment.tokens += 1
     tensor.chunks[1].segments[2].granules = 65
-    return [part(tensor), follow_up(rng)]
+    return [part(tensor), follow_up(rng, lanes)]
 
 
 def share_end_tensor(rng, granules, lanes=4):
     """INT8 tensor of literal bytes whose every lane, after the last byte of its share, meets
     seven more literals, the first of which is the OVERRUN. The last chunk starts with a zero
-    run, of 8 in lanes 0 and 2 and of 9 in lanes 1 and 3, so that the first extra token is the
-    second of a pair in lanes 0 and 2 and the first in lanes 1 and 3."""
+    run, of 8 in even lanes and of 9 in odd lanes, so that the first extra token is the second
+    of a pair in even lanes and the first in odd lanes."""
     share = 8 * granules // lanes
     shares = []
     for l in range(lanes):
@@ -410,14 +445,13 @@ def share_end_tensor(rng, granules, lanes=4):
 
 
 @case("err_overrun_share_end", "OVERRUN on seven extra literals after the last byte of every lane's share of literal bytes, so that each lane keeps its whole share and its zero fill is empty. The shares are 128 and then 256 granules, the depth of one and of two output buffers.")
-def err_overrun_share_end(rng):
-    return [part(share_end_tensor(rng, 512)), part(share_end_tensor(rng, 1024)), follow_up(rng)]
+def err_overrun_share_end(rng, lanes):
+    return [part(share_end_tensor(rng, scaled(512, lanes), lanes)),
+            part(share_end_tensor(rng, scaled(1024, lanes), lanes)), follow_up(rng, lanes)]
 
 
 @case("err_short", "Lane 0 chunk 0 holds 512 literals but its token count is 511, so the segment ends one byte short.")
-def err_short(rng):
-    lanes = 4
-    granules = 288
+def err_short(rng, lanes):
     shares = [literal_bytes(rng, 512) + activations(rng, 64)]
     shares += [activations(rng, 576) for _ in range(lanes - 1)]
     data = m.merge_lanes(shares)
@@ -425,59 +459,61 @@ def err_short(rng):
     segment = tensor.chunks[0].segments[0]
     assert segment.tokens == 512
     segment.tokens = 511
-    assert tensor.granules == granules
-    return [part(tensor), follow_up(rng)]
+    assert tensor.granules == scaled(288, lanes)
+    return [part(tensor), follow_up(rng, lanes)]
 
 
 @case("err_chunk_empty", "An empty segment (W = 0) in lane 1 chunk 0, which gets no words.")
-def err_chunk_empty(rng):
-    tensor, _, _ = error_tensor(rng)
+def err_chunk_empty(rng, lanes):
+    tensor, _, _ = error_tensor(rng, lanes=lanes)
     tensor.chunks[0].segments[1].length = 0
-    return [part(tensor), follow_up(rng)]
+    return [part(tensor), follow_up(rng, lanes)]
 
 
 @case("err_chunk_length", "A segment length of 97 in lane 2 chunk 1. All 97 words are dealt and discarded.")
-def err_chunk_length(rng):
-    tensor, _, _ = error_tensor(rng)
+def err_chunk_length(rng, lanes):
+    tensor, _, _ = error_tensor(rng, lanes=lanes)
     tensor.chunks[1].segments[2].length = 97
-    return [part(tensor), follow_up(rng)]
+    return [part(tensor), follow_up(rng, lanes)]
 
 
 @case("err_chunk_granules", "Lane 0 granule counts of 65 and of 63 in chunk 0, and of 64 in the 8-granule last chunk, one tensor each.")
-def err_chunk_granules(rng):
+def err_chunk_granules(rng, lanes):
     parts = []
     for c, value in ((0, 65), (0, 63), (1, 64)):
-        tensor, _, _ = error_tensor(rng)
+        tensor, _, _ = error_tensor(rng, lanes=lanes)
         tensor.chunks[c].segments[0].granules = value
-        parts += [part(tensor), follow_up(rng)]
+        parts += [part(tensor), follow_up(rng, lanes)]
     return parts
 
 
-@case("err_chunk_tokens", "Token counts out of range, T = 0 in lane 3 chunk 0 and T = 513 in lane 1 chunk 1 of a second tensor.")
-def err_chunk_tokens(rng):
+@case("err_chunk_tokens", "Token counts out of range, T = 0 in lane 3 chunk 0 and T = 513 in lane 1 chunk 1 of a second tensor.",
+      "Token counts out of range, T = 0 in lane 2 chunk 0 and T = 513 in lane 1 chunk 1 of a second tensor.")
+def err_chunk_tokens(rng, lanes):
     parts = []
-    for c, lane, value in ((0, 3, 0), (1, 1, 513)):
-        tensor, _, _ = error_tensor(rng)
+    for c, lane, value in ((0, lanes - 1, 0), (1, 1, 513)):
+        tensor, _, _ = error_tensor(rng, lanes=lanes)
         tensor.chunks[c].segments[lane].tokens = value
-        parts += [part(tensor), follow_up(rng)]
+        parts += [part(tensor), follow_up(rng, lanes)]
     return parts
 
 
-@case("err_words", "Segments that run out of words. Lane 3 chunk 0 is one word short, and lane 1 chunk 1 of a second tensor is cut to a single word.")
-def err_words(rng):
+@case("err_words", "Segments that run out of words. Lane 3 chunk 0 is one word short, and lane 1 chunk 1 of a second tensor is cut to a single word.",
+      "Segments that run out of words. Lane 2 chunk 0 is one word short, and lane 1 chunk 1 of a second tensor is cut to a single word.")
+def err_words(rng, lanes):
     parts = []
-    for c, lane in ((0, 3), (1, 1)):
-        tensor, _, _ = error_tensor(rng)
+    for c, lane in ((0, lanes - 1), (1, 1)):
+        tensor, _, _ = error_tensor(rng, lanes=lanes)
         segment = tensor.chunks[c].segments[lane]
         segment.length = segment.word_count() - 1 if c == 0 else 1
         assert segment.length < math.ceil(len(segment.bits()) / 64)
-        parts += [part(tensor), follow_up(rng)]
+        parts += [part(tensor), follow_up(rng, lanes)]
     return parts
 
 
 @case("err_words_second", "Lane 2 chunk 0 is cut so that its first token to reach past the last word has an odd index, the second of a pair of tokens decoded together.")
-def err_words_second(rng):
-    tensor, _, _ = error_tensor(rng)
+def err_words_second(rng, lanes):
+    tensor, _, _ = error_tensor(rng, lanes=lanes)
     table = tensor.tables[2]
     lane_table = m.LaneTable(table.counts, table.entries)
     segment = tensor.chunks[0].segments[2]
@@ -486,21 +522,21 @@ def err_words_second(rng):
         _, index, fault = m.decode_segment(lane_table, words[:length], segment.tokens, segment.granules)
         if fault == m.WORDS and index % 2 == 1:
             segment.length = length
-            return [part(tensor), follow_up(rng)]
+            return [part(tensor), follow_up(rng, lanes)]
     raise AssertionError("no cut puts the WORDS fault on an odd token")
 
 
-def limit_trap_tensor(rng, position):
+def limit_trap_tensor(rng, position, lanes=4):
     """Lane 2 gets 12-bit codes only, over an even number n of symbols, and token position of
     chunk 0 becomes the window n, which equals the last limit."""
-    data = activations(rng, 8 * 288)
-    count, lane_tokens = tensor_tokens(m.INT8, data, 4)
+    data = activations(rng, 8 * scaled(288, lanes))
+    count, lane_tokens = tensor_tokens(m.INT8, data, lanes)
     codes = huffman_codes(lane_tokens)
     symbols = set(used_symbols(lane_tokens, 2)) | {0x01, m.run(2)}
     if len(symbols) % 2:
         symbols.add(min(set(range(1, 256)) - symbols))
     codes[2] = fixed_code(sorted(symbols), 12)
-    tensor = m.build_tensor(m.INT8, 4, count, lane_tokens, codes)
+    tensor = m.build_tensor(m.INT8, lanes, count, lane_tokens, codes)
     _, _, limit = m.code_limits(codes[2].counts)
     assert limit[12] == len(symbols) < 4096
     tensor.chunks[0].segments[2].codes[position] = format(limit[12], "012b")
@@ -508,27 +544,27 @@ def limit_trap_tensor(rng, position):
 
 
 @case("err_code_limit", "Lane 2 has an incomplete code of 12-bit codes only over an even number n of symbols and meets the window n, exactly its last limit, at token 6 and then at token 9 of chunk 0. The two tensors are three apart, so that lane 2 decodes them from different table halves.")
-def err_code_limit(rng):
-    return [part(limit_trap_tensor(rng, 6)), follow_up(rng), follow_up(rng),
-            part(limit_trap_tensor(rng, 9)), follow_up(rng)]
+def err_code_limit(rng, lanes):
+    return [part(limit_trap_tensor(rng, 6, lanes)), follow_up(rng, lanes), follow_up(rng, lanes),
+            part(limit_trap_tensor(rng, 9, lanes)), follow_up(rng, lanes)]
 
 
 @case("err_chunk_all_empty", "Every segment of a chunk is empty (W = 0 in all lanes), so the chunk has no data beat. It is chunk 0 of a first tensor and the last chunk of a second tensor, whose chunk header beat then carries the expected tlast.")
-def err_chunk_all_empty(rng):
+def err_chunk_all_empty(rng, lanes):
     parts = []
     for c in (0, 1):
-        tensor, _, _ = error_tensor(rng)
+        tensor, _, _ = error_tensor(rng, lanes=lanes)
         for segment in tensor.chunks[c].segments:
             segment.length = 0
         beats, labels = m.serialize(tensor)
         assert ("data", c, 0) not in labels
-        parts += [Part(beats), follow_up(rng)]
+        parts += [Part(beats), follow_up(rng, lanes)]
     return parts
 
 
-@case("err_chunk_after_runs", "Four chunks of 64 granules. Every lane decodes two chunks of 64-zero runs and a third of 64-zero runs that ends on two literals, so that its last pairs wait for the expander, and then meets a bad field in chunk 3: granule count 63 in lane 0, granule count 65 in lane 1, token count 0 in lane 2 and segment length 97 in lane 3.")
-def err_chunk_after_runs(rng):
-    lanes = 4
+@case("err_chunk_after_runs", "Four chunks of 64 granules. Every lane decodes two chunks of 64-zero runs and a third of 64-zero runs that ends on two literals, so that its last pairs wait for the expander, and then meets a bad field in chunk 3: granule count 63 in lane 0, granule count 65 in lane 1, token count 0 in lane 2 and segment length 97 in lane 3.",
+      "Four chunks of 64 granules. Every lane decodes two chunks of 64-zero runs and a third of 64-zero runs that ends on two literals, so that its last pairs wait for the expander, and then meets a bad field in chunk 3: granule count 63 in lane 0, granule count 65 in lane 1 and segment length 97 in lane 2.")
+def err_chunk_after_runs(rng, lanes):
     shares = []
     for _ in range(lanes):
         share = bytes(64 * 8 * 2) + bytes(64 * 7 + 62) + literal_bytes(rng, 2) + literal_bytes(rng, 512)
@@ -541,42 +577,44 @@ def err_chunk_after_runs(rng):
     segments = tensor.chunks[3].segments
     segments[0].granules = 63
     segments[1].granules = 65
-    segments[2].tokens = 0
-    segments[3].length = 97
-    return [part(tensor), follow_up(rng)]
+    if lanes == 4:
+        segments[2].tokens = 0
+    segments[lanes - 1].length = 97
+    return [part(tensor), follow_up(rng, lanes)]
 
 
 # Early and late tlast
 
-@case("early_header", "Early tlast in the tensor header, on the header beat itself, on lane 2's counts beat and on lane 3's last symbol-list beat. Every lane gives zeros.")
-def early_header(rng):
+@case("early_header", "Early tlast in the tensor header, on the header beat itself, on lane 2's counts beat and on lane 3's last symbol-list beat. Every lane gives zeros.",
+      "Early tlast in the tensor header, on the header beat itself, on lane 2's counts beat and on lane 2's last symbol-list beat. Every lane gives zeros.")
+def early_header(rng, lanes):
     parts = []
     for target in (("header",), ("counts", 2), "last list"):
-        tensor, _, _ = error_tensor(rng)
+        tensor, _, _ = error_tensor(rng, lanes=lanes)
         beats, labels = m.serialize(tensor)
         if target == "last list":
             index = max(i for i, label in enumerate(labels) if label[0] == "list")
         else:
             index = labels.index(target)
-        parts += [Part(m.cut(beats, index), bytes(8 * tensor.granules)), follow_up(rng)]
+        parts += [Part(m.cut(beats, index), bytes(8 * tensor.granules)), follow_up(rng, lanes)]
     return parts
 
 
 @case("early_list", "Early tlast on the first of lane 0's symbol-list beats.")
-def early_list(rng):
-    tensor, _, _ = error_tensor(rng)
+def early_list(rng, lanes):
+    tensor, _, _ = error_tensor(rng, lanes=lanes)
     assert len(tensor.tables[0].entries) > 16
     beats, labels = m.serialize(tensor)
-    return [Part(m.cut(beats, labels.index(("list", 0, 0))), bytes(8 * tensor.granules)), follow_up(rng)]
+    return [Part(m.cut(beats, labels.index(("list", 0, 0))), bytes(8 * tensor.granules)), follow_up(rng, lanes)]
 
 
 @case("early_chunk_header", "Early tlast on chunk 1's header after a complete chunk 0, then on chunk 0's header. Every lane faults with WORDS.")
-def early_chunk_header(rng):
+def early_chunk_header(rng, lanes):
     parts = []
     for c in (1, 0):
-        tensor, _, _ = error_tensor(rng)
+        tensor, _, _ = error_tensor(rng, lanes=lanes)
         beats, labels = m.serialize(tensor)
-        parts += [Part(m.cut(beats, labels.index(("chunk", c)))), follow_up(rng)]
+        parts += [Part(m.cut(beats, labels.index(("chunk", c)))), follow_up(rng, lanes)]
     return parts
 
 
@@ -587,9 +625,11 @@ def arrivals(lengths, beat_count):
 
 
 def early_segment_tensor(rng, lanes=4, zero_code=False):
-    """Two-chunk tensor cut in chunk 0: lanes 0 and 3 lose words their tokens need, lane 1's
-    tokens all arrive but two spare words of its segment do not, and lane 2's segment is complete."""
+    """Two-chunk tensor cut in chunk 0: lane 0 (and lane 3 at four lanes) loses words its tokens
+    need, lane 1's tokens all arrive but two spare words of its segment do not, and lane 2's
+    segment is complete."""
     shares = [literal_bytes(rng, 576), activations(rng, 576, 0.7), bytes(512) + literal_bytes(rng, 64), literal_bytes(rng, 576)]
+    shares = shares[:lanes]
     if zero_code:
         shares[0] = bytes(rng.choice((0x41, 0x41, rng.randrange(1, 256))) for _ in range(576))
     data = m.merge_lanes(shares)
@@ -609,69 +649,73 @@ def early_segment_tensor(rng, lanes=4, zero_code=False):
     lengths = [segment.word_count() for segment in segments]
     beats, labels = m.serialize(tensor)
     first_data = labels.index(("data", 0, 0))
+    cut_lanes = (0, 3) if lanes == 4 else (0,)
     for b in range(math.ceil(sum(lengths) / 4)):
         arrived = arrivals(lengths, b + 1)
-        if needed[1] <= arrived[1] < lengths[1] and arrived[0] < needed[0] and arrived[3] < needed[3]:
+        if needed[1] <= arrived[1] < lengths[1] and all(arrived[l] < needed[l] for l in cut_lanes):
             assert arrived[2] == lengths[2]
             return tensor, m.cut(beats, first_data + b), data
     raise AssertionError("no beat fits the early tlast pattern")
 
 
-@case("early_segment", "Early tlast in mid-segment of chunk 0. Lanes 0 and 3 fault with WORDS. Lane 1 has all its tokens but not its two spare words, and lane 2 has its whole segment, so both carry on. Chunk 1 is zeros.")
-def early_segment(rng):
-    _, beats, _ = early_segment_tensor(rng)
-    return [Part(beats), follow_up(rng)]
+@case("early_segment", "Early tlast in mid-segment of chunk 0. Lanes 0 and 3 fault with WORDS. Lane 1 has all its tokens but not its two spare words, and lane 2 has its whole segment, so both carry on. Chunk 1 is zeros.",
+      "Early tlast in mid-segment of chunk 0. Lane 0 faults with WORDS. Lane 1 has all its tokens but not its two spare words, and lane 2 has its whole segment, so both carry on. Chunk 1 is zeros.")
+def early_segment(rng, lanes):
+    _, beats, _ = early_segment_tensor(rng, lanes)
+    return [Part(beats), follow_up(rng, lanes)]
 
 
 @case("early_tlast_zero_code", "Lane 0's all-zero code is literal 0x41 (code 0) and the tensor ends early in mid-segment. The zero words that stand in for the missing ones must not decode as 0x41.")
-def early_tlast_zero_code(rng):
-    _, beats, _ = early_segment_tensor(rng, zero_code=True)
-    return [Part(beats), follow_up(rng)]
+def early_tlast_zero_code(rng, lanes):
+    _, beats, _ = early_segment_tensor(rng, lanes, zero_code=True)
+    return [Part(beats), follow_up(rng, lanes)]
 
 
 @case("early_segment_behind", "Early tlast in mid-segment of chunk 0 of a tensor of literal bytes, on the data beat where every lane has 60% to 75% of its segment's words. Each lane then still has most of those words to decode, and faults with WORDS on the first token that needs a missing word.")
-def early_segment_behind(rng):
-    tensor = m.encode(m.INT8, literal_bytes(rng, 8 * 512))
+def early_segment_behind(rng, lanes):
+    tensor = m.encode(m.INT8, literal_bytes(rng, 8 * scaled(512, lanes)), lanes)
     lengths = [segment.word_count() for segment in tensor.chunks[0].segments]
     beats, labels = m.serialize(tensor)
     first_data = labels.index(("data", 0, 0))
     for b in range(math.ceil(sum(lengths) / 4)):
         arrived = arrivals(lengths, b + 1)
         if all(0.6 * words <= got <= 0.75 * words for got, words in zip(arrived, lengths)):
-            return [Part(m.cut(beats, first_data + b)), follow_up(rng)]
+            return [Part(m.cut(beats, first_data + b)), follow_up(rng, lanes)]
     raise AssertionError("no beat fits the early tlast pattern")
 
 
 @case("late_tlast", "No tlast on the expected last beat. Three extra beats, one extra beat, and one extra beat that holds a good header beat follow three tensors, and each is dropped up to its tlast.")
-def late_tlast(rng):
+def late_tlast(rng, lanes):
     parts = []
     for kind in ("three", "one", "header"):
-        tensor, data = good_int8(rng, 128)
+        tensor, data = good_int8(rng, scaled(128, lanes), lanes)
         beats, _ = m.serialize(tensor)
         if kind == "three":
             extra = [rng.getrandbits(256) for _ in range(3)]
         elif kind == "one":
             extra = [rng.getrandbits(256)]
         else:
-            extra = [good_int8(rng, 16)[0].header()]
-        parts += [Part(m.extend(beats, extra), data), follow_up(rng)]
+            extra = [good_int8(rng, scaled(16, lanes), lanes)[0].header()]
+        parts += [Part(m.extend(beats, extra), data), follow_up(rng, lanes)]
     return parts
 
 
 # Workload
 
-@case("workload_literal", "64 KiB of random literal bytes in one INT8 tensor, with all 256 literals at 8 bits in every lane and no runs, for the symbols-per-cycle figure.")
-def workload_literal(rng):
-    data = bytes(rng.getrandbits(8) for _ in range(65536))
+@case("workload_literal", "64 KiB of random literal bytes in one INT8 tensor, with all 256 literals at 8 bits in every lane and no runs, for the symbols-per-cycle figure.",
+      "48 KiB of random literal bytes in one INT8 tensor (N = 6,144, 2,048 granules a lane as at four lanes), with all 256 literals at 8 bits in every lane and no runs, for the symbols-per-cycle figure.")
+def workload_literal(rng, lanes):
+    data = bytes(rng.getrandbits(8) for _ in range(8 * scaled(8192, lanes)))
     code = m.uniform_literal_code()
-    tensor = m.encode(m.INT8, data, codes=[code] * 4, runs=False)
+    tensor = m.encode(m.INT8, data, lanes, codes=[code] * lanes, runs=False)
     return [part(tensor, data)]
 
 
-@case("workload_runs", "64 KiB of zeros in one INT8 tensor, coded as 64-zero runs, for the output-bytes-per-cycle figure.")
-def workload_runs(rng):
-    data = bytes(65536)
-    tensor = m.encode(m.INT8, data)
+@case("workload_runs", "64 KiB of zeros in one INT8 tensor, coded as 64-zero runs, for the output-bytes-per-cycle figure.",
+      "48 KiB of zeros in one INT8 tensor (N = 6,144), coded as 64-zero runs, for the output-bytes-per-cycle figure.")
+def workload_runs(rng, lanes):
+    data = bytes(8 * scaled(8192, lanes))
+    tensor = m.encode(m.INT8, data, lanes)
     return [part(tensor, data)]
 
 
@@ -708,13 +752,13 @@ def symbol_orders(rng, lanes=4):
     return orders
 
 
-def every_symbol_tokens(rng, granules, fast):
-    """One lane's chunks: every symbol once in random order, then literals, or 64-zero runs
-    where the lane is to finish early."""
+def every_symbol_tokens(rng, share, fast):
+    """One lane's chunks for a share of granules: every symbol once in random order, then
+    literals, or 64-zero runs where the lane is to finish early."""
     pending = list(range(m.MAX_SYMBOLS))
     rng.shuffle(pending)
     chunks = []
-    for g in m.chunk_granules(4 * granules, 4):
+    for g in m.chunk_granules(share, 1):
         left = 8 * g
         tokens = []
         while left:
@@ -731,177 +775,132 @@ def every_symbol_tokens(rng, granules, fast):
     return chunks
 
 
-def every_symbol_tensor(rng, orders, index, granules, long_lanes=(0, 1, 2, 3)):
-    lane_tokens = [every_symbol_tokens(rng, granules // 4, l not in long_lanes) for l in range(4)]
-    codes = [full_table(orders[l], index) for l in range(4)]
-    tensor = m.build_tensor(m.INT8, 4, granules, lane_tokens, codes)
+def every_symbol_tensor(rng, orders, index, granules, long_lanes=None, lanes=4):
+    long_lanes = range(lanes) if long_lanes is None else long_lanes
+    lane_tokens = [every_symbol_tokens(rng, granules // lanes, l not in long_lanes) for l in range(lanes)]
+    codes = [full_table(orders[l], index) for l in range(lanes)]
+    tensor = m.build_tensor(m.INT8, lanes, granules, lane_tokens, codes)
     data = m.merge_lanes([m.token_bytes([s for tokens in lane for s in tokens]) for lane in lane_tokens])
     return part(tensor, data)
 
 
 def literal_tensor(rng, granules, codes):
     data = bytes(rng.getrandbits(8) for _ in range(8 * granules))
-    return part(m.encode(m.INT8, data, codes=codes, runs=False), data)
+    return part(m.encode(m.INT8, data, len(codes), codes=codes, runs=False), data)
 
 
-def uniform_tensor(rng, granules):
-    return literal_tensor(rng, granules, [m.uniform_literal_code()] * 4)
+def uniform_tensor(rng, granules, lanes=4):
+    return literal_tensor(rng, granules, [m.uniform_literal_code()] * lanes)
 
 
 def full_literal_tensor(rng, orders, index, granules):
     """Literal bytes with 320-symbol tables (64 codes of 8 bits and 256 of 9), so that every
     lane's table has 20 list beats."""
-    codes = [full_table(orders[l], index, {8: 64, 9: 256}) for l in range(4)]
+    codes = [full_table(order, index, {8: 64, 9: 256}) for order in orders]
     return literal_tensor(rng, granules, codes)
 
 
-def small_table_tensor(rng, granules):
+def small_table_tensor(rng, granules, lanes=4):
     """Literal bytes from 16 values a lane, each coded in 4 bits: one list beat a table."""
     shares = []
     codes = []
-    for _ in range(4):
+    for _ in range(lanes):
         alphabet = rng.sample(range(256), 16)
         codes.append(m.Code.from_lengths({symbol: 4 for symbol in alphabet}))
-        shares.append(bytes(rng.choice(alphabet) for _ in range(2 * granules)))
+        shares.append(bytes(rng.choice(alphabet) for _ in range(8 * granules // lanes)))
     data = m.merge_lanes(shares)
-    return part(m.encode(m.INT8, data, codes=codes, runs=False), data)
+    return part(m.encode(m.INT8, data, lanes, codes=codes, runs=False), data)
 
 
-@case("eco_overlap", "Five INT8 tensors of 2,048 granules with 320-symbol tables. Every lane uses every entry of its table, and no entry or counts group equals that of the tensor before or after. In tensors 0 and 4 every lane decodes literals to the end, in tensor 1 lanes 0 and 2, in tensor 2 lane 3 and in tensor 3 lane 0, while the other lanes finish early on 64-zero runs.")
-def eco_overlap(rng):
-    orders = symbol_orders(rng)
-    masks = [(0, 1, 2, 3), (0, 2), (3,), (0,), (0, 1, 2, 3)]
-    return [every_symbol_tensor(rng, orders, index, 2048, lanes) for index, lanes in enumerate(masks)]
+@case("eco_overlap", "Five INT8 tensors of 2,048 granules with 320-symbol tables. Every lane uses every entry of its table, and no entry or counts group equals that of the tensor before or after. In tensors 0 and 4 every lane decodes literals to the end, in tensor 1 lanes 0 and 2, in tensor 2 lane 3 and in tensor 3 lane 0, while the other lanes finish early on 64-zero runs.",
+      "Five INT8 tensors of 1,536 granules with 320-symbol tables. Every lane uses every entry of its table, and no entry or counts group equals that of the tensor before or after. In tensors 0 and 4 every lane decodes literals to the end, in tensor 1 lanes 0 and 2, in tensor 2 lane 2 and in tensor 3 lane 0, while the other lanes finish early on 64-zero runs.")
+def eco_overlap(rng, lanes):
+    orders = symbol_orders(rng, lanes)
+    every = tuple(range(lanes))
+    masks = [every, (0, 2), (lanes - 1,), (0,), every]
+    return [every_symbol_tensor(rng, orders, index, scaled(2048, lanes), long_lanes, lanes)
+            for index, long_lanes in enumerate(masks)]
 
 
-@case("eco_credit", "A tensor of 2,048 granules of activations with Huffman tables, one of 2,048 granules with 320-symbol tables whose entries are all used, and one of 256 granules with 16-symbol tables.")
-def eco_credit(rng):
-    first, first_data = good_int8(rng, 2048)
-    return [part(first, first_data), every_symbol_tensor(rng, symbol_orders(rng), 1, 2048),
-            small_table_tensor(rng, 256)]
+@case("eco_credit", "A tensor of 2,048 granules of activations with Huffman tables, one of 2,048 granules with 320-symbol tables whose entries are all used, and one of 256 granules with 16-symbol tables.",
+      "A tensor of 1,536 granules of activations with Huffman tables, one of 1,536 granules with 320-symbol tables whose entries are all used, and one of 192 granules with 16-symbol tables.")
+def eco_credit(rng, lanes):
+    first, first_data = good_int8(rng, scaled(2048, lanes), lanes)
+    return [part(first, first_data),
+            every_symbol_tensor(rng, symbol_orders(rng, lanes), 1, scaled(2048, lanes), lanes=lanes),
+            small_table_tensor(rng, scaled(256, lanes), lanes)]
 
 
-@case("eco_paced", "Literal tensors of 1,024 granules (256 literals at 8 bits) and 512 granules (320-symbol tables, 84 table beats), then 256 granules with 16-symbol tables.")
-def eco_paced(rng):
-    return [uniform_tensor(rng, 1024), full_literal_tensor(rng, symbol_orders(rng), 0, 512),
-            small_table_tensor(rng, 256)]
+@case("eco_paced", "Literal tensors of 1,024 granules (256 literals at 8 bits) and 512 granules (320-symbol tables, 84 table beats), then 256 granules with 16-symbol tables.",
+      "Literal tensors of 768 granules (256 literals at 8 bits) and 384 granules (320-symbol tables, 63 table beats), then 192 granules with 16-symbol tables.")
+def eco_paced(rng, lanes):
+    return [uniform_tensor(rng, scaled(1024, lanes), lanes),
+            full_literal_tensor(rng, symbol_orders(rng, lanes), 0, scaled(512, lanes)),
+            small_table_tensor(rng, scaled(256, lanes), lanes)]
 
 
-@case("eco_short_after_long", "A literal tensor of 2,048 granules, one of 4 granules with 16-symbol tables, a literal tensor of 1,024 granules with 320-symbol tables and one of 64 granules with 16-symbol tables.")
-def eco_short_after_long(rng):
-    return [uniform_tensor(rng, 2048), small_table_tensor(rng, 4),
-            full_literal_tensor(rng, symbol_orders(rng), 0, 1024), small_table_tensor(rng, 64)]
+@case("eco_short_after_long", "A literal tensor of 2,048 granules, one of 4 granules with 16-symbol tables, a literal tensor of 1,024 granules with 320-symbol tables and one of 64 granules with 16-symbol tables.",
+      "A literal tensor of 1,536 granules, one of 12 granules (the smallest INT8 tensor at three lanes) with 16-symbol tables, a literal tensor of 768 granules with 320-symbol tables and one of 48 granules with 16-symbol tables.")
+def eco_short_after_long(rng, lanes):
+    return [uniform_tensor(rng, scaled(2048, lanes), lanes), small_table_tensor(rng, scaled(4, lanes), lanes),
+            full_literal_tensor(rng, symbol_orders(rng, lanes), 0, scaled(1024, lanes)),
+            small_table_tensor(rng, scaled(64, lanes), lanes)]
 
 
 def cut_at_lane1_counts(rng, orders):
-    """Tensor of 256 granules with 320-symbol tables that ends early on lane 1's counts beat."""
-    tensor = m.encode(m.INT8, bytes(rng.getrandbits(8) for _ in range(2048)), runs=False,
-                      codes=[full_table(orders[l], 0, {8: 64, 9: 256}) for l in range(4)])
+    """Tensor of 64 granules a lane with 320-symbol tables that ends early on lane 1's counts beat."""
+    lanes = len(orders)
+    tensor = m.encode(m.INT8, bytes(rng.getrandbits(8) for _ in range(8 * scaled(256, lanes))), lanes, runs=False,
+                      codes=[full_table(order, 0, {8: 64, 9: 256}) for order in orders])
     beats, labels = m.serialize(tensor)
     index = labels.index(("counts", 1))
     assert index == 22
     return Part(m.cut(beats, index), bytes(8 * tensor.granules))
 
 
-@case("eco_early_idle", "Early tlast on lane 1's counts beat (beat 22) of the tensor that follows a long one, twice: after a literal tensor of 2,048 granules, and after one of 2,048 granules whose lanes 2 and 3 finish early on 64-zero runs. Each is followed by a tensor with 16-symbol tables.")
-def eco_early_idle(rng):
-    orders = symbol_orders(rng)
-    return [uniform_tensor(rng, 2048), cut_at_lane1_counts(rng, orders), small_table_tensor(rng, 256),
-            every_symbol_tensor(rng, orders, 1, 2048, (0, 1)), cut_at_lane1_counts(rng, orders),
-            small_table_tensor(rng, 256)]
+@case("eco_early_idle", "Early tlast on lane 1's counts beat (beat 22) of the tensor that follows a long one, twice: after a literal tensor of 2,048 granules, and after one of 2,048 granules whose lanes 2 and 3 finish early on 64-zero runs. Each is followed by a tensor with 16-symbol tables.",
+      "Early tlast on lane 1's counts beat (beat 22) of the tensor that follows a long one, twice: after a literal tensor of 1,536 granules, and after one of 1,536 granules whose lane 2 finishes early on 64-zero runs. Each is followed by a tensor with 16-symbol tables.")
+def eco_early_idle(rng, lanes):
+    orders = symbol_orders(rng, lanes)
+    return [uniform_tensor(rng, scaled(2048, lanes), lanes), cut_at_lane1_counts(rng, orders),
+            small_table_tensor(rng, scaled(256, lanes), lanes),
+            every_symbol_tensor(rng, orders, 1, scaled(2048, lanes), (0, 1), lanes), cut_at_lane1_counts(rng, orders),
+            small_table_tensor(rng, scaled(256, lanes), lanes)]
 
 
-@case("eco_event_order", "A literal tensor of 2,048 granules whose lane 1 meets nine 1 bits (CODE) eight tokens before the end of its last chunk, a tensor of 256 granules whose lane 1 counts field 7 is raised by 100 (TABLE), and a tensor with 16-symbol tables.")
-def eco_event_order(rng):
-    orders = symbol_orders(rng)
-    codes = [full_table(orders[l], 0, {8: 64, 9: 256}) for l in range(4)]
-    first = m.encode(m.INT8, bytes(rng.getrandbits(8) for _ in range(8 * 2048)), codes=codes, runs=False)
+@case("eco_event_order", "A literal tensor of 2,048 granules whose lane 1 meets nine 1 bits (CODE) eight tokens before the end of its last chunk, a tensor of 256 granules whose lane 1 counts field 7 is raised by 100 (TABLE), and a tensor with 16-symbol tables.",
+      "A literal tensor of 1,536 granules whose lane 1 meets nine 1 bits (CODE) eight tokens before the end of its last chunk, a tensor of 192 granules whose lane 1 counts field 7 is raised by 100 (TABLE), and a tensor with 16-symbol tables.")
+def eco_event_order(rng, lanes):
+    orders = symbol_orders(rng, lanes)
+    codes = [full_table(order, 0, {8: 64, 9: 256}) for order in orders]
+    first = m.encode(m.INT8, bytes(rng.getrandbits(8) for _ in range(8 * scaled(2048, lanes))), lanes, codes=codes, runs=False)
     segment = first.chunks[-1].segments[1]
     segment.codes[len(segment.codes) - 8] = "1" * 9
-    codes = [full_table(orders[l], 1, {8: 64, 9: 256}) for l in range(4)]
-    second = m.encode(m.INT8, bytes(rng.getrandbits(8) for _ in range(8 * 256)), codes=codes, runs=False)
+    codes = [full_table(order, 1, {8: 64, 9: 256}) for order in orders]
+    second = m.encode(m.INT8, bytes(rng.getrandbits(8) for _ in range(8 * scaled(256, lanes))), lanes, codes=codes, runs=False)
     second.tables[1].counts[7] += 100
-    return [part(first), part(second), small_table_tensor(rng, 256)]
+    return [part(first), part(second), small_table_tensor(rng, scaled(256, lanes), lanes)]
 
 
-@case("eco_gap_320", "Three literal tensors of 4,096 granules with 320-symbol tables (20 list beats a lane), for the gap and throughput figures.")
-def eco_gap_320(rng):
-    orders = symbol_orders(rng)
-    return [full_literal_tensor(rng, orders, index, 4096) for index in range(3)]
+@case("eco_gap_320", "Three literal tensors of 4,096 granules with 320-symbol tables (20 list beats a lane), for the gap and throughput figures.",
+      "Three literal tensors of 3,072 granules (1,024 a lane) with 320-symbol tables (20 list beats a lane), for the gap and throughput figures.")
+def eco_gap_320(rng, lanes):
+    orders = symbol_orders(rng, lanes)
+    return [full_literal_tensor(rng, orders, index, scaled(4096, lanes)) for index in range(3)]
 
 
-@case("eco_gap_16", "Three literal tensors of 4,096 granules with 16-symbol tables (one list beat a lane), for the gap and throughput figures.")
-def eco_gap_16(rng):
-    return [small_table_tensor(rng, 4096) for _ in range(3)]
+@case("eco_gap_16", "Three literal tensors of 4,096 granules with 16-symbol tables (one list beat a lane), for the gap and throughput figures.",
+      "Three literal tensors of 3,072 granules (1,024 a lane) with 16-symbol tables (one list beat a lane), for the gap and throughput figures.")
+def eco_gap_16(rng, lanes):
+    return [small_table_tensor(rng, scaled(4096, lanes), lanes) for _ in range(3)]
 
 
-@case("eco_load", "A literal tensor of 1,024 granules, one of 256 granules with 320-symbol tables and one of 64 granules with 16-symbol tables, for core resets during the second tensor's load.")
-def eco_load(rng):
-    return [uniform_tensor(rng, 1024), full_literal_tensor(rng, symbol_orders(rng), 0, 256),
-            small_table_tensor(rng, 64)]
-
-
-# Three lanes
-
-@case("lanes3_basic", "INT8, BF16 and FP8 tensors back to back at LANES = 3, each ending on a granule of lane 2.", lanes=3)
-def lanes3_basic(rng):
-    lanes = 3
-    parts = []
-    data = activations(rng, 8 * 96)
-    parts.append(part(m.encode(m.INT8, data, lanes), data))
-    elements = bf16_weights(rng, 4 * 96)
-    parts.append(part(m.encode(m.BF16, elements, lanes), m.tensor_bytes(m.BF16, elements)))
-    elements = fp8_values(rng, 8 * 72)
-    parts.append(part(m.encode(m.FP8, elements, lanes), m.tensor_bytes(m.FP8, elements)))
-    return parts
-
-
-def three_lane_follow_up(rng):
-    tensor, data = good_int8(rng, 24, lanes=3)
-    return part(tensor, data)
-
-
-@case("lanes3_literal", "12 KiB of random literal bytes in one INT8 tensor at LANES = 3, all 256 literals at 8 bits in every lane, for the symbols-per-cycle figure of that build.", lanes=3)
-def lanes3_literal(rng):
-    data = bytes(rng.getrandbits(8) for _ in range(12288))
-    code = m.uniform_literal_code()
-    tensor = m.encode(m.INT8, data, 3, codes=[code] * 3, runs=False)
-    return [part(tensor, data)]
-
-
-@case("lanes3_runs", "Two INT8 tensors at LANES = 3: 1,536 zero bytes a lane coded as 64-zero runs, then activations in three chunks a lane.", lanes=3)
-def lanes3_runs(rng):
-    lanes = 3
-    data = bytes(8 * 576)
-    parts = [part(m.encode(m.INT8, data, lanes), data)]
-    data = activations(rng, 8 * 432, 0.7)
-    parts.append(part(m.encode(m.INT8, data, lanes), data))
-    return parts
-
-
-@case("lanes3_errors", "Faults at LANES = 3, each followed by a good tensor: a header with a lane count of 4 (dropped), an entry of 320 in lane 1's symbol list, an extra literal past the end of lane 2 chunk 0, and an early tlast on chunk 1's header.", lanes=3)
-def lanes3_errors(rng):
-    lanes = 3
-    tensor, _ = good_int8(rng, 24, lanes=3)
-    tensor.lane_field = 4
-    beats, _ = m.serialize(tensor)
-    parts = [Part(beats, dropped=True), three_lane_follow_up(rng)]
-
-    tensor, _, _ = error_tensor(rng, lanes=lanes)
-    tensor.tables[1].entries[3] = 320
-    parts += [part(tensor), three_lane_follow_up(rng)]
-
-    tensor, _, _ = error_tensor(rng, fixed_lanes=(2,), lanes=lanes)
-    book = m.Code(tensor.tables[2].counts, tensor.tables[2].entries).codebook()
-    segment = tensor.chunks[0].segments[2]
-    segment.codes.append(book[0x01])
-    segment.tokens += 1
-    parts += [part(tensor), three_lane_follow_up(rng)]
-
-    tensor, _, _ = error_tensor(rng, lanes=lanes)
-    beats, labels = m.serialize(tensor)
-    parts += [Part(m.cut(beats, labels.index(("chunk", 1)))), three_lane_follow_up(rng)]
-    return parts
+@case("eco_load", "A literal tensor of 1,024 granules, one of 256 granules with 320-symbol tables and one of 64 granules with 16-symbol tables, for core resets during the second tensor's load.",
+      "A literal tensor of 768 granules, one of 192 granules with 320-symbol tables and one of 48 granules with 16-symbol tables, for core resets during the second tensor's load.")
+def eco_load(rng, lanes):
+    return [uniform_tensor(rng, scaled(1024, lanes), lanes),
+            full_literal_tensor(rng, symbol_orders(rng, lanes), 0, scaled(256, lanes)),
+            small_table_tensor(rng, scaled(64, lanes), lanes)]
 
 
 # Output
@@ -915,8 +914,8 @@ def write_lines(path, lines):
 
 
 def run_case(entry):
-    rng = random.Random(entry.name)
-    parts = entry.builder(rng)
+    rng = random.Random(entry.folder)
+    parts = entry.builder(rng, entry.lanes)
     beats = [beat for part in parts for beat in part.beats]
     result = m.decode_stream(beats, entry.lanes)
 
@@ -963,8 +962,13 @@ def write_readme(path, rows):
         "  case, counted from reset, one 32-bit value a line.",
         "",
         "A case can hold several tensors back to back. Every fault is followed by a",
-        "good tensor, which must decode correctly. The cases run at four lanes",
-        "except the ``lanes3`` ones, which are only for a build with ``LANES`` = 3.",
+        "good tensor, which must decode correctly. The cases in this folder are for",
+        "four lanes. Each has a variant of the same name and aim for ``LANES`` = 3 in",
+        f"``{THREE_LANES}/``, in which every lane gets the share that it has at four",
+        "lanes, rounded to the three-lane unit, and faults aimed at lane 3 move to",
+        "lane 2. The testbench takes the folder that fits the lane count in ID.",
+        "``slow_copies/`` is not generated: it holds changes of the RTL that the",
+        "workload run must refuse.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -986,29 +990,30 @@ def write_readme(path, rows):
             f"     - {status}",
             f"     - {summary}",
         ]
-    total_in = sum(row[2] for row in rows if row[1] == 4)
-    total_out = sum(row[3] for row in rows if row[1] == 4)
-    lines += [
-        "",
-        f"The four-lane cases hold {total_in} input and {total_out} output beats in all.",
-    ]
+    for lanes in (4, 3):
+        total_in = sum(row[2] for row in rows if row[1] == lanes)
+        total_out = sum(row[3] for row in rows if row[1] == lanes)
+        lines += ["", f"The {'four' if lanes == 4 else 'three'}-lane cases hold {total_in} input and {total_out} output beats in all."]
     path.write_text("\n".join(lines) + "\n")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--lanes", type=int, choices=(3, 4), help="only the cases for this lane count")
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
     arguments = parser.parse_args()
 
-    selected = [entry for entry in CASES if not arguments.cases or entry.name in arguments.cases]
+    selected = [entry for entry in sorted(CASES, key=lambda entry: -entry.lanes)
+                if (not arguments.cases or entry.name in arguments.cases)
+                and (arguments.lanes is None or entry.lanes == arguments.lanes)]
     rows = []
     for entry in selected:
         beats, result = run_case(entry)
-        write_case(arguments.out / entry.name, beats, result)
-        rows.append((entry.name, entry.lanes, len(beats), len(result.beats), status_names(result.error_status), entry.summary))
-        print(f"{entry.name:26} lanes {entry.lanes}  in {len(beats):5}  out {len(result.beats):5}  status {result.error_status:08x}")
-    if not arguments.cases:
+        write_case(arguments.out / entry.folder, beats, result)
+        rows.append((entry.folder, entry.lanes, len(beats), len(result.beats), status_names(result.error_status), entry.summary))
+        print(f"{entry.folder:38} lanes {entry.lanes}  in {len(beats):5}  out {len(result.beats):5}  status {result.error_status:08x}")
+    if not arguments.cases and arguments.lanes is None:
         write_readme(arguments.out / "README.rst", rows)
 
 

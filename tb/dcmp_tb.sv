@@ -102,13 +102,7 @@ module dcmp_tb;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
-  // The three-lane build of the testbench defines BENCH_LANES. Sign-off
-  // builds it without, since a netlist has no parameter to set.
-`ifdef BENCH_LANES
-  dcmp #(.LANES(`BENCH_LANES)) dut (
-`else
   dcmp dut (
-`endif
     .clk(clk),
     .rst_n(rst_n),
     .s_axis_tdata(s_axis_tdata),
@@ -235,6 +229,37 @@ module dcmp_tb;
           s_axis_tlast <= noise[7];
         end
       end
+    end
+  end
+
+  // Header divide watch. While armed, the cycles in which a beat is offered and not taken are
+  // counted from each header beat to the third beat after it. The first two go to the skid
+  // buffer, and the third waits for the divide by three.
+  bit divide_armed = 1'b0;
+  bit divide_header_next = 1'b1;
+  int divide_beats = -1;
+  int divide_low = 0;
+  int divide_counts[$];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_header_next = 1'b1;
+      divide_beats = -1;
+    end else if (s_axis_tvalid && s_axis_tready) begin
+      if (divide_header_next && divide_armed) begin
+        divide_beats = 0;
+        divide_low = 0;
+      end else if (divide_beats >= 0) begin
+        divide_beats++;
+        if (divide_beats == 3) begin
+          divide_counts.push_back(divide_low);
+          divide_beats = -1;
+        end
+      end
+      divide_header_next = s_axis_tlast;
+    end else if (divide_beats >= 0) begin
+      if (s_axis_tvalid) divide_low++;
+      else divide_beats = -1;
     end
   end
 
@@ -614,6 +639,11 @@ module dcmp_tb;
   string small_case = "int8_basic";
   string long_case = "back_to_back";
 
+  // Each case has a three-lane variant of the same name and aim.
+  function automatic string case_folder();
+    return (lanes == 3) ? "tests/cases/three_lanes/" : "tests/cases/";
+  endfunction
+
   function automatic bit file_exists(input string path);
     int fd;
     fd = $fopen(path, "r");
@@ -646,7 +676,7 @@ module dcmp_tb;
     string directory;
     string path;
     wait (load_request);
-    directory = {"tests/cases/", load_name, "/"};
+    directory = {case_folder(), load_name, "/"};
 
     path = {directory, "in.hex"};
     if (!file_exists(path)) fail_now($sformatf("cannot read %s", path));
@@ -730,15 +760,6 @@ module dcmp_tb;
   function automatic void set_case_lists();
     good_cases.delete();
     error_cases.delete();
-    if (lanes == 3) begin
-      good_cases.push_back("lanes3_basic");
-      good_cases.push_back("lanes3_runs");
-      good_cases.push_back("lanes3_literal");
-      error_cases.push_back("lanes3_errors");
-      small_case = "lanes3_basic";
-      long_case = "lanes3_runs";
-      return;
-    end
     good_cases.push_back("int8_basic");
     good_cases.push_back("bf16");
     good_cases.push_back("fp8");
@@ -1075,12 +1096,16 @@ module dcmp_tb;
     logic [31:0] cycles;
     real symbols_per_cycle;
     real bytes_per_cycle;
+    real symbols_bound;
+    real bytes_bound;
     ready_mode = ReadyHigh;
     gap_percent = 0;
 
     write_ok(RegPerfClear, 32'h1, "workload");
     expected_symbols = '0;
-    queue(lanes == 3 ? "lanes3_literal" : "workload_literal");
+    divide_counts.delete();
+    divide_armed = lanes == 3;
+    queue("workload_literal");
     wait_stream_done("workload_literal");
     check_registers("workload_literal");
     read_value(RegPerfSymbols, symbols, "workload_literal");
@@ -1092,17 +1117,31 @@ module dcmp_tb;
     measure_count = 0;
     measure_done = 1'b0;
     measure_armed = 1'b1;
-    queue(lanes == 3 ? "lanes3_runs" : "workload_runs");
+    queue("workload_runs");
     wait_stream_done("workload_runs");
     check_registers("workload_runs");
     if (!measure_done) fail_now("workload_runs: no tlast seen on the egress");
     bytes_per_cycle = 32.0 * real'(measure_count) / real'(measure_last - measure_first + 1);
     $display("FIGURE output_bytes_per_cycle %0.3f", bytes_per_cycle);
 
-    if (lanes == 4 && symbols_per_cycle < 7.9)
-      report_error($sformatf("symbols_per_cycle %0.3f below 7.9", symbols_per_cycle));
-    if (lanes == 4 && bytes_per_cycle < 31.0)
-      report_error($sformatf("output_bytes_per_cycle %0.3f below 31.0", bytes_per_cycle));
+    // At three lanes s_axis_tready stays low for 26 cycles behind each header beat while
+    // the ingress divides N by three.
+    divide_armed = 1'b0;
+    if (lanes == 3) begin
+      if (divide_counts.size() != 2) report_error($sformatf("header divide seen for %0d of 2 tensors", divide_counts.size()));
+      foreach (divide_counts[i]) begin
+        $display("header %0d: s_axis_tready low for %0d cycles behind the header beat", i, divide_counts[i]);
+        if (divide_counts[i] != 26) report_error($sformatf("header %0d: s_axis_tready low for %0d cycles, expected 26", i, divide_counts[i]));
+      end
+    end
+
+    // Bounds of 98.75% and 96.875% of two symbols and 8 bytes a lane per cycle
+    symbols_bound = (lanes == 3) ? 5.925 : 7.9;
+    bytes_bound = (lanes == 3) ? 23.25 : 31.0;
+    if (symbols_per_cycle < symbols_bound)
+      report_error($sformatf("symbols_per_cycle %0.3f below %0.3f", symbols_per_cycle, symbols_bound));
+    if (bytes_per_cycle < bytes_bound)
+      report_error($sformatf("output_bytes_per_cycle %0.3f below %0.3f", bytes_per_cycle, bytes_bound));
   endtask
 
   // APB registers
@@ -1212,7 +1251,7 @@ module dcmp_tb;
 
     // Busy bits and TENSORS while the egress is held and input waits in every lane
     ready_mode = ReadyLow;
-    queue(lanes == 3 ? "lanes3_literal" : "workload_literal");
+    queue("workload_literal");
     repeat (600) @(posedge clk);
     read_expect(RegStatus, 32'h1 | (((32'h1 << lanes) - 1) << 4), "STATUS with the egress held");
     read_expect(RegTensors, expected_tensors - 32'h1, "TENSORS before the tlast beat moved");
@@ -1685,17 +1724,16 @@ module dcmp_tb;
     nexts = '{long_case, other, small_case, small_case, other, other};
     quiet = '{0, 0, 0, 0, 300, 300};
     for (int i = 0; i < 6; i++) core_cut(names[i], cuts[i], values[i], phases[i], firsts[i], nexts[i], quiet[i]);
-    if (lanes == 4) begin
-      // During the second tensor's load in eco_load (320-symbol tables, 21
-      // beats a lane), which the ECO revision writes while the lanes still
-      // decode the first tensor: just after its header, in lane 0's list
-      // beats, once every table beat has been taken and lane 0's flag is set,
-      // and in lane 2's stall.
-      core_cut("load, before the first counts beat", CutBeat, 1, 0.35, "eco_load", "eco_load", 0);
-      core_cut("load, lane 0 list beats", CutBeat, 10, 0.8, "eco_load", "eco_load", 0, 1);
-      core_cut("load, tables taken, lanes not started", CutBeat, 85, 0.15, "eco_load", "eco_load", 0, 24);
-      core_cut("load, lane 2 stalled", CutBeat, 44, 0.6, "eco_load", "eco_load", 0, 2);
-    end
+
+    // During the second tensor's load in eco_load (320-symbol tables, 21
+    // beats a lane), which the ECO revision writes while the lanes still
+    // decode the first tensor: just after its header, in lane 0's list
+    // beats, once every table beat has been taken and lane 0's flag is set,
+    // and in lane 2's stall.
+    core_cut("load, before the first counts beat", CutBeat, 1, 0.35, "eco_load", "eco_load", 0);
+    core_cut("load, lane 0 list beats", CutBeat, 10, 0.8, "eco_load", "eco_load", 0, 1);
+    core_cut("load, tables taken, lanes not started", CutBeat, 1 + 21 * lanes, 0.15, "eco_load", "eco_load", 0, 24);
+    core_cut("load, lane 2 stalled", CutBeat, 44, 0.6, "eco_load", "eco_load", 0, 2);
   endtask
 
   // APB reset alone in mid-traffic
@@ -2103,10 +2141,6 @@ module dcmp_tb;
     $display("%s: done at cycle %0d", what, cycle);
   endtask
 
-  task automatic four_lanes_only(input string what);
-    if (lanes != 4) fail_now($sformatf("%s: the ECO cases are written for four lanes", what));
-  endtask
-
   // CODE in lane 1 near the end of the first tensor, and a bad table for
   // lane 1 in the second. The ECO revision writes that table while lane 1
   // still decodes, so TABLE shows first there and CODE first in the base.
@@ -2139,7 +2173,6 @@ module dcmp_tb;
 
   task automatic test_eco_overlap();
     longint base;
-    four_lanes_only("eco_overlap");
 
     // Every lane, two lanes and one lane decoding as the next tables load
     ready_mode = ReadyHigh;
@@ -2222,13 +2255,14 @@ module dcmp_tb;
     if (tensor_last.size() != case_headers.size()) fail_now($sformatf("%s: %0d tensors timed", name, tensor_last.size()));
   endtask
 
-  // The metal revision's serial load sees the lane idle a cycle later than the base revision.
+  // The serial load writes the lanes' tables one after the other, 4 (1 + L) + 1 cycles each.
+  // The metal revision sees the lane idle a cycle later than the base revision.
   function automatic int expected_gap(input int list_beats);
-    return overlapped_load() ? 6 : 16 * (1 + list_beats) + (MetalRevision ? 12 : 11);
+    return overlapped_load() ? 6 : lanes * (4 * (1 + list_beats) + 1) + (MetalRevision ? 8 : 7);
   endfunction
 
   function automatic real expected_rate(input int share, input int list_beats);
-    return overlapped_load() ? 32.0 * real'(share) / real'(4 * share + 4 * (1 + list_beats) + 2) : 8.0;
+    return overlapped_load() ? 8.0 * real'(lanes * share) / real'(4 * share + 4 * (1 + list_beats) + 2) : 2.0 * real'(lanes);
   endfunction
 
   task automatic gap_figures(input string name, input int share, input int list_beats, input string suffix);
@@ -2238,6 +2272,22 @@ module dcmp_tb;
     gap_check(name, share, list_beats, gap, rate);
     $display("FIGURE tensor_gap_cycles%s %0d", suffix, gap);
     $display("FIGURE symbols_per_cycle_loading%s %0.4f", suffix, rate);
+    if (lanes == 3) stream_check(name, share, list_beats, suffix);
+  endtask
+
+  // Over a stream with the overlapped load, a tensor also costs each lane its table stop and
+  // the gap, and with the serial load the gap alone. The middle tensor's tlast spacing is one
+  // tensor's period.
+  task automatic stream_check(input string name, input int share, input int list_beats, input string suffix);
+    int period;
+    int expected;
+    real rate;
+    period = int'(tensor_last[1] - tensor_last[0]);
+    expected = 4 * share + expected_gap(list_beats) + (overlapped_load() ? 4 * (1 + list_beats) + 2 : 0);
+    rate = 8.0 * real'(lanes * share) / real'(period);
+    $display("FIGURE symbols_per_cycle_stream%s %0.4f", suffix, rate);
+    if (period < expected - 1 || period > expected + 1)
+      report_error($sformatf("%s: %0d cycles a tensor over the stream, expected %0d", name, period, expected));
   endtask
 
   task automatic gap_check(input string name, input int share, input int list_beats, output int gap, output real rate);
@@ -2245,7 +2295,7 @@ module dcmp_tb;
     if (tensor_last.size() != 3) fail_now($sformatf("%s: expected three tensors", name));
     gap = int'(tensor_last[2] - tensor_last[1]) - 4 * share;
     middle = int'(tensor_last[1] - tensor_last[0]) - gap;
-    rate = 32.0 * real'(share) / real'(middle);
+    rate = 8.0 * real'(lanes * share) / real'(middle);
     $display("%s: tlast beats at cycles %0d, %0d, %0d; gap %0d cycles, middle tensor %0d cycles", name,
              tensor_last[0], tensor_last[1], tensor_last[2], gap, middle);
     if (gap < expected_gap(list_beats) - 1 || gap > expected_gap(list_beats) + 1)
@@ -2256,7 +2306,6 @@ module dcmp_tb;
   endtask
 
   task automatic test_eco_throughput();
-    four_lanes_only("eco_throughput");
     gap_figures("eco_gap_320", 1024, 20, "");
     gap_figures("eco_gap_16", 1024, 1, "_16_symbols");
   endtask
@@ -2268,13 +2317,12 @@ module dcmp_tb;
     longint last_input;
     ready_mode = ReadyHigh;
     gap_percent = 0;
-    if (lanes == 4) run_alone("code_pairs");
-    else $display("note: code_pairs is a four-lane case and is not run");
+    run_alone("code_pairs");
 
     // The egress is held until the ingress stops, so that the last output
     // buffer of each tensor waits while the next tensor, of another format,
     // decodes behind it.
-    name = (lanes == 3) ? "lanes3_basic" : "back_to_back";
+    name = "back_to_back";
     ready_mode = ReadyLow;
     queue(name);
     stalled = 0;
@@ -2294,10 +2342,6 @@ module dcmp_tb;
   // Faults at the end of a share, after a stalled segment and behind a cut
   task automatic test_errors_corners();
     string names[$];
-    if (lanes != 4) begin
-      $display("note: the four-lane error cases at segment and share ends are not run");
-      return;
-    end
     names = '{"err_overrun_share_end", "err_chunk_after_runs", "early_segment_behind"};
     ready_mode = ReadyHigh;
     gap_percent = 0;
@@ -2320,7 +2364,6 @@ module dcmp_tb;
   // Metal revision: CONTROL and SERIAL_LOAD
   task automatic metal_only(input string what);
     if (!MetalRevision) fail_now($sformatf("%s: CONTROL is mapped only in the metal revision", what));
-    four_lanes_only(what);
   endtask
 
   task automatic set_serial_load(input bit value, input string what);
