@@ -23,7 +23,7 @@ GROUP_CONTROL ?=
 
 path-groups-signoff:
 	mkdir -p $(GROUP_OUT)
-	$(PYTHON) flow/path_groups.py signoff --signoff $(SIGNOFF_OUT) --out $(GROUP_OUT)/signoff_path_groups.tsv \
+	$(PYTHON) flow/path_groups.py signoff --signoff $(SIGNOFF_OUT) --lanes $(LANES) --out $(GROUP_OUT)/signoff_path_groups.tsv \
 	  $(if $(GROUP_CONTROL),--control $(GROUP_CONTROL))
 	status=0; $(PYTHON) flow/path_groups.py table --level $(notdir $(SIGNOFF_OUT)) $(addprefix --flow ,$(GROUP_FLOW)) \
 	  --signoff $(GROUP_OUT)/signoff_path_groups.tsv --out $(GROUP_OUT)/path_groups.rst || status=1; \

@@ -180,12 +180,14 @@ class Netlist:
 
 
 # Groups, each as (name, endpoints, startpoint test or None)
-def signoff_groups(facts, netlist, control=None):
+def signoff_groups(facts, netlist, control=None, lane_count=None):
     ends = facts.ends
     lanes = sorted({int(m.group(1)) for end in ends
                     for m in [re.match(r"g_lane\[(\d+)\]\.u_lane\.pointer[^/]*/D$", end)] if m})
     if not lanes or lanes != list(range(len(lanes))):
         raise Unreadable(f"pointer registers found in lanes {lanes}, not in lanes 0 up")
+    if lane_count is not None and len(lanes) != lane_count:
+        raise Unreadable(f"pointer registers in {len(lanes)} lanes, but the level has {lane_count}")
 
     def named(pattern):
         return {name for name in netlist.cells if re.fullmatch(pattern, name)}
@@ -226,6 +228,25 @@ def signoff_groups(facts, netlist, control=None):
     groups.append(("tready_fanout", (data_pins(egress) | {f"{name}/ENA" for name in egress_gates}) & netlist.reach(tready),
                    starts_in(tready)))
 
+    turn = registers(r"u_egress\.turn.*")
+    beat = registers(r"u_egress\.(out|skid)_data.*")
+    print(f"egress turn registers: {len(turn)}, beat registers: {len(beat)}")
+    groups.append(("egress_rotation", data_pins(beat) & netlist.reach(netlist.launch_nets(turn)), starts_in(turn)))
+
+    # The divider is built only where the lane count is not a power of two.
+    divider = registers(r"u_ingress\.(g_divider\..*|remainder.*)")
+    if divider:
+        state = registers(r"u_ingress\.state.*")
+        print(f"divider registers: {len(divider)}, ingress state registers: {len(state)}")
+        groups.append(("divider_registers", data_pins(divider), None))
+        groups.append(("divider_to_state", data_pins(state) & netlist.reach(netlist.launch_nets(divider)),
+                       starts_in(divider)))
+    elif len(lanes) & (len(lanes) - 1) == 0:
+        for name in ("divider_registers", "divider_to_state"):
+            groups.append((name, f"no divider at {len(lanes)} lanes", None))
+    else:
+        raise Unreadable(f"no divider registers under u_ingress at {len(lanes)} lanes")
+
     # The metal revision's CONTROL flop is a spare, named as the metal stage chose it.
     if control:
         if control not in netlist.cells:
@@ -257,8 +278,10 @@ def signoff_groups(facts, netlist, control=None):
 # no better than. The reach is traced through sign-off's netlist and its combinational arcs,
 # without case analysis, so it can hold more endpoints than the timed paths do.
 def classify(ends, group):
-    """One row of the sign-off table: exact, into_endpoints with its bound, or an error."""
+    """One row of the sign-off table: exact, into_endpoints with its bound, absent, or an error."""
     name, endpoints, is_start = group
+    if isinstance(endpoints, str):
+        return {"group": name, "slack_ps": "", "endpoint": endpoints, "startpoint": "", "basis": "absent", "bound_ps": ""}
     into = [(slack, end, start) for end, (slack, start) in ends.items() if end in endpoints]
     if not into:
         return {"group": name, "basis": f"error: none of its {len(endpoints)} endpoints has a line"}
@@ -284,7 +307,7 @@ def signoff_table(args):
         netlist = Netlist(args.signoff / "layout" / "final.v", setup)
         print(f"sign-off endpoints: setup {len(setup.ends)}, hold {len(hold.ends)}, ports {len(setup.ports)}, "
               f"macros {len(setup.macros)}, instances {len(netlist.cells)}")
-        groups = signoff_groups(setup, netlist, args.control)
+        groups = signoff_groups(setup, netlist, args.control, args.lanes)
     except Unreadable as error:
         print(f"path_groups: {error}", file=sys.stderr)
         return 1
@@ -302,6 +325,10 @@ def signoff_table(args):
                 failed += 1
                 print(f"FAIL {row['group']}: {row['basis']}")
                 writer.writerow({"group": row["group"], "basis": row["basis"]})
+                continue
+            if row["basis"] == "absent":
+                writer.writerow(row)
+                print(f"{row['group']:22} {'absent':>12}  {row['endpoint']}")
                 continue
             bound = f"{row['bound_ps']:.2f}" if row["bound_ps"] != "" else ""
             writer.writerow(dict(row, slack_ps=f"{row['slack_ps']:.2f}", bound_ps=bound))
@@ -349,11 +376,21 @@ def joined_table(args):
     lines = []
     for name in names:
         line = [name]
+        # A group whose logic the level does not build is absent in every view, or the views disagree.
+        absent = [rows[name]["slack_ps"] == "absent" for _, rows in stages if name in rows]
+        if name in signoff:
+            absent.append(signoff[name]["basis"] == "absent")
+        if any(absent) and not all(absent):
+            print(f"path_groups: {name} is absent in some views and timed in others", file=sys.stderr)
+            failed += 1
         for label, rows in stages:
             row = rows.get(name)
             if row is None:
                 line.append("missing")
                 failed += 1
+                continue
+            if row["slack_ps"] == "absent":
+                line.append("absent")
                 continue
             cell = f"{float(row['slack_ps']):.1f}"
             if name == "worst_hold" and row["corner"] != "FF":
@@ -363,6 +400,8 @@ def joined_table(args):
         if row is None or row["basis"].startswith("error"):
             failed += 1
             line += ["missing", "missing" if row is None else row["basis"], ""]
+        elif row["basis"] == "absent":
+            line += ["absent", row["endpoint"], ""]
         elif row["basis"] == "exact":
             line += [f"{float(row['slack_ps']):.1f}", "exact", f"``{row['endpoint']}``"]
         else:
@@ -379,6 +418,9 @@ def joined_table(args):
              "A sign-off figure marked >= is the worst path into the endpoints that the group's starts reach,",
              "and the group's own worst path can be better. Its basis gives the worst of those endpoints whose",
              "worst path starts in the group, which the group's own worst path can't be better than.", ""]
+    if any(line[-3] == "absent" for line in lines):
+        text += ["A group marked absent has no logic in this level: the header's divider is built only where",
+                 "the lane count is not a power of two.", ""]
     Path(args.out).write_text("\n".join(text))
     if failed:
         print(f"path_groups: {failed} cells without a figure", file=sys.stderr)
@@ -392,6 +434,7 @@ def main() -> int:
     signoff.add_argument("--signoff", type=Path, required=True, help="sign-off's output folder of one level")
     signoff.add_argument("--out", type=Path, required=True)
     signoff.add_argument("--control", help="the metal revision's CONTROL flop, for its own groups")
+    signoff.add_argument("--lanes", type=int, help="the level's lane count, which the pointer registers must show")
     table = commands.add_parser("table", help="join the stages' tables and sign-off's into one")
     table.add_argument("--level", required=True)
     table.add_argument("--flow", action="append", default=[], help="LABEL=FILE, a stage's table, in column order")

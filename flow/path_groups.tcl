@@ -133,6 +133,10 @@ for {set lane 0} {[llength [registers "g_lane\\\[$lane\\\].u_lane.pointer*"]]} {
 if {$lane == 0} {
   stage_fail "no pointer registers under g_lane\[0\].u_lane"
 }
+if {$lane != $::env(LANES)} {
+  stage_fail "pointer registers in $lane lanes, but the level has LANES = $::env(LANES)"
+}
+set lanes $lane
 
 # SRAM macros
 # Every path through a macro output pin starts at that macro's clock.
@@ -208,6 +212,34 @@ foreach clock_pin [get_pins -of_objects $egress_registers -filter "is_clock==1"]
 set egress_gates [dict values $egress_gates]
 puts "egress registers: [llength $egress_registers], clock gates: [llength $egress_gates]"
 write_worst tready_fanout max [list -from [get_ports m_axis_tready] -to [concat [data_pins $egress_registers] $egress_gates]]
+
+# Egress rotation into the data of the output register and skid entry
+set turn [registers u_egress.turn*]
+set beat_registers {}
+foreach name {out_data* skid_data*} {
+  set beat_registers [concat $beat_registers [registers u_egress.$name]]
+}
+puts "egress turn registers: [llength $turn], beat registers: [llength $beat_registers]"
+write_worst egress_rotation max [list -from $turn -to [data_pins $beat_registers]]
+
+# Header divider
+# The divider is built only where LANES is not a power of two (at four lanes the share is a
+# shift), so there its groups get a row that says so. Where it should be built, a missing
+# register stops the run rather than hiding the group.
+set divider [concat [registers u_ingress.g_divider.*] [registers u_ingress.remainder*]]
+if {[llength $divider]} {
+  set ingress_state [registers u_ingress.state*]
+  puts "divider registers: [llength $divider], ingress state registers: [llength $ingress_state]"
+  write_worst divider_registers max [list -to [data_pins $divider]]
+  write_worst divider_to_state max [list -from $divider -to [data_pins $ingress_state]]
+} elseif {($lanes & ($lanes - 1)) == 0} {
+  foreach group {divider_registers divider_to_state} {
+    puts $table [format "%s\tabsent\tno divider at %d lanes\t-\t-" $group $lanes]
+    puts [format "%-22s   absent     no divider at %d lanes" $group $lanes]
+  }
+} else {
+  stage_fail "no divider registers under u_ingress at $lanes lanes"
+}
 
 # Ports by interface
 # apb_presetn has its own bound to the reset synchronizer rather than the APB budget.

@@ -1,14 +1,9 @@
 #!/usr/bin/env python3
-"""Holds the placed layout and the flow settings to the floorplan and scan targets.
-
-Checks: utilization of the L's free area (reported), nothing in the notch, pins on their
-planned edges and none on the notch edges, macros in R0 or MY inside the L, pin-face halos
-free of cells, signal routing within M1 to M7 and supply pins on M8 and M9, and the scan
-chains (count and balance), traced through the layout's nets.
-"""
+"""Holds the placed layout and the flow settings to the floorplan and scan targets."""
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 from pathlib import Path
@@ -21,6 +16,21 @@ SUPPLY_LAYERS = ["M8", "M9"]
 PIN_LAYERS = ["M4", "M5", "M6", "M7"]
 SCAN_CHAINS = 16
 TOLERANCE = 0.005
+SITE_WIDTH = 0.054
+# The floorplan lifts each macro onto the M4 track grid, by less than one track.
+TRACK_LIFT = 0.1
+
+# Macros of one lane: master and orientation by unit, as the floorplan places them
+LANE_MACROS = {
+    "u_ib": ("fakeregfile_128x64", "MY"),
+    "u_st0": ("fakeram_256x64", "R0"),
+    "u_st1": ("fakeram_256x64", "MY"),
+    "u_ob0": ("fakeram7_128x64", "MY"),
+    "u_ob1": ("fakeram7_128x64", "R0"),
+}
+# Settings that a level's own file can change. Make exports them, so the environment of a make
+# recipe holds the level's values, which win over the files.
+LEVEL_KEYS = ("LANES", "OUTLINE_SIDE", "CORE_MARGIN", "DECODE_CHANNEL", "OB_CHANNEL", "TABLE_ROW_ALIGN", "OB_SLOTS")
 
 
 class Findings:
@@ -35,13 +45,98 @@ class Findings:
         print(f"     {text}")
 
 
-def read_settings(path: Path) -> dict:
+def read_settings(paths) -> dict:
     settings = {}
-    for line in path.read_text().splitlines():
-        match = re.match(r"^export\s+(\w+)\s*\?=\s*(.*)$", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip()
+    for path in paths:
+        for line in path.read_text().splitlines():
+            match = re.match(r"^(?:export\s+)?(\w+)\s*([?:]?)=\s*(.*)$", line)
+            if match and not (match.group(2) == "?" and match.group(1) in settings):
+                settings[match.group(1)] = match.group(3).strip()
+    for key in LEVEL_KEYS:
+        if key in os.environ:
+            settings[key] = os.environ[key]
     return settings
+
+
+def lane_of(name: str):
+    match = re.fullmatch(r"g_lane\\?\[(\d+)\\?\]\.(u_\w+)\.u_mem", name)
+    return (int(match.group(1)), match.group(2)) if match else (None, None)
+
+
+def check_lanes(findings, settings, macros, boxes, side, half) -> None:
+    """Five macros a lane, input buffer and tables in the lane's band of the west arm, and the
+    output-buffer pair in its row and slot of the east arm, with the level's channel widths."""
+    lanes = int(settings["LANES"])
+    margin = float(settings["CORE_MARGIN"])
+    decode_channel = float(settings["DECODE_CHANNEL"])
+    ob_channel = float(settings["OB_CHANNEL"])
+    align = settings.get("TABLE_ROW_ALIGN", "centre") or "centre"
+    slots = {}
+    for item in settings.get("OB_SLOTS", "").split():
+        lane, row, slot = (int(value) for value in item.split(":"))
+        slots[lane] = (row, slot)
+
+    by_lane = {}
+    for name, component in macros.items():
+        lane, unit = lane_of(name)
+        if lane is None or unit not in LANE_MACROS or lane >= lanes:
+            findings.fail(f"macro {name} is not one of the {lanes} lanes' five")
+            continue
+        by_lane.setdefault(lane, {})[unit] = name
+        master, orient = LANE_MACROS[unit]
+        if component.master != master:
+            findings.fail(f"macro {name} is a {component.master}, not a {master}")
+        # An orientation other than R0 or MY has failed already.
+        placed = ORIENTATIONS.get(component.orient, component.orient)
+        if placed in ("R0", "MY") and placed != orient:
+            findings.fail(f"macro {name} is in {placed}, planned {orient}")
+    if len(macros) != 5 * lanes:
+        findings.fail(f"{len(macros)} macros, not five for each of {lanes} lanes")
+
+    band = (side - 2 * margin) / lanes
+    arm_top = half - margin
+    half_arm = (side - margin - half) / 2
+    for lane in range(lanes):
+        units = by_lane.get(lane, {})
+        missing = sorted(set(LANE_MACROS) - set(units))
+        if missing:
+            findings.fail(f"lane {lane} lacks {', '.join(missing)}")
+            continue
+        box = {unit: boxes[name] for unit, name in units.items()}
+        floor = margin + lane * band
+        for unit in ("u_ib", "u_st0", "u_st1"):
+            if box[unit][1] < floor - TOLERANCE or box[unit][3] > floor + band + TOLERANCE:
+                findings.fail(f"lane {lane} {unit} at y {box[unit][1]:.3f} to {box[unit][3]:.3f} leaves its band "
+                              f"{floor:.3f} to {floor + band:.3f}")
+        centre = floor + band / 2
+        if abs((box["u_ib"][1] + box["u_ib"][3]) / 2 - centre) > TRACK_LIFT:
+            findings.fail(f"lane {lane} input buffer is not centred in its band")
+        table_y = box["u_st0"][1]
+        table_offset = table_y - floor if align == "bottom" else (table_y + box["u_st0"][3]) / 2 - centre
+        if abs(table_offset) > TRACK_LIFT or abs(box["u_st1"][1] - table_y) > TOLERANCE:
+            findings.fail(f"lane {lane} tables at y {table_y:.3f} are not on the band's {align} (TABLE_ROW_ALIGN)")
+        gap = box["u_st0"][0] - box["u_ib"][2]
+        if not decode_channel - SITE_WIDTH - TOLERANCE <= gap <= decode_channel + TOLERANCE:
+            findings.fail(f"lane {lane} decode channel is {gap:.3f} um, DECODE_CHANNEL is {decode_channel:g}")
+
+        row, slot = slots.get(lane, (lane // 2, lane % 2) if not slots else (None, None))
+        if row is None:
+            findings.fail(f"OB_SLOTS gives no row for lane {lane}")
+            continue
+        pair = (box["u_ob0"][0], min(box["u_ob0"][1], box["u_ob1"][1]), box["u_ob1"][2], max(box["u_ob0"][3], box["u_ob1"][3]))
+        slot_x0 = half + slot * half_arm
+        if pair[0] < slot_x0 - TOLERANCE or pair[2] > slot_x0 + half_arm + TOLERANCE:
+            findings.fail(f"lane {lane} output buffers at x {pair[0]:.3f} to {pair[2]:.3f} leave slot {slot} "
+                          f"({slot_x0:.3f} to {slot_x0 + half_arm:.3f})")
+        on_row = -TOLERANCE <= pair[1] - margin <= TRACK_LIFT if row == 0 else -TOLERANCE <= arm_top - pair[3] <= TRACK_LIFT
+        if not on_row:
+            findings.fail(f"lane {lane} output buffers at y {pair[1]:.3f} to {pair[3]:.3f} are not on row {row}")
+        gap = box["u_ob1"][0] - box["u_ob0"][2]
+        if abs(gap - ob_channel) > SITE_WIDTH + TOLERANCE:
+            findings.fail(f"lane {lane} output-buffer channel is {gap:.3f} um, OB_CHANNEL is {ob_channel:g}")
+    findings.note(f"{lanes} lanes of five macros: bands of {band:.2f} um, tables on the band's {align}, "
+                  f"decode channel {decode_channel:g} um, output-buffer channel {ob_channel:g} um"
+                  + (f", slots {settings['OB_SLOTS']}" if slots else ""))
 
 
 def expand(value: str, settings: dict) -> str:
@@ -133,7 +228,8 @@ def make_bad(source: Path, target: Path) -> int:
 def main() -> int:
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", type=Path)
-    parser.add_argument("--settings", type=Path, default=Path("flow/settings.mk"))
+    parser.add_argument("--settings", type=Path, action="append",
+                        help="flow settings, then a level's own (repeatable); by default flow/settings.mk")
     parser.add_argument("--build", type=Path, default=Path("build/dcmp"))
     parser.add_argument("--lefs", default="")
     parser.add_argument("--make-bad", type=Path, help="write a copy of this DEF with a flipped macro to --out")
@@ -146,9 +242,10 @@ def main() -> int:
         parser.error("--def is needed")
 
     findings = Findings()
-    settings = read_settings(args.settings)
+    settings = read_settings(args.settings or [Path("flow/settings.mk")])
     for key in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "SUPPLY_PIN_LAYERS", "MACRO_PIN_HALO", "SCAN_BALANCE_PCT",
-                "CELL_UTILIZATION_PCT", "MACROS", "TAP_CELL"):
+                "CELL_UTILIZATION_PCT", "MACROS", "TAP_CELL", "LANES", "OUTLINE_SIDE", "CORE_MARGIN", "DECODE_CHANNEL",
+                "OB_CHANNEL"):
         if key not in settings:
             findings.fail(f"flow settings lack {key}")
     if findings.failures:
@@ -166,12 +263,11 @@ def main() -> int:
 
     lefs = args.lefs.split() if args.lefs else []
     if not lefs:
-        platform = expand(settings.get("PLATFORM_DIR", ""), {**settings, "FLOW_HOME": str(Path(__import__("os").environ.get("FLOW_HOME", "")))})
+        platform = expand(settings.get("PLATFORM_DIR", ""), {**settings, "FLOW_HOME": str(Path(os.environ.get("FLOW_HOME", "")))})
         lefs = expand(settings.get("CELL_LEFS", "") + " " + settings.get("MACRO_LEFS", ""),
                       {**settings, "PLATFORM_DIR": platform}).split()
     # The settings build the LEF lists with make functions; fall back on the kit's folder.
     if not lefs or any("$(" in lef or "foreach" in lef for lef in lefs):
-        import os
         lef_dir = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
         lefs = [str(p) for p in lef_dir.glob("asap7sc7p5t_28_*_1x_220121a.lef")]
         lefs += [str(lef_dir / f"{macro}.lef") for macro in settings["MACROS"].split()]
@@ -185,6 +281,8 @@ def main() -> int:
     side, half = xs[2], xs[1]
     notch = (half, half, side, side)
     findings.note(f"outline side {side:.2f} um, notch from ({half:.2f}, {half:.2f})")
+    if abs(side - float(settings["OUTLINE_SIDE"])) > TOLERANCE:
+        findings.fail(f"outline side {side:.3f} um, OUTLINE_SIDE is {settings['OUTLINE_SIDE']}")
 
     macro_masters = settings["MACROS"].split()
     macros = {n: c for n, c in layout.components.items() if c.master in macro_masters}
@@ -281,6 +379,7 @@ def main() -> int:
     if intruders > 3:
         findings.fail(f"{intruders} cells in macro keep-outs in all")
     findings.note(f"{len(macros)} macros checked")
+    check_lanes(findings, settings, macros, boxes, side, half)
 
     # Scan chains, traced through the nets
     lengths = {}

@@ -48,9 +48,9 @@ scan_shift = $(PYTHON) scripts/scan_shift.py --top $(TOP) --lefs "$(CHECK_LEFS)"
 # Scan shift simulation: $(1) netlist, $(2) work folder
 scan_shift_run = $(scan_shift) --netlist $(1) --work $(2) -- $(call scan_sim_command,$(2)/files.f,$(2)/chains.hex) +macro_rules_off
 xprop_reset = $(PYTHON) scripts/xprop_reset.py --models $(CELL_RTL_MODELS) $(MACRO_MODELS) \
-  --bench tests/xprop/xprop_reset_tb.sv
+  --bench tests/xprop/xprop_reset_tb.sv --lanes $(LANES)
 clock_tree_judge = $(PYTHON) scripts/clock_tree.py --tables $(CHECKS)/clock/slow.txt $(CHECKS)/clock/fast.txt \
-  --period clk=$(CORE_PERIOD_PS) apb_pclk=$(APB_PERIOD_PS) $(CLOCK_FLAGS)
+  --period clk=$(CORE_PERIOD_PS) apb_pclk=$(APB_PERIOD_PS) --lanes $(LANES) $(CLOCK_FLAGS)
 CORE_PERIOD_PS ?= $(or $(CORE_PERIOD),1250)
 APB_PERIOD_PS ?= 10000
 
@@ -121,13 +121,13 @@ check-xprop_reset-bad:
 # Utilization of the L's free area and the empty notch
 
 check-utilization:
-	$(PYTHON) scripts/utilization.py --def $(CHECK_DEF) --lefs "$(CHECK_LEFS)" \
+	$(PYTHON) scripts/utilization.py --def $(CHECK_DEF) --lefs "$(CHECK_LEFS)" --lanes $(LANES) \
 	  --target-pct $(CELL_UTILIZATION_PCT) $(UTILIZATION_FLAGS)
 
 # A copy of the layout with one logic cell moved into the notch.
 check-utilization-bad:
 	$(PYTHON) scripts/utilization.py --def $(CHECK_DEF) --lefs "$(CHECK_LEFS)" --make-bad $(CHECKS)/bad/notch_cell.def
-	$(call expect_failure,$(PYTHON) scripts/utilization.py --def $(CHECKS)/bad/notch_cell.def --lefs "$(CHECK_LEFS)" \
+	$(call expect_failure,$(PYTHON) scripts/utilization.py --def $(CHECKS)/bad/notch_cell.def --lefs "$(CHECK_LEFS)" --lanes $(LANES) \
 	  --target-pct $(CELL_UTILIZATION_PCT) $(UTILIZATION_FLAGS),$(CHECKS)/bad/notch_cell.log,utilization with a cell in the notch)
 
 # ---------------------------------------------------------------------------
@@ -183,11 +183,15 @@ check-spare_pool:
 pool-image:
 	$(spare_pool) --def $(CHECK_BUILD)/6_final.def --picture doc/images/dcmp_spare_pool.png > /dev/null
 
-# A copy of the layout in which the APB block's spare groups lost their spare names.
+# A copy of the layout in which the APB block's spare groups lost their spare names. A level with
+# no dense groups (SPARE_APB empty, as in the three-lane derivative) loses one uniform cluster instead.
+SPARE_BAD_EDIT ?= $(if $(strip $(SPARE_APB)),s/spare_apb_g\([0-9]*\)_/renamed_apb_g\1_/g,s/spare_u05_/renamed_u05_/g)
+SPARE_BAD_WHAT ?= $(if $(strip $(SPARE_APB)),the APB block's spares,uniform cluster u05)
+
 check-spare_pool-bad:
 	@mkdir -p $(CHECKS)/bad
-	sed 's/spare_apb_g\([0-9]*\)_/renamed_apb_g\1_/g' $(CHECK_DEF) > $(CHECKS)/bad/spare_pool.def
-	$(call expect_failure,$(spare_pool) --def $(CHECKS)/bad/spare_pool.def,$(CHECKS)/bad/spare_pool.log,spare_pool without the APB block's spares)
+	sed '$(SPARE_BAD_EDIT)' $(CHECK_DEF) > $(CHECKS)/bad/spare_pool.def
+	$(call expect_failure,$(spare_pool) --def $(CHECKS)/bad/spare_pool.def,$(CHECKS)/bad/spare_pool.log,spare_pool without $(SPARE_BAD_WHAT))
 
 # ---------------------------------------------------------------------------
 # Wiring of a metal change: every net outside HELD_CHANGED keeps its connections and its wiring

@@ -59,6 +59,7 @@ def main() -> int:
     parser.add_argument("--period", nargs="+", required=True, help="CLOCK=PS of the functional mode")
     parser.add_argument("--port-pct", type=float, default=5.0)
     parser.add_argument("--require-spef", action="store_true", help="the final layout: estimated parasitics fail")
+    parser.add_argument("--lanes", type=int, help="the level's lane count: five macro clock pins a lane")
     parser.add_argument("--make-bad", type=Path, metavar="DIR", help="copy the SDC files there, the first with a clock-path slew limit")
     args = parser.parse_args()
 
@@ -92,6 +93,11 @@ def main() -> int:
         corners[corner] = (parasitics, sinks)
     if sorted(corners) != ["fast", "slow"]:
         return fail(f"tables of corners {sorted(corners)}, not slow and fast")
+    if args.lanes is not None:
+        for corner, (_, sinks) in corners.items():
+            pins = sum(len(kinds.get("macro", [])) for kinds in sinks.values())
+            if pins != 5 * args.lanes:
+                return fail(f"{pins} macro clock pins at the {corner} corner, not five for each of {args.lanes} lanes")
     estimated = [corner for corner, (parasitics, _) in corners.items() if parasitics == "estimated"]
     if estimated and args.require_spef:
         return fail(f"parasitics estimated, not extracted, at {', '.join(estimated)}")

@@ -94,6 +94,13 @@ def main():
             if held[label] != count:
                 failures.append(f"cluster {group} holds {held[label]} {label}, not {count}")
 
+    # The flow numbers the clusters in order as it places them, so a gap is a lost cluster.
+    numbers = sorted(int(group[1:]) for group in uniform)
+    gaps = sorted(set(range(len(numbers))) - set(numbers))
+    if gaps or numbers != list(range(len(numbers))):
+        failures.append(f"uniform clusters numbered 0 to {numbers[-1] if numbers else '-'} lack "
+                        + " ".join(f"u{number:02d}" for number in gaps))
+
     # Spares within reach of each site
     def anchor(patterns):
         expressions = [re.compile(re.escape(p).replace(r"\*", ".*")) for p in patterns]
@@ -105,6 +112,20 @@ def main():
 
     sites = [(f"table_port{lane}", [f"g_lane[{lane}].u_table_port.hold*"], kind_list(args.table_port)) for lane in range(args.lanes)]
     sites.append(("apb", args.apb_anchor.split(), kind_list(args.apb)))
+
+    # A dense group belongs to a site that asks for spares. A level that asks none at a site
+    # (the three-lane derivative asks none at all) must not carry groups there.
+    asking = {site for site, _, asked in sites if asked}
+    dense = sorted(g for g in groups if not g.startswith("u"))
+    for group in dense:
+        site = re.sub(r"_g\d+$", "", group)
+        if site not in asking:
+            failures.append(f"dense group {group} stands at site {site}, which asks for no spares")
+    if asking:
+        print(f"dense groups {len(dense)} for the sites {', '.join(sorted(asking))}")
+    else:
+        print(f"dense groups {len(dense)}, no site asks for any")
+
     print()
     print(f"site         anchor x, y um   spares within {args.reach:g} um (held / asked)")
     for site, patterns, asked in sites:
@@ -122,6 +143,8 @@ def main():
             cells.append(f"{label} {held[label]}/{count}")
             if held[label] < count:
                 failures.append(f"site {site} holds {held[label]} {label} within {args.reach:g} um, {count} asked")
+        if not asked:
+            cells = [f"none asked; {sum(held.values())} spares of the clusters in reach"]
         print(f"{site:<12} {place[0]:6.1f} {place[1]:6.1f}    " + ", ".join(cells))
 
     # Spare flops: D on their group's tie-low net, an ungated clock, and a place in a chain

@@ -122,6 +122,7 @@ def main() -> int:
     parser.add_argument("--lefs", required=True)
     parser.add_argument("--target-pct", type=float, default=52.0)
     parser.add_argument("--tolerance-pct", type=float, default=0.5)
+    parser.add_argument("--lanes", type=int, help="the level's lane count: five macros a lane")
     parser.add_argument("--report-only", action="store_true", help="before routing: report the figure, judge the notch only")
     parser.add_argument("--make-bad", type=Path, metavar="OUT", help="write a copy of the DEF with a cell in the notch")
     args = parser.parse_args()
@@ -173,6 +174,9 @@ def main() -> int:
     for name, x, y in pins:
         if notch[0] < x < notch[2] and notch[1] < y < notch[3]:
             faults.append(f"pin {name} at ({x:.3f}, {y:.3f}) lies in the notch")
+
+    if args.lanes is not None and counts["macros"] != 5 * args.lanes:
+        return fail(f"{counts['macros']} macros, not five for each of {args.lanes} lanes ({args.def_file})")
 
     free_area = l_area - macro_area
     if free_area <= 0 or counts["cells"] == 0:

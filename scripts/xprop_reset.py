@@ -62,6 +62,7 @@ def main() -> int:
     parser.add_argument("--models", nargs="*", default=[], help="cell and macro models")
     parser.add_argument("--bench", type=Path, default=Path("tests/xprop/xprop_reset_tb.sv"))
     parser.add_argument("--work", type=Path, default=Path("build/checks/xprop"))
+    parser.add_argument("--lanes", type=int, help="the level's lane count, which the elaborated top must have")
     parser.add_argument("--make-bad", metavar="REGISTER")
     parser.add_argument("--out", type=Path)
     parser.add_argument("command", nargs=argparse.REMAINDER)
@@ -101,9 +102,12 @@ def main() -> int:
     for match in re.finditer(r"^XPROP output (\w+) samples (\d+) unknown (\d+) first_ns (-?[\d.]+)$", output, re.M):
         found[match.group(1)] = (int(match.group(2)), int(match.group(3)), float(match.group(4)))
     done = re.search(r"^XPROP DONE reset_ns ([\d.]+) watched_ns ([\d.]+)$", output, re.M)
-    if result.returncode != 0 or done is None or sorted(found) != sorted(OUTPUTS):
+    lanes = re.search(r"^XPROP lanes (\d+)$", output, re.M)
+    if result.returncode != 0 or done is None or lanes is None or sorted(found) != sorted(OUTPUTS):
         print(output[-3000:])
         return fail(f"the simulation did not finish cleanly (exit {result.returncode}), see {log_path}")
+    if args.lanes is not None and int(lanes.group(1)) != args.lanes:
+        return fail(f"the RTL top elaborated {lanes.group(1)} lanes, the level has {args.lanes} ({args.design_json})")
 
     print(f"{'output':<14} {'samples':>8} {'X or Z':>7} {'first after release':>20}")
     unknown_outputs = []
@@ -115,6 +119,7 @@ def main() -> int:
             return fail(f"{name} was never sampled")
         if unknown:
             unknown_outputs.append(name)
+    print(f"lanes {lanes.group(1)}")
     figure = f"both resets {done.group(1)} ns from an all-X start, {len(OUTPUTS)} control outputs watched for {done.group(2)} ns after release"
     if unknown_outputs:
         return fail(f"{figure}: X or Z on {', '.join(unknown_outputs)} ({args.design_json})")

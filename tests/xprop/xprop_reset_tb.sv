@@ -106,6 +106,7 @@ module xprop_reset_tb;
       $display("XPROP output %s samples %0d unknown %0d first_ns %0.3f", names[index], samples, unknown[index],
                unknown[index] ? first_ns[index] - released_ns : -1.0);
     end
+    $display("XPROP lanes %0d", dut.LANES);
     $display("XPROP DONE reset_ns %0.1f watched_ns %0.1f", 2 * APB_HALF_NS * RESET_APB_CYCLES,
              2 * CORE_HALF_NS * WATCH_CORE_CYCLES);
     $finish;
