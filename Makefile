@@ -191,13 +191,13 @@ images: $(BUILD)/$(IMAGE_STAGE).def flow/picture.tcl
 # Checks
 
 check-floorplan: $(BUILD)/3_place.def
-	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.mk --build $(BUILD)
+	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.mk $(addprefix --settings ,$(LEVEL_SETTINGS)) --build $(BUILD)
 
 # A copy of the placed layout with one macro mirrored about x, which the check must refuse.
 check-floorplan-bad: $(BUILD)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --make-bad $< --out $(BUILD)/bad/3_place_flipped.def
 	if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/bad/3_place_flipped.def \
-	     --settings flow/settings.mk --build $(BUILD) > $(BUILD)/bad/check.log 2>&1; then \
+	     --settings flow/settings.mk $(addprefix --settings ,$(LEVEL_SETTINGS)) --build $(BUILD) > $(BUILD)/bad/check.log 2>&1; then \
 	  echo "check_floorplan.py passed a flipped macro"; exit 1; \
 	else \
 	  grep FAIL $(BUILD)/bad/check.log; echo "check_floorplan.py refused the flipped macro, as it must"; \
@@ -340,6 +340,7 @@ signoff: gds eco-gds speed-gds m1-synth m1-gds l3-gds
 	$(MAKE) --no-print-directory -k checks check-same_slot LEVEL=$(SPEED_LEVEL) CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory m1-checks || status=1; \
 	$(MAKE) --no-print-directory -k checks LEVEL=$(L3_LEVEL) CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory bench-slow-copies || status=1; \
 	exit $$status
 
 clean:

@@ -48,9 +48,8 @@ R13 An INT8 tail still buffered when a BF16    minor    every output-buffer fill
     header arrives is regrouped as BF16                 format, count and tensor-last flag
 R14 The loader's write bus and ST1's enable    minor    counted in the plan; ECO room kept at both       ECO run (not yet built)
     logic also cross the table columns                  symbol tables' pins
-R15 At three lanes a tensor can end with the   minor    the turn restarts at lane 0 for each tensor      ``make bench-lanes3``
-    merge's turn at lane 2                                                                               (``lanes3`` cases, every
-                                                                                                         tensor ends at lane 2)
+R15 At three lanes a tensor can end with the   minor    the turn restarts at lane 0 for each tensor      bench on ``dcmp_l3``
+    merge's turn at lane 2                                                                               (three-lane cases)
 R16 A core reset alone cuts an egress packet   minor    the specification requires the neighbours'       bench ``reset_core``
     without tlast                                       stream ports to be reset with the core
 R17 Egress register latency against the 625 ps minor    not taken: port budgets count from the mean      sign-off ``clocks`` check
@@ -82,8 +81,8 @@ V4  Bits past a segment's end come from the    minor    already handled: the pre
 V5  A chunk header fault raised by the         minor    already handled: the verdict travels in the      bench ``errors``
     ingress would be reported out of stream             lane's descriptor and the lane raises it, only
     order, after a later lane fault                     as its first fault of the tensor                 (err_overrun_then_chunk)
-V6  At three lanes a beat takes two granules   minor    plan corrected; the merge takes four granules a  ``make bench-lanes3``
-    from one lane                                       beat in turn                                     (``lanes3`` cases)
+V6  At three lanes a beat takes two granules   minor    plan corrected; the merge takes four granules a  bench on ``dcmp_l3``
+    from one lane                                       beat in turn                                     (three-lane cases)
 V7  The plan's error summary implied that a    minor    plan corrected                                   none needed
     late tlast zero-fills
 V8  Table flops hold a limit and an offset,    minor    plan states the equivalence and the flop count   bench ``formats``
@@ -99,7 +98,8 @@ Closure findings
 
 A reading of the landed project before closure gave the findings C1 to C6 of this group,
 and timing the final layout with the kit's corner spread gave C7. A reading of release 1.0
-for tapeout gave C8 to C10, and a reading of release 1.2 gave C11 to C13. The last column
+for tapeout gave C8 to C10, a reading of release 1.2 gave C11 to C13, and a reading of
+release 1.4 gave C14 to C17. The last column
 names the run that now covers each.
 
 === ========================================== ======== ================================================ ==========================
@@ -118,8 +118,8 @@ C3  The APB master always dropped psel between minor    back-to-back groups of l
     transfers, so the setup phase right after           writes, W1C clears, PERF_CLEAR and SCRATCH       ``random`` (seeds 1 to 3)
     an access phase, on which taking transfers          writes, and groups across a core reset and an
     on psel alone rests, was never run                  APB reset; no failure found
-C4  ``LANES = 3`` had no simulation run        minor    the testbench builds at three lanes with         ``make bench-lanes3``, in
-                                                        ``BENCH_LANES``; three more three-lane vectors   ``make ci``: ten runs pass
+C4  ``LANES = 3`` had no simulation run        minor    the testbench reads the lane count from          bench on ``dcmp_l3``, in
+                                                        ID; every case has a three-lane variant          ``make ci``
 C5  The freeze layout went into detailed       minor    global placement keeps a 3.24 um band beyond     ``runs/route_overflow.rst``
     routing with 20 gcells of global-route              each ST0 halo at 50% density, where M6 over the  (20 gcells to 0);
     overflow, all at the ST0 pin faces                  table columns was full; since commit 7656d0e     ``runs/macro_derate.rst``
@@ -156,6 +156,17 @@ C12 CI took 20.9 minutes beside other runs,    minor    the fourth level's CI st
     and a fourth level adds steps                       its early checks only                            CI runs
 C13 ``make signoff`` printed overriding-       minor    the checks take ``CHECK_BUILD``, so each target  the release 1.3 and 1.4
     recipe warnings for the ECO level                   has one recipe                                   runs, no such warning
+C14 The metal revision's second draw was       minor    the draw was run again on the current bench,     ``f4_m1_seed2``: 29 of 30,
+    listed with eight survivors, six not                and the text gives what it shows                 survivors 26, 96 and 101
+    analysed, against the ECO section's text                                                             (``tb/README.rst``)
+C15 ``dcmp_m1``'s clock skew rose 4 ps with    minor    each sink's arrival compared on both layouts;    ``runs/clock_coupling.rst``
+    no clock wire moved                                 coupling of new wires to held trunks is the      (``make clock-arrival``)
+                                                        cause; the derivative's tree takes double
+                                                        spacing on every clock net
+C16 The README said the two-at-a-time          minor    the README gives the 79.8 minutes of a clean     README
+    ``make signoff`` had not been timed                 clone of 444c221
+C17 The README's ECO cell count was stale      minor    216 of 400, as the release runs give             README
+    (207)
 === ========================================== ======== ================================================ ==========================
 
 ECO revision
@@ -330,4 +341,47 @@ M8  Spare gates are dont_touch, so a metal     minor    the metal stage lifts do
                                                                                                          ``runs/metal_revision.rst``)
 M9  The dense groups take free sites at the    minor    the ECO patch's added and moved cells and the    ``runs/spare_pool.rst``
     table ports that the ECO's patch used               overflow at the table faces are reported again
+=== ========================================== ======== ================================================ ==========================
+
+Three-lane derivative
+---------------------
+
+The plan for ``dcmp_l3`` and its limits were reviewed for failures in
+operation, at limits and errors, and against the budgets, by reading the
+requirements, the plan, the released RTL and patches, the floorplan and
+outline scripts, the flow settings, the testbench and the release records.
+Nothing was run for the review. The last column names the test or run that
+covers each case.
+
+=== ========================================== ======== ================================================ ==========================
+id  failing case                               severity fix                                              covered by
+=== ========================================== ======== ================================================ ==========================
+L1  At S = 169.02 um an output-buffer pair     serious  the level's output-buffer channel is 7.56 um,    floorplan stage at
+    with the released 8.64 um channel needs             and lanes map to rows by the nearest band        169.02 um; utilization
+    42.08 um of a 41.58 um half arm, and the            (``OB_SLOTS``), set before ``S`` was fixed       52.03% on the routed
+    stage maps lanes to rows by lane / 2                                                                 layout
+                                                                                                         (``runs/three_lane.rst``)
+L2  At S = 169 um the back channel is 3 um,    serious  widths from a density budget: decode channel     density by region at the
+    the APB block's released place is in the            31.32 um, back channel 9.85 um; table rows on    first placement; APB cells
+    notch, and the table column's gaps stay             their band floors, gaps at half density, the     in the top pocket
+    empty                                               APB block in the pocket under the north edge     (``runs/three_lane.rst``)
+L3  The three-lane throughput goals are        serious  three-lane workload tensors of 2,048 granules    bench on ``dcmp_l3``: 6.000
+    judged on cases that cannot fail them               a lane, bounds of 5.925 and 23.25 in the bench   and 23.837; ``make
+                                                                                                         bench-slow-copies``: 12.39
+                                                                                                         bytes and 5.911 symbols
+                                                                                                         fail (``tb/README.rst``)
+L4  A lane count set only in the RTL's         serious  level settings file ``flow/three_lane.mk``;      ``make l3-synth``: 15
+    default reaches neither synthesis nor the           ``flow/lane_check.py`` after synthesis           macros, check passes;
+    team's proof                                                                                         ``make
+                                                                                                         l3-lane-check-bad``
+                                                                                                         refuses the base's
+L5  CI has no room for a fifth level           serious  the derivative's bench replaces the three-lane   timed CI run
+                                                        bench build; its coverage and mutants run in     (``runs/three_lane.rst``)
+                                                        ``make signoff``
+L6  Tensor units differ by format, and a       minor    the specification states 12, 48 and 24, and the  model tests at three lanes;
+    stream of short tensors runs below the              stream rate with the stall of 4(1+L)+2 cycles    bench ``eco_throughput``
+    within-tensor rate                                  a table load                                     stream period
+L7  The rotation register into the egress      minor    reported as path groups of their own             ``make l3-path-groups``
+    data register and the header's divider                                                               (``scripts/README.rst``)
+    were never placed
 === ========================================== ======== ================================================ ==========================

@@ -15,8 +15,14 @@ foreach iterm [macro_clock_pins] {
   $iterm disconnect
 }
 
+# A level can widen the tree's double-spacing rule from the root nets to more of its levels
+# (CTS_APPLY_NDR), to keep later wires off the trunks (runs/clock_coupling.rst).
+set ndr_options {}
+if {[info exists ::env(CTS_APPLY_NDR)] && $::env(CTS_APPLY_NDR) ne ""} {
+  set ndr_options [list -apply_ndr $::env(CTS_APPLY_NDR)]
+}
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -max_skew $::env(CTS_MAX_SKEW)
+  -max_skew $::env(CTS_MAX_SKEW) {*}$ndr_options
 
 # SRAM clock pins on the register tree
 # Each macro gets a buffer of its own beside its clock pins, driven by the net that feeds the leaf

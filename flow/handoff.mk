@@ -117,9 +117,15 @@ view_arguments = --lef $(HANDOFF_DIR)/$(TOP).lef --netlist $(HANDOFF_DIR)/$(TOP)
 check_notch = $(PYTHON) scripts/check_notch.py --def $(1) --tech $(KLAYOUT_TECH) --lefs "$(NOTCH_LEFS)" \
   --layers $(KLAYOUT_LAYERS)
 
-# Every level keeps the released pin order.
+# Every level keeps the released pin order. A level in a slot of its own has its own table of
+# positions (PIN_ORDER), and keeps the released table's edges, order, directions and layers.
+RELEASED_PIN_ORDER ?= doc/pin_order.csv
+pin_sequence = grep -v '^\#' $(1) | cut -d, -f1-5
+check_sequence = { diff <($(call pin_sequence,$(RELEASED_PIN_ORDER))) <($(call pin_sequence,$(1))) > /dev/null \
+  || { echo "FAIL pin edges, order, directions or layers of $(1) differ from $(RELEASED_PIN_ORDER)"; false; }; }
 check_pins = { $(PYTHON) flow/pin_table.py --def $(1) --top $(TOP) --out $(2) \
-  && { diff $(PIN_ORDER) $(2) || { echo "FAIL pin order of $(1) differs from $(PIN_ORDER)"; false; }; }; }
+  && { diff $(PIN_ORDER) $(2) || { echo "FAIL pin order of $(1) differs from $(PIN_ORDER)"; false; }; } \
+  && $(call check_sequence,$(2)); }
 
 handoff-check:
 	$(check_views) $(view_arguments) --period clk=$(CORE_PERIOD)
@@ -168,6 +174,7 @@ ci-pins:
 	test -f $(BUILD)/3_place.def || { echo "FAIL ci-pins: $(BUILD)/3_place.def is missing"; exit 1; }
 	$(PYTHON) flow/pin_table.py --def $(BUILD)/3_place.def --top $(TOP) --out $(PIN_CHECK)/pin_order.csv
 	diff $(PIN_ORDER) $(PIN_CHECK)/pin_order.csv
+	$(call check_sequence,$(PIN_CHECK)/pin_order.csv)
 	$(MAKE) --no-print-directory ci-pins-bad
 
 # A copy of the placed layout with s_axis_tdata[0] moved six M6 tracks north, which must differ.
@@ -179,3 +186,6 @@ ci-pins-bad:
 	else \
 	  cat $(PIN_CHECK)/bad/diff.log; echo "ci-pins-bad: the moved pin shows in the diff, as it must"; \
 	fi
+	awk -F, 'BEGIN {OFS = ","} $$1 == "west" && $$2 == 0 {$$3 = "s_axis_tdata[1]"} \
+	  $$1 == "west" && $$2 == 1 {$$3 = "s_axis_tdata[0]"} {print}' $(PIN_CHECK)/pin_order.csv > $(PIN_CHECK)/bad/swapped.csv
+	$(call expect_failure,$(call check_sequence,$(PIN_CHECK)/bad/swapped.csv),$(PIN_CHECK)/bad/sequence.log,pin table with two ports swapped)

@@ -32,3 +32,13 @@ export OB_SLOTS := 0:0:0 1:1:1 2:1:0
 # Spare cells: the uniform part of the pool only. The metal revision's change is in this RTL.
 export SPARE_TABLE_PORT :=
 export SPARE_APB :=
+
+# Pins: the released order on the same edges and layers, at this outline's positions
+PIN_ORDER := doc/pin_order_l3.csv
+
+# Clock tree
+# Double spacing on every clock net, not only on the root nets: on the metal revision, new wires
+# beside held trunks raised the skew by 4 ps (runs/clock_coupling.rst). On this level's first
+# layout the rule kept setup, hold and skew and took 3.3 ps off the port skew, for one gcell of
+# global-route overflow that detailed routing cleared (runs/three_lane.rst).
+export CTS_APPLY_NDR := full
