@@ -149,7 +149,7 @@ C10 The team's equivalence tool had not        minor    the ECO proof passes wit
     decided on the ECO netlist (4,317                   hints, which keep the final netlist's register   (*Equivalence of the ECO
     registers unpaired)                                 names; the old failure was a wrong patch; a bad  netlist*); ``make
                                                         input is found unequal                           equiv-eco``, ``equiv-eco-bad``
-C11 The README listed the default mutant      minor    each survivor gets a better test or a written    sign-off ``mutants`` on
+C11 The README listed the default mutant       minor    each survivor gets a better test or a written    sign-off ``mutants`` on
     draw's survivors but not the second draw's          argument; the README lists every survivor of     the ECO RTL, ``--seed 2``:
     on the ECO RTL, six of them unanalysed              both draws                                       29 of 30 (``tb/README.rst``)
 C12 CI took 20.9 minutes beside other runs,    minor    the fourth level's CI steps are its bench and    the release 1.4 record's

@@ -72,4 +72,10 @@ release 1.4 make signoff, base   5c354fd    sign-off  43.4     0      6.7      0
 release 1.4 make signoff, ECO    5c354fd    sign-off  48.0     0      6.9                0     9,163      ``release_1_4.rst``
 release 1.4, 900, run again      5c354fd    sign-off  44.6     0      7.4      2         0     9,108      ``release_1_4.rst``
 release 1.4 make signoff, metal  5c354fd    sign-off  44.1     0      7.9                0     9,163      ``release_1_4.rst``
+clock arrivals, ECO and metal    6dd7b8f    timing                                                        ``clock_coupling.rst``
+dcmp_l3 synthesis, LANES = 3     336c47d    synthesis                                          5,808      ``trial_synthesis.rst``
+dcmp_l3 first placement          336c47d    placement 62.3     0      21.8                     6,586      ``three_lane.rst``
+dcmp_l3 first pass, route        336c47d    route     31.3     0      5.5      0         0     7,389      ``three_lane.rst``
+dcmp_l3 first sign-off           336c47d    sign-off  40.7     0      5.7      0         0     7,285      ``three_lane.rst``
+dcmp_l3, clock rule on all nets  d90d528    sign-off  41.0     0      5.6      1         0     7,389      ``three_lane.rst``
 ================================ ========== ========= ======== ====== ======== ========= ===== ========== ======================

@@ -1,0 +1,155 @@
+Three-lane derivative: first pass, outline and closure
+======================================================
+
+``dcmp_l3`` is the metal revision's RTL at ``LANES`` = 3, taken through the
+whole flow at 800 MHz in a slot of its own (``make l3-gds``, settings in
+``flow/three_lane.mk``, 8 threads). This record covers its synthesis, the
+floorplan widths, the first full pass, the side ``S`` and the layout that
+was signed off.
+
+Synthesis and the lane check
+----------------------------
+
+Synthesis at three lanes (commit 336c47d, 24 s) gave 38,014 cells, 9,063
+flops, 918 clock gates and 15 macros, with 7.2% LVT and 3.6% SLVT
+(``runs/trial_synthesis.rst``). The lane check after synthesis passed::
+
+  pass macros 15, 15 wanted for 3 lanes
+  pass RTL default LANES = 3 in build/dcmp_l3/rtl/dcmp.sv, level LANES = 3
+  lane_check: PASS
+
+and ``make l3-lane-check-bad`` refused the base's four-lane netlist and
+RTL (``FAIL macros 20, 15 wanted for 3 lanes``).
+
+First placement
+---------------
+
+At ``S`` = 169.02 um the released floorplan stage stops: the back channel
+would be 3 um and an output-buffer pair 42.08 um against a half arm of
+41.58 um. With the level's widths (``doc/plan.rst``, three-lane floorplan)
+the stage placed the 15 macros and reported::
+
+  decode channel 31.32 um, back channel 9.85 um
+
+The first placement (``make l3-place``, 32 s) met the budget in every
+region (``build/dcmp_l3/3_place_density.txt``):
+
+=================== ============ ========== ========= ======== ==============
+region              x (um)       free um2   cells um2 density  base, placed
+=================== ============ ========== ========= ======== ==============
+decode channel      9.71-40.99   5,286.3    2,862.0   54.1%    54.5%
+table column        40.99-74.66  1,478.5    463.5     31.4%    7.4%
+back channel        74.66-84.51  1,664.5    691.4     41.5%    46.3%
+output section      84.51-169.02 4,975.0    2,569.3   51.6%    51.0%
+=================== ============ ========== ========= ======== ==============
+
+The table column's pockets now hold 463 um2 of cells, against 61 um2 at
+four lanes, where the gaps were kept empty. The APB block's 522 cells went
+to the pocket under the north edge (x = 43 to 81 um, y = 156 to 166 um
+for the 10th to 90th percentile), next to its pins. Setup slack at SS was
++62.3 ps in the flow's view (the base: +63.4 ps), hold +21.8 ps.
+
+The pins keep the released order on the same edges and layers
+(``doc/pin_order_l3.csv`` against ``doc/pin_order.csv``, checked by
+``make l3-ci-pins``):
+
+========== ===== ===================== ======================================
+edge       pins  spacing, mean (least) layers
+========== ===== ===================== ======================================
+west       261   0.632 um (0.576)      M6
+east       259   0.311 um (0.260)      M4 and M6 in turn, 0.576 um on one layer
+north      118   0.682 um (0.628)      M5 and M7 in turn
+========== ===== ===================== ======================================
+
+First full pass and the outline
+-------------------------------
+
+The first pass went through scan (16 chains), the clock tree, routing,
+fill and GDS in 1 min 54 s (commit 336c47d):
+
+================================ ========== ========== ==========
+figure, flow's view              tree       route      final
+================================ ========== ========== ==========
+setup, func, SS                  +32.5 ps   +31.3 ps   +31.3 ps
+hold, func, FF                   +6.2 ps    +5.5 ps    +5.5 ps
+global-route overflow, gcells               0
+router violations                           0
+================================ ========== ========== ==========
+
+The routed standard cells (taps and buffers in, fill out) took 7,389.2 um2,
+52.03% of the free area. ``make l3-outline-side`` gives the side from that
+area::
+
+  side_candidate_um        169.02  utilization 52.03%
+  side_candidate_um        169.56  utilization 51.53%
+  side_wanted_um           169.05  (cells at 52% of the free area)
+  side_um                  169.02
+
+so ``S`` stays at 169.02 um. The bounding box is 28,567.8 um2, the L
+21,425.8 um2, and its free area 14,202.8 um2. ``signoff/dcmp_l3.toml``
+holds ``die_area_um2`` at 28,568 um2 until the specification's limits
+take it.
+
+``signoff run signoff/dcmp_l3.toml`` on that pass (``dcmp_l3_first``,
+-j 7, 2,026 s) passed 26 checks, the layout's all among them: setup
++40.7 ps at SS, hold +5.7 ps at FF, clock skew 26.2 ps, latency 260.6 ps,
+IR drop 1.23%, power 77.9 mW, DRC and LVS clean. It failed three:
+
+* ``coverage`` and ``gatesim``: the testbench was being moved to three-lane
+  cases during the run, so coverage found the ``lanes3_basic`` case gone, and
+  the gate-level run of the metal revision's tests expected the four-lane
+  serial gap of 348 cycles where three lanes give 263.
+* ``record``: ``runs/signoff.csv`` had no row for the level yet.
+
+Clock trunks
+------------
+
+On the metal revision, wires beside held trunks raised the skew by 4 ps
+(``runs/clock_coupling.rst``). We tried a double-spacing rule on every
+clock net of the derivative (``clock_tree_synthesis -apply_ndr full``,
+``CTS_APPLY_NDR``), in a scratch build; ``-apply_ndr half`` gave a tree
+byte-equal to the default one, whose rule covers 37 root nets. With the
+rule on 1,107 nets, sign-off's clocks, slack and electrical checks
+(``l3_ndr_trial``) read:
+
+============================= ============ ================
+figure, sign-off              root nets    every clock net
+============================= ============ ================
+setup, func, SS               +40.7 ps     +41.0 ps
+hold, func, FF                +5.7 ps      +5.6 ps
+clock skew                    26.2 ps      26.1 ps
+clock latency, SS             260.6 ps     260.2 ps
+port register skew, SS        12.9 ps      9.6 ps
+global-route overflow, gcells 0            1
+router violations             0            0
+============================= ============ ================
+
+The rule costs nothing that sign-off measures and keeps later wires, of an
+ECO or a metal change, off the trunks, so the level takes it (commit
+d90d528). The base's tree, built with the option unset, is byte-equal to
+the released one.
+
+Spare cells
+-----------
+
+The level carries 19 uniform clusters (266 spares with their ties, 28.5 um2)
+and no dense groups. The pin-access trial (``make spare-access``) gives
+each signal pin of each spare gate a net of its own to a spare of its kind
+in the nearest other group and routes those nets with every other net held:
+
+========================= ============ ========== ===========================
+layout                    spare gates  trial nets not reached
+========================= ============ ========== ===========================
+``dcmp_eco`` (release)    654          1,033      ``spare_apb_g0_ao22_1``
+``dcmp`` (release)        654          1,033      ``spare_apb_g0_ao22_1``
+``dcmp_l3``, first pass   209          314        none
+``dcmp_l3``, signed off   209          314        ``spare_u15_nand2_0``
+========================= ============ ========== ===========================
+
+On the ECO layout the trial left three end-of-line violations on M2 at
+``spare_apb_g0_ao22_1``, the spare that the metal stage could not route to
+in release 1.4, and none elsewhere. On the signed-off derivative three
+end-of-line violations on M2 stay at ``spare_u15_nand2_0`` (x = 13.77 um,
+y = 133.65 um), between its B and Y nets, after four router calls, so a
+metal change on this level must avoid that spare. The first pass, without
+the clock rule, had none.
