@@ -183,7 +183,7 @@ IMAGE_STAGE ?= 3_place
 
 images: $(BUILD)/$(IMAGE_STAGE).def flow/picture.tcl
 	mkdir -p $(IMAGES)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(IMAGES)/dcmp_place.png PICTURE_RESOLUTION=0.4 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(IMAGES)/$(IMAGE_NAME)_place.png PICTURE_RESOLUTION=0.4 \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/images.log 2>&1 \
 	  || { tail -20 $(BUILD)/images.log; exit 1; }
 

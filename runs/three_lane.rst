@@ -49,6 +49,10 @@ to the pocket under the north edge (x = 43 to 81 um, y = 156 to 166 um
 for the 10th to 90th percentile), next to its pins. Setup slack at SS was
 +62.3 ps in the flow's view (the base: +63.4 ps), hold +21.8 ps.
 
+``doc/images/dcmp_l3_place.png`` (``make l3-images``) shows the macros
+and pins of that placement, and ``doc/images/dcmp_l3_layout.png`` the
+routed layout.
+
 The pins keep the released order on the same edges and layers
 (``doc/pin_order_l3.csv`` against ``doc/pin_order.csv``, checked by
 ``make l3-ci-pins``):
