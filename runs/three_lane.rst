@@ -157,3 +157,30 @@ end-of-line violations on M2 stay at ``spare_u15_nand2_0`` (x = 13.77 um,
 y = 133.65 um), between its B and Y nets, after four router calls, so a
 metal change on this level must avoid that spare. The first pass, without
 the clock rule, had none.
+
+Team's equivalence proof
+------------------------
+
+The team's equivalence tool builds its reference from the derivative's
+RTL at ``LANES`` = 3 (``make l3-equiv``, the level's ``LANES`` passed to the
+reference build, the level's synthesis hints). It gave no answer in four
+attempts, each on 4 threads:
+
+======================================== ========== ==============================
+netlist, setting                         wall       verdict
+======================================== ========== ==============================
+placed, 1,200 s budget                   1,059 s    INCONCLUSIVE, budget exhausted
+placed, ``unset_registers:               1,046 s    INCONCLUSIVE, budget exhausted
+chosen_after_reset``
+placed, 3,000 s budget                   2,473 s    INCONCLUSIVE, budget exhausted
+final, 1,200 s budget                    1,116 s    INCONCLUSIVE, budget exhausted
+======================================== ========== ==============================
+
+Every attempt reported 3,352 registers without a partner, among them
+the egress queue's 65-bit entries (``u_egress.queue``) and lane 0's
+``desc_granules``, whose netlist flops carry the same names bit by bit,
+and no relation between the registers was found. Why they stay unpaired
+at three lanes was not traced. Sign-off's own ``equiv`` and ``rtl`` checks
+pass on the level,
+so the proof stands in ``signoff/pending`` (``equiv_l3``) as a miss of the
+project's own check, and ``make signoff`` does not run it.
