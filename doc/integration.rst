@@ -325,6 +325,70 @@ of each kind within reach of the APB block than the trial asked for
 the other levels', under ``build/dcmp_m1/handoff``, with the same pin
 order and slot.
 
+Three-lane derivative
+---------------------
+
+``dcmp_l3`` is the metal revision's function with three decode lanes and
+15 SRAM macros, for DMA engines that need six symbols a cycle. It has the
+same ports, port order, edges and pin layers, the same clocks, resets,
+modes, budgets and scan ports, and the same register map, with ID
+``0xDC0D0203``. It does not fit the four-lane slot: its outline is the
+same L at a smaller side.
+
+========================== ======================================================
+item                       ``dcmp_l3``
+========================== ======================================================
+side ``S``                 169.02 um, notch from (84.51, 84.51) to (169.02, 169.02)
+bounding box               28,567.8 um2 (the L 21,425.8 um2)
+west edge                  261 pins on M6, 0.632 um apart on average (0.576 least)
+east edge                  259 pins on M4 and M6 in turn, 0.311 um apart on
+                           average (0.260 least, 0.576 on one layer)
+north edge                 118 pins on M5 and M7 in turn, 0.682 um apart on
+                           average (0.628 least)
+pin table                  ``doc/pin_order_l3.csv``, in the order of ``doc/pin_order.csv``
+========================== ======================================================
+
+The supply straps keep their layers, widths and pitch from the block
+origin, cut at the smaller outline, so the chip's grid meets them as for
+the other levels. What differs at three lanes in operation is in the
+specification's three-lane section: tensor sizes are multiples of 12, 48
+and 24 granules for INT8, BF16 and FP8, ``s_axis_tready`` falls for 26
+cycles behind each tensor header while the header's length is divided by
+three, and within a tensor the block takes six symbols and gives up to
+24 bytes a cycle. Over a stream of tensors whose tables load in the
+overlapped mode, each load of 320-symbol tables stalls a lane about 86
+cycles, so a stream of short tensors runs below that rate.
+
+The figures below come from the derivative's sign-off run in ``make
+signoff`` and from ``make handoff`` in the same clone
+(``runs/three_lane.rst``).
+
+========================================= ======================= =======================
+figure                                    ``dcmp_eco``            ``dcmp_l3``
+========================================= ======================= =======================
+SRAM macros                               20                      15
+setup slack, func, SS                     +48.0 ps                +41.0 ps
+hold slack, FF                            +6.9 ps                 +5.6 ps
+clock latency ``clk``, SS / TT / FF       274 / 199 / 158 ps      260 / 189 / 150 ps
+port registers from the mean              17.8 ps                 9.6 ps
+``clk`` to ``m_axis_tvalid``, late,       548.6 / 399.1 /         588.7 / 430.1 /
+slow / typical / fast                     314.9 ps                341.4 ps
+same, early                               410.4 / 297.9 /         440.1 / 312.8 /
+                                          235.1 ps                240.9 ps
+power at TT, workload                     103.1 mW                77.9 mW
+static IR drop, VDD                       1.26% (SRAMs 1.8 mW)    1.23% (SRAMs 1.8 mW)
+========================================= ======================= =======================
+
+The power is 75.5% of the four-lane levels', of which 67.8 mW is the 15
+SRAMs' share (an estimate, from their typical-only views), and the static
+drop is 8.6 mV. The derivative's ``clk`` to ``m_axis_tvalid`` arc is about 40 ps longer
+than the four-lane levels', so its buffer network sees ``m_axis_*`` later
+after each edge, within the 625 ps budget. Its hand-off files are under
+``build/dcmp_l3/handoff``. The base layers carry the uniform part of the
+spare pool (19 clusters, no dense groups), and a metal change there must
+avoid ``spare_u15_nand2_0``, whose B and Y pins the pin-access trial
+could not both reach.
+
 Hand-off files
 --------------
 

@@ -60,6 +60,40 @@ dcmp_eco,setup_slack_ns,0.047984
 dcmp_eco,synth_cells,47496
 dcmp_eco,timed_endpoints,50296
 dcmp_eco,wire_length_um,411041
+dcmp_l3,bench_cycles,11922
+dcmp_l3,bench_output_bytes_per_cycle,23.837
+dcmp_l3,bench_symbols_per_cycle,6
+dcmp_l3,bench_symbols_per_cycle_loading,5.8766
+dcmp_l3,bench_symbols_per_cycle_loading_16_symbols,5.9854
+dcmp_l3,bench_symbols_per_cycle_loading_16_symbols_overlapped,5.9854
+dcmp_l3,bench_symbols_per_cycle_loading_16_symbols_serial,6
+dcmp_l3,bench_symbols_per_cycle_loading_overlapped,5.8766
+dcmp_l3,bench_symbols_per_cycle_loading_serial,6
+dcmp_l3,bench_symbols_per_cycle_stream,5.8682
+dcmp_l3,bench_symbols_per_cycle_stream_16_symbols,5.9767
+dcmp_l3,bench_symbols_per_cycle_stream_16_symbols_overlapped,5.9767
+dcmp_l3,bench_symbols_per_cycle_stream_16_symbols_serial,5.9492
+dcmp_l3,bench_symbols_per_cycle_stream_overlapped,5.8682
+dcmp_l3,bench_symbols_per_cycle_stream_serial,5.638
+dcmp_l3,bench_tensor_gap_cycles,6
+dcmp_l3,bench_tensor_gap_cycles_16_symbols,6
+dcmp_l3,bench_tensor_gap_cycles_16_symbols_overlapped,6
+dcmp_l3,bench_tensor_gap_cycles_16_symbols_serial,35
+dcmp_l3,bench_tensor_gap_cycles_overlapped,6
+dcmp_l3,bench_tensor_gap_cycles_serial,263
+dcmp_l3,cell_area_um2,7284.81
+dcmp_l3,core_area_um2,27662.3
+dcmp_l3,die_area_um2,28567.8
+dcmp_l3,excepted_endpoints,896
+dcmp_l3,exceptions,12
+dcmp_l3,hold_slack_ns,0.005619
+dcmp_l3,max_delays_ns,11.25
+dcmp_l3,period_ns,1.25
+dcmp_l3,power_mw,77.8676
+dcmp_l3,setup_slack_ns,0.040983
+dcmp_l3,synth_cells,38014
+dcmp_l3,timed_endpoints,40890
+dcmp_l3,wire_length_um,330300
 dcmp_m1,bench_cycles,11954
 dcmp_m1,bench_output_bytes_per_cycle,31.767
 dcmp_m1,bench_symbols_per_cycle,8

@@ -164,14 +164,15 @@ Team's equivalence proof
 The team's equivalence tool builds its reference from the derivative's
 RTL at ``LANES`` = 3 (``make l3-equiv``, the level's ``LANES`` passed to the
 reference build, the level's synthesis hints). It gave no answer in four
-attempts, each on 4 threads:
+attempts, each on 4 threads (the second with ``unset_registers:
+chosen_after_reset``, under which registers that no reset sets may power
+up as any value after the reset):
 
 ======================================== ========== ==============================
 netlist, setting                         wall       verdict
 ======================================== ========== ==============================
 placed, 1,200 s budget                   1,059 s    INCONCLUSIVE, budget exhausted
-placed, ``unset_registers:               1,046 s    INCONCLUSIVE, budget exhausted
-chosen_after_reset``
+placed, registers chosen after reset     1,046 s    INCONCLUSIVE, budget exhausted
 placed, 3,000 s budget                   2,473 s    INCONCLUSIVE, budget exhausted
 final, 1,200 s budget                    1,116 s    INCONCLUSIVE, budget exhausted
 ======================================== ========== ==============================
@@ -184,3 +185,83 @@ at three lanes was not traced. Sign-off's own ``equiv`` and ``rtl`` checks
 pass on the level,
 so the proof stands in ``signoff/pending`` (``equiv_l3``) as a miss of the
 project's own check, and ``make signoff`` does not run it.
+
+Sign-off in a clean clone
+-------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of commit
+d90d528 on the machine's 15 cores, with the specification's limits beside
+the clone, and ended with status 0 after 8,948 s (149.1 minutes). The
+team's equivalence tool ran beside it on 4 threads for about an hour (the
+attempts above), which slowed the first sign-off runs. Its summary lines::
+
+  SIGNOFF PASS dcmp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS dcmp_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS dcmp_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS dcmp_m1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS dcmp_l3: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  Verdict: EQUIVALENT (exit 0) ... exit 0, wall 27 s, job build/equiv_eco/job.yaml
+  Verdict: EQUIVALENT (exit 0) ... exit 0, wall 30 s, job build/equiv_m1/job.yaml
+  scan_shift: PASS 16 chains, 9078 of 9078 scan flops traced, clk chains 596 to 596 flops, ...
+  xprop_reset: PASS both resets 80.0 ns from an all-X start, 6 control outputs watched ...
+  utilization: PASS 52.03% of the free area (7389.2 of 14202.8 um2), target 51.5 to 52.5%, notch empty
+  slvt_share: PASS 2.4% SLVT (1107 of 46341 standard cells), limit 25%
+  expander_4_bytes: fails output_bytes_per_cycle and nothing else, as it must
+  segment_end_bubble: fails symbols_per_cycle and nothing else, as it must
+
+The derivative's second mutant draw in the same run (``dcmp_l3_seed2``)
+caught 28 of 30 and 18 of 20, with survivors 4, 23, 94 and 109, as in the
+testbench's own run. Every own check passed on all five levels, the
+clock-tree and spare-pool checks among them. In the clone the four
+released levels rebuilt byte-equal to ``runs/release_1_4_checksums.txt``
+(``make same-build``, ``same_build: PASS 3 of 3 files`` for each), and the
+derivative's final files were byte-equal to those of the working build
+whose checks and pictures are above. ``make checksums
+SAME_BUILD_LEVELS=dcmp_l3`` gave::
+
+  dcmp_l3 6_final.def e4772378e34dc3e01d63f432c9091157ee6975ec59a9fb8e59851e791032eeb1
+  dcmp_l3 6_final.v c77250dcb03550d9599e8c3a9dc658f232cb962bafa422e4059f41b2db1b06b5
+  dcmp_l3 6_final.gds f8d9605f1a97d645b446d03506e6757bd46eabebf646f4c5a793c684fb352eb2
+
+The derivative beside the base
+------------------------------
+
+From the same run's sign-off reports (``report.json`` of each level), the
+path-group tables (``make l3-path-groups-signoff`` on the clone's run) and
+the own checks. The base's figures equal release 1.4's.
+
+===================================== ======================== ========================
+figure                                ``dcmp``                 ``dcmp_l3``
+===================================== ======================== ========================
+side ``S``, bounding box              191.16 um, 36,542 um2    169.02 um, 28,568 um2
+setup, func, SS / TT / FF             +43.4 / +227.0 / +333.2  +41.0 / +316.2 / +389.2
+hold, func, FF / TT / SS              +6.7 / +14.6 / +25.5     +5.6 / +11.9 / +19.9
+setup, shift, SS / TT / FF            +4.92 / +5.10 / +5.21 ns +4.86 / +5.06 / +5.17 ns
+hold, shift, FF                       +6.7 ps                  +5.6 ps
+into the pointer registers, by lane   142.9, 140.0, 137.8,     121.2, 128.1, 166.0 ps
+                                      119.5 ps
+expander close decision               +109.6 ps                +41.0 ps
+table halves' clock-gate enables      +249.2 ps                +394.0 ps
+into / out of the SRAMs               +57.5 / +140.9 ps        +88.4 / +139.2 ps
+``m_axis_tready`` fan-out             +43.4 ps                 +184.8 ps
+egress rotation into data register    >= +349.0 ps             +546.8 ps
+header's divider                      not built                +651.0 ps
+cells, logic / placed                 47,934 / 58,324          37,996 / 46,341
+cell area without taps                9,160 um2                7,285 um2
+utilization of the free area          52.32%                   52.03%
+SLVT share of cells                   4.0%                     2.4%
+clock skew at the registers           30.2 ps                  26.1 ps
+clock latency ``clk``, SS / TT / FF   273.8 / 198.9 / 157.9 ps 260.2 / 189.0 / 150.0 ps
+port registers from the mean          17.7 ps                  9.6 ps
+static IR drop, VDD                   1.26% (8.8 mV)           1.23% (8.6 mV)
+power at TT, workload                 103.1 mW                 77.9 mW (75.5%)
+spare pool                            779 cells, 74.1 um2      266 cells, 28.5 um2
+===================================== ======================== ========================
+
+Setup and hold are sign-off's, in ps unless marked. The derivative's worst
+setup path is the expander's close decision of lane 0 (+41.0 ps); its
+``m_axis_tready`` fan-out, the base's worst, has +184.8 ps, since the
+egress register stands by the east pins of a shorter arm. Its worst hold
+path is an ingress port into the skid buffer (+5.6 ps at FF). The base's
+egress-rotation figure is a bound from below, as the path-group report
+gives it at four lanes; the divider group is absent there.
