@@ -375,9 +375,9 @@ L4  A lane count set only in the RTL's         serious  level settings file ``fl
     team's proof                                                                                         ``make
                                                                                                          l3-lane-check-bad``
                                                                                                          refuses the base's
-L5  CI has no room for a fifth level           serious  the derivative's bench replaces the three-lane   timed CI run
-                                                        bench build; its coverage and mutants run in     (``runs/three_lane.rst``)
-                                                        ``make signoff``
+L5  CI has no room for a fifth level           serious  the derivative's bench replaces the three-lane   CI on an idle machine: 15
+                                                        bench build; its coverage and mutants run in     steps in 1,214 s
+                                                        ``make signoff``                                 (``runs/three_lane.rst``)
 L6  Tensor units differ by format, and a       minor    the specification states 12, 48 and 24, and the  model tests at three lanes;
     stream of short tensors runs below the              stream rate with the stall of 4(1+L)+2 cycles    bench ``eco_throughput``
     within-tensor rate                                  a table load                                     stream period

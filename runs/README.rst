@@ -78,4 +78,10 @@ dcmp_l3 first placement          336c47d    placement 62.3     0      21.8      
 dcmp_l3 first pass, route        336c47d    route     31.3     0      5.5      0         0     7,389      ``three_lane.rst``
 dcmp_l3 first sign-off           336c47d    sign-off  40.7     0      5.7      0         0     7,285      ``three_lane.rst``
 dcmp_l3, clock rule on all nets  d90d528    sign-off  41.0     0      5.6      1         0     7,389      ``three_lane.rst``
+team's proof of dcmp_l3, 4 tries 336c47d    equiv                                                         ``three_lane.rst``
+make signoff, base               d90d528    sign-off  43.4     0      6.7      0         0     9,160      ``three_lane.rst``
+make signoff, ECO                d90d528    sign-off  48.0     0      6.9                0     9,163      ``three_lane.rst``
+make signoff, 900                d90d528    sign-off  44.6     0      7.4      2         0     9,108      ``three_lane.rst``
+make signoff, metal              d90d528    sign-off  44.1     0      7.9                0     9,163      ``three_lane.rst``
+make signoff, dcmp_l3            d90d528    sign-off  41.0     0      5.6      1         0     7,285      ``three_lane.rst``
 ================================ ========== ========= ======== ====== ======== ========= ===== ========== ======================

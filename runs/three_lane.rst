@@ -265,3 +265,15 @@ egress register stands by the east pins of a shorter arm. Its worst hold
 path is an ingress port into the skid buffer (+5.6 ps at FF). The base's
 egress-rotation figure is a bound from below, as the path-group report
 gives it at four lanes; the divider group is absent there.
+
+CI
+--
+
+``.ci/run`` on a clean copy of commit 0a7e468, with an empty home folder,
+on an idle machine, passed 15 steps and failed none in 1,214 s (20.2
+minutes). The derivative adds two steps to release 1.4's CI: its
+sign-off bench (``ci-signoff-l3``, lock, design and bench on its RTL) in
+place of the three-lane bench build, and its early run on the synthesized
+netlist (``early-l3``). Release 1.4's CI took 1,161 s with 14 steps. The
+derivative's coverage and both mutant draws run in ``make signoff``.
+
