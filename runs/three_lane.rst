@@ -223,6 +223,12 @@ SAME_BUILD_LEVELS=dcmp_l3`` gave::
   dcmp_l3 6_final.v c77250dcb03550d9599e8c3a9dc658f232cb962bafa422e4059f41b2db1b06b5
   dcmp_l3 6_final.gds f8d9605f1a97d645b446d03506e6757bd46eabebf646f4c5a793c684fb352eb2
 
+``make handoff`` in the same clone then wrote and checked the views of
+all five levels in 227 s, each with 11 files, the derivative's pin order
+against ``doc/pin_order_l3.csv`` and the released order. Its ``clk`` to
+``m_axis_tvalid`` arcs are 588.7 / 430.1 / 341.4 ps late and 440.1 /
+312.8 / 240.9 ps early at the slow, typical and fast corners.
+
 The derivative beside the base
 ------------------------------
 
