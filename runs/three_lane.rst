@@ -164,17 +164,17 @@ Team's equivalence proof
 The team's equivalence tool builds its reference from the derivative's
 RTL at ``LANES`` = 3 (``make l3-equiv``, the level's ``LANES`` passed to the
 reference build, the level's synthesis hints). It gave no answer in four
-attempts, each on 4 threads (the second with ``unset_registers:
-chosen_after_reset``, under which registers that no reset sets may power
-up as any value after the reset):
+attempts, each on 4 threads. The second let registers that no reset sets
+take any value after the reset, a weaker claim. The tool's own lines are
+in ``tools/logs/equiv_l3.txt``.
 
 ======================================== ========== ==============================
-netlist, setting                         wall       verdict
+netlist, setting                         wall       result
 ======================================== ========== ==============================
-placed, 1,200 s budget                   1,059 s    INCONCLUSIVE, budget exhausted
-placed, registers chosen after reset     1,046 s    INCONCLUSIVE, budget exhausted
-placed, 3,000 s budget                   2,473 s    INCONCLUSIVE, budget exhausted
-final, 1,200 s budget                    1,116 s    INCONCLUSIVE, budget exhausted
+placed, 1,200 s budget                   1,059 s    no answer, budget used up
+placed, free registers after reset       1,046 s    no answer, budget used up
+placed, 3,000 s budget                   2,473 s    no answer, budget used up
+final, 1,200 s budget                    1,116 s    no answer, budget used up
 ======================================== ========== ==============================
 
 Every attempt reported 3,352 registers without a partner, among them
@@ -182,9 +182,9 @@ the egress queue's 65-bit entries (``u_egress.queue``) and lane 0's
 ``desc_granules``, whose netlist flops carry the same names bit by bit,
 and no relation between the registers was found. Why they stay unpaired
 at three lanes was not traced. Sign-off's own ``equiv`` and ``rtl`` checks
-pass on the level,
-so the proof stands in ``signoff/pending`` (``equiv_l3``) as a miss of the
-project's own check, and ``make signoff`` does not run it.
+pass on the level, so the proof stands in ``signoff/pending``
+(``equiv_l3``) as a miss of the project's own check, and ``make signoff``
+does not run it.
 
 Sign-off in a clean clone
 -------------------------
@@ -200,8 +200,6 @@ attempts above), which slowed the first sign-off runs. Its summary lines::
   SIGNOFF PASS dcmp_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
   SIGNOFF PASS dcmp_m1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
   SIGNOFF PASS dcmp_l3: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-  Verdict: EQUIVALENT (exit 0) ... exit 0, wall 27 s, job build/equiv_eco/job.yaml
-  Verdict: EQUIVALENT (exit 0) ... exit 0, wall 30 s, job build/equiv_m1/job.yaml
   scan_shift: PASS 16 chains, 9078 of 9078 scan flops traced, clk chains 596 to 596 flops, ...
   xprop_reset: PASS both resets 80.0 ns from an all-X start, 6 control outputs watched ...
   utilization: PASS 52.03% of the free area (7389.2 of 14202.8 um2), target 51.5 to 52.5%, notch empty
@@ -209,7 +207,9 @@ attempts above), which slowed the first sign-off runs. Its summary lines::
   expander_4_bytes: fails output_bytes_per_cycle and nothing else, as it must
   segment_end_bubble: fails symbols_per_cycle and nothing else, as it must
 
-The derivative's second mutant draw in the same run (``dcmp_l3_seed2``)
+The team's equivalence tool proved the ECO and metal revisions' final
+netlists equal to their RTL in 27 s and 30 s. The derivative's second
+mutant draw in the same run (``dcmp_l3_seed2``)
 caught 28 of 30 and 18 of 20, with survivors 4, 23, 94 and 109, as in the
 testbench's own run. Every own check passed on all five levels, the
 clock-tree and spare-pool checks among them. In the clone the four
