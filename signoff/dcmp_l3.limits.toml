@@ -93,3 +93,10 @@ min = 5.925
 [[goal]]
 figure = "bench_output_bytes_per_cycle"
 min = 23.25
+
+# Outline fixed from the first routed layout at 52% of the free area: a square of
+# side 169.02 um with its northeast quarter notched, so its bounding box is
+# 169.02 x 169.02 um.
+[[goal]]
+figure = "die_area_um2"
+max = 28568.0

@@ -73,8 +73,3 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "word addresses; transfers are taken on psel, so penable is redundant for this slave"
 
-# The outline, fixed from the first routed layout's cell area by the outline script (S = 169.02 um,
-# runs/three_lane.rst), held here until the specification's limits take it.
-[[goal]]
-figure = "die_area_um2"
-max = 28568.0
