@@ -10,7 +10,13 @@ EQUIV_RESETS ?= rst_n=0 apb_presetn=0
 EQUIV_RESET_CYCLES ?= 8
 EQUIV_SCAN_OUTPUTS ?= scan_out
 EQUIV_PHYSICAL_CELLS ?= TAPCELL* FILLER* DECAP*
-EQUIV_GOLDEN_X ?= free
+# At three lanes the reference writes an x for each read that can pass the end of a three-entry
+# array (SV-276 in ref.log, x in ref.findings). Under free the netlist has to match every value of
+# that x, which needs the invariants that keep those indexes below 3, and four runs of up to
+# 2,473 s ended without an answer. dont_care lets the netlist's value stand there, as the notes of
+# the reference writer ask for where its findings name x, and it proved the derivative in 30 s.
+# The four-lane levels have no such read and keep free.
+EQUIV_GOLDEN_X ?= $(if $(filter 3,$(LANES)),dont_care,free)
 EQUIV_BUDGET_S ?= 1200
 
 # A file of instances that the copy of the netlist takes the RTL's names for, one "OLD NEW" a
