@@ -290,6 +290,15 @@ speed-%: FORCE
 l3-%: FORCE
 	$(MAKE) --no-print-directory $* LEVEL=$(L3_LEVEL)
 
+# Equivalence of the derivative's final netlist with its patched RTL, as the ECO's is run
+.PHONY: equiv-l3 equiv-l3-bad
+
+equiv-l3:
+	$(MAKE) --no-print-directory equiv LEVEL=$(L3_LEVEL) EQUIV_NETLIST=$(L3_BUILD)/6_final.v
+
+equiv-l3-bad:
+	$(MAKE) --no-print-directory equiv-bad LEVEL=$(L3_LEVEL) EQUIV_NETLIST=$(L3_BUILD)/6_final.v
+
 # ---------------------------------------------------------------------------
 # Sign-off: every level from its sources to GDS (the base, the ECO on the base's routed
 # database, the speed grade and the three-lane derivative through their own flows, and the metal
@@ -334,6 +343,7 @@ signoff: gds eco-gds speed-gds m1-synth m1-gds l3-gds
 	done; \
 	$(MAKE) --no-print-directory equiv-eco EQUIV_THREADS=4 || status=1; \
 	$(MAKE) --no-print-directory equiv-m1 EQUIV_THREADS=4 || status=1; \
+	$(MAKE) --no-print-directory equiv-l3 EQUIV_THREADS=4 || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_BUILD=$(ECO_BUILD) CHECKS=$(ECO_CHECKS) DESIGN_JSON=$(ECO_DESIGN_JSON) \
 	  CHECK_STAGE=final || status=1; \
