@@ -228,9 +228,9 @@ include tb/bench.mk
 # Continuous integration: the README's test command
 
 CI_STEPS ?= ci-model ci-eco-sat ci-cases ci-signoff ci-signoff-eco ci-signoff-m1 ci-signoff-l3 ci-flow ci-pins early early-eco \
-  early-speed early-m1 early-l3 equiv
+  early-speed early-m1 early-l3 equiv ci-benches
 
-.PHONY: ci ci-model ci-eco-sat ci-cases ci-signoff ci-signoff-eco ci-signoff-m1 ci-signoff-l3 early-m1 early-l3
+.PHONY: ci ci-model ci-eco-sat ci-cases ci-signoff ci-signoff-eco ci-signoff-m1 ci-signoff-l3 early-m1 early-l3 ci-benches
 
 ci:
 	@passed=0; failed=0; \
@@ -254,6 +254,10 @@ ci-cases:
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases > /dev/null
 	diff -r -x slow_copies tests/cases build/cases
+
+# Testbench runs outside sign-off's bench, each with its check seen to fail
+ci-benches:
+	$(MAKE) --no-print-directory bench-short-streams bench-short-streams-bad bench-control-window bench-control-window-bad
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -351,6 +355,7 @@ signoff: gds eco-gds speed-gds m1-synth m1-gds l3-gds
 	$(MAKE) --no-print-directory m1-checks || status=1; \
 	$(MAKE) --no-print-directory -k checks LEVEL=$(L3_LEVEL) CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory bench-slow-copies || status=1; \
+	$(MAKE) --no-print-directory ci-benches || status=1; \
 	exit $$status
 
 clean:

@@ -60,7 +60,7 @@
       "+test=workload",
       "+test=registers",
       "+test=reset_core",
-      "+test=reset_apb",
+      "+test=reset_apb,short_streams",
       "+test=reset_both",
       "+test=reset_transfer",
       "+test=random +seed=1",

@@ -509,6 +509,50 @@ ECO        ``32 S / (4 S + 4 (1 + L) + 2)``, because each lane stops
            7.98 for ``L`` = 1
 ========== =============================================================
 
+Stream of tensors
+~~~~~~~~~~~~~~~~~
+
+A stream of tensors pays each tensor's table load and gap on top of its
+decode. In the ECO revision, and in the metal revision with SERIAL_LOAD
+clear, a literal tensor of ``S`` granules a lane then takes ``4 S + 4 (1 +
+L) + 8`` cycles, and in the base revision ``4 S + 16 (1 + L) + 11``. The ECO
+formula holds while each tensor is long enough to hide the next tensor's
+loads, from ``S`` = 96 on for ``L`` = 20 and from ``S`` = 16 on for ``L`` =
+1. Below that the ingress and the loader set the pace, as at three lanes
+(see Three-lane derivative), and the period depends on the code lengths.
+The base formula holds for every row, because its loads never overlap a
+decode.
+
+The table gives the tensor period (the spacing of the egress tlast beats
+once the stream has settled, over eight tensors, or five for ``S`` of
+1,024 and more) with ``s_axis_tvalid`` and ``m_axis_tready`` high, for
+320-symbol tables (``L`` = 20, 64 codes of 8 bits and 256 of 9 bits, with
+symbols drawn at random over the table) and 16-symbol tables (``L`` = 1,
+4-bit codes). The figures were measured on the RTL of commit 50e4399. The
+ECO and metal revisions gave the same period in every row, and so did the
+ECO revision at the speed grade's clock for ``S`` up to 512.
+
+======= ======= =========== =========== =========== ===========
+``S``   ``N``   ECO,        ECO,        base,       base,
+                ``L`` = 20  ``L`` = 1   ``L`` = 20  ``L`` = 1
+======= ======= =========== =========== =========== ===========
+4       16      348         41          363         59
+16      64      361         80          411         107
+32      128     381         144         475         171
+64      256     418         272         603         299
+96      384     476         400         731         427
+128     512     604         528         859         555
+256     1,024   1,116       1,040       1,371       1,067
+512     2,048   2,140       2,064       2,395       2,091
+1,024   4,096   4,188       4,112       4,443       4,139
+2,048   8,192   8,284       8,208       8,539       8,235
+======= ======= =========== =========== =========== ===========
+
+For example, a stream of 64-granule tensors with 320-symbol tables runs at
+``32 x 64 / 418``, or 4.90 symbols a cycle, in the ECO revision, against 8
+within a tensor. At ``S`` = 4 the ECO period is the time the loader takes
+for all four tables, ``16 (1 + L) + 12`` cycles.
+
 Register values and event order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -903,6 +903,42 @@ def eco_load(rng, lanes):
             small_table_tensor(rng, scaled(64, lanes), lanes)]
 
 
+# Streams of short literal tensors for the tensor period. The bench queues a case
+# several times in a row, so each case holds two tensors with different tables, or
+# one where two would not fit the bench's 4,096 beats of a case file.
+
+SHORT_SHARES = (4, 16, 32, 64, 96, 128, 256, 512, 1024, 2048)
+SHORT_TABLES = {20: "320-symbol tables (64 codes of 8 bits and 256 of 9)", 1: "16-symbol tables (4-bit codes)"}
+
+
+def short_tensor_count(share, lanes):
+    return 1 if share * lanes > 6144 else 2
+
+
+def short_summary(share, list_beats, lanes):
+    count = short_tensor_count(share, lanes)
+    return (f"{'Two literal tensors' if count == 2 else 'One literal tensor'} of {share:,} granules a lane "
+            f"(N = {share * lanes:,}) with {SHORT_TABLES[list_beats]}"
+            f"{', each with its own tables' if count == 2 else ''}, queued several times for the tensor period "
+            "over a stream.")
+
+
+def short_stream(share, list_beats):
+    def build(rng, lanes):
+        orders = symbol_orders(rng, lanes)
+        if list_beats == 20:
+            return [full_literal_tensor(rng, orders, index, share * lanes)
+                    for index in range(short_tensor_count(share, lanes))]
+        return [small_table_tensor(rng, share * lanes, lanes) for _ in range(short_tensor_count(share, lanes))]
+    return build
+
+
+for short_share in SHORT_SHARES:
+    for short_list_beats in SHORT_TABLES:
+        case(f"short_s{short_share}_l{short_list_beats}", short_summary(short_share, short_list_beats, 4),
+             short_summary(short_share, short_list_beats, 3))(short_stream(short_share, short_list_beats))
+
+
 # Output
 
 def hex_lines(beats):

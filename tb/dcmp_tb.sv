@@ -2310,6 +2310,121 @@ module dcmp_tb;
     gap_figures("eco_gap_16", 1024, 1, "_16_symbols");
   endtask
 
+  // Streams of short tensors
+  // Limits of the settled tensor period in tenths of a cycle, a row for each S (granules a
+  // lane): S, limit at L = 20, limit at L = 1. The three-lane rows are the specification's
+  // table. The four-lane rows are the periods measured on the ECO and base revisions' RTL.
+  // A period may exceed its limit by one cycle, because the specification's fractional
+  // entries are means of whole-cycle spacings (336.2 allows a steady 337).
+  localparam int StreamRows = 10;
+  localparam int StreamTolerance = 10;
+
+  int stream_limits_three[StreamRows][3] = '{
+    '{   4,  2880,   560},
+    '{  16,  3100,   800},
+    '{  32,  3362,  1440},
+    '{  64,  3908,  2720},
+    '{  96,  4760,  4000},
+    '{ 128,  6040,  5280},
+    '{ 256, 11160, 10400},
+    '{ 512, 21400, 20640},
+    '{1024, 41880, 41120},
+    '{2048, 82840, 82080}
+  };
+
+  int stream_limits_eco[StreamRows][3] = '{
+    '{   4,  3480,   410},
+    '{  16,  3610,   800},
+    '{  32,  3810,  1440},
+    '{  64,  4180,  2720},
+    '{  96,  4760,  4000},
+    '{ 128,  6040,  5280},
+    '{ 256, 11160, 10400},
+    '{ 512, 21400, 20640},
+    '{1024, 41880, 41120},
+    '{2048, 82840, 82080}
+  };
+
+  int stream_limits_base[StreamRows][3] = '{
+    '{   4,  3630,   590},
+    '{  16,  4110,  1070},
+    '{  32,  4750,  1710},
+    '{  64,  6030,  2990},
+    '{  96,  7310,  4270},
+    '{ 128,  8590,  5550},
+    '{ 256, 13710, 10670},
+    '{ 512, 23950, 20910},
+    '{1024, 44430, 41390},
+    '{2048, 85390, 82350}
+  };
+
+  function automatic int stream_limit(input int row, input int list_beats);
+    int column;
+    column = (list_beats == 20) ? 1 : 2;
+    if (lanes == 3) return stream_limits_three[row][column];
+    return overlapped_load() ? stream_limits_eco[row][column] : stream_limits_base[row][column];
+  endfunction
+
+  // The case holds one or two tensors and is queued until the stream holds at least eight, or
+  // five from S = 1,024 on. The period is the mean tlast spacing from the second tensor to the
+  // last but one. The first tensor loads its tables into idle lanes, and no table stops the
+  // last one.
+  task automatic short_stream(input int row, input int list_beats);
+    string name;
+    string spacings;
+    int share;
+    int wanted;
+    int queued;
+    int count;
+    int limit;
+    real period;
+    real rate;
+    share = stream_limits_three[row][0];
+    name = $sformatf("short_s%0d_l%0d", share, list_beats);
+    wanted = (share >= 1024) ? 5 : 8;
+    stream_defaults();
+    timing_arm();
+    queued = 0;
+    while (queued < wanted) begin
+      queue(name);
+      queued += case_headers.size();
+    end
+    wait_stream_done(name);
+    timing_armed = 1'b0;
+    check_registers(name);
+    clear_error_status(name);
+
+    count = tensor_last.size();
+    if (count != queued) fail_now($sformatf("%s: %0d of %0d tensors timed", name, count, queued));
+    spacings = "";
+    for (int i = 1; i < count; i++) spacings = {spacings, $sformatf(" %0d", tensor_last[i] - tensor_last[i - 1])};
+    $display("%s: %0d tensors, tlast spacings%s", name, count, spacings);
+    period = real'(tensor_last[count - 2] - tensor_last[1]) / real'(count - 3);
+    rate = 8.0 * real'(lanes * share) / period;
+    $display("FIGURE stream_period_S%0d_L%0d %0.1f", share, list_beats, period);
+    $display("FIGURE stream_rate_S%0d_L%0d %0.3f", share, list_beats, rate);
+
+    limit = stream_limit(row, list_beats);
+    if (10.0 * period > real'(limit + StreamTolerance))
+      report_error($sformatf("%s: %0.1f cycles a tensor, above the limit of %0.1f by more than %0.1f", name, period,
+                             real'(limit) / 10.0, real'(StreamTolerance) / 10.0));
+  endtask
+
+  // At four lanes the rows from S = 1,024 on run only when +stream_rows=10 is given, to keep
+  // the run within its time budget.
+  task automatic test_short_streams();
+    int rows;
+    rows = (lanes == 3) ? StreamRows : 8;
+    void'($value$plusargs("stream_rows=%d", rows));
+    if (rows < 1 || rows > StreamRows) fail_now($sformatf("short_streams: %0d rows asked for", rows));
+    if (lanes == 3 && !EcoRevision) fail_now("short_streams: three lanes need the overlapped load");
+    if (MetalRevision) set_serial_load(1'b0, "short_streams");
+    for (int row = 0; row < rows; row++) begin
+      short_stream(row, 20);
+      short_stream(row, 1);
+    end
+  endtask
+
   // Every pair of codes, and a format change behind a held egress
   task automatic test_formats_corners();
     string name;
@@ -2775,6 +2890,12 @@ module dcmp_tb;
     test_id = 0;
   end
 
+  always begin
+    wait (test_id == 14);
+    test_short_streams();
+    test_id = 0;
+  end
+
   // Main sequence
   string test_names[$];
 
@@ -2795,7 +2916,8 @@ module dcmp_tb;
     if (8.0 * ApbPeriod > reset_hold) reset_hold = 8.0 * ApbPeriod;
     split_tests(test_name, test_names);
     watchdog_ns = 0.0;
-    foreach (test_names[i]) watchdog_ns += (test_names[i] == "reset_transfer" || test_names[i] == "eco_overlap") ? 1.0e6 : 4.0e5;
+    foreach (test_names[i]) watchdog_ns += (test_names[i] == "reset_transfer" || test_names[i] == "eco_overlap"
+                                               || test_names[i] == "short_streams") ? 1.0e6 : 4.0e5;
     fork
       begin
         #(watchdog_ns);
@@ -2846,6 +2968,10 @@ module dcmp_tb;
       "random": test_id = 10;
       "eco_overlap": test_id = 11;
       "eco_throughput": test_id = 12;
+      "short_streams": test_id = 14;
+`ifdef DCMP_PROBES
+      "control_window": test_id = 41;
+`endif
       default: test_id = metal_test_id(name);
     endcase
     if (test_id == 0) fail_now($sformatf("unknown test %s", name));
@@ -2862,5 +2988,10 @@ module dcmp_tb;
       end
     end
   endfunction
+
+  // Tests that read the core's internals, for RTL builds only
+`ifdef DCMP_PROBES
+`include "control_window.svh"
+`endif
 
 endmodule
