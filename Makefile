@@ -154,7 +154,7 @@ floorplan: $(BUILD)/2_floorplan.def
 # Global placement, scan stitching and repair
 
 $(BUILD)/place.key: FORCE $(BUILD)/2_floorplan.def
-	@$(PYTHON) flow/stamp.py $@ $(BUILD)/2_floorplan.def flow/common.tcl flow/macro_derate.tcl flow/place.tcl \
+	@$(PYTHON) flow/stamp.py $@ $(BUILD)/2_floorplan.def flow/common.tcl flow/macro_derate.tcl flow/place.tcl flow/spare_padding.tcl \
 	  flow/spare_pool.tcl flow/scan_stitch.tcl flow/settings.mk $(LEVEL_SETTINGS) $(SDC_FILES)
 
 $(BUILD)/3_place.def: $(BUILD)/place.key

@@ -61,7 +61,7 @@ final_settings = $(route_settings) FILL_CELLS="$(FILL_CELLS)"
 # Clock tree
 
 $(BUILD)/cts.key: FORCE $(BUILD)/3_place.def
-	@$(PYTHON) flow/stamp.py $@ $(BUILD)/3_place.odb flow/backend.tcl flow/macro_derate.tcl flow/cts.tcl flow/settings.mk $(LEVEL_SETTINGS) \
+	@$(PYTHON) flow/stamp.py $@ $(BUILD)/3_place.odb flow/backend.tcl flow/macro_derate.tcl flow/cts.tcl flow/spare_padding.tcl flow/settings.mk $(LEVEL_SETTINGS) \
 	  $(SDC_FILES) -- $(cts_settings)
 
 $(BUILD)/4_cts.def: $(BUILD)/cts.key
@@ -75,7 +75,7 @@ cts: $(BUILD)/4_cts.def
 # Routing
 
 $(BUILD)/route.key: FORCE $(BUILD)/4_cts.def
-	@$(PYTHON) flow/stamp.py $@ $(BUILD)/4_cts.odb flow/backend.tcl flow/macro_derate.tcl flow/route.tcl flow/settings.mk $(LEVEL_SETTINGS) \
+	@$(PYTHON) flow/stamp.py $@ $(BUILD)/4_cts.odb flow/backend.tcl flow/macro_derate.tcl flow/route.tcl flow/spare_padding.tcl flow/settings.mk $(LEVEL_SETTINGS) \
 	  $(SDC_FILES) -- $(route_settings)
 
 $(BUILD)/5_route.def: $(BUILD)/route.key

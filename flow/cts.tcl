@@ -114,6 +114,7 @@ clock_report $build/4_cts_clock_before_repair.txt
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+source flow/spare_padding.tcl
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -32,6 +32,11 @@ export OB_SLOTS := 0:0:0 1:1:1 2:1:0
 # Spare cells: the uniform part of the pool only. The metal revision's change is in this RTL.
 export SPARE_TABLE_PORT :=
 export SPARE_APB :=
+# One free site each side of every spare, kept by each legalisation. The pin-access trial of the
+# first signed-off layout (make spare-access) could not reach spare_u15_nand2_0, whose pins lay under
+# four M2 wires of other nets and its cluster's tie net, with a neighbour's pins a site away; no
+# clock wire came within 1.5 um of it.
+export SPARE_PADDING := 1
 
 # Pins: the released order on the same edges and layers, at this outline's positions
 PIN_ORDER := doc/pin_order_l3.csv
