@@ -356,6 +356,8 @@ signoff: gds eco-gds speed-gds m1-synth m1-gds l3-gds
 	$(MAKE) --no-print-directory -k checks LEVEL=$(L3_LEVEL) CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory bench-slow-copies || status=1; \
 	$(MAKE) --no-print-directory ci-benches || status=1; \
+	$(MAKE) --no-print-directory l3-spare-access-clean || status=1; \
+	$(MAKE) --no-print-directory l3-index-proofs l3-index-proofs-bad || status=1; \
 	exit $$status
 
 clean:
@@ -369,3 +371,4 @@ include scripts/checks.mk
 include flow/handoff.mk
 include flow/path_groups.mk
 include scripts/clock_arrival.mk
+include formal/index_l3.mk

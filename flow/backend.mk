@@ -173,3 +173,11 @@ spare-access:
 	done; \
 	tail -1 $$log
 	awk '!/^#/ && $$5 != "reached"' $(SPARE_ACCESS_OUT)/spare_access.txt
+
+# The same trial, failing when any spare gate is left unreached (a level whose pool can still move)
+.PHONY: spare-access-clean
+spare-access-clean: spare-access
+	test -s $(SPARE_ACCESS_OUT)/spare_access.txt
+	awk '!/^#/ && $$5 != "reached" { bad++; print } !/^#/ { tried++ } \
+	  END { if (!tried || bad) { print "FAIL " bad + 0 " of " tried + 0 " spare gates not reached"; exit 1 } \
+	  print "spare access: all " tried " spare gates reached" }' $(SPARE_ACCESS_OUT)/spare_access.txt
