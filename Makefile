@@ -255,9 +255,9 @@ ci-cases:
 	$(PYTHON) model/gen_cases.py --out build/cases > /dev/null
 	diff -r -x slow_copies tests/cases build/cases
 
-# Testbench runs outside sign-off's bench, each with its check seen to fail
+# Testbench runs outside sign-off's bench; make signoff also runs the bad inputs that each must fail on
 ci-benches:
-	$(MAKE) --no-print-directory bench-short-streams bench-short-streams-bad bench-control-window bench-control-window-bad
+	$(MAKE) --no-print-directory bench-short-streams bench-control-window
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -355,7 +355,7 @@ signoff: gds eco-gds speed-gds m1-synth m1-gds l3-gds
 	$(MAKE) --no-print-directory m1-checks || status=1; \
 	$(MAKE) --no-print-directory -k checks LEVEL=$(L3_LEVEL) CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory bench-slow-copies || status=1; \
-	$(MAKE) --no-print-directory ci-benches || status=1; \
+	$(MAKE) --no-print-directory ci-benches bench-short-streams-bad bench-control-window-bad || status=1; \
 	$(MAKE) --no-print-directory l3-spare-access-clean || status=1; \
 	$(MAKE) --no-print-directory l3-index-proofs l3-index-proofs-bad || status=1; \
 	exit $$status
