@@ -691,3 +691,20 @@ the trial nets, so that each pin needs a way out of its own, as in a
 metal change. On the ECO revision's layout it finds
 ``spare_apb_g0_ao22_1`` alone, with the three end-of-line violations that
 the metal stage met there (``runs/three_lane.rst``).
+
+On the derivative's first signed-off layout the trial could not reach
+``spare_u15_nand2_0``. Four M2 wires of other nets and the cluster's own
+tie net ran over its pins, a neighbour's pins stood one site away, and the
+router left an end-of-line fault at pin B. No clock wire came within
+1.5 um. Moving that one cluster by six rows only moved the fault to
+another spare, an AO22 in the next cluster, whose two B pins met the same
+kind of fault, so the cause is the spares' crowded pin access rather than
+one place. Every spare of the derivative therefore keeps one free site on
+each side through each legalisation (``SPARE_PADDING``,
+``flow/spare_padding.tcl``). That keeps 456 sites (6.6 um2) free beside
+the 228 spare gates and flops, and the utilization came out at 51.94%
+against 52.03% before. On that layout the trial reaches
+all 209 spare gates, and ``make signoff`` fails on any that it cannot
+reach (``make l3-spare-access-clean``). The base and ECO pools are in
+released base layers and stay as they are, so ``spare_apb_g0_ao22_1``
+stays on their list (``runs/release_1_5.rst``).
