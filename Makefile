@@ -358,6 +358,7 @@ signoff: gds eco-gds speed-gds m1-synth m1-gds l3-gds
 	$(MAKE) --no-print-directory ci-benches bench-short-streams-bad bench-control-window-bad || status=1; \
 	$(MAKE) --no-print-directory l3-spare-access-clean || status=1; \
 	$(MAKE) --no-print-directory l3-index-proofs l3-index-proofs-bad || status=1; \
+	$(MAKE) --no-print-directory l3-mutant-proofs l3-mutant-proofs-bad l3-mutant-counterexample || status=1; \
 	exit $$status
 
 clean:
@@ -372,3 +373,4 @@ include flow/handoff.mk
 include flow/path_groups.mk
 include scripts/clock_arrival.mk
 include formal/index_l3.mk
+include formal/mutants_l3.mk
