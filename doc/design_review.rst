@@ -99,7 +99,8 @@ Closure findings
 A reading of the landed project before closure gave the findings C1 to C6 of this group,
 and timing the final layout with the kit's corner spread gave C7. A reading of release 1.0
 for tapeout gave C8 to C10, a reading of release 1.2 gave C11 to C13, and a reading of
-release 1.4 gave C14 to C17. The last column
+release 1.4 gave C14 to C17, and a reading of the three-lane derivative's first sign-off
+gave C18 to C22. The last column
 names the run that now covers each.
 
 === ========================================== ======== ================================================ ==========================
@@ -167,6 +168,28 @@ C16 The README said the two-at-a-time          minor    the README gives the 79.
     ``make signoff`` had not been timed                 clone of 444c221
 C17 The README's ECO cell count was stale      minor    216 of 400, as the release runs give             README
     (207)
+C18 The team's equivalence tool gave no        minor    traced to the job's ``free`` x: at three lanes   ``make equiv-l3`` (29 s)
+    answer on ``dcmp_l3``; four runs of one             the reference writes an x for reads that can     and ``equiv-l3-bad``
+    approach left 3,352 registers unpaired              pass the end of three-entry arrays; the job      (199 s) in ``make
+                                                        takes ``dont_care`` at three lanes, and proofs   signoff``; ``make
+                                                        show no such read is used from reset             l3-index-proofs``
+C19 ``spare_u15_nand2_0`` of ``dcmp_l3``       minor    every spare of the derivative keeps a free site  ``make
+    could not be reached by the pin-access              on each side through each legalisation; the      l3-spare-access-clean``:
+    trial                                               trial found M2 wiring of other nets over its     209 of 209 reached
+                                                        pins, no clock wire within 1.5 um
+C20 Five three-lane mutant survivors rested    minor    formal runs at three lanes: mutant 5 proved      ``make l3-mutant-proofs``
+    on arguments, one not proved                        equivalent; 6 and 23 proved at both ends of the  (617 s) and ``-bad``;
+                                                        descriptor path, not through the input buffer;   ``make
+                                                        4 shown to move beats by a cycle; 102 not        l3-mutant-counterexample``
+                                                        attempted; the four stay listed                  (``tb/README.rst``)
+C21 The specification's stream rates for       minor    ``short_streams`` at three and four lanes; the   ``make
+    short tensors had no test                           four-lane figures joined the specification; one  bench-short-streams``;
+                                                        three-lane row (``S`` = 64, ``L`` = 20) misses   sign-off's four-lane
+                                                        by 1.2 cycles and is listed                      benches
+C22 A CONTROL write in the first-beat window   minor    the bench probes the core's first beat and the   ``make
+    (M7) was never aimed at                             synchronized write, steers the write into the    bench-control-window``:
+                                                        window and counts the hits                       8 hits on ``dcmp_m1``
+                                                                                                         and ``dcmp_l3``
 === ========================================== ======== ================================================ ==========================
 
 ECO revision
@@ -333,9 +356,9 @@ M6  Where the change gates the table port      minor    it goes on the ``hold`` 
                                                         leaves idle only once its flag is set, which     SERIAL_LOAD set
                                                         drops the grant, so a promised fourth write is   (``serial_streams``)
                                                         always granted
-M7  STATUS busy rises a cycle or two after a   minor    the specification states the window and why a    not aimed at: the cycle
-    tensor's first beat, so a CONTROL write             write in it is safe (every lane idle)            is not visible at the
-    in that window still takes effect                                                                    ports (``tb/README.rst``)
+M7  STATUS busy rises a cycle or two after a   minor    the specification states the window and why a    ``make
+    tensor's first beat, so a CONTROL write             write in it is safe (every lane idle)            bench-control-window``,
+    in that window still takes effect                                                                    through core probes (C22)
 M8  Spare gates are dont_touch, so a metal     minor    the metal stage lifts dont_touch on each spare   the metal stage's patch
     stage cannot rewire them as they stand              that it rewires                                  session (release 1.4,
                                                                                                          ``runs/metal_revision.rst``)
