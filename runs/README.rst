@@ -84,4 +84,12 @@ make signoff, ECO                d90d528    sign-off  48.0     0      6.9       
 make signoff, 900                d90d528    sign-off  44.6     0      7.4      2         0     9,108      ``three_lane.rst``
 make signoff, metal              d90d528    sign-off  44.1     0      7.9                0     9,163      ``three_lane.rst``
 make signoff, dcmp_l3            d90d528    sign-off  41.0     0      5.6      1         0     7,285      ``three_lane.rst``
+team's proof of dcmp_l3, x free  4ab7b25    equiv                                                         ``release_1_5.rst``
+dcmp_l3, spare cluster moved     none       route                                                         ``release_1_5.rst``
+dcmp_l3, spare padding           a045974    sign-off  53.3     0      4.9      1         0     7,272      ``release_1_5.rst``
+release 1.5 make signoff, base   f98b3fb    sign-off  43.4     0      6.7      0         0     9,160      ``release_1_5.rst``
+release 1.5 make signoff, ECO    f98b3fb    sign-off  48.0     0      6.9                0     9,163      ``release_1_5.rst``
+release 1.5 make signoff, 900    f98b3fb    sign-off  44.7     0      7.4      2         0     9,108      ``release_1_5.rst``
+release 1.5 make signoff, metal  f98b3fb    sign-off  44.1     0      7.8                0     9,163      ``release_1_5.rst``
+release 1.5 make signoff, l3     f98b3fb    sign-off  53.3     0      4.9      1         0     7,272      ``release_1_5.rst``
 ================================ ========== ========= ======== ====== ======== ========= ===== ========== ======================

@@ -283,3 +283,11 @@ place of the three-lane bench build, and its early run on the synthesized
 netlist (``early-l3``). Release 1.4's CI took 1,161 s with 14 steps. The
 derivative's coverage and both mutant draws run in ``make signoff``.
 
+
+Later
+-----
+
+Release 1.5 (``release_1_5.rst``) traced the team proof's missing answer
+to the job's treatment of the reference's x, gave every spare of the
+derivative a free site on each side so that the trial reaches all of them,
+and signed the level off again under the specification's limits.
