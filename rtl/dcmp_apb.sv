@@ -173,15 +173,21 @@ module dcmp_apb #(
     if (rst) begin
       armed <= 1'b0;
       acknowledge <= 1'b0;
-      read_hold <= '0;
     end else begin
       if (!request_core) begin
         armed <= 1'b1;
         acknowledge <= 1'b0;
       end else if (serve) begin
         acknowledge <= 1'b1;
-        read_hold <= request_write ? 32'd0 : read_value;
       end
+    end
+  end
+
+  // The read word has no reset. The APB side may still be taking it for two
+  // pclk edges after a core reset, and it is read only under acknowledge.
+  always_ff @(posedge clk) begin
+    if (!rst && serve) begin
+      read_hold <= request_write ? 32'd0 : read_value;
     end
   end
 
@@ -287,12 +293,11 @@ module dcmp_apb #(
   // sight of it, the tail of a reset that ended as the access began, only
   // restarts the request.
   always_ff @(posedge pclk) begin
+    // The request words keep their value through an APB reset, because the
+    // core side may still serve the request for two clk edges after it.
     if (prst) begin
       state <= APB_IDLE;
       request <= 1'b0;
-      request_address <= '0;
-      request_write <= 1'b0;
-      request_data <= '0;
       reset_cycles <= '0;
       pready <= 1'b0;
       pslverr <= 1'b0;
