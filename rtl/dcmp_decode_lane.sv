@@ -872,6 +872,8 @@ module dcmp_decode_lane (
   end
 
   assign lane_decoding = seg_active;
-  assign lane_busy = tensor_active | ~pipe_empty | tok_valid;
+  // A lane that holds a descriptor or unread words is busy before it starts.
+  assign lane_busy = tensor_active | ~pipe_empty | tok_valid | desc_valid
+                   | (read_dest != READ_NONE) | (ib_wr_ptr != desc_addr);
 
 endmodule
