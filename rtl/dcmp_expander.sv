@@ -1,9 +1,10 @@
 // Zero-run expander and granule packer of one lane.
 // Token entries wait in an 8-entry queue that returns credits to the lane.
-// Each cycle we emit two literal bytes or up to eight zero bytes, and zero
-// items are added to one zero count ahead of time, so back-to-back runs keep
-// eight bytes a cycle. Granules fill two output buffers in turn, and a full
-// buffer or the end of the lane's share hands one to the regrouper.
+// Each cycle we emit up to eight bytes: the zeros left from earlier runs,
+// then the head entry's token pair when it fits, so a pair leaves in one
+// cycle unless the eight-byte limit holds it. Granules fill two output
+// buffers in turn, and a full buffer or the end of the lane's share hands
+// one to the regrouper.
 module dcmp_expander (
   input  logic        clk,
   input  logic        rst,
@@ -73,23 +74,43 @@ module dcmp_expander (
   logic        item_zero;
   logic [25:0] item_length;
   logic [7:0]  item_value;
-  logic        second_literal;
+
+  // Bytes of the items left in the head entry
+  logic [6:0]  length0;
+  logic [6:0]  length1;
+  logic [7:0]  rest_bytes;
+  logic        rest_small;
+  logic [4:0]  fit_bytes;
 
   // Plan for this cycle
+  logic        zeros_first;
+  logic [2:0]  lead;
+  logic        fit;
+  logic        spill;
+  logic        take_first;
+  logic        take_second;
+  logic        drop_empty;
+  logic        add_first;
+  logic [26:0] run_bytes;
+  logic [26:0] zeros_base;
+  logic [26:0] zeros_added;
   logic [26:0] zeros_next;
+  logic        no_leftover;
   logic [3:0]  emit_count;
+  logic        literal_a;
+  logic        literal_b;
   logic [15:0] emit_literals;
-  logic [1:0]  consume;
+  logic [2:0]  emit_at;
   logic        pop_head;
   logic        end_now;
   logic        uses_head;
-  logic [26:0] zeros_left;
-  logic [26:0] zeros_source;
 
   // Packer
-  logic [63:0]  partial;
+  logic [55:0]  partial;
   logic [2:0]   offset;
-  logic [127:0] window;
+  logic [2:0]   literal_position;
+  logic [63:0]  emitted;
+  logic [63:0]  merged;
   logic [4:0]   total;
   logic         granule_out;
 
@@ -163,78 +184,130 @@ module dcmp_expander (
     end else begin
       item_length = {20'd0, item_value[5:0]} + 26'd1;
     end
-    second_literal = !position && !head_fill && head_kind0 == KIND_LITERAL && head_kind1 == KIND_LITERAL;
   end
 
-  // Plan. Zeros of the tensor in progress go first. While fewer than 16
-  // are left, the next zero item is added to the count, so the count never
-  // runs dry between back-to-back runs.
+  // A literal is one byte and a run item is 1 to 64 zeros.
   always_comb begin
-    emit_count = '0;
-    emit_literals = '0;
-    consume = '0;
-    uses_head = 1'b0;
-    zeros_source = zeros;
-    if (!end_pending && zeros == '0 && item_present && item_zero) begin
-      zeros_source = {1'b0, item_length};
-      consume = 2'd1;
-      uses_head = 1'b1;
-    end
-    if (zeros_source >= 27'd8) begin
-      zeros_left = zeros_source - 27'd8;
-      emit_count = 4'd8;
+    length0 = (head_kind0 == KIND_RUN) ? {1'b0, head_val0[5:0]} + 7'd1 : 7'(head_kind0 == KIND_LITERAL);
+    length1 = (head_kind1 == KIND_RUN) ? {1'b0, head_val1[5:0]} + 7'd1 : 7'(head_kind1 == KIND_LITERAL);
+    if (head_fill) begin
+      rest_bytes = {4'd0, head_payload[3:0]};
+      rest_small = head_payload <= 26'd8;
     end else begin
-      zeros_left = '0;
-      emit_count = zeros_source[3:0];
+      rest_bytes = position ? {1'b0, length1} : {1'b0, length0} + {1'b0, length1};
+      rest_small = rest_bytes <= 8'd8;
     end
-    zeros_next = zeros_left;
-    if (!end_pending && zeros != '0 && zeros < 27'd16 && item_present && item_zero) begin
-      zeros_next = zeros_left + {1'b0, item_length};
-      consume = 2'd1;
-      uses_head = 1'b1;
-    end
-    if (!end_pending && zeros == '0 && item_present && !item_zero) begin
-      emit_count = 4'd1;
-      consume = 2'd1;
-      uses_head = 1'b1;
-      if (second_literal) begin
-        emit_literals = {head_val1, head_val0};
-        emit_count = 4'd2;
-        consume = 2'd2;
-      end else begin
-        emit_literals = {8'd0, item_value};
+  end
+
+  // Plan. Zeros left from earlier items go first. Once fewer than 8 are
+  // left, they lead the cycle's bytes and the head entry's items follow, all
+  // of them when they fit in the 8 bytes. Otherwise the cycle takes 8 bytes
+  // and a run at the end of them leaves its rest in the zero count. While 8
+  // to 15 zeros are left, the next zero item is added to the count ahead of
+  // time, so back-to-back runs keep eight bytes a cycle.
+  assign zeros_first = end_pending || zeros >= 27'd8;
+  assign lead = zeros[2:0];
+  assign fit_bytes = {2'd0, lead} + {1'b0, rest_bytes[3:0]};
+  assign fit = !zeros_first && item_present && rest_small && fit_bytes <= 5'd8;
+  assign spill = !zeros_first && item_present && !fit;
+
+  always_comb begin
+    take_first = 1'b0;
+    take_second = 1'b0;
+    drop_empty = 1'b0;
+    add_first = 1'b0;
+    run_bytes = {1'b0, item_length};
+    if (zeros_first) begin
+      add_first = !end_pending && zeros < 27'd16 && item_present && item_zero;
+      take_first = add_first;
+    end else if (fit) begin
+      take_first = 1'b1;
+      take_second = !position && !head_fill && head_kind1 != '0;
+    end else if (spill) begin
+      take_first = 1'b1;
+      if (!item_zero) begin
+        // A literal, then its pair's run if it has one
+        take_second = head_kind1 == KIND_RUN;
+        run_bytes = take_second ? {20'd0, length1} + 27'd1 : 27'd1;
+      end else if (!position && !head_fill && head_kind1 == KIND_RUN) begin
+        take_second = 1'b1;
+        run_bytes = {20'd0, length0} + {20'd0, length1};
       end
     end
     if (!end_pending && head_valid && !item_present) begin
-      uses_head = 1'b1;
+      drop_empty = 1'b1;
     end
   end
 
+  // Zeros left after this cycle's 8 bytes, from one adder in every case
+  assign zeros_base = zeros_first ? zeros : {24'd0, lead};
+  assign zeros_added = zeros_base + ((zeros_first && !add_first) ? 27'd0 : run_bytes) - 27'd8;
+  assign zeros_next = ((zeros_first && zeros >= 27'd8) || spill) ? zeros_added : '0;
+
+  assign uses_head = take_first || drop_empty;
+
   // The head entry leaves once it has no item left.
-  always_comb begin
-    pop_head = 1'b0;
-    if (uses_head) begin
-      if (consume == 2'd2 || head_fill) begin
-        pop_head = 1'b1;
-      end else if (consume == 2'd1) begin
-        pop_head = position || head_kind1 == '0;
-      end else begin
-        pop_head = 1'b1;
-      end
-    end
-  end
+  assign pop_head = drop_empty
+                 || (take_first && (take_second || position || head_fill || head_kind1 == '0));
+
+  // A spill that empties the entry always leaves zeros behind.
+  assign no_leftover = zeros_first ? zeros_next == '0 : !spill;
 
   always_comb begin
     end_now = 1'b0;
     if (end_pending) begin
-      end_now = zeros_next == '0;
+      end_now = no_leftover;
     end else if (pop_head && head_end) begin
-      end_now = zeros_next == '0;
+      end_now = no_leftover;
     end
   end
 
-  // Packer window
-  assign window = {64'd0, partial} | ({112'd0, emit_literals} << {offset, 3'd0});
+  // Bytes of the cycle: the leading zeros, then the items taken
+  always_comb begin
+    if (zeros_first) begin
+      emit_count = (zeros >= 27'd8) ? 4'd8 : zeros[3:0];
+    end else if (spill) begin
+      emit_count = 4'd8;
+    end else if (fit) begin
+      emit_count = fit_bytes[3:0];
+    end else begin
+      emit_count = {1'b0, lead};
+    end
+  end
+
+  // Literal bytes of the cycle. Two literals are always adjacent, and a
+  // literal after a run in the same pair stands alone.
+  assign literal_a = take_first && !zeros_first && !item_zero;
+  assign literal_b = fit && take_second && head_kind1 == KIND_LITERAL;
+
+  always_comb begin
+    emit_literals = '0;
+    emit_at = lead;
+    if (literal_a) begin
+      emit_literals = {literal_b ? head_val1 : 8'd0, item_value};
+    end else if (literal_b) begin
+      emit_literals = {8'd0, head_val1};
+      emit_at = lead + length0[2:0];
+    end
+  end
+
+  // Packer. Each byte goes straight to its place in the granule, and a
+  // cycle that fills the granule puts its further bytes at the start of the
+  // next one. Places at and above the offset hold nothing yet, so the last
+  // byte of a granule is never held.
+  assign literal_position = offset + emit_at;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      emitted[8*b +: 8] = ((literal_position == 3'(b)) ? emit_literals[7:0] : 8'd0)
+                        | ((literal_position + 3'd1 == 3'(b)) ? emit_literals[15:8] : 8'd0);
+    end
+    merged[63:56] = emitted[63:56];
+    for (int b = 0; b < 7; b++) begin
+      merged[8*b +: 8] = (3'(b) >= offset) ? emitted[8*b +: 8] : partial[8*b +: 8];
+    end
+  end
+
   assign total = {2'd0, offset} + {1'b0, emit_count};
   assign granule_out = total >= 5'd8;
 
@@ -264,7 +337,7 @@ module dcmp_expander (
       zeros <= zeros_next;
       if (pop_head) begin
         position <= 1'b0;
-      end else if (consume != '0) begin
+      end else if (take_first) begin
         position <= 1'b1;
       end
       if (end_pending) begin
@@ -275,7 +348,7 @@ module dcmp_expander (
       if (uses_head) begin
         format <= head_format;
       end
-      partial <= granule_out ? window[127:64] : window[63:0];
+      partial <= granule_out ? emitted[55:0] : merged[55:0];
       offset <= total[2:0];
     end
   end
@@ -337,7 +410,7 @@ module dcmp_expander (
   always_ff @(posedge clk) begin
     if (advance && granule_out) begin
       store_address <= write_base[6:0];
-      store_data <= window[63:0];
+      store_data <= merged;
     end
   end
 
