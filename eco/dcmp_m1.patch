@@ -81,7 +81,7 @@ eco/dcmp_eco.patch, to a copy of rtl/ in build/dcmp_m1/rtl.
        default:              read_value = '0;
      endcase
    end
-@@ -195,6 +198,7 @@
+@@ -201,6 +204,7 @@
        perf_cycles <= '0;
        perf_load <= '0;
        scratch <= '0;
@@ -89,7 +89,7 @@ eco/dcmp_eco.patch, to a copy of rtl/ in build/dcmp_m1/rtl.
      end else begin
        error_status <= (error_status & ~clear_errors) | error_set_q;
        tensors <= tensors + 32'(sent_event);
-@@ -211,6 +215,10 @@
+@@ -217,6 +221,10 @@
        if (serve && request_write && request_address == ADDRESS_SCRATCH) begin
          scratch <= request_data;
        end
@@ -100,7 +100,7 @@ eco/dcmp_eco.patch, to a copy of rtl/ in build/dcmp_m1/rtl.
      end
    end
  
-@@ -270,7 +278,7 @@
+@@ -276,7 +284,7 @@
    assign local_access = word_address == ADDRESS_ID || word_address == ADDRESS_IRQ_ENABLE
                       || word_address == ADDRESS_IRQ_STATUS;
    assign core_access = word_address[9:4] == '0 && word_address[3:0] >= ADDRESS_ERROR_STATUS
