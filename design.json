@@ -54,14 +54,14 @@
     ],
     "seconds": 10,
     "plusargs": [
-      "+test=formats",
+      "+test=formats,status_busy_sweep",
       "+test=backpressure",
       "+test=errors",
-      "+test=workload",
+      "+test=workload,run_pairs",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_apb,short_streams",
-      "+test=reset_both",
+      "+test=reset_both,reset_read_answer,reset_write_request",
       "+test=reset_transfer",
       "+test=random +seed=1",
       "+test=eco_overlap",

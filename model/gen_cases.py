@@ -719,6 +719,110 @@ def workload_runs(rng, lanes):
     return [part(tensor, data)]
 
 
+# Token pairs with zero runs. Every lane's table has 256 codes of 8 bits: literals 0 to 254
+# and one run symbol. Each pair expands to at most 8 bytes, so a lane keeps two tokens a cycle.
+
+def run_pair_code(run_length):
+    lengths = {symbol: 8 for symbol in range(255)}
+    lengths[m.run(run_length)] = 8
+    return m.Code.from_lengths(lengths)
+
+
+def run_pair_tensor(rng, lanes, run_length, stretch=2):
+    """512 granules a lane of literal and run tokens. In every stretch of tokens one is the run,
+    at the second place when stretch is 2 and at a random place otherwise."""
+    granules = 512 * lanes
+    lane_tokens = []
+    for _ in range(lanes):
+        chunks = []
+        for g in m.chunk_granules(granules, lanes):
+            left = 8 * g
+            tokens = []
+            while left:
+                run_at = 1 if stretch == 2 else rng.randrange(stretch)
+                for place in range(stretch):
+                    symbol = m.run(run_length) if place == run_at else rng.randrange(255)
+                    tokens.append(symbol)
+                    left -= len(m.symbol_bytes(symbol))
+            assert left == 0
+            chunks.append(tokens)
+        lane_tokens.append(chunks)
+    tensor = m.build_tensor(m.INT8, lanes, granules, lane_tokens, [run_pair_code(run_length)] * lanes)
+    data = m.merge_lanes([m.token_bytes([s for tokens in lane for s in tokens]) for lane in lane_tokens])
+    return part(tensor, data)
+
+
+@case("run_pairs_1", "One INT8 tensor of 2,048 granules whose tokens alternate a literal (0 to 254) and a run of one zero, so that every pair gives 2 bytes.",
+      "One INT8 tensor of 1,536 granules whose tokens alternate a literal (0 to 254) and a run of one zero, so that every pair gives 2 bytes.")
+def run_pairs_1(rng, lanes):
+    return [run_pair_tensor(rng, lanes, 1)]
+
+
+@case("run_pairs_3", "One INT8 tensor of 2,048 granules whose tokens alternate a literal (0 to 254) and a run of three zeros, so that every pair gives 4 bytes.",
+      "One INT8 tensor of 1,536 granules whose tokens alternate a literal (0 to 254) and a run of three zeros, so that every pair gives 4 bytes.")
+def run_pairs_3(rng, lanes):
+    return [run_pair_tensor(rng, lanes, 3)]
+
+
+@case("run_pairs_sparse", "One INT8 tensor of 2,048 granules of literals (0 to 254) with one run of one zero at a random place in every stretch of 64 tokens.",
+      "One INT8 tensor of 1,536 granules of literals (0 to 254) with one run of one zero at a random place in every stretch of 64 tokens.")
+def run_pairs_sparse(rng, lanes):
+    return [run_pair_tensor(rng, lanes, 1, 64)]
+
+
+# Short tensors for STATUS busy. Each is a single chunk of zeros coded as 64-zero runs, and
+# each lane's table has its own size from 1 to 320 symbols, so that the lanes start at
+# different times after the tensor's input has ended.
+
+BUSY_TENSORS = 6
+
+
+def busy_table_sizes(index, lanes):
+    """All 1, all 320, then sizes drawn from a seed of their own, so that the summary can
+    give them."""
+    if index == 0:
+        return [1] * lanes
+    if index == 1:
+        return [m.MAX_SYMBOLS] * lanes
+    rng = random.Random(f"busy_sweep_{index}_{lanes}")
+    return [rng.randint(1, m.MAX_SYMBOLS) for _ in range(lanes)]
+
+
+def busy_format(index):
+    return m.FP8 if index % 2 == 0 else m.BF16
+
+
+def busy_code(rng, size):
+    """Code over the 64-zero run and size - 1 other symbols, all of one length."""
+    others = rng.sample([symbol for symbol in range(m.MAX_SYMBOLS) if symbol != m.run(64)], size - 1)
+    length = max(1, math.ceil(math.log2(size)))
+    return m.Code.from_lengths({symbol: length for symbol in [m.run(64)] + others})
+
+
+def busy_tensor(index):
+    def build(rng, lanes):
+        fmt = busy_format(index)
+        granules = m.unit(fmt, lanes)
+        share_bytes = 8 * granules // lanes
+        lane_tokens = [[[m.run(64)] * (share_bytes // 64)] for _ in range(lanes)]
+        codes = [busy_code(rng, size) for size in busy_table_sizes(index, lanes)]
+        tensor = m.build_tensor(fmt, lanes, granules, lane_tokens, codes)
+        return [part(tensor, bytes(8 * granules))]
+    return build
+
+
+def busy_summary(index, lanes):
+    fmt = busy_format(index)
+    sizes = busy_table_sizes(index, lanes)
+    tables = ", ".join(f"{size:,}" for size in sizes[:-1]) + f" and {sizes[-1]:,}"
+    return (f"One {m.FORMAT_NAMES[fmt]} tensor of {m.unit(fmt, lanes)} zero granules (the format's unit) in one "
+            f"chunk of 64-zero runs, with tables of {tables} symbols, for the STATUS busy sweep.")
+
+
+for busy_index in range(BUSY_TENSORS):
+    case(f"busy_sweep_{busy_index}", busy_summary(busy_index, 4), busy_summary(busy_index, 3))(busy_tensor(busy_index))
+
+
 # Tables loaded while lanes decode (ECO revision). The streams are valid for
 # both revisions, which must give the same egress beats and registers.
 

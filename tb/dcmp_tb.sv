@@ -2476,6 +2476,280 @@ module dcmp_tb;
     run_group(names, "error stream at segment ends");
   endtask
 
+  // Resets that meet a core-register access
+  // The reset falls at a time swept in 0.5 ns steps from the access's setup phase to 30 ns
+  // past its end, so that it meets the core side's answer or request wherever the two clocks
+  // allow.
+  localparam real SweepStep = 0.5;
+  localparam real SweepTail = 30.0;
+
+  task automatic access_span(input bit write, input logic [31:0] data, output real span);
+    realtime setup_time;
+    fork
+      apb_transfer(write, RegScratch, data, write ? CheckOk : CheckValue, data, "access length");
+      begin
+        @(posedge apb_psel);
+        setup_time = $realtime;
+      end
+    join
+    span = $realtime - setup_time + SweepTail;
+  endtask
+
+  task automatic test_reset_read_answer();
+    logic [31:0] written;
+    logic [31:0] data;
+    real span;
+    int answered;
+    int refused;
+    int steps;
+    bit error;
+    bit aborted;
+    string what;
+
+    written = random_word() | 32'h1;
+    write_ok(RegScratch, written, "reset_read_answer");
+    access_span(1'b0, written, span);
+    answered = 0;
+    refused = 0;
+    steps = int'($floor(span / SweepStep)) + 1;
+
+    for (int step = 0; step < steps; step++) begin
+      what = $sformatf("reset_read_answer, rst_n %0.1f ns after the setup phase", SweepStep * real'(step));
+      apb_latency_checks = 1'b0;
+      fork
+        apb_raw(1'b0, RegScratch, '0, what, data, error, aborted);
+        begin
+          @(posedge apb_psel);
+          #(SweepStep * real'(step));
+          core_reset_assert();
+          #(reset_hold);
+          core_reset_release();
+        end
+      join
+      apb_latency_checks = 1'b1;
+
+      // A core answer or an error answer, never a value of the reset core
+      if (aborted) report_error({what, ": the read was abandoned"});
+      else if (error) refused++;
+      else if (data == written) answered++;
+      else report_error($sformatf("%s: read %08h without apb_pslverr, expected %08h", what, data, written));
+
+      written = random_word() | 32'h1;
+      write_ok(RegScratch, written, what);
+      read_expect(RegScratch, written, {what, ": SCRATCH after the reset"});
+    end
+
+    $display("reset_read_answer: %0d reads over %0.1f ns, %0d answered with SCRATCH, %0d with apb_pslverr",
+             steps, span, answered, refused);
+    if (answered == 0 || refused == 0) report_error("reset_read_answer: the sweep did not see both answers");
+    read_expect(RegErrorStatus, 32'h0, "reset_read_answer: ERROR_STATUS");
+  endtask
+
+  // A stray write would have to clear a bit or a counter, which nothing sets again while the
+  // block is idle, so the registers are read every eighth step and at the end.
+  task automatic check_untouched(input logic [31:0] counters[3], input string what);
+    read_expect(RegErrorStatus, expected_status, {what, ": ERROR_STATUS"});
+    read_expect(RegPerfSymbols, counters[0], {what, ": PERF_SYMBOLS"});
+    read_expect(RegPerfCycles, counters[1], {what, ": PERF_CYCLES"});
+    read_expect(RegPerfLoad, counters[2], {what, ": PERF_LOAD"});
+    if (MetalRevision) read_expect(RegControl, {31'h0, serial_load}, {what, ": CONTROL"});
+  endtask
+
+  task automatic test_reset_write_request();
+    logic [31:0] counters[3];
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    real span;
+    int kept;
+    int taken;
+    int steps;
+    bit error;
+    bit aborted;
+    string what;
+
+    // An error bit and counters that are not 0
+    ready_mode = ReadyHigh;
+    gap_percent = 0;
+    queue(small_case);
+    queue_bad_header(1);
+    wait_stream_done("reset_write_request");
+    check_registers("reset_write_request");
+    read_value(RegPerfSymbols, counters[0], "reset_write_request");
+    read_value(RegPerfCycles, counters[1], "reset_write_request");
+    read_value(RegPerfLoad, counters[2], "reset_write_request");
+
+    old_value = random_word() | 32'h1;
+    write_ok(RegScratch, old_value, "reset_write_request");
+    access_span(1'b1, old_value, span);
+    kept = 0;
+    taken = 0;
+    steps = int'($floor(span / SweepStep)) + 1;
+
+    for (int step = 0; step < steps; step++) begin
+      what = $sformatf("reset_write_request, apb_presetn %0.1f ns after the setup phase", SweepStep * real'(step));
+      new_value = random_word() | 32'h2;
+      if (new_value == old_value) new_value = ~new_value;
+      fork
+        apb_raw(1'b1, RegScratch, new_value, what, value, error, aborted);
+        begin
+          @(posedge apb_psel);
+          #(SweepStep * real'(step));
+          apb_reset_assert();
+          #(reset_hold);
+          apb_reset_release();
+        end
+      join
+      apb_latency_checks = 1'b0;
+      read_value(RegScratch, value, what);
+      apb_latency_checks = 1'b1;
+
+      if (error) report_error({what, ": the write ended with apb_pslverr"});
+      if (value == new_value) taken++;
+      else if (value == old_value && aborted) kept++;
+      else report_error($sformatf("%s: SCRATCH %08h, expected %08h%s", what, value, new_value,
+                                  aborted ? $sformatf(" or %08h", old_value) : ""));
+      old_value = value;
+      if (step % 8 == 7 || step == steps - 1) check_untouched(counters, what);
+    end
+
+    $display("reset_write_request: %0d writes over %0.1f ns, %0d took effect, %0d did not", steps, span, taken, kept);
+    if (kept == 0 || taken == 0) report_error("reset_write_request: the sweep did not see both outcomes");
+    clear_error_status("reset_write_request");
+  endtask
+
+  // STATUS busy across a lone tensor
+  // STATUS is read over and over while the tensor passes, and each copy of the stream starts
+  // one clk cycle later against the reads. The reads follow each other a read period apart, so
+  // copies shifted over one read period bring a core sample into every cycle of the tensor.
+  localparam int BusyTensors = 6;
+
+  realtime watch_first_input = 0;
+  realtime watch_last_egress = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && s_axis_tvalid && s_axis_tready && watch_first_input == 0) watch_first_input = $realtime;
+    if (rst_n && m_axis_tvalid && m_axis_tready && m_axis_tlast) watch_last_egress = $realtime;
+  end
+
+  task automatic busy_copy(input string name, input int shift, output realtime setups[$], output int in_tensor);
+    realtime dones[$];
+    logic [31:0] values[$];
+    logic [31:0] value;
+    realtime setup_time;
+    realtime busy_from;
+    bit idle;
+
+    setups.delete();
+    watch_first_input = 0;
+    watch_last_egress = 0;
+    @(posedge apb_pclk);
+    fork
+      begin
+        repeat (shift) @(posedge clk);
+        queue(name);
+      end
+      begin
+        idle = 1'b0;
+        while (!idle) begin
+          fork
+            read_value(RegStatus, value, name);
+            begin
+              @(posedge apb_psel);
+              setup_time = $realtime;
+            end
+          join
+          setups.push_back(setup_time);
+          dones.push_back($realtime);
+          values.push_back(value);
+          idle = watch_last_egress != 0 && setup_time > watch_last_egress && value == 0;
+          if (setups.size() > 400) fail_now($sformatf("%s, shift %0d: STATUS never read 0 after the tensor", name, shift));
+        end
+      end
+    join
+
+    // Busy may rise up to two cycles after the first beat is taken
+    busy_from = watch_first_input + 3.0 * clk_period;
+    in_tensor = 0;
+    foreach (setups[i]) begin
+      if (setups[i] <= busy_from || dones[i] >= watch_last_egress) continue;
+      in_tensor++;
+      if (!values[i][0])
+        report_error($sformatf("%s, shift %0d: STATUS read %0.1f ns after the first beat reads %08h, %0.1f ns before the last egress beat",
+                               name, shift, setups[i] - watch_first_input, values[i], watch_last_egress - dones[i]));
+    end
+  endtask
+
+  task automatic test_status_busy_sweep();
+    realtime setups[$];
+    string name;
+    real spacing;
+    int shifts;
+    int in_tensor;
+    int reads;
+    int reads_in_tensor;
+    int total_reads;
+    int total_in_tensor;
+
+    ready_mode = ReadyHigh;
+    gap_percent = 0;
+    total_reads = 0;
+    total_in_tensor = 0;
+    for (int index = 0; index < BusyTensors; index++) begin
+      name = $sformatf("busy_sweep_%0d", index);
+      if (MetalRevision) set_serial_load(index % 2 == 1, name);
+
+      // The first copy gives the read period, which sets the number of shifts
+      busy_copy(name, 0, setups, in_tensor);
+      spacing = 0.0;
+      for (int i = 1; i < setups.size(); i++)
+        if (setups[i] - setups[i - 1] > spacing) spacing = setups[i] - setups[i - 1];
+      shifts = int'($ceil(spacing / clk_period));
+      reads = setups.size();
+      reads_in_tensor = in_tensor;
+      for (int shift = 1; shift < shifts; shift++) begin
+        busy_copy(name, shift, setups, in_tensor);
+        reads += setups.size();
+        reads_in_tensor += in_tensor;
+      end
+      check_registers(name);
+      clear_error_status(name);
+      $display("%s: %0d copies, %0d STATUS reads, %0d inside the tensor", name, shifts, reads, reads_in_tensor);
+      total_reads += reads;
+      total_in_tensor += reads_in_tensor;
+    end
+    if (MetalRevision) set_serial_load(1'b0, "status_busy_sweep");
+    $display("status_busy_sweep: %0d STATUS reads, %0d inside a tensor", total_reads, total_in_tensor);
+  endtask
+
+  // Token pairs with zero runs, each tensor alone in its stream
+  task automatic test_run_pairs();
+    string names[3];
+    logic [31:0] symbols;
+    logic [31:0] cycles;
+    real rate;
+    real bound;
+    names = '{"run_pairs_1", "run_pairs_3", "run_pairs_sparse"};
+    ready_mode = ReadyHigh;
+    gap_percent = 0;
+    bound = (lanes == 3) ? 5.925 : 7.9;
+    foreach (names[i]) begin
+      write_ok(RegPerfClear, 32'h1, names[i]);
+      expected_symbols = '0;
+      queue(names[i]);
+      wait_stream_done(names[i]);
+      check_registers(names[i]);
+      read_value(RegPerfSymbols, symbols, names[i]);
+      read_value(RegPerfCycles, cycles, names[i]);
+      if (cycles == 0) fail_now($sformatf("%s: PERF_CYCLES is 0", names[i]));
+      rate = real'(symbols) / real'(cycles);
+      $display("FIGURE symbols_per_cycle_%s %0.3f", names[i], rate);
+      if (rate < bound) report_error($sformatf("%s: %0.3f symbols a cycle (%0d over %0d cycles), below %0.3f",
+                                               names[i], rate, symbols, cycles, bound));
+      clear_error_status(names[i]);
+    end
+  endtask
+
   // Metal revision: CONTROL and SERIAL_LOAD
   task automatic metal_only(input string what);
     if (!MetalRevision) fail_now($sformatf("%s: CONTROL is mapped only in the metal revision", what));
@@ -2896,6 +3170,30 @@ module dcmp_tb;
     test_id = 0;
   end
 
+  always begin
+    wait (test_id == 15);
+    test_reset_read_answer();
+    test_id = 0;
+  end
+
+  always begin
+    wait (test_id == 16);
+    test_reset_write_request();
+    test_id = 0;
+  end
+
+  always begin
+    wait (test_id == 17);
+    test_status_busy_sweep();
+    test_id = 0;
+  end
+
+  always begin
+    wait (test_id == 18);
+    test_run_pairs();
+    test_id = 0;
+  end
+
   // Main sequence
   string test_names[$];
 
@@ -2969,6 +3267,10 @@ module dcmp_tb;
       "eco_overlap": test_id = 11;
       "eco_throughput": test_id = 12;
       "short_streams": test_id = 14;
+      "reset_read_answer": test_id = 15;
+      "reset_write_request": test_id = 16;
+      "status_busy_sweep": test_id = 17;
+      "run_pairs": test_id = 18;
 `ifdef DCMP_PROBES
       "control_window": test_id = 41;
 `endif
