@@ -75,6 +75,10 @@ scan_in        in    16    clk        scan chain inputs (chain 15 on apb_pclk)
 scan_out       out   16    clk        scan chain outputs (chain 15 on apb_pclk)
 ============== ===== ===== ========== ==================================================
 
+Both clocks may run at any frequency up to the rated one, in any ratio.
+Only the 12-cycle bound on a core-domain register access assumes the
+nominal clocks.
+
 Both streams follow AXI4-Stream. A beat moves in a cycle where ``tvalid``
 and ``tready`` are both high. Once dcmp raises ``m_axis_tvalid`` it keeps
 it high, with ``m_axis_tdata`` and ``m_axis_tlast`` unchanged, until the
@@ -302,9 +306,10 @@ Register map
 
 Registers are 32 bits wide, at word addresses. Bits not listed read as
 zero and ignore writes. Some registers live in the APB clock domain and
-answer at once. The others live in the core domain, and an access to them
-is passed across the clocks and takes a few cycles of each clock (at most
-12 ``apb_pclk`` cycles at the nominal clocks).
+answer with no wait state. The others live in the core domain, and an
+access to them is passed across the clocks. A core-domain access takes at
+most 12 ``apb_pclk`` cycles from its setup phase to the cycle with
+``apb_pready`` high, at the nominal clocks.
 
 ======= ================ ====== ====== ===============================================
 address name             domain access use
@@ -322,7 +327,9 @@ address name             domain access use
 0x020   PERF_SYMBOLS     core   RO     tokens decoded and kept by all lanes
 0x024   PERF_CYCLES      core   RO     cycles in which any lane is decoding
 0x028   PERF_LOAD        core   RO     cycles in which the table loader is busy
-0x02C   PERF_CLEAR       core   WO     writing 1 to bit 0 clears the three counters
+0x02C   PERF_CLEAR       core   WO     writing 1 to bit 0 clears PERF_SYMBOLS,
+                                       PERF_CYCLES and PERF_LOAD. Reads as 0,
+                                       without ``apb_pslverr``
 0x030   SCRATCH          core   RW     no function, resets to 0
 0x034   CONTROL          core   RW     metal revision and three-lane derivative only:
                                        bit 0 SERIAL_LOAD, resets to 0 (see Metal
@@ -341,14 +348,15 @@ up to 5 cycles.
 
 STATUS busy is high from the tensor's first beat until its last egress
 beat has moved, and a lane is busy while it holds any of a tensor's work.
-The counters count at the core clock and wrap at 2\ :sup:`32`. A token
-that faults, and every token after it in the lane's tensor, is not
-counted in PERF_SYMBOLS. A lane is
+For a dropped tensor, and for the beats that a late tlast drops, busy
+stays high until the tlast beat is taken. The counters count at the core
+clock and wrap at 2\ :sup:`32`. A token that faults, and every token
+after it in the lane's tensor, is not counted in PERF_SYMBOLS. A lane is
 decoding from the cycle it takes a segment until its last token, stalls
 included. When a clear and an increment meet in one cycle, the counter
 reads 0. The throughput figures of the workload run are ``PERF_SYMBOLS /
-PERF_CYCLES`` over a literal tensor and the egress bytes per cycle from a
-tensor's first beat to its last over a zero-run tensor.
+PERF_CYCLES`` over a literal tensor, and over a zero-run tensor the egress
+bytes per cycle from the tensor's first egress beat to its last.
 
 An address that is not listed completes with ``apb_pslverr`` high, reads
 0, and changes nothing. In the base and ECO revisions and the speed grade
@@ -376,13 +384,14 @@ or together, in any order.
 
 While ``rst_n`` is low and for up to four ``clk`` cycles after it rises,
 ``s_axis_tready`` and ``m_axis_tvalid`` are low, and fall as soon as
-``rst_n`` falls. A core reset clears every tensor in flight, the error
-bits, the counters and SCRATCH, and an egress tensor is cut off without
-``tlast``. The neighbours' stream ports must therefore be reset together
-with dcmp's core. A beat offered in the first cycle after the reset ends
-is taken once ``s_axis_tready`` rises, and starts a new tensor. APB
-accesses to the APB-domain registers go on during a core reset, and
-accesses to core registers fail as above.
+``rst_n`` falls. An idle block raises ``s_axis_tready`` at the fourth
+``clk`` edge after ``rst_n`` rises. A core reset clears every tensor in
+flight, the error bits, the counters and SCRATCH, and an egress tensor is
+cut off without ``tlast``. The neighbours' stream ports must therefore be
+reset together with dcmp's core. A beat offered in the first cycle after
+the reset ends is taken once ``s_axis_tready`` rises, and starts a new
+tensor. APB accesses to the APB-domain registers go on during a core
+reset, and accesses to core registers fail as above.
 
 While ``apb_presetn`` is low and for up to four ``apb_pclk`` cycles after
 it rises, ``apb_pready`` is low. An APB reset clears IRQ_ENABLE, drops
@@ -523,14 +532,18 @@ loads, from ``S`` = 96 on for ``L`` = 20 and from ``S`` = 16 on for ``L`` =
 The base formula holds for every row, because its loads never overlap a
 decode.
 
-The table gives the tensor period (the spacing of the egress tlast beats
-once the stream has settled, over eight tensors, or five for ``S`` of
-1,024 and more) with ``s_axis_tvalid`` and ``m_axis_tready`` high, for
-320-symbol tables (``L`` = 20, 64 codes of 8 bits and 256 of 9 bits, with
-symbols drawn at random over the table) and 16-symbol tables (``L`` = 1,
-4-bit codes). The figures were measured on the RTL of commit 50e4399. The
-ECO and metal revisions gave the same period in every row, and so did the
-ECO revision at the speed grade's clock for ``S`` up to 512.
+The table gives the tensor period with ``s_axis_tvalid`` and
+``m_axis_tready`` high, for 320-symbol tables (``L`` = 20, 64 codes of 8
+bits and 256 of 9 bits, with symbols drawn at random over the table) and
+16-symbol tables (``L`` = 1, 4-bit codes). The period is the mean spacing
+of the egress tlast beats from the second tensor's to the last but one's,
+in a stream of eight tensors (six for ``S`` of 1,024 and more, five for
+``S`` = 2,048). In a longer stream the ECO figures for 16-symbol tables
+from ``S`` = 16 to 128 settle 3 cycles lower after the first six to nine
+tensors (77 in place of 80, and so on). The figures were measured on the
+RTL of commit 50e4399. The ECO and metal revisions gave the same period
+in every row, and so did the ECO revision at the speed grade's clock for
+``S`` up to 512.
 
 ======= ======= =========== =========== =========== ===========
 ``S``   ``N``   ECO,        ECO,        base,       base,
@@ -570,7 +583,8 @@ only where no other lane decodes in the same cycle. When every lane
 decodes the same tensor and the tables are written one lane after the
 other, each lane's stop falls while the others decode and only delays the
 tensor's end, so the count grows by about ``4 (1 + L) + 2`` a tensor.
-It grows by at most the sum of the stops of all lanes, which is
+Compared with the same stream whose tables are written while no lane
+decodes, it grows by at most the sum of the stops of all lanes, which is
 ``LANES (4 (1 + L) + 2)`` a tensor, up to three more for every pause in
 a table's beats, and 3 for every decoding lane that an abort walk writes
 (8 for the lane whose counts beat carries the early tlast). PERF_LOAD counts the cycles in which the loader
@@ -721,12 +735,11 @@ Header beat
 ~~~~~~~~~~~
 
 The ingress divides ``N`` by three to find each lane's share, one quotient
-bit a cycle, in 25 cycles after it takes the header beat. During the
-divide it holds the next two beats in its skid buffer and takes no more.
-With the stream offered back to back, ``s_axis_tready`` is therefore low
-for 26 cycles after the header beat, where at four lanes it is low for
-one. The divide runs for every header beat, also for one that is then
-dropped. In a stream of long tensors the divide falls while the lanes
+bit a cycle, in 25 cycles after it takes the header beat. With the
+stream offered back to back, it takes the next two beats into its skid
+buffer and then holds ``s_axis_tready`` low for 26 cycles (one cycle at
+four lanes). The divide runs for every header beat, also for one that is
+then dropped. In a stream of long tensors the divide falls while the lanes
 still decode the tensor before, and it costs nothing. It shows in a
 stream of short tensors (see Stream of tensors below).
 
@@ -786,10 +799,13 @@ holds while each tensor is long enough to hide the next tensor's loads.
 For shorter tensors the ingress and the loader set the pace, because for
 every tensor the ingress divides ``N`` and passes the three tables to the
 loader at a beat every four cycles before it deals the chunks, so the rate
-falls faster. The table gives the measured tensor period (the spacing of
-the egress tlast beats once the stream has settled, over eight tensors, or
-five for ``S`` of 1,024 and more) and the rate, for the codes described
-under Throughput.
+falls faster. The table gives the measured tensor period and the rate,
+for the codes described under Throughput. The period is the mean spacing
+of the egress tlast beats from the second tensor's to the last but one's,
+in a stream of eight tensors (six for ``S`` of 1,024 and more). In a
+longer stream the figures for 16-symbol tables from ``S`` = 16 to 128
+settle 3 cycles lower after the first six to nine tensors (77 in place of
+80, and so on).
 
 ======= ======= ================= ============= ================= =============
 ``S``   ``N``   cycles a tensor,  symbols a     cycles a tensor,  symbols a
@@ -811,5 +827,6 @@ The formula gives every period from ``S`` = 96 on for ``L`` = 20 and
 from ``S`` = 16 on for ``L`` = 1. Below that the period depends on the
 code lengths, because the data beats pass through the ingress, so the
 first rows hold only for codes of these lengths. With SERIAL_LOAD set no
-lane stops, and a stream of long tensors takes ``4 S + 12 (1 + L) + 11``
-cycles a tensor (8,455 at ``S`` = 2,048 and ``L`` = 20).
+lane stops, and a stream of tensors of 16 or more granules a lane takes
+``4 S + 12 (1 + L) + 11`` cycles a tensor (8,455 at ``S`` = 2,048 and
+``L`` = 20).
