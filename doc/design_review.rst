@@ -100,8 +100,8 @@ A reading of the landed project before closure gave the findings C1 to C6 of thi
 and timing the final layout with the kit's corner spread gave C7. A reading of release 1.0
 for tapeout gave C8 to C10, a reading of release 1.2 gave C11 to C13, and a reading of
 release 1.4 gave C14 to C17, and a reading of the three-lane derivative's first sign-off
-gave C18 to C22. The last column
-names the run that now covers each.
+gave C18 to C22. Simulation of release 1.5 at four and three lanes gave C23 to C25, faults
+of RTL shared by every level. The last column names the run that now covers each.
 
 === ========================================== ======== ================================================ ==========================
 id  failing case                               severity fix                                              covered by
@@ -190,6 +190,13 @@ C22 A CONTROL write in the first-beat window   minor    the bench probes the cor
     (M7) was never aimed at                             synchronized write, steers the write into the    bench-control-window``:
                                                         window and counts the hits                       8 hits on ``dcmp_m1``
                                                                                                          and ``dcmp_l3``
+C23 A core reset 7 to 26 ns after the core     major    the read word and the request words have no      ``reset_read_answer``,
+    answered a SCRATCH read ended the read              reset, since each is read only under its         ``reset_write_request``
+    with 0 and no ``apb_pslverr``                       synchronized handshake                           in sign-off's bench
+C24 STATUS read 0 for one cycle between the    major    a lane is busy while it holds a descriptor, a    ``status_busy_sweep`` in
+    loader's last write and a lane's start              read in flight or unread input words             sign-off's bench
+C25 A token pair with a zero run took two      major    the expander takes the pair whole when it fits   ``run_pairs`` in sign-off's
+    cycles, 4.01 symbols a cycle in place of 8          in the cycle's 8 bytes                           bench: 8.000 and 6.000
 === ========================================== ======== ================================================ ==========================
 
 ECO revision

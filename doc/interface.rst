@@ -347,7 +347,8 @@ IRQ_STATUS, so after a clearing write completes ``irq`` can stay high for
 up to 5 cycles.
 
 STATUS busy is high from the tensor's first beat until its last egress
-beat has moved, and a lane is busy while it holds any of a tensor's work.
+beat has moved, and a lane is busy while it holds any of a tensor's work,
+input words that it has not read and a chunk descriptor among them.
 For a dropped tensor, and for the beats that a late tlast drops, busy
 stays high until the tlast beat is taken. The counters count at the core
 clock and wrap at 2\ :sup:`32`. A token that faults, and every token
@@ -404,7 +405,9 @@ Throughput
 ----------
 
 Each lane retires up to two tokens a cycle, and expands up to 8 bytes a
-cycle into granules. Egress moves one beat a cycle. At four lanes a
+cycle into granules. A token pair leaves in one cycle, together with any
+zeros left from an earlier run, when they make 8 bytes or fewer. Egress
+moves one beat a cycle. At four lanes a
 literal tensor decodes at eight symbols a cycle, and a tensor of long zero
 runs leaves at 32 bytes a cycle, both measured within the tensor while no
 table is being written into its lanes. These are the figures of the

@@ -48,8 +48,10 @@ adds the base index to the code's offset from the first code of its
 length. Each symbol table has an address register at its pins, and the
 read word goes through an entry select into the token pair register. The
 pair crosses to the expander over a link with credit return. The expander
-expands runs at up to 8 bytes a cycle and packs granules into one of two
-output buffers, while the regrouper reads the other one. The egress merge
+emits up to 8 bytes a cycle, the zeros left from earlier runs first and
+then the head token pair whole when it fits, and writes each byte straight
+to its place in a granule of one of two output buffers, while the
+regrouper reads the other one. The egress merge
 takes granules from the lanes in turn, four to a beat, which at four lanes
 is one from each lane and at three lanes takes two from one lane.
 
