@@ -85,195 +85,150 @@ except = [
   "g_lane*.u_table_port.loaded*",
   "u_loader.own_lane*",
   # begin: start cells that the ECO stage removed or moved (written by flow/frozen_except.py)
-  "_052263_",  # removed
-  "_052264_",  # removed
-  "_052273_",  # removed
-  "_052274_",  # removed
-  "_052283_",  # removed
-  "_052289_",  # removed
-  "_052290_",  # removed
-  "_052291_",  # removed
-  "_052292_",  # removed
-  "_052293_",  # removed
-  "_052297_",  # removed
-  "_052840_",  # removed
-  "_052841_",  # removed
-  "_052842_",  # removed
-  "_052843_",  # removed
-  "_053212_",  # removed
-  "_053214_",  # removed
-  "_053215_",  # removed
-  "_053216_",  # removed
-  "_053250_",  # removed
-  "_053251_",  # removed
-  "_053252_",  # removed
-  "_053288_",  # removed
-  "_053289_",  # removed
-  "_053290_",  # removed
-  "_054613_",  # removed
-  "_054614_",  # removed
-  "_054615_",  # removed
-  "_054616_",  # removed
-  "_054617_",  # removed
-  "_054618_",  # removed
-  "_054619_",  # removed
-  "_054620_",  # removed
-  "_054621_",  # removed
-  "_054622_",  # removed
-  "_054623_",  # removed
-  "_054624_",  # removed
-  "_054625_",  # removed
-  "_054626_",  # removed
-  "_054627_",  # removed
-  "_054628_",  # removed
-  "_054629_",  # removed
-  "_058799_",  # removed
-  "_058800_",  # removed
-  "_059939_",  # removed
-  "_059940_",  # removed
-  "_059941_",  # removed
-  "_059942_",  # removed
-  "_059943_",  # removed
-  "_063552_",  # removed
-  "_063553_",  # removed
-  "_063559_",  # removed
-  "_063560_",  # removed
-  "_063681_",  # removed
-  "_063683_",  # removed
-  "_063684_",  # removed
-  "_063685_",  # removed
-  "_063690_",  # removed
-  "_063691_",  # removed
-  "_063814_",  # removed
-  "_063816_",  # removed
-  "_063817_",  # removed
-  "_063820_",  # removed
-  "_063823_",  # removed
-  "_063824_",  # removed
-  "_063944_",  # removed
-  "_063946_",  # removed
-  "_064117_",  # removed
-  "_064118_",  # removed
-  "_064119_",  # removed
-  "_064120_",  # removed
-  "_064121_",  # removed
-  "_064122_",  # removed
-  "_064123_",  # removed
-  "_064124_",  # removed
-  "_064125_",  # removed
-  "_064126_",  # removed
-  "_064127_",  # removed
-  "_064128_",  # removed
-  "_064130_",  # removed
-  "_064131_",  # removed
-  "_064132_",  # removed
-  "_064134_",  # removed
-  "_064135_",  # removed
-  "_064136_",  # removed
-  "_064138_",  # removed
-  "_073417_",  # removed
-  "_073418_",  # removed
-  "_073422_",  # removed
-  "_073423_",  # removed
-  "_073425_",  # removed
-  "_073427_",  # removed
-  "_073428_",  # removed
-  "_073429_",  # removed
-  "_073430_",  # removed
-  "_073431_",  # removed
-  "_073432_",  # removed
-  "_073433_",  # removed
-  "_073434_",  # removed
-  "_073437_",  # removed
-  "_073438_",  # removed
-  "_073439_",  # removed
-  "_073441_",  # removed
-  "_073442_",  # removed
-  "_073443_",  # removed
-  "_073444_",  # removed
-  "_073445_",  # removed
-  "_073446_",  # removed
-  "_073447_",  # removed
-  "_073448_",  # removed
-  "_073449_",  # removed
-  "_073450_",  # removed
-  "_073451_",  # removed
-  "_073455_",  # removed
-  "_073921_",  # removed
-  "_073922_",  # removed
-  "_073923_",  # removed
-  "_073924_",  # removed
-  "_075091_",  # removed
-  "_075092_",  # removed
-  "_075093_",  # removed
-  "_075094_",  # removed
-  "_075095_",  # removed
-  "_075096_",  # removed
-  "_075097_",  # removed
-  "_075189_",  # removed
-  "_075195_",  # removed
-  "_075201_",  # removed
-  "_075328_",  # removed
-  "_075329_",  # removed
-  "_075330_",  # removed
-  "_075331_",  # removed
-  "_075332_",  # removed
-  "_075333_",  # removed
-  "_075335_",  # removed
-  "_075337_",  # removed
-  "_075744_",  # removed
-  "_075745_",  # removed
-  "_075746_",  # removed
-  "_075747_",  # removed
-  "_075748_",  # removed
-  "_075819_",  # removed
-  "_075822_",  # removed
-  "_075823_",  # removed
-  "_075824_",  # removed
-  "_075825_",  # removed
-  "_075826_",  # removed
-  "_075827_",  # removed
-  "_075828_",  # removed
-  "_075829_",  # removed
-  "_075830_",  # removed
-  "_075844_",  # removed
-  "_075846_",  # removed
-  "_075847_",  # removed
-  "_075848_",  # removed
-  "_075849_",  # removed
-  "_075850_",  # removed
-  "_075851_",  # removed
+  "rebuffer1362",  # moved
+  "_050765_",  # removed
+  "_050766_",  # removed
+  "_050773_",  # removed
+  "_050774_",  # removed
+  "_050785_",  # removed
+  "_050786_",  # removed
+  "_050793_",  # removed
+  "_050794_",  # removed
+  "_050795_",  # removed
+  "_050796_",  # removed
+  "_050801_",  # removed
+  "_050806_",  # removed
+  "_050807_",  # removed
+  "_050808_",  # removed
+  "_050865_",  # removed
+  "_051113_",  # removed
+  "_051115_",  # removed
+  "_051116_",  # removed
+  "_051153_",  # removed
+  "_051155_",  # removed
+  "_051156_",  # removed
+  "_051157_",  # removed
+  "_051192_",  # removed
+  "_051193_",  # removed
+  "_051194_",  # removed
+  "_051195_",  # removed
+  "_051196_",  # removed
+  "_053050_",  # removed
+  "_053051_",  # removed
+  "_053052_",  # removed
+  "_053053_",  # removed
+  "_053054_",  # removed
+  "_053055_",  # removed
+  "_053056_",  # removed
+  "_053057_",  # removed
+  "_053058_",  # removed
+  "_053059_",  # removed
+  "_053060_",  # removed
+  "_053061_",  # removed
+  "_053062_",  # removed
+  "_053063_",  # removed
+  "_053064_",  # removed
+  "_053065_",  # removed
+  "_053066_",  # removed
+  "_056850_",  # removed
+  "_058029_",  # removed
+  "_058030_",  # removed
+  "_058031_",  # removed
+  "_058071_",  # removed
+  "_061759_",  # removed
+  "_061891_",  # removed
+  "_061892_",  # removed
+  "_062027_",  # removed
+  "_062163_",  # removed
+  "_062324_",  # removed
+  "_062325_",  # removed
+  "_062326_",  # removed
+  "_062327_",  # removed
+  "_062328_",  # removed
+  "_062329_",  # removed
+  "_062330_",  # removed
+  "_062331_",  # removed
+  "_062332_",  # removed
+  "_062333_",  # removed
+  "_062334_",  # removed
+  "_062336_",  # removed
+  "_062337_",  # removed
+  "_062340_",  # removed
+  "_062341_",  # removed
+  "_062344_",  # removed
+  "_062345_",  # removed
+  "_062347_",  # removed
+  "_073533_",  # removed
+  "_073534_",  # removed
+  "_073539_",  # removed
+  "_073544_",  # removed
+  "_073545_",  # removed
+  "_073549_",  # removed
+  "_073550_",  # removed
+  "_073554_",  # removed
+  "_073555_",  # removed
+  "_073556_",  # removed
+  "_073560_",  # removed
+  "_073561_",  # removed
+  "_073566_",  # removed
+  "_073567_",  # removed
+  "_073568_",  # removed
+  "_073572_",  # removed
+  "_074188_",  # removed
+  "_074189_",  # removed
+  "_074190_",  # removed
+  "_074191_",  # removed
+  "_075251_",  # removed
+  "_075252_",  # removed
+  "_075253_",  # removed
+  "_075254_",  # removed
+  "_075255_",  # removed
+  "_075256_",  # removed
+  "_075257_",  # removed
+  "_075481_",  # removed
+  "_075483_",  # removed
+  "_075485_",  # removed
+  "_075487_",  # removed
+  "_075490_",  # removed
+  "_075495_",  # removed
   "_075852_",  # removed
   "_075853_",  # removed
-  "_075865_",  # removed
-  "_075866_",  # removed
-  "_075867_",  # removed
-  "_075868_",  # removed
-  "_075869_",  # removed
-  "_075870_",  # removed
-  "_075871_",  # removed
-  "_075872_",  # removed
-  "_075873_",  # removed
-  "_075886_",  # removed
-  "_075887_",  # removed
-  "_075888_",  # removed
+  "_075854_",  # removed
+  "_075855_",  # removed
+  "_075856_",  # removed
   "_075889_",  # removed
-  "_075890_",  # removed
-  "_075891_",  # removed
-  "_075892_",  # removed
-  "_075893_",  # removed
-  "_075894_",  # removed
-  "rebuffer2305",  # removed
-  "rebuffer2819",  # removed
-  "rebuffer2864",  # removed
-  "rebuffer3130",  # removed
-  "rebuffer3581",  # removed
-  "rebuffer3952",  # removed
-  "rebuffer4011",  # removed
-  "rebuffer4969",  # removed
-  "rebuffer4984",  # removed
-  "rebuffer6515",  # removed
-  "remap5161",  # removed
+  "_075928_",  # removed
+  "_075929_",  # removed
+  "_075931_",  # removed
+  "_075933_",  # removed
+  "_075934_",  # removed
+  "_075935_",  # removed
+  "_075949_",  # removed
+  "_075950_",  # removed
+  "_075951_",  # removed
+  "_075952_",  # removed
+  "_075953_",  # removed
+  "_075954_",  # removed
+  "_075955_",  # removed
+  "_075956_",  # removed
+  "_075970_",  # removed
+  "_075971_",  # removed
+  "_075972_",  # removed
+  "_075974_",  # removed
+  "_075975_",  # removed
+  "_075976_",  # removed
+  "_075990_",  # removed
+  "_075991_",  # removed
+  "_075992_",  # removed
+  "_075994_",  # removed
+  "_075995_",  # removed
+  "_075996_",  # removed
+  "rebuffer2865",  # removed
+  "rebuffer2878",  # removed
+  "rebuffer4239",  # removed
+  "rebuffer6588",  # removed
+  "remap5335",  # removed
+  "remap5336",  # removed
   # end: start cells that the ECO stage removed or moved
 ]
 reason = "the loaded flags are the ECO's new registers, each a new sink on an ungated clk leaf; the own_lane flops and the gates that only they or the changed cones read are logic that the ECO removes; a moved cell made room for a new one within the stage's displacement limit"
