@@ -30,6 +30,10 @@ export HOLD_MARGIN ?= 5
 # sign-off's hold slack over the 770 macro pins under 40 ps on the 1.0 layout (runs/sram_hold.rst).
 export MACRO_HOLD_DERATE ?= 1.14
 export HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+# A second slew repair after hold repair, and a second hold repair without the smallest delay
+# cell (flow/route.tcl). Off where the first pass leaves no slew over the limit, since it costs
+# 30 um2 of hold cells on the four-lane outline, which its utilization band cannot take.
+export HOLD_SLEW_REPAIR ?= 0
 
 # Routing
 # M1 carries the cell pins and rails, so signal wires start on M2.
@@ -52,7 +56,7 @@ cts_settings = SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN) CTS_BUFFERS="
   FAST_LIBERTY="$(FAST_LIBERTY)" STATIC_INPUTS="$(STATIC_INPUTS)"
 route_settings = $(cts_settings) ROUTE_MIN_LAYER=$(ROUTE_MIN_LAYER) ROUTE_MAX_LAYER=$(ROUTE_MAX_LAYER) \
   ROUTE_CLOCK_MIN_LAYER=$(ROUTE_CLOCK_MIN_LAYER) ROUTE_LAYER_ADJUSTMENT=$(ROUTE_LAYER_ADJUSTMENT) \
-  RCX_RULES=$(RCX_RULES)
+  RCX_RULES=$(RCX_RULES) HOLD_SLEW_REPAIR=$(HOLD_SLEW_REPAIR)
 final_settings = $(route_settings) FILL_CELLS="$(FILL_CELLS)"
 
 .PHONY: cts route final gds backend-images timing-tables

@@ -44,6 +44,18 @@ proc read_constraints {sdc} {
 # The kit's flops need less hold at FF than at typical where their hold is large, so the macros'
 # typical 50 ps stands. Their hold checks are scaled to cover the flow's optimism against sign-off
 # at the macro pins, which reached 6.7 ps on the 1.0 layout (runs/sram_hold.rst).
+# The layout tool gives a pin on a net that case analysis holds constant a short slew, not the
+# one that its driver and wire give, so the scan enable and test mode trees went unrepaired and
+# one SE pin reached 0.323 ns at SS against 0.32 in sign-off (runs/release_1_6.rst). Repairs and
+# reports of slew and load therefore run with those two ports free. The stages time the func
+# mode, so the ports go back to 0.
+proc with_test_controls_free {script} {
+  set controls [get_ports {scan_en test_mode}]
+  unset_case_analysis $controls
+  uplevel 1 $script
+  set_case_analysis 0 $controls
+}
+
 proc macro_hold_derate {} {
   set cells {}
   foreach macro $::env(MACROS) {

@@ -111,7 +111,9 @@ report_clock_skew -digits 1
 clock_report $build/4_cts_clock_before_repair.txt
 
 # Timing repair
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+with_test_controls_free {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 source flow/spare_padding.tcl

@@ -738,7 +738,9 @@ proc repair_near {} {
   # Start cells are swapped only within their footprint, so that none of them has to move.
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
     -skip_pin_swap -skip_buffer_removal -skip_last_gasp -match_cell_footprint {*}$::env(ECO_SETUP_REPAIR_ARGS)
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
+  with_test_controls_free {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
+  }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_last_gasp \
     -skip_pin_swap -match_cell_footprint {*}$::env(ECO_SETUP_REPAIR_ARGS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -match_cell_footprint {*}$::env(ECO_HOLD_REPAIR_ARGS)
@@ -864,7 +866,9 @@ for {set round 1} {1} {incr round} {
   read_spef -corner fast $build/eco_round.spef
   file delete $build/eco_round_$round.txt
   timing_summary $build/eco_round_$round.txt func
-  with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  with_test_controls_free {
+    with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  }
   set setup [sta::worst_slack_scene [sta::find_scene slow] max]
   set hold [sta::worst_slack_scene [sta::find_scene fast] min]
   set limits_met [expr {![string match "*VIOLATED*" $limits]}]
@@ -975,7 +979,9 @@ file delete $build/6_final_summary.txt
 timing_summary $build/6_final_summary.txt func
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -corner slow > $build/6_final_setup.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner fast > $build/6_final_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_final_electrical.txt
+with_test_controls_free {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_final_electrical.txt
+}
 set summary [open $build/6_final_summary.txt a]
 puts $summary [decode_loop_slack]
 puts $summary [format "port_register_offset_ps %.1f" $port_offset]

@@ -54,7 +54,9 @@ file delete $build/6_final_summary.txt
 timing_summary $build/6_final_summary.txt func
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -corner slow > $build/6_final_setup.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner fast > $build/6_final_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_final_electrical.txt
+with_test_controls_free {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_final_electrical.txt
+}
 
 set counts [dict create cells 0 fill 0 taps 0 LVT 0 RVT 0 SLVT 0]
 foreach inst [[ord::get_db_block] getInsts] {

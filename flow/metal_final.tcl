@@ -98,7 +98,9 @@ file delete $build/6_final_summary.txt
 timing_summary $build/6_final_summary.txt func
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -corner slow > $build/6_final_setup.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner fast > $build/6_final_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_final_electrical.txt
+with_test_controls_free {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_final_electrical.txt
+}
 set summary [open $build/6_final_summary.txt a]
 puts $summary [format "port_register_offset_ps %.1f" $port_offset]
 close $summary

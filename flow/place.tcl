@@ -84,7 +84,9 @@ estimate_parasitics -placement
 # Repair and legalisation
 # Slew and load margins: the routed parasitics of long nets such as scan_en exceeded the
 # placement estimate by half (runs/first_signoff.rst).
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+with_test_controls_free {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
 source flow/spare_padding.tcl
 detailed_placement
 estimate_parasitics -placement

@@ -57,9 +57,24 @@ set overflow_gcells [write_usage $build/5_route_usage.txt]
 # Repair on global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+with_test_controls_free {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# A hold buffer on an SRAM write pin can drive both tables of a pair over a long wire, so
+# where the level asks, slew and load are repaired again. The repair sizes those buffers and
+# gives back some hold, which a second hold repair takes up without the smallest delay cell,
+# so that it adds no such wire again.
+if {$::env(HOLD_SLEW_REPAIR)} {
+  with_test_controls_free {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  }
+  set_dont_use HB1xp67_ASAP7_75t_*
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  unset_dont_use HB1xp67_ASAP7_75t_*
+}
 source flow/spare_padding.tcl
 detailed_placement
 global_route -end_incremental

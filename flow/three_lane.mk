@@ -38,6 +38,10 @@ export SPARE_APB :=
 # clock wire came within 1.5 um of it.
 export SPARE_PADDING := 1
 
+# Hold buffers on SRAM write pins that drive both tables of a pair left 0.337 ns of slew at SS
+# after the first repair pass (runs/release_1_6.rst).
+export HOLD_SLEW_REPAIR := 1
+
 # Pins: the released order on the same edges and layers, at this outline's positions
 PIN_ORDER := doc/pin_order_l3.csv
 
