@@ -280,7 +280,7 @@ def main():
         if not gained:
             break
 
-    # Long nets that patch cells drive get spare buffers, so that no cell of the smallest drive
+    # Long nets that patch cells and flops drive get spare buffers, so that no cell of the smallest drive
     # drives more than about --buffer-span um of wire. Loads are joined in a minimum spanning
     # tree from the driver; where a subtree's wire passes the span, a spare buffer near its root
     # drives it, and long edges get further buffers along them.
@@ -289,10 +289,10 @@ def main():
     free_buffers = [spare for spare in spares[buffer_master] if spare not in used]
     buffered = []
 
-    def take_buffer(point):
+    def take_buffer(point, choices=None):
         if not free_buffers:
             sys.exit(f"no free spare {buffer_master} left to buffer a long net")
-        spare = min(free_buffers, key=lambda name: distance(spare_place[name], point))
+        spare = min(choices or free_buffers, key=lambda name: distance(spare_place[name], point))
         free_buffers.remove(spare)
         name = f"metal_buffer_{len(buffered)}"
         net = f"metal_buffered_{len(buffered)}"
@@ -320,8 +320,9 @@ def main():
         return (x, y)
 
     span = args.buffer_span
+    long_wires = []
     for name in list(masters):
-        net = pins[name].get("Y")
+        net = pins[name].get("Y") or flop_outputs.get(name)
         if not net or masters[name] == buffer_master and name in buffered:
             continue
         points = [spare_place[assigned[name]]]
@@ -357,20 +358,40 @@ def main():
             for child in children[node]:
                 length, items = visit(child)
                 parts.append([length + distance(points[node], points[child]), items, points[child]])
-            while sum(part[0] for part in parts) > span:
-                part = max(parts, key=lambda item: item[0])
+            settled = set()
+            while sum(part[0] for part in parts if id(part) not in settled) > span:
+                part = max((item for item in parts if id(item) not in settled), key=lambda item: item[0])
                 if len(part[1]) == 1 and part[1][0][1] in buffered and distance(points[node], part[2]) <= span:
                     break
                 buffer, buffer_net = take_buffer(part[2])
                 move_loads(part[1], buffer_net)
                 where = spare_place[assigned[buffer]]
                 items = [("cell", buffer, "A")]
+                # A repeater must lie within the span and at least half a span nearer the driver.
+                # Where the pool has none, a buffer beside the driver drives the long wire, which is
+                # reported, since spares off the way only lengthen it.
                 while distance(points[node], where) > span:
-                    repeater, repeater_net = take_buffer(step_towards(where, points[node], span))
+                    gap = distance(points[node], where)
+                    nearer = [spare for spare in free_buffers if distance(spare_place[spare], where) <= span
+                              and distance(spare_place[spare], points[node]) <= gap - span / 2]
+                    if not nearer:
+                        beside = [spare for spare in free_buffers if distance(spare_place[spare], points[node]) <= span]
+                        if not beside:
+                            long_wires.append((net, gap))
+                            break
+                        repeater, repeater_net = take_buffer(points[node], beside)
+                        long_wires.append((net, distance(spare_place[assigned[repeater]], where)))
+                        move_loads(items, repeater_net)
+                        where = spare_place[assigned[repeater]]
+                        items = [("cell", repeater, "A")]
+                        break
+                    repeater, repeater_net = take_buffer(points[node], nearer)
                     move_loads(items, repeater_net)
                     where = spare_place[assigned[repeater]]
                     items = [("cell", repeater, "A")]
                 part[:] = [distance(points[node], where), items, where]
+                if part[0] > span:
+                    settled.add(id(part))
             own = [loads[node]] if loads[node] else []
             return sum(part[0] for part in parts), own + [item for part in parts for item in part[1]]
 
@@ -412,6 +433,9 @@ def main():
         out.write(f"half-perimeter of the patch's nets: {total:.1f} um\n")
         out.write(f"cells left in place unloaded (the patch's removals): {len(patch['remove'])}\n")
         out.write(f"spare buffers on long nets: {len(buffered)}\n")
+        out.write(f"wires longer than the span with no repeater in reach: {len(long_wires)}\n")
+        for net, gap in long_wires:
+            out.write(f"  {rename.get(net, net)} {gap:.1f} um\n")
         out.write(f"inputs moved from a port to its buffer's output: {moved_from_ports}\n")
         out.write("cell spare distance_um_from_mean_place\n")
         for name in masters:
