@@ -74,19 +74,20 @@ m1-trial: $(M1_TRIAL)/patch.txt
 	$(PYTHON) flow/pool_demand.py $(M1_TRIAL)/patch.txt $(M1_TRIAL)/cones.txt | tee $(M1_TRIAL)/demand.txt
 
 # ---------------------------------------------------------------------------
-# Metal stage on the ECO revision's final layout of release 1.3. The trial's patch, in the pool's
+# Metal stage on the ECO revision's final layout of release 1.6. The trial's patch, in the pool's
 # kinds, is mapped onto the spares (flow/spare_map.py) and applied to the database; the changed nets
 # are routed in a scratch session with every other net held, and their wiring is spliced into the
 # patched DEF. The start must equal the release's recorded checksums.
 
-METAL_RELEASE_CHECKSUMS ?= runs/release_1_3_checksums.txt
+METAL_RELEASE_CHECKSUMS ?= runs/release_1_6_checksums.txt
 export METAL_START ?= $(ECO_BUILD)/6_final
 export SPARE_PREFIX ?= spare_
 export METAL_ROUTE_CALLS ?= 4
 
-# Spares that the patch must not use. The B1 and B2 pins of spare_apb_g0_ao22_1 lie between held
-# M2 wires (clknet_leaf_110_clk above, net2895 below) with room for one way in, and two changed nets
-# on them left three end-of-line violations after four router calls (runs/metal_revision.rst).
+# Spares that the patch must not use. On the ECO layout of releases 1.3 to 1.5 the B1 and B2 pins
+# of spare_apb_g0_ao22_1 lay between held M2 wires with room for one way in, and two changed nets on
+# them left three end-of-line violations after four router calls (runs/metal_revision.rst). It stays
+# barred on later layouts, which were not tried with it, and the APB pool has 50 more AO22 spares.
 METAL_AVOID_SPARES ?= spare_apb_g0_ao22_1
 
 # Wire in um that a patch cell drives at most; longer nets get spare buffers. The CONTROL net,

@@ -85,7 +85,12 @@ except = [
   "g_lane*.u_table_port.loaded*",
   "u_loader.own_lane*",
   # begin: start cells that the ECO stage removed or moved (written by flow/frozen_except.py)
-  "rebuffer1362",  # moved
+  "_057037_",  # moved
+  "_064466_",  # moved
+  "g_lane[1].u_lane.a_valid$_SDFF_PP0_",  # moved
+  "g_lane[1].u_lane.fetch_index[4]$_SDFFE_PP0P_",  # moved
+  "rebuffer3761",  # moved
+  "rebuffer5114",  # moved
   "_050765_",  # removed
   "_050766_",  # removed
   "_050773_",  # removed
@@ -104,6 +109,7 @@ except = [
   "_051113_",  # removed
   "_051115_",  # removed
   "_051116_",  # removed
+  "_051117_",  # removed
   "_051153_",  # removed
   "_051155_",  # removed
   "_051156_",  # removed
@@ -130,15 +136,45 @@ except = [
   "_053064_",  # removed
   "_053065_",  # removed
   "_053066_",  # removed
+  "_053231_",  # removed
+  "_053234_",  # removed
+  "_053300_",  # removed
+  "_053426_",  # removed
+  "_053431_",  # removed
+  "_053435_",  # removed
+  "_053471_",  # removed
+  "_053472_",  # removed
+  "_053473_",  # removed
+  "_053474_",  # removed
+  "_053477_",  # removed
+  "_053478_",  # removed
+  "_053479_",  # removed
   "_056850_",  # removed
   "_058029_",  # removed
   "_058030_",  # removed
   "_058031_",  # removed
   "_058071_",  # removed
+  "_061758_",  # removed
   "_061759_",  # removed
+  "_061764_",  # removed
+  "_061765_",  # removed
+  "_061887_",  # removed
+  "_061889_",  # removed
+  "_061890_",  # removed
   "_061891_",  # removed
   "_061892_",  # removed
+  "_061896_",  # removed
+  "_061897_",  # removed
+  "_062022_",  # removed
+  "_062023_",  # removed
+  "_062025_",  # removed
+  "_062026_",  # removed
   "_062027_",  # removed
+  "_062033_",  # removed
+  "_062034_",  # removed
+  "_062054_",  # removed
+  "_062159_",  # removed
+  "_062161_",  # removed
   "_062163_",  # removed
   "_062324_",  # removed
   "_062325_",  # removed
@@ -158,6 +194,13 @@ except = [
   "_062344_",  # removed
   "_062345_",  # removed
   "_062347_",  # removed
+  "_064292_",  # removed
+  "_064294_",  # removed
+  "_064387_",  # removed
+  "_064388_",  # removed
+  "_064391_",  # removed
+  "_064393_",  # removed
+  "_064394_",  # removed
   "_073533_",  # removed
   "_073534_",  # removed
   "_073539_",  # removed
@@ -185,12 +228,25 @@ except = [
   "_075255_",  # removed
   "_075256_",  # removed
   "_075257_",  # removed
+  "_075327_",  # removed
+  "_075334_",  # removed
+  "_075340_",  # removed
+  "_075480_",  # removed
   "_075481_",  # removed
+  "_075482_",  # removed
   "_075483_",  # removed
+  "_075484_",  # removed
   "_075485_",  # removed
   "_075487_",  # removed
   "_075490_",  # removed
   "_075495_",  # removed
+  "_075496_",  # removed
+  "_075499_",  # removed
+  "_075500_",  # removed
+  "_075501_",  # removed
+  "_075503_",  # removed
+  "_075504_",  # removed
+  "_075518_",  # removed
   "_075852_",  # removed
   "_075853_",  # removed
   "_075854_",  # removed
@@ -223,12 +279,11 @@ except = [
   "_075994_",  # removed
   "_075995_",  # removed
   "_075996_",  # removed
-  "rebuffer2865",  # removed
   "rebuffer2878",  # removed
-  "rebuffer4239",  # removed
-  "rebuffer6588",  # removed
-  "remap5335",  # removed
-  "remap5336",  # removed
+  "remap5227",  # removed
+  "remap5680",  # removed
+  "remap6041",  # removed
+  "remap6042",  # removed
   # end: start cells that the ECO stage removed or moved
 ]
 reason = "the loaded flags are the ECO's new registers, each a new sink on an ungated clk leaf; the own_lane flops and the gates that only they or the changed cones read are logic that the ECO removes; a moved cell made room for a new one within the stage's displacement limit"
