@@ -653,7 +653,7 @@ Metal revision
 --------------
 
 ``dcmp_m1`` is a change of the ECO revision in metal and vias only, made on
-the base layers of release 1.3, which carry spare cells for it. It gives a
+the base layers of release 1.6, which carry spare cells for it. It gives a
 way back to the base revision's table load, should the overlapped load
 misbehave in a system. It adds CONTROL at 0x034 and reads ``0xDC0D02`` in
 ID bits 31:8. Everything else, ports, other registers, resets, timing and

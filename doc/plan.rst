@@ -540,7 +540,7 @@ mux and address check, and on the path from the CONTROL flop to the four
 table ports.
 
 The layout of ``dcmp_m1`` is a scripted stage on the ECO revision's final
-database of release 1.3, whose rebuild is first shown equal to that
+database of release 1.6, whose rebuild is first shown equal to that
 release's recorded checksums. It uses only pool cells, adds, moves and
 resizes none, and routes the changed nets in a scratch session in which
 every other net, clock nets first, is held as special wiring, before the
