@@ -92,4 +92,17 @@ release 1.5 make signoff, ECO    f98b3fb    sign-off  48.0     0      6.9       
 release 1.5 make signoff, 900    f98b3fb    sign-off  44.7     0      7.4      2         0     9,108      ``release_1_5.rst``
 release 1.5 make signoff, metal  f98b3fb    sign-off  44.1     0      7.8                0     9,163      ``release_1_5.rst``
 release 1.5 make signoff, l3     f98b3fb    sign-off  53.3     0      4.9      1         0     7,272      ``release_1_5.rst``
+repaired RTL, base, first flow   0694e47    timing    60.1     0      6.9                                 ``release_1_6.rst``
+repaired RTL, ECO, first flow    0694e47    timing    55.6     0      6.8                                 ``release_1_6.rst``
+test controls free, base         7c4d5f5    timing    35.9     0      4.4                                 ``release_1_6.rst``
+test controls free, dcmp_l3      none       timing    59.5     0      9.3                                 ``release_1_6.rst``
+second repair passes, dcmp_l3    7c4d5f5    timing    61.1     0      9.8                                 ``release_1_6.rst``
+release flow, 900                7c4d5f5    timing    29.1     0      7.6                                 ``release_1_6.rst``
+release flow, ECO                d63a663    timing    34.8     0      5.1                                 ``release_1_6.rst``
+release flow, metal              d63a663    timing    34.9     0      4.1                                 ``release_1_6.rst``
+release 1.6 make signoff, base   63b36be    sign-off  35.9     0      4.4      0         0     9,170      ``release_1_6.rst``
+release 1.6 make signoff, ECO    63b36be    sign-off  34.8     0      5.1                0     9,177      ``release_1_6.rst``
+release 1.6 make signoff, 900    63b36be    sign-off  29.1     0      7.6      0         0     9,121      ``release_1_6.rst``
+release 1.6 make signoff, metal  63b36be    sign-off  34.9     0      4.1                0     9,177      ``release_1_6.rst``
+release 1.6 make signoff, l3     63b36be    sign-off  61.1     0      9.8      3         0     7,316      ``release_1_6.rst``
 ================================ ========== ========= ======== ====== ======== ========= ===== ========== ======================

@@ -105,8 +105,9 @@ fan-out.
 Metal stage on the new ECO layout
 ---------------------------------
 
-The ECO script on the new base added 261 cells and 13 by repair and moved
-6 (280 of the 400 allowed). The metal trial then gave a patch of 70 cells
+The ECO script on the new base added 261 cells, 13 of them by its repair,
+and moved 6, which sign-off's frozen check counts as 267 of the 400
+allowed. The metal trial then gave a patch of 70 cells
 and the CONTROL flop, and the spare mapping stopped::
 
   no free spare BUFx2_ASAP7_75t_R left to buffer a long net
@@ -123,3 +124,102 @@ buffers as a patch cell's output does (``flow/spare_map.py``). The stage
 used 80 spares, 9 of them buffers, rerouted 185 changed nets with every
 other net held in one router call without a violation, and left three
 wires longer than the span, of 64.7, 96.0 and 96.4 um.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of commit
+63b36be on the machine's 15 cores, with the specification's limits beside
+the clone and nothing else running. It ended with status 1 (make's 2) after
+117.5 minutes (7,052 s), and the only failure was ``make
+bench-slow-copies``: the patch of the slow copy ``expander_4_bytes`` no
+longer applied to the repaired expander, so that copy was never built::
+
+  make[1]: *** [tb/bench.mk:22: bench-slow-expander_4_bytes] Error 1
+
+The patch was written again (commit aa6ca92, the zero count gives at most
+4 zeros a cycle), and ``make bench-slow-copies`` at that commit in the
+same clone passed: the copy gives 12.390 bytes a cycle and fails the
+output-bytes bound of 23.25 alone, and ``segment_end_bubble`` fails its
+symbols bound alone. make signoff was not run again on that commit. Every
+other part of the run passed:
+
+======== ============== =========================================================================
+level    verdict        checks
+======== ============== =========================================================================
+dcmp     SIGNOFF PASS   28 passed; frozen, antenna, rebuilt, levels, faults and record had
+                        nothing to judge (record while recording)
+dcmp_eco SIGNOFF PASS   29 passed, lock and frozen among them (267 cells of 400)
+dcmp_900 SIGNOFF PASS   29 passed, lock and frozen among them
+dcmp_m1  SIGNOFF PASS   29 passed, lock, frozen and equiv among them
+dcmp_l3  SIGNOFF PASS   28 passed, lock and goals among them (``die_area_um2`` 28,568 at most
+                        28,568, 6 symbols a cycle at least 5.925, 23.837 bytes a cycle at
+                        least 23.25)
+======== ============== =========================================================================
+
+The summary lines of the five runs::
+
+  SIGNOFF PASS dcmp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS dcmp_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS dcmp_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS dcmp_m1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS dcmp_l3: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The derivative's second draw (``dcmp_l3_seed2``) passed its mutant check.
+The three team proofs ended ``EQUIVALENT (exit 0)``: the ECO revision in
+23 s, the metal revision in 25 s and the derivative in 18 s. The layouts
+in the clone were byte for byte those of the working tree on which the
+trial runs above were made, and the metal stage's start check gave
+``same_build: PASS 3 of 3 files`` against ``release_1_6_checksums.txt``.
+
+============ ============== ============== ============== ============== ==================
+own check    dcmp           dcmp_eco       dcmp_900       dcmp_m1        dcmp_l3
+============ ============== ============== ============== ============== ==================
+scan shift   PASS, 11,107   PASS, 11,109   PASS, 11,082   PASS, 11,109   PASS, 9,054 flops,
+             flops          flops          flops          flops          16 chains
+four-state   PASS           PASS           PASS           PASS           PASS
+utilization  PASS, 52.38%   PASS, 52.42%   PASS, 52.10%   PASS, 52.42%   PASS, 52.24%
+SLVT share   PASS, 3.0%     PASS, 3.0%     PASS, 7.3%     PASS, 3.0%     PASS, 2.7%
+clock tree   PASS           PASS           PASS           PASS           PASS
+spare pool   PASS, 779      PASS, 779      no pool        held wiring    PASS, 266, and the
+                                                          instead        trial reaches 209
+                                                                         of 209
+same slot    is the base    not run        PASS, 41 items not run        own slot
+held wiring  not a change   not a change   not a change   PASS, 59,915   not a change
+                                                          nets, 0 differ
+============ ============== ============== ============== ============== ==================
+
+The derivative's own runs in the same make signoff:
+
+===================================== =============================================================
+run                                   result
+===================================== =============================================================
+``make bench-slow-copies``            ``expander_4_bytes`` did not build (patch rejected);
+                                      ``segment_end_bubble`` fails its one bound, as it must
+``make bench-short-streams``          20 rows timed, the one listed miss (392.0 against 390.8)
+``make bench-short-streams-bad``      the slow copy fails, as it must
+``make bench-control-window``         8 hits on ``dcmp_m1`` and 8 on ``dcmp_l3``, floor 6
+``make bench-control-window-bad``     fails on the hit count alone, as it must
+``make l3-spare-access-clean``        all 209 spare gates reached
+``make l3-index-proofs`` and ``-bad`` ingress, loader and egress PASS; each broken copy FAIL
+``make l3-mutant-proofs``             ``default_5`` 125 s, ``default_6`` 20 s, ``ingress_counts``
+                                      3 s, ``second_23`` 399 s, all PASS
+``make l3-mutant-proofs-bad``,        ``default_6`` on a changed line FAIL (16 s), as it must;
+``l3-mutant-counterexample``          ``second_4`` differs at the outputs (6 s)
+===================================== =============================================================
+
+``make handoff`` in the same clone passed on all five levels in 169 s.
+``release_1_6_checksums.txt`` holds the five levels' checksums, written
+in the clone; its three ECO lines equal those that the metal stage's start
+check read. The layout pictures ``doc/images/dcmp_layout.png`` and
+``doc/images/dcmp_l3_layout.png`` are this run's.
+
+CI (``.ci/run`` on a clean copy of commit d63a663 with an empty HOME)
+passed 16 steps in 1,136 s (18.9 minutes), with a sign-off timing run and
+the team's equivalence proofs beside it. Its
+default-draw mutant checks passed on the base and the ECO revision.
+
+What was not run: make signoff on commit aa6ca92, whose only change
+against 63b36be is the slow copy's patch; the four-lane second mutant
+draws on the repaired RTL; the pin-access trial on the new four-lane
+layouts.
