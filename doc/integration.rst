@@ -11,13 +11,13 @@ and time the block. What the block does at its ports is specified in the
 *dcmp interface specification*.
 
 Figures marked *sign-off* come from the base revision's sign-off run in
-``make signoff`` on commit 0992156, recorded in ``runs/release_1_3.rst``
-(report read from that run's ``report.json``). Figures marked *hand-off*
-come from ``make handoff`` on the layouts of that run, in the same clone.
-Release 1.3 carries spare cells in the base layers, so its layouts differ
-from release 1.2's, while the pins, outline and slot are the same.
-A 900 MHz speed grade of the ECO revision fits the same slot, and its
-differences are under Speed grade.
+``make signoff`` in a clean clone of commit 63b36be, recorded in
+``runs/release_1_6.rst`` (report read from that run's ``report.json``).
+Figures marked *hand-off* come from ``make handoff`` on the layouts of
+that run, in the same clone. Release 1.6 mends three faults of the RTL
+that every level shares, and every level was laid out again for it, with
+the same pins, outline and slot. A 900 MHz speed grade of the ECO revision
+fits the same slot, and its differences are under Speed grade.
 
 Outline and pins
 ----------------
@@ -61,8 +61,8 @@ one pin and drives its own tree inside the block.
 ========= ====================== ======== ================= ====================== =========
 clock     entry pin              period   latency SS/TT/FF  skew at SS             domain
 ========= ====================== ======== ================= ====================== =========
-clk       west, y = 95.57, M6    1.25 ns  274 / 199 / 158   30.2 ps                core
-apb_pclk  north, x = 28.76, M5   10 ns    85 / 62 / 49      3.2 ps (own checks)    APB slave
+clk       west, y = 95.57, M6    1.25 ns  256 / 186 / 148   31.1 ps                core
+apb_pclk  north, x = 28.76, M5   10 ns    119 / 85 / 66     5.2 ps (own checks)    APB slave
 ========= ====================== ======== ================= ====================== =========
 
 The latency is the mean arrival of the clock at the block's registers,
@@ -70,12 +70,12 @@ from the pin, in ps (*sign-off*, ``clock_arrival_*`` figures). When the
 chip balances its own registers that talk to dcmp against the block, it
 should take the register latency above, because the port budgets below
 count from that mean arrival. The registers on port paths lie within
-17.7 ps of the mean at every corner (*sign-off*, ``port_skew``), so the
+10.1 ps of the mean at every corner (*sign-off*, ``port_skew``), so the
 mean stands for all of them. The timing views carry the same tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on the clock
-pins (for ``clk`` at the slow corner, 229 to 258 ps early and 283 to
-314 ps late over the input slew range, rising, *hand-off*). The clock-pin
-slew inside the block is 32.2 ps (*sign-off*, ``clock_slew``).
+pins (for ``clk`` at the slow corner, 213 to 244 ps early and 264 to
+295 ps late over the input slew range, rising, *hand-off*). The clock-pin
+slew inside the block is 24.0 ps (*sign-off*, ``clock_slew``).
 
 In scan shift both clocks run at 100 MHz.
 
@@ -126,8 +126,8 @@ The timing views are written without the input driver, because the model
 would otherwise count the clock pin's driver into every arc. They keep the
 block's 5% OCV derates (10% on the SRAMs), so the chip should not derate
 the block's arcs again. Clock to output of ``m_axis_tvalid``, at the
-least input slew and load of its table, is 417.6 ps at slow, 298.3 ps at
-typical and 230.3 ps at fast, rising (*hand-off*).
+least input slew and load of its table, is 617.4 ps at slow, 441.9 ps at
+typical and 342.2 ps at fast, rising (*hand-off*).
 
 Power
 -----
@@ -157,8 +157,8 @@ chip grid because their drops add. The block measures 1.26% (8.8 mV) on
 VDD and 0.67% (4.7 mV) on VSS with every M9 strap held ideal and each SRAM
 counted at 1.8 mW (*sign-off*). We propose a split of 1.5% (10.5 mV) to
 the block and 1.5% to the chip, measured from the bumps to the block's M9
-straps. The block draws about 103 mW (103.1) at TT in the workload run
-(*sign-off*), about 147 mA, of which 90 mW is the SRAMs' estimate.
+straps. The block draws about 102 mW (102.2) at TT in the workload run
+(*sign-off*), about 146 mA, of which 90 mW is the SRAMs' estimate.
 
 The notch
 ---------
@@ -166,9 +166,11 @@ The notch
 Nothing of dcmp lies in the notch on any layer: no cell, pin, wire, via,
 strap or obstruction, and the two notch edges carry no pin. The chip can
 place the descriptor queue's SRAM cluster there and route over it on any
-layer. The block's own shapes come as close as 0.031 um to the notch
-(M3 wires; M2 0.036 um, M4 and M5 0.073 um, M6 and M7 0.077 um, the M8
-and M9 straps 0.5 and 1.0 um, *hand-off*), so the cluster keeps at least the
+layer. In the base, ECO and metal revisions the block's own shapes come
+as close as 0.073 um to the notch (M4 and M6 wires; M5 0.084 um, M3
+0.090 um, M7 0.124 um, M2 0.720 um, the M8 and M9 straps 0.5 and 1.0 um,
+*hand-off*). In the speed grade they come as close as 0.031 um (M3 wires,
+M2 0.036 um, *hand-off*). The cluster must therefore keep at least the
 spacing rule of each layer from the notch edge, and its halo should allow
 for that.
 
@@ -181,8 +183,8 @@ obstruction, so the notch still shows free. A chip flow that wants the
 outline itself enables that layer in its run-time copy of the technology
 LEF.
 
-``make handoff`` checked this for both revisions in three ways (figures
-of the base; the ECO's are the same but for the DEF's instance count):
+``make handoff`` checked this for every level in three ways (figures of
+the base; the other levels' are the same but for the DEF's instance count):
 
 * ``scripts/check_views.py`` read the abstract and found its size,
   outline and all 640 pins equal to the final DEF, M1 to M7 blocked over
@@ -200,10 +202,11 @@ Scan and test
 -------------
 
 The block has full scan with 16 chains. Chains 0 to 14 shift on ``clk``
-and hold 731 or 732 flops each, chain 15 shifts on ``apb_pclk`` and holds
-140. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The scan
-flops have only an inverted output, so a chain can invert its data, and
-the test program must take each chain's inversion from the netlist.
+and hold 731 or 732 flops each in the base revision and 729 to 732 in the
+other four-lane levels. Chain 15 shifts on ``apb_pclk`` and holds 140.
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The scan flops
+have only an inverted output, so a chain can invert its data, and the
+test program must take each chain's inversion from the netlist.
 
 ============== ======================================================
 port           use
@@ -229,32 +232,32 @@ lane is idle, so a tensor's tables load after the previous tensor has left
 the lane. The ECO revision (``dcmp_eco``) lets the loader fill the idle
 half while the lane decodes, stalling the lane on each write cycle, so the
 next tensor's tables load during decode and tensors follow each other with
-a shorter gap. The ECO's patch has 75 points and 209 new cells, four of
-them flops, beside the symbol tables; the layout step added 216 cells and
-moved none, within the limit of 400 added or moved.
+a shorter gap. The ECO's patch has 83 points and 248 new cells, four of
+them flops, beside the symbol tables. The layout step added 261 cells, 13
+of them in its timing repair, moved 6 and removed 195, so 267 cells were
+added or moved, within the limit of 400.
 
-The figures below come from the sign-off runs of one ``make signoff``
-in a clean clone of commit 0992156 (release 1.3, with the spare pool in
-the base layers); both passed.
+The figures below come from the sign-off runs of one ``make signoff`` in
+a clean clone of commit 63b36be (release 1.6). Both passed.
 
 ==================================== ======================= ==========================
 figure                               base, sign-off          ECO, sign-off
 ==================================== ======================= ==========================
-setup slack, func, SS                +43.4 ps                +48.0 ps
-hold slack, FF                       +6.7 ps (flop)          +6.9 ps (flop)
-clock latency clk, SS                274 ps                  274 ps
-port registers from the mean         17.7 ps                 17.8 ps
+setup slack, func, SS                +35.9 ps                +34.8 ps
+hold slack, FF                       +4.4 ps (from a port)   +5.1 ps (from a port)
+clock latency clk, SS                256 ps                  256 ps
+port registers from the mean         10.1 ps                 10.1 ps
 static IR drop, VDD                  1.26%                   1.26%
-power at TT, workload                103.1 mW                103.1 mW
-cells placed                         58,324                  58,349
+power at TT, workload                102.2 mW                102.2 mW
+cells placed                         58,433                  58,499
 spare cells                          779 (74.1 um2)          779, from the base
 cycles between tensors, 320 symbols  347 (bench)             6 (bench, on the RTL)
 ==================================== ======================= ==========================
 
-The worst hold path on both is flop to flop, so it rests on no SRAM view.
-The clock latency rose by 13 ps from release 1.2, since the tree was built
-again over the new placement. The port budgets count from the mean
-arrival, so the chip sees the same budgets.
+The worst hold path of both runs from the input ``s_axis_tdata[254]`` into
+a register of the ingress skid buffer, so it rests on no SRAM view. The
+ECO revision keeps the base's clock tree, which sign-off's frozen check
+confirms, so the port budgets count from the same mean arrival on either.
 
 Speed grade
 -----------
@@ -264,24 +267,24 @@ It fits the same slot: its outline, pins and pin order, macro places,
 power grid and scan chains are those of the 800 MHz revisions, so the
 pin table, the notch, the supply straps and the scan hook-up above hold
 for it unchanged. The chip must clock it at 1.111 ns or slower. What
-differs is below, from the speed grade's sign-off run
-(``runs/speed_grade.rst``) and its hand-off views. The release figures
-are in ``runs/release_1_2.rst``.
+differs is below, from the sign-off runs of both levels in the release
+1.6 ``make signoff`` and from their hand-off views
+(``runs/release_1_6.rst``).
 
 ========================================= ======================= =======================
 figure                                    ``dcmp_eco``            ``dcmp_900``
 ========================================= ======================= =======================
 ``clk`` period, SS                        1.25 ns                 1.111 ns
 test ports in ``func``, budget            625 ps                  555 ps
-setup slack, func, SS                     +48.0 ps                +44.7 ps
-hold slack, FF                            +6.9 ps                 +7.4 ps
-clock latency ``clk``, SS / TT / FF       274 / 199 / 158 ps      259 / 188 / 149 ps
-port registers from the mean              17.8 ps                 9.9 ps
-``clk`` to ``m_axis_tvalid``, late,       548.6 / 399.1 /         511.1 / 371.9 /
-slow / typical / fast                     314.9 ps                293.6 ps
-same, early                               410.4 / 297.9 /         418.2 / 300.9 /
-                                          235.1 ps                234.3 ps
-power at TT, workload                     103.1 mW at 800 MHz     115.8 mW at 900 MHz
+setup slack, func, SS                     +34.8 ps                +29.1 ps
+hold slack, FF                            +5.1 ps                 +7.6 ps
+clock latency ``clk``, SS / TT / FF       256 / 186 / 148 ps      278 / 203 / 162 ps
+port registers from the mean              10.1 ps                 10.7 ps
+``clk`` to ``m_axis_tvalid``, late,       609.9 / 440.4 /         562.8 / 409.0 /
+slow / typical / fast                     344.0 ps                323.0 ps
+same, early                               455.3 / 322.8 /         409.1 / 296.5 /
+                                          248.2 ps                232.8 ps
+power at TT, workload                     102.2 mW at 800 MHz     114.5 mW at 900 MHz
 static IR drop, VDD                       1.26% (SRAMs 1.8 mW)    1.41% (SRAMs 2.03 mW)
 ========================================= ======================= =======================
 
@@ -297,10 +300,10 @@ are. The power rises with the clock, and the static drop with it, from
 Base layers and the metal revision
 ----------------------------------
 
-From release 1.3 the base layers of ``dcmp`` and ``dcmp_eco`` carry a
-pool of spare cells, so that a later change can be made in metal and vias
-alone. The pool changes neither the ports, the pins nor the slot, and the
-function of both revisions is unchanged. The speed grade has no pool.
+The base layers of ``dcmp`` and ``dcmp_eco`` carry a pool of spare
+cells, so that a later change can be made in metal and vias alone. The
+pool changes neither the ports, the pins nor the slot, and the function
+of both revisions is unchanged. The speed grade has no pool.
 
 The metal revision ``dcmp_m1`` is such a change of the ECO revision. It
 adds CONTROL at 0x034, whose SERIAL_LOAD bit brings back the base
@@ -308,22 +311,21 @@ revision's table load between tensors, and its ID reads ``0xDC0D02`` in
 bits 31:8, so that software can tell it apart. With SERIAL_LOAD clear it
 behaves as the ECO revision in every cycle. After a core reset, software
 writes CONTROL again, and waits for the write to complete, before it
-starts the DMA read engine (doc/interface.rst, Metal revision).
+starts the DMA read engine (*dcmp interface specification*, Metal revision).
 
 A metal change fits only wafers of the base layers that it was made on.
-``dcmp_m1`` applies to wafers of the release 1.3 base layers, whose final
-DEF, netlist and GDS checksums stand in ``runs/release_1_3_checksums.txt``,
-and not to wafers of release 1.2 or earlier, which have no spare cells.
+``dcmp_m1`` applies to wafers of the release 1.6 base layers, whose final
+DEF, netlist and GDS checksums stand in ``runs/release_1_6_checksums.txt``,
+and not to wafers of earlier releases, whose RTL lacks the repairs of
+release 1.6.
 
-Its layout (release 1.4) changes metal and vias only. Every cell, place
-and fill cell, the clock tree, the pins, the outline and the M8 and M9
-supply wiring are those of the release 1.3 ECO layout, and every net
-outside the change's 264 nets keeps its wiring. It uses 130 of the
-pool's spares, which leaves the pool for a later change with fewer cells
-of each kind within reach of the APB block than the trial asked for
-(``runs/metal_revision.rst``). Its hand-off files take the same form as
-the other levels', under ``build/dcmp_m1/handoff``, with the same pin
-order and slot.
+Its layout changes metal and vias only. Every cell, place and fill cell,
+the clock tree, the pins, the outline and the M8 and M9 supply wiring are
+those of the release 1.6 ECO layout, and every net outside the change's
+185 nets keeps its wiring. It uses 80 of the pool's spares, 9 of them
+buffers on long nets (``runs/release_1_6.rst``). Its hand-off files take
+the same form as the other levels', under ``build/dcmp_m1/handoff``, with
+the same pin order and slot.
 
 Three-lane derivative
 ---------------------
@@ -359,42 +361,43 @@ three, and within a tensor the block takes six symbols and gives up to
 overlapped mode, each load of 320-symbol tables stalls a lane about 86
 cycles, so a stream of short tensors runs below that rate.
 
-The figures below come from the derivative's sign-off run in ``make
-signoff`` and from ``make handoff`` in the same clone
-(``runs/three_lane.rst``).
+The figures below come from the sign-off runs of both levels in the
+release 1.6 ``make signoff`` and from ``make handoff`` in the same clone
+(``runs/release_1_6.rst``).
 
 ========================================= ======================= =======================
 figure                                    ``dcmp_eco``            ``dcmp_l3``
 ========================================= ======================= =======================
 SRAM macros                               20                      15
-setup slack, func, SS                     +48.0 ps                +41.0 ps
-hold slack, FF                            +6.9 ps                 +5.6 ps
-clock latency ``clk``, SS / TT / FF       274 / 199 / 158 ps      260 / 189 / 150 ps
-port registers from the mean              17.8 ps                 9.6 ps
-``clk`` to ``m_axis_tvalid``, late,       548.6 / 399.1 /         588.7 / 430.1 /
-slow / typical / fast                     314.9 ps                341.4 ps
-same, early                               410.4 / 297.9 /         440.1 / 312.8 /
-                                          235.1 ps                240.9 ps
-power at TT, workload                     103.1 mW                77.9 mW
-static IR drop, VDD                       1.26% (SRAMs 1.8 mW)    1.23% (SRAMs 1.8 mW)
+setup slack, func, SS                     +34.8 ps                +61.1 ps
+hold slack, FF                            +5.1 ps                 +9.8 ps
+clock latency ``clk``, SS / TT / FF       256 / 186 / 148 ps      265 / 193 / 153 ps
+port registers from the mean              10.1 ps                 17.2 ps
+``clk`` to ``m_axis_tvalid``, late,       609.9 / 440.4 /         628.5 / 447.3 /
+slow / typical / fast                     344.0 ps                345.1 ps
+same, early                               455.3 / 322.8 /         451.6 / 318.7 /
+                                          248.2 ps                244.6 ps
+power at TT, workload                     102.2 mW                77.3 mW
+static IR drop, VDD                       1.26% (SRAMs 1.8 mW)    1.24% (SRAMs 1.8 mW)
 ========================================= ======================= =======================
 
-The power is 75.5% of the four-lane levels', of which 67.8 mW is the 15
+The power is 75.6% of the four-lane levels', of which 67.8 mW is the 15
 SRAMs' share (an estimate, from their typical-only views), and the static
-drop is 8.6 mV. The derivative's ``clk`` to ``m_axis_tvalid`` arc is about 40 ps longer
-than the four-lane levels', so its buffer network sees ``m_axis_*`` later
-after each edge, within the 625 ps budget. Its hand-off files are under
+drop is 8.6 mV. At slow, the derivative's late ``clk`` to
+``m_axis_tvalid`` arc is 18.6 ps longer than the ECO revision's and
+11.9 ps shorter than the metal revision's (640.4 ps, *hand-off*), so its
+buffer network sees ``m_axis_*`` at about the same time after each edge
+as at four lanes, within the 625 ps budget. Its hand-off files are under
 ``build/dcmp_l3/handoff``. The base layers carry the uniform part of the
-spare pool (19 clusters, no dense groups), and a metal change there must
-avoid ``spare_u15_nand2_0``, whose B and Y pins the pin-access trial
-could not both reach.
+spare pool (19 clusters, no dense groups), and the pin-access trial on
+this layout reached the pins of all 209 spare gates.
 
 Hand-off files
 --------------
 
 ``make handoff`` builds the files of every level whose final layout
-exists (``LEVEL=dcmp``, ``LEVEL=dcmp_eco``, ``LEVEL=dcmp_900`` or
-``LEVEL=dcmp_m1`` asks for one, and fails if its layout is missing). They go to
+exists (``LEVEL=dcmp``, ``LEVEL=dcmp_eco``, ``LEVEL=dcmp_900``,
+``LEVEL=dcmp_m1`` or ``LEVEL=dcmp_l3`` asks for one, and fails if its layout is missing). They go to
 ``build/LEVEL/handoff/``, with a ``MANIFEST.sha256``. The cell is named
 ``dcmp`` at every level, so a chip takes one of them at a time.
 
@@ -417,9 +420,17 @@ file                   contents
 
 Each timing view is written in a session with only its corner loaded. The
 views hold the functional mode. Scan shift at 100 MHz is covered by the
-block's own sign-off (+4.92 ns setup at SS) and has no view. The SDC files
+block's own sign-off (+4.82 ns setup at SS) and has no view. The SDC files
 name, as the reference of the port budgets, the clock pin of the register
 nearest the mean arrival, so they hold only for this layout.
+
+The view sessions time the ports without their driving cell. In the
+speed grade's sessions the path from ``scan_in[12]`` to the SI pin of
+``g_lane[3].u_expander.entry[1][16]`` then shows -0.7 ps of hold at slow,
+-0.8 ps at typical and -2.1 ps at fast, where sign-off, with the driving
+cell of the constraints, gives it +28.4 ps at SS. A chip that drives
+``scan_in`` with a faster edge than a BUFx4 should time that port's hold
+at its own level.
 
 Estimates
 ---------

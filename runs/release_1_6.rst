@@ -99,8 +99,9 @@ release flow                    dcmp_eco  +34.8 ps +5.1 ps  pass         52.42%
 =============================== ========= ======== ======== ============ ============
 
 The base's setup margin fell from +60.1 to +35.9 ps with the buffered
-tree, and the four-lane levels' worst path is again the ``m_axis_tready``
-fan-out.
+tree. The four-lane levels' worst setup path at SS is now the expander's
+close decision, from the head entry's read pointer to ``decided``, and the
+``m_axis_tready`` fan-out stays worst at TT and FF.
 
 Metal stage on the new ECO layout
 ---------------------------------
