@@ -220,6 +220,10 @@ passed 16 steps in 1,136 s (18.9 minutes), with a sign-off timing run and
 the team's equivalence proofs beside it. Its
 default-draw mutant checks passed on the base and the ECO revision.
 
+CI on commit 06eb72a, which holds the slow copy's new patch and the
+release's records, passed 16 steps in 1,071 s (17.9 minutes), beside the
+layout stages of a second make signoff.
+
 What was not run: make signoff on commit aa6ca92, whose only change
 against 63b36be is the slow copy's patch; the four-lane second mutant
 draws on the repaired RTL; the pin-access trial on the new four-lane
