@@ -105,4 +105,5 @@ release 1.6 make signoff, ECO    63b36be    sign-off  34.8     0      5.1       
 release 1.6 make signoff, 900    63b36be    sign-off  29.1     0      7.6      0         0     9,121      ``release_1_6.rst``
 release 1.6 make signoff, metal  63b36be    sign-off  34.9     0      4.1                0     9,177      ``release_1_6.rst``
 release 1.6 make signoff, l3     63b36be    sign-off  61.1     0      9.8      3         0     7,316      ``release_1_6.rst``
+second release 1.6 make signoff  06eb72a    sign-off  35.9     0      4.4      0         0     9,170      ``release_1_6.rst``
 ================================ ========== ========= ======== ====== ======== ========= ===== ========== ======================

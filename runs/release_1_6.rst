@@ -224,7 +224,17 @@ CI on commit 06eb72a, which holds the slow copy's new patch and the
 release's records, passed 16 steps in 1,071 s (17.9 minutes), beside the
 layout stages of a second make signoff.
 
-What was not run: make signoff on commit aa6ca92, whose only change
-against 63b36be is the slow copy's patch; the four-lane second mutant
-draws on the repaired RTL; the pin-access trial on the new four-lane
-layouts.
+Second run
+----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran again in a clean clone of
+commit 06eb72a, which holds the slow copy's new patch and the first run's
+records, with CI beside it for its first 18 minutes. It ended with
+status 0 after 107.4 minutes (6,445 s). The five levels rebuilt byte for
+byte as in the first run (``same_build: PASS 3 of 3 files`` each against
+``release_1_6_checksums.txt``), each gave ``SIGNOFF PASS`` with the same
+figures, and every own check passed, ``make bench-slow-copies`` among
+them. The README's table and this record's figures are the first run's.
+
+What was not run: the four-lane second mutant draws on the repaired RTL,
+and the pin-access trial on the new four-lane layouts.
