@@ -385,8 +385,10 @@ or together, in any order.
 
 While ``rst_n`` is low and for up to four ``clk`` cycles after it rises,
 ``s_axis_tready`` and ``m_axis_tvalid`` are low, and fall as soon as
-``rst_n`` falls. An idle block raises ``s_axis_tready`` at the fourth
-``clk`` edge after ``rst_n`` rises. A core reset clears every tensor in
+``rst_n`` falls. An idle block has ``s_axis_tready`` high from the third
+``clk`` edge after ``rst_n`` rises (the fourth, where the rise comes too
+close to the first edge to be seen there), so a beat offered at once is
+taken at the edge after it. A core reset clears every tensor in
 flight, the error bits, the counters and SCRATCH, and an egress tensor is
 cut off without ``tlast``. The neighbours' stream ports must therefore be
 reset together with dcmp's core. A beat offered in the first cycle after
